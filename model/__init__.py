@@ -1,0 +1,3 @@
+from .muslin import simulate
+
+__all__ = ["simulate"]
