@@ -1,0 +1,100 @@
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+export TMPDIR ?= /tmp
+
+BUILD := build
+FLOW_DIR := $(BUILD)/flow
+SYNTH_DIR := $(FLOW_DIR)/synth
+STAMPS := $(BUILD)/stamps
+
+RTL := $(wildcard rtl/muslin_pkg.sv) $(filter-out rtl/muslin_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC ?= constraints/func.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+MODE_SDCS := $(wildcard constraints/func.sdc constraints/shift.sdc constraints/bist.sdc)
+SYNTH_NETLIST := $(SYNTH_DIR)/muslin_chip.v
+NETLIST := $(SYNTH_NETLIST)
+
+export FLOW_DIR
+export FLOW_SDC := $(SDC)
+export NETLIST
+
+.PHONY: all synth floorplan place picture check check-floorplan clean-flow FORCE
+.DELETE_ON_ERROR:
+
+all: place picture
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(FLOW_DIR)/4_pdn.odb
+place: $(FLOW_DIR)/8_placed.def $(FLOW_DIR)/reports/timing.txt
+picture: $(FLOW_DIR)/placed.png
+check: check-floorplan
+
+# A stamp holds the hash of a step's inputs and is rewritten only when that changes,
+# so that a step runs again on a change of content and not of time alone.
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# synthesis
+$(STAMPS)/synth.sum: tools/synth.tcl tools/tools.mk $(RTL) $(SDC) $(SDC_FILES)
+$(SYNTH_NETLIST): $(STAMPS)/synth.sum
+	@mkdir -p $(SYNTH_DIR) $(FLOW_DIR)/logs
+	@echo "stage synth"
+	@start=$$(date +%s); $(SYNTH) $(SYNTH_DIR) $(SDC) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || (tail -20 $(SYNTH_DIR)/synth.log; false); \
+	  echo "synth $$(( $$(date +%s) - start )) s" > $(FLOW_DIR)/logs/synth.time
+	@grep -E "^(cells|registers|area|worst slack)" $(SYNTH_DIR)/synth.log
+
+# layout stages, each from the database of the one before
+FLOW_COMMON := flow/settings.tcl tools/tools.mk $(SDC) $(SDC_FILES)
+
+define stage
+$(STAMPS)/$(1).sum: flow/$(1).tcl $(FLOW_COMMON) $(2)
+$(FLOW_DIR)/$(3).odb: $(STAMPS)/$(1).sum
+	@mkdir -p $(FLOW_DIR)/logs
+	@echo "stage $(1)"
+	@start=$$$$(date +%s); $(PNR) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 \
+	  || (tail -20 $(FLOW_DIR)/logs/$(1).log; false); \
+	  echo "$(1) $$$$(( $$$$(date +%s) - start )) s" > $(FLOW_DIR)/logs/$(1).time
+	@grep -E "^(floorplan|macros|scan|stitch|spares|timing):" $(FLOW_DIR)/logs/$(1).log || true
+endef
+
+$(eval $(call stage,floorplan,$(NETLIST),1_floorplan))
+$(eval $(call stage,macros,$(FLOW_DIR)/1_floorplan.odb,2_macros))
+$(eval $(call stage,scan_swap,$(FLOW_DIR)/2_macros.odb,3_scan))
+$(eval $(call stage,pdn,$(FLOW_DIR)/3_scan.odb,4_pdn))
+$(eval $(call stage,place,$(FLOW_DIR)/4_pdn.odb,5_place))
+$(eval $(call stage,stitch,$(FLOW_DIR)/5_place.odb,6_stitch))
+$(eval $(call stage,spares,$(FLOW_DIR)/6_stitch.odb,7_spares))
+$(eval $(call stage,detail_place,$(FLOW_DIR)/7_spares.odb,8_placed))
+
+$(FLOW_DIR)/8_placed.def: $(FLOW_DIR)/8_placed.odb
+
+# placed timing at the slow corner, one session for each mode
+$(STAMPS)/timing.sum: flow/timing.tcl $(FLOW_COMMON) $(FLOW_DIR)/8_placed.odb $(MODE_SDCS)
+$(FLOW_DIR)/reports/timing.txt: $(STAMPS)/timing.sum
+	@mkdir -p $(FLOW_DIR)/reports
+	@rm -f $@.new
+	@for sdc in $(or $(MODE_SDCS),$(SDC)); do \
+	  mode=$$(basename $$sdc .sdc); \
+	  TIMING_STAGE=8_placed TIMING_SDC=$$sdc TIMING_MODE=$$mode \
+	    $(PNR) flow/timing.tcl > $(FLOW_DIR)/reports/timing_$$mode.log 2>&1 || exit 1; \
+	  grep "^timing:" $(FLOW_DIR)/reports/timing_$$mode.log >> $@.new || exit 1; \
+	done
+	@mv $@.new $@
+	@cat $@
+
+# picture of the placed chip, drawn by OpenROAD from the DEF
+$(FLOW_DIR)/placed.png: flow/picture.tcl $(FLOW_DIR)/8_placed.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/8_placed.def PICTURE_PNG=$@ PICTURE_RESOLUTION=1.0 \
+	  openroad -exit -no_splash flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
+
+# the placed design against the floorplan and scan targets
+check-floorplan: $(FLOW_DIR)/8_placed.def
+	python3 flow/check_floorplan.py --def $(FLOW_DIR)/8_placed.def --flow flow
+
+clean-flow:
+	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/reports $(FLOW_DIR)/logs $(STAMPS)

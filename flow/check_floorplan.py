@@ -1,0 +1,492 @@
+#!/usr/bin/env python3
+
+import argparse
+import math
+import os
+import re
+import sys
+
+PLAN_SIDE = 1590.0
+UTILIZATION = 0.53
+UTILIZATION_TOLERANCE = 0.04
+HALO = 40.0
+CHAINS = 8
+GRID = 0.005
+SPARE_REACH = 150.0
+SPARE_SHARE = (0.015, 0.03)
+TOP_SIGNAL_LAYER = "Metal5"
+METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+
+TABLE = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+BANK = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# pads along each edge in the order of increasing x (south, north) or y (west, east)
+WEST = (["adc_lo_2", "adc_lo_1", "adc_lo_0", "iovss_w", "iovdd_w", "adc_clk", "vss_w", "vdd_w"]
+        + [f"adc_hi_{bit}" for bit in range(12)])
+SOUTH = ([f"adc_lo_{bit}" for bit in range(3, 12)]
+         + ["iovdd_s", "vdd_s", "vss_s", "iovss_s", "vdd_s2", "vss_s2"])
+EAST = (["vdd_e", "vss_e", "spi_sclk", "spi_cs_n", "spi_mosi", "port_ready", "port_valid"]
+        + [f"port_data_{bit}" for bit in range(4)] + ["port_clk"]
+        + [f"port_data_{bit}" for bit in range(4, 8)]
+        + ["spi_miso", "irq", "iovdd_e", "iovss_e"])
+NORTH = ["test_mode", "scan_en", "vdd_n", "clk_core", "vss_n", "rst_n", "point_sync", "ref_flag",
+         "iovdd_n", "iovss_n"]
+
+# placed position of a point of the master (x, y) in a bounding box of the placed size
+ORIENT = {
+    "N": lambda x, y, w, h: (x, y),
+    "S": lambda x, y, w, h: (w - x, h - y),
+    "W": lambda x, y, w, h: (h - y, x),
+    "E": lambda x, y, w, h: (y, w - x),
+    "FN": lambda x, y, w, h: (w - x, y),
+    "FS": lambda x, y, w, h: (x, h - y),
+    "FW": lambda x, y, w, h: (y, x),
+    "FE": lambda x, y, w, h: (h - y, w - x),
+}
+TURNED = {"W", "E", "FW", "FE"}
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_lef(path, macros):
+    macro = None
+    pin = None
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = {"pins": {}, "class": "", "size": (0.0, 0.0)}
+                macros[words[1]] = macro
+            elif macro is None:
+                continue
+            elif words[0] == "CLASS" and pin is None:
+                macro["class"] = " ".join(words[1:]).rstrip(" ;")
+            elif words[0] == "SIZE":
+                macro["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = {"direction": "", "use": "SIGNAL", "rects": []}
+                macro["pins"][words[1]] = pin
+            elif pin is not None and words[0] == "DIRECTION":
+                pin["direction"] = words[1]
+            elif pin is not None and words[0] == "USE":
+                pin["use"] = words[1]
+            elif pin is not None and words[0] == "RECT":
+                pin["rects"].append(tuple(float(v) for v in words[1:5]))
+            elif words[0] == "END" and len(words) > 1:
+                if pin is not None and words[1] in macro["pins"]:
+                    pin = None
+                elif words[1] in macros:
+                    macro = None
+
+
+def statements(text, section):
+    match = re.search(rf"^{section} \d+ ;(.*?)^END {section}", text, re.S | re.M)
+    if not match:
+        return []
+    return [s.strip() for s in match.group(1).split(";") if s.strip().startswith("-")]
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    design = {"components": {}, "nets": {}, "blockages": [], "regions": {}, "groups": {},
+              "special_vias": [], "special_wires": []}
+    design["dbu"] = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design["die"] = tuple(int(v) / design["dbu"] for v in die.groups())
+    rows = re.findall(r"^ROW \S+ CoreSite (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M)
+    design["rows"] = [(int(x) / design["dbu"], int(y) / design["dbu"], int(count) * int(step) / design["dbu"])
+                      for x, y, count, step in rows]
+
+    for item in statements(text, "COMPONENTS"):
+        words = item.split()
+        placed = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", item)
+        component = {"master": words[2], "placed": placed is not None}
+        if placed:
+            component["x"] = int(placed.group(2)) / design["dbu"]
+            component["y"] = int(placed.group(3)) / design["dbu"]
+            component["orient"] = placed.group(4)
+        design["components"][unescape(words[1])] = component
+
+    for item in statements(text, "NETS"):
+        name = unescape(item.split()[1])
+        pins = re.findall(r"\( (\S+) (\S+) \)", item.split("+")[0])
+        routed = re.findall(r"(?:ROUTED|NEW) (\S+)", item)
+        design["nets"][name] = {"pins": [(unescape(c), p) for c, p in pins], "layers": set(routed)}
+
+    for item in statements(text, "SPECIALNETS"):
+        name = item.split()[1]
+        for layer, x, y, via in re.findall(r"(?:ROUTED|NEW) (\S+) \d+ [^()]*\( (-?\d+) (-?\d+) [^()]*\) (via\S+)", item):
+            design["special_vias"].append((name, int(x) / design["dbu"], int(y) / design["dbu"], via))
+        for layer, width, x1, y1, x2, y2 in re.findall(
+                r"(?:ROUTED|NEW) (\S+) (\d+) [^()]*\( (-?\d+) (-?\d+) [^()]*\) \( (\S+) (\S+) [^()]*\)", item):
+            x2 = x1 if x2 == "*" else x2
+            y2 = y1 if y2 == "*" else y2
+            half = int(width) / 2
+            xs = sorted((int(x1), int(x2)))
+            ys = sorted((int(y1), int(y2)))
+            rect = ((xs[0] - half) / design["dbu"], (ys[0] - half) / design["dbu"],
+                    (xs[1] + half) / design["dbu"], (ys[1] + half) / design["dbu"])
+            if xs[0] == xs[1]:
+                rect = (rect[0], ys[0] / design["dbu"], rect[2], ys[1] / design["dbu"])
+            else:
+                rect = (xs[0] / design["dbu"], rect[1], xs[1] / design["dbu"], rect[3])
+            design["special_wires"].append((name, layer, rect))
+
+    for item in statements(text, "BLOCKAGES"):
+        if "PLACEMENT" not in item:
+            continue
+        component = re.search(r"\+ COMPONENT (\S+)", item)
+        rect = re.search(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item)
+        design["blockages"].append({
+            "component": unescape(component.group(1)) if component else None,
+            "rect": tuple(int(v) / design["dbu"] for v in rect.groups())})
+
+    for item in statements(text, "REGIONS"):
+        words = item.split()
+        rects = re.findall(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item)
+        design["regions"][words[1]] = {
+            "rects": [tuple(int(v) / design["dbu"] for v in rect) for rect in rects],
+            "type": (re.search(r"\+ TYPE (\S+)", item) or [None, ""])[1]}
+
+    for item in statements(text, "GROUPS"):
+        words = item.split("+")[0].split()
+        region = re.search(r"\+ REGION (\S+)", item)
+        design["groups"][words[1]] = {"members": [unescape(w) for w in words[2:]],
+                                      "region": region.group(1) if region else None}
+    return design
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, name, passed, detail):
+        print(f"{'PASS' if passed else 'FAIL'}  {name}: {detail}")
+        if not passed:
+            self.failures += 1
+
+
+def bbox(component, macros):
+    width, height = macros[component["master"]]["size"]
+    if component["orient"] in TURNED:
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def pin_side(component, macros, pin):
+    width, height = macros[component["master"]]["size"]
+    x1, y1, x2, y2 = macros[component["master"]]["pins"][pin]["rects"][0]
+    px, py = ORIENT[component["orient"]]((x1 + x2) / 2, (y1 + y2) / 2, width, height)
+    placed_width, placed_height = (height, width) if component["orient"] in TURNED else (width, height)
+    distance = {"west": px, "east": placed_width - px, "south": py, "north": placed_height - py}
+    return min(distance, key=distance.get)
+
+
+def flow_setting(flow_dir, file_name, variable):
+    with open(os.path.join(flow_dir, file_name)) as handle:
+        match = re.search(rf"^set {variable} (\S+)", handle.read(), re.M)
+    return match.group(1) if match else None
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold a placed DEF and the flow's settings to the floorplan and scan targets.")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--flow", default=os.path.dirname(os.path.abspath(__file__)))
+    args = parser.parse_args()
+
+    kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+    macros = {}
+    for lef in ["sg13g2_stdcell/lef/sg13g2_stdcell.lef", "sg13g2_io/lef/sg13g2_io.lef",
+                f"sg13g2_sram/lef/{TABLE}.lef", f"sg13g2_sram/lef/{BANK}.lef"]:
+        read_lef(os.path.join(kit, lef), macros)
+    design = read_def(args.def_file)
+    components = design["components"]
+    report = Report()
+
+    # flow settings
+    utilization_setting = flow_setting(args.flow, "floorplan.tcl", "utilization")
+    report.check("floorplan utilization setting", utilization_setting == str(UTILIZATION),
+                 f"{utilization_setting}, specified {UTILIZATION}")
+    halo_setting = flow_setting(args.flow, "macros.tcl", "halo")
+    report.check("halo setting", halo_setting is not None and float(halo_setting) == HALO,
+                 f"{halo_setting} um, specified {HALO} um")
+    layers = flow_setting(args.flow, "settings.tcl", "signal_layers") or ""
+    top = layers.split("-")[-1]
+    report.check("signal routing layers", top in METALS and METALS.index(top) <= METALS.index(TOP_SIGNAL_LAYER),
+                 f"{layers}, top allowed {TOP_SIGNAL_LAYER}")
+
+    unplaced = [name for name, c in components.items() if not c["placed"]]
+    report.check("every instance placed", not unplaced, f"{len(unplaced)} unplaced {unplaced[:3]}")
+    if unplaced:
+        return 1
+
+    # core from the rows
+    core = (min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
+            max(r[0] + r[2] for r in design["rows"]), max(r[1] for r in design["rows"]) + 3.78)
+    core_width = core[2] - core[0]
+    core_height = core[3] - core[1]
+
+    # utilization: standard cells and SRAMs over the core, fill and decap excluded
+    cell_area = 0.0
+    sram_area = 0.0
+    for component in components.values():
+        master = macros[component["master"]]
+        width, height = master["size"]
+        if master["class"].startswith("BLOCK"):
+            sram_area += width * height
+        elif master["class"].startswith("CORE") and not re.match(r"sg13g2_(fill|decap)", component["master"]):
+            cell_area += width * height
+    utilization = (cell_area + sram_area) / (core_width * core_height)
+    report.check("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                 f"{100 * utilization:.1f}% ({cell_area:.0f} um2 cells + {sram_area:.0f} um2 SRAM over "
+                 f"{core_width:.1f} x {core_height:.1f} um), target {100 * UTILIZATION:.0f} +- "
+                 f"{100 * UTILIZATION_TOLERANCE:.0f} points before the clock tree")
+
+    # pad order and sides
+    die = design["die"]
+    sides = {"west": [], "east": [], "south": [], "north": []}
+    for name, component in components.items():
+        if not component["master"].startswith("sg13g2_IOPad"):
+            continue
+        x1, y1, x2, y2 = bbox(component, macros)
+        distance = {"west": x1 - die[0], "east": die[2] - x2, "south": y1 - die[1], "north": die[3] - y2}
+        side = min(distance, key=distance.get)
+        sides[side].append((x1 if side in ("south", "north") else y1, name.removeprefix("u_pad_")))
+    for side, expected in (("west", WEST), ("south", SOUTH), ("east", EAST), ("north", NORTH)):
+        found = [name for _, name in sorted(sides[side])]
+        report.check(f"pads on the {side} edge", found == expected,
+                     f"{len(found)} pads" + ("" if found == expected else f", found {found}"))
+
+    # a strap from the ring to each core supply pad
+    for name, component in components.items():
+        if component["master"] not in ("sg13g2_IOPadVdd", "sg13g2_IOPadVss"):
+            continue
+        box = bbox(component, macros)
+        nets = {net for net, layer, rect in design["special_wires"]
+                if layer in ("TopMetal1", "TopMetal2") and overlaps(box, rect)}
+        own = "VDD" if component["master"] == "sg13g2_IOPadVdd" else "VSS"
+        report.check(f"supply strap on {name}", own in nets, f"straps of {sorted(nets)}, needs {own}")
+
+    # SRAM places, orientations and pin sides
+    scale_x = core_width / PLAN_SIDE
+    scale_y = core_height / PLAN_SIDE
+    tables = sorted((n for n, c in components.items() if c["master"] == TABLE),
+                    key=lambda n: [int(t) if t.isdigit() else t for t in re.split(r"(\d+)", n)])
+    banks = sorted((n for n, c in components.items() if c["master"] == BANK),
+                   key=lambda n: [int(t) if t.isdigit() else t for t in re.split(r"(\d+)", n)])
+    report.check("SRAM count", len(tables) % 2 == 0 and len(tables) >= 6 and len(banks) == 2,
+                 f"{len(tables)} range-walk tables, {len(banks)} buffer banks")
+    per_column = len(tables) // 2
+    table_length = macros[TABLE]["size"][0]
+    column_height = per_column * table_length + (per_column - 1) * 40.0
+    column_bottom = (266.0 + 1333.0) / 2 * scale_y - column_height / 2
+    for column, (names, plan_x, facing) in enumerate(((tables[:per_column], 400.0, "east"),
+                                                      (tables[per_column:], 1000.0, "west"))):
+        for index, name in enumerate(names):
+            component = components[name]
+            x1, y1, _, _ = bbox(component, macros)
+            x = x1 - core[0]
+            y = y1 - core[1]
+            want_y = column_bottom + index * (table_length + 40.0)
+            good = (component["orient"] in TURNED and pin_side(component, macros, "A_ADDR[0]") == facing
+                    and abs(x - plan_x * scale_x) <= 1.0 and abs(y - want_y) <= 4.0)
+            report.check(f"table {name}", good,
+                         f"{component['orient']} pins {pin_side(component, macros, 'A_ADDR[0]')} at core "
+                         f"({x:.1f}, {y:.1f}), planned turned, pins {facing} at "
+                         f"({plan_x * scale_x:.1f}, {want_y:.1f})")
+    bank_width = macros[BANK]["size"][0]
+    for name, edge, facing in ((banks[0], "south", "north"), (banks[1], "north", "south")):
+        component = components[name]
+        x1, y1, x2, y2 = bbox(component, macros)
+        x = x1 - core[0]
+        at_edge = (y1 - core[1] <= 4.0) if edge == "south" else (core[3] - y2 <= 4.0)
+        right_edge = core[2] - x2
+        good = (component["orient"] not in TURNED and pin_side(component, macros, "A_ADDR[0]") == facing
+                and at_edge and 78.0 <= right_edge <= 82.0 and abs(x - 725.0 * scale_x) <= 2.0 + abs(scale_x - 1) * 800)
+        report.check(f"bank {name}", good,
+                     f"{component['orient']} pins {pin_side(component, macros, 'A_ADDR[0]')} on the {edge} edge, "
+                     f"core x {x:.1f} to {x + bank_width:.1f}, {right_edge:.1f} um from the east edge")
+
+    off_grid = [n for n in tables + banks
+                if any(abs(v / GRID - round(v / GRID)) > 1e-6 for v in (components[n]["x"], components[n]["y"]))]
+    report.check("SRAMs on the manufacturing grid", not off_grid, f"{GRID} um grid" + (f", off: {off_grid}" if off_grid else ""))
+
+    # halos as placement blockages, and no cell in them
+    sram_boxes = {n: bbox(components[n], macros) for n in tables + banks}
+    for name, box in sram_boxes.items():
+        want = (max(box[0] - HALO, core[0]), max(box[1] - HALO, core[1]),
+                min(box[2] + HALO, core[2]), min(box[3] + HALO, core[3]))
+        covered = any(b["rect"][0] <= want[0] + 0.01 and b["rect"][1] <= want[1] + 0.01
+                      and b["rect"][2] >= want[2] - 0.01 and b["rect"][3] >= want[3] - 0.01
+                      for b in design["blockages"])
+        report.check(f"halo of {name}", covered, f"{HALO} um placement blockage")
+    intruders = []
+    for name, component in components.items():
+        if not macros[component["master"]]["class"].startswith("CORE"):
+            continue
+        box = bbox(component, macros)
+        if any(overlaps(box, b["rect"]) for b in design["blockages"]):
+            intruders.append(name)
+    report.check("cells inside halos", not intruders, f"{len(intruders)} {intruders[:3]}")
+
+    # capture fence
+    capture = [n for n in components if n.startswith("u_core.u_adc_capture.")]
+    group = next((g for g in design["groups"].values() if g["region"] in design["regions"]), None)
+    if group is None:
+        report.check("capture fence", False, "no region with a group")
+    else:
+        region = design["regions"][group["region"]]
+        box = region["rects"][0]
+        outside = [n for n in capture if not (box[0] <= components[n]["x"] and components[n]["x"] < box[2]
+                                              and box[1] <= components[n]["y"] and components[n]["y"] < box[3])]
+        report.check("capture fence", region["type"] == "FENCE" and set(capture) <= set(group["members"])
+                     and not outside and abs(box[0] - core[0]) < 0.01 and abs(box[1] - core[1]) < 0.01,
+                     f"{region['type']} at core (0, 0) to ({box[2] - core[0]:.1f}, {box[3] - core[1]:.1f}), "
+                     f"{len(capture)} capture cells, {len(outside)} outside")
+
+    # supply vias over each SRAM, at least two places a net
+    for name, box in sram_boxes.items():
+        counts = {}
+        for net, x, y, via in design["special_vias"]:
+            if box[0] <= x <= box[2] and box[1] <= y <= box[3] and re.match(r"via[45]_", via):
+                counts[net] = counts.get(net, 0) + 1
+        good = counts.get("VDD", 0) >= 2 and counts.get("VSS", 0) >= 2
+        report.check(f"supply vias on {name}", good, f"VDD {counts.get('VDD', 0)}, VSS {counts.get('VSS', 0)}")
+
+    # scan chains, traced through the nets from adc_hi[k] to port_data[k]
+    drivers = {}
+    loads = {}
+    pin_net = {}
+    for net_name, net in design["nets"].items():
+        for component, pin in net["pins"]:
+            pin_net[(component, pin)] = net_name
+            if component == "PIN":
+                continue
+            master = macros[components[component]["master"]]
+            direction = master["pins"].get(pin, {}).get("direction", "")
+            (drivers if direction == "OUTPUT" else loads).setdefault(net_name, []).append((component, pin))
+
+    def follow(net_name, with_parity=False):
+        # the net and those behind the buffers and inverters that repair put on it
+        seen = {net_name: 0}
+        queue = [net_name]
+        for net in queue:
+            for component, pin in loads.get(net, []):
+                master = components[component]["master"]
+                output = None
+                if master.startswith("sg13g2_buf_"):
+                    output, parity = pin_net.get((component, "X")), seen[net]
+                elif master.startswith("sg13g2_inv_"):
+                    output, parity = pin_net.get((component, "Y")), 1 - seen[net]
+                if output and output not in seen:
+                    seen[output] = parity
+                    queue.append(output)
+        return seen if with_parity else queue
+
+    scan_flops = {n for n, c in components.items()
+                  if c["master"].startswith("sg13g2_sdfrbp") and not n.startswith("spare_")}
+    covered = set()
+    lengths = []
+    chains = []
+    inverting = []
+    chain_problems = []
+    for k in range(CHAINS):
+        net = pin_net.get((f"u_pad_adc_hi_{k}", "p2c"))
+        chain = []
+        inversions = 0
+        while net:
+            nets = follow(net, with_parity=True)
+            step = [c for n in nets for c, p in loads.get(n, []) if p == "SCD" and c in scan_flops]
+            inversions += sum(nets[n] for n in nets for c, p in loads.get(n, []) if p == "SCD" and c in step)
+            if not step:
+                break
+            if len(step) > 1:
+                chain_problems.append(f"chain {k} forks at {step[:2]}")
+                break
+            if step[0] in covered or step[0] in chain:
+                chain_problems.append(f"chain {k} meets {step[0]} again")
+                break
+            chain.append(step[0])
+            net = pin_net.get((step[0], "Q"))
+        covered.update(chain)
+        chains.append(chain)
+        inverting.append(inversions)
+        lengths.append(len(chain))
+        if not chain:
+            chain_problems.append(f"chain {k} is empty")
+            continue
+        last = chain[-1]
+        out_nets = follow(pin_net.get((last, "Q")))
+        mux = [c for n in out_nets for c, p in loads.get(n, []) if p == "A1"
+               and components[c]["master"].startswith("sg13g2_mux2")]
+        reaches = any(pin_net.get((m, "X")) in follow(pin_net.get((f"u_pad_port_data_{k}", "c2p")) or "")
+                      or pin_net.get((f"u_pad_port_data_{k}", "c2p")) in follow(pin_net.get((m, "X")) or "")
+                      for m in mux)
+        if not reaches:
+            chain_problems.append(f"chain {k} does not reach port_data[{k}]")
+        q_loads = [(c, p) for n in follow(pin_net.get((last, "Q"))) for c, p in loads.get(n, [])
+                   if p != "SCD" and not components[c]["master"].startswith("sg13g2_buf_")]
+        if len(q_loads) == 1 and q_loads[0][1] == "D" and components[q_loads[0][0]]["master"].startswith("sg13g2_sdfrbp"):
+            chain_problems.append(f"chain {k} ends on a synchronizer first stage {last}")
+    falling = {n for n in scan_flops
+               if any(components[c]["master"].startswith("sg13g2_inv_")
+                      for c, p in drivers.get(pin_net.get((n, "CLK")), []))}
+    for k, chain in enumerate(chains):
+        tail = [n in falling for n in chain]
+        if True in tail and not all(tail[tail.index(True):]):
+            chain_problems.append(f"chain {k} has a falling-edge flop before a rising-edge one")
+    missing = scan_flops - covered
+    report.check("scan chain count", len(lengths) == CHAINS and all(lengths), f"{len(lengths)} chains")
+    report.check("scan chain balance", max(lengths) - min(lengths) <= 1,
+                 f"lengths {lengths}, inverting links {inverting}")
+    report.check("scan coverage", not missing, f"{len(covered)} of {len(scan_flops)} flops, spares excluded"
+                 + (f", missing {sorted(missing)[:3]}" if missing else ""))
+    report.check("scan chain ends", not chain_problems,
+                 "; ".join(chain_problems) or f"every chain reaches its port mux, {len(falling)} falling-edge flops last")
+
+    # spare groups near every cell
+    groups = {}
+    for name, component in components.items():
+        match = re.match(r"spare_(\d+)_(\d+)_", name)
+        if match:
+            x1, y1, x2, y2 = bbox(component, macros)
+            groups.setdefault(match.groups(), []).append(((x1 + x2) / 2, (y1 + y2) / 2, (x2 - x1) * (y2 - y1)))
+    centres = [(sum(c[0] for c in cells) / len(cells), sum(c[1] for c in cells) / len(cells))
+               for cells in groups.values()]
+    spare_area = sum(c[2] for cells in groups.values() for c in cells)
+    farthest = 0.0
+    farthest_cell = None
+    for name, component in components.items():
+        if name.startswith("spare_") or not macros[component["master"]]["class"].startswith("CORE"):
+            continue
+        x1, y1, x2, y2 = bbox(component, macros)
+        x, y = (x1 + x2) / 2, (y1 + y2) / 2
+        distance = min((math.hypot(x - cx, y - cy) for cx, cy in centres), default=math.inf)
+        if distance > farthest:
+            farthest, farthest_cell = distance, name
+    share = spare_area / cell_area if cell_area else 0.0
+    report.check("spare cell reach", farthest <= SPARE_REACH,
+                 f"{len(groups)} groups, farthest cell {farthest:.1f} um away ({farthest_cell}), limit {SPARE_REACH:.0f} um")
+    report.check("spare cell area", SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
+                 f"{spare_area:.0f} um2, {100 * share:.2f}% of the cell area")
+
+    # signal wires up to Metal5 only
+    high = [n for n, net in design["nets"].items()
+            if any(layer in net["layers"] for layer in METALS[METALS.index(TOP_SIGNAL_LAYER) + 1:])]
+    report.check("signal wiring layers", not high, f"{len(high)} nets above {TOP_SIGNAL_LAYER}")
+
+    print(f"{report.failures} failed")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
