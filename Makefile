@@ -98,3 +98,6 @@ check-floorplan: $(FLOW_DIR)/8_placed.def
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/reports $(FLOW_DIR)/logs $(STAMPS)
+
+# further targets, one file for each area
+include $(sort $(wildcard mk/*.mk))
