@@ -37,7 +37,7 @@ def table_surface(num_tones):
 
 
 class Scenario:
-    def __init__(self, name, num_tones=4, point_samples=50, line_points=8, temperature=1500):
+    def __init__(self, name, num_tones=3, point_samples=50, line_points=8, temperature=1500):
         self.name = name
         self.num_tones = num_tones
         self.steps = STEPS[num_tones]
@@ -181,7 +181,7 @@ def saturation():
     scenario.add(LEAD, 300.0, 20.0)
     for point in range(8):
         scenario.add(50, 380.0, REFERENCE_DISTANCE, sync=point == 0, ref=True, hi_gain=3.0)
-    gains = [1.0, 1.0, 3.0, 3.0, 8.0, 8.0, 1.0, 1.0]
+    gains = [1.0, 1.0, 3.0, 3.0, 11.0, 11.0, 1.0, 1.0]
     for point, gain in enumerate(gains):
         start = scenario.add(50, 350.0, 20.0 + 0.1 * point, sync=point == 0, hi_gain=gain)
         if point == 3:
@@ -272,7 +272,7 @@ SCENARIOS = [
     lambda: range_walk("range_walk_top", 4000),
     lambda: range_walk("range_walk_interval", 3700),
     overrun,
-    lambda: tones(3),
+    lambda: tones(4),
     lambda: tones(5),
 ]
 
@@ -318,7 +318,7 @@ def main():
         print("%-22s %5d samples %3d records x %d candidates" % (scenario.name, len(scenario.hi), count, CANDIDATES))
     for num_tones, tables in sorted(table_sets.items()):
         write_lines(CASES / ("tables_%d.hex" % num_tones), ["%04x" % value for table in tables for value in table])
-    print("range unit %.1f um at 4 tones" % (range_unit(STEPS[4]) * 1e6))
+    print("range unit %.1f um at 3 tones" % (range_unit(STEPS[3]) * 1e6))
 
 
 if __name__ == "__main__":

@@ -1,5 +1,5 @@
 module correlator #(
-  parameter int NUM_TONES = 4
+  parameter int NUM_TONES = 3
 ) (
   input  logic                                clk_free,
   input  logic                                clk_corr,

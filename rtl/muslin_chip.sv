@@ -1,5 +1,5 @@
 module muslin_chip #(
-  parameter int NUM_TONES = 4
+  parameter int NUM_TONES = 3
 ) (
   input  logic [11:0] adc_hi,
   input  logic [11:0] adc_lo,

@@ -1,5 +1,5 @@
 module muslin_core #(
-  parameter int NUM_TONES = 4
+  parameter int NUM_TONES = 3
 ) (
   input  logic        clk_core,
   input  logic        rst_n,

@@ -1,5 +1,5 @@
 module range_walk #(
-  parameter int NUM_TONES = 4
+  parameter int NUM_TONES = 3
 ) (
   input  logic                      clk,
   input  logic                      rst_n,

@@ -1,5 +1,5 @@
 module reference_store #(
-  parameter int NUM_TONES = 4
+  parameter int NUM_TONES = 3
 ) (
   input  logic                        clk_engine,
   input  logic                        clk_free,

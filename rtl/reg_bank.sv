@@ -1,7 +1,7 @@
 module reg_bank
   import muslin_pkg::*;
 #(
-  parameter int NUM_TONES = 4
+  parameter int NUM_TONES = 3
 ) (
   input  logic        clk,
   input  logic        clk_reg,
