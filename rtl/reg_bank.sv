@@ -53,7 +53,7 @@ module reg_bank
   logic [12:0]                point_samples_q;
   logic [23:0]                point_recip_q;
   logic [11:0]                temperature_q;
-  logic [4*NUM_TONES-1:4]     unwrap_q;
+  logic [4*NUM_TONES-5:0]     unwrap_q;
   logic [NUM_TONES-1:0][31:0] tone_freq_q;
   logic [3:0]                 irq_enable_q;
   logic [12:0]                table_addr_q;
@@ -104,9 +104,9 @@ module reg_bank
   assign table_exists_data = 32'(table_addr_q[12:9]) < NUM_TABLES;
 
   always_comb begin
-    if (reg_wdata > 32'(POINT_SAMPLES_MAX)) begin
+    if (reg_wdata[12:0] > 13'(POINT_SAMPLES_MAX)) begin
       samples_clamped = POINT_SAMPLES_MAX;
-    end else if (reg_wdata < 32'(POINT_SAMPLES_MIN)) begin
+    end else if (reg_wdata[12:0] < 13'(POINT_SAMPLES_MIN)) begin
       samples_clamped = POINT_SAMPLES_MIN;
     end else begin
       samples_clamped = reg_wdata[12:0];
@@ -147,7 +147,7 @@ module reg_bank
         temperature_q <= reg_wdata[11:0];
       end
       if (write_unwrap_shift) begin
-        unwrap_q <= reg_wdata[4*NUM_TONES-1:4];
+        unwrap_q <= reg_wdata[4*NUM_TONES-5:0];
       end
       if (write_tone_freq) begin
         tone_freq_q[reg_address[2:0]] <= reg_wdata;
@@ -182,7 +182,7 @@ module reg_bank
   assign point_samples = point_samples_q;
   assign point_recip   = point_recip_q;
   assign temperature   = temperature_q;
-  assign unwrap_shift  = {unwrap_q, 4'd0};
+  assign unwrap_shift  = {4'd0, unwrap_q};
   assign tone_freq     = tone_freq_q;
 
   // status, on the free clock; a hardware set wins over a clear
@@ -249,7 +249,7 @@ module reg_bank
       ADDR_POINT_SAMPLES: reg_rdata[12:0] = point_samples_q;
       ADDR_POINT_RECIP:   reg_rdata[23:0] = point_recip_q;
       ADDR_TEMPERATURE:   reg_rdata[11:0] = temperature_q;
-      ADDR_UNWRAP_SHIFT:  reg_rdata[4*NUM_TONES-1:4] = unwrap_q;
+      ADDR_UNWRAP_SHIFT:  reg_rdata[4*NUM_TONES-5:0] = unwrap_q;
       ADDR_STATUS: begin
         reg_rdata[3:0]                = status_q;
         reg_rdata[STATUS_LINE_ACTIVE] = line_active;
