@@ -244,11 +244,13 @@ def overrun():
             start = scenario.add(200, 380.0 if reference else 300.0,
                                  REFERENCE_DISTANCE if reference else 40.0 + 0.5 * point,
                                  sync=point == 0, ref=reference)
-            if line == 1 and point == 1:
+            # the overrun falls in the last point of the second reference line, so that no
+            # later reference can mend the cleared store before the measurement line
+            if line == 2 and point == 3:
                 scenario.burst = (start + 80, start + 120)
                 scenario.drops = [(start + 100, 4)]
     scenario.add(TAIL, 300.0, 40.0)
-    scenario.masked_from = 5
+    scenario.masked_from = 11
     return scenario
 
 
@@ -296,9 +298,10 @@ def check(scenario, results):
         assert min(amplitudes) < 63488 <= max(amplitudes), amplitudes
         assert not any(f["sat_hi"] for f in flags)
     if name == "overrun":
-        assert [f["overrun"] for f in flags] == [0] * 5 + [1] + [0] * 10
-        assert [f["ref_ok"] for f in flags[4:8]] == [1, 0, 0, 0]
-        assert all(f["ref_ok"] for f in flags[8:])
+        assert [f["overrun"] for f in flags] == [0] * 11 + [1] + [0] * 4
+        assert [f["reference"] for f in flags[8:12]] == [1, 1, 1, 0]
+        assert all(f["ref_ok"] for f in flags[4:8])
+        assert not any(f["ref_ok"] for f in flags[11:])
     if name == "reference_across_idle":
         assert all(f["ref_ok"] for f in flags)
     return flags
