@@ -13,3 +13,6 @@ SIM = poppy sim
 
 # equivalence check of a netlist against the RTL: takes a job file
 EQUIV = eqcheck --config
+
+# netlist simulation for the own checks, four-state without timing: TOP FILE_LIST LOG [PLUSARGS]
+NETLIST_SIM = tools/netlist_sim.sh
