@@ -12,6 +12,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# supplies of the cells added since the grid (scan muxes, spares, repair buffers)
+global_connect
+
 save_stage 8_placed
 write_def $flow_dir/8_placed.def
 write_verilog $flow_dir/8_placed.v
