@@ -1,0 +1,291 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the Muslin-PRP hand-off sheet before design
+work, by working concrete cases through it and recomputing its budgets.
+Findings 1 to 11 come from that review and findings 12 to 16 from a second
+review of the same kind. Every finding is fixed in the design as built, and
+each fix is part of the specification. A finding is serious where the design
+would give wrong results, hang or miss a target without the fix, and moderate
+where a check or a layout rule would fail. The last column names the testbench
+run or the check that covers the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Port data loaded at the ``clk_core`` rising edge of the cycle in which
+       ``port_clk`` rises reach the pins 4.17 ns before the next
+       ``port_clk`` rise, against 7.5 ns of setup (about -3.6 ns). The pad's
+       fall arc delays ``port_clk`` by another 0.55 ns.
+     - serious
+     - Fixed. The port registers load at the rising edge of the cycle in
+       which ``port_clk`` falls, 4.17 ns after a rise and inside the window
+       of 1.0 to 9.17 ns. The paths carry a two-cycle launch exception with
+       its reason, and the ``port_ready`` budget is derived against the same
+       edges.
+     - ``func`` timing at slow and fast in the sign-off, and the launch-cycle
+       assertion of the port monitor in every run
+   * - 2
+     - Root gates enabled by line state stop the engine and the buffer at the
+       last dump of a line, so the last record waits for the next
+       ``point_sync``, forever after the last line of a scan. The register
+       and BIST gates stop too, so a table write or a BIST start in idle
+       gets no clock and the SPI handshake hangs. Stopping FIFO writes from
+       the core needed another crossing and let stale samples into the next
+       line.
+     - serious
+     - Fixed. Each root gate opens for its own unit's pending work and while
+       its domain is in reset. ``IDLE`` requires an empty engine, buffer and
+       serializer. The register and BIST gates open on request, and the FIFO
+       never stops.
+     - ``reference`` (the last record of a line leaves in the idle that
+       follows, with ``IDLE`` and ``LINE_DONE`` set), ``idle``,
+       ``spi_tables`` (register and table access while idle), ``bist``
+       (BIST started while idle)
+   * - 3
+     - With the tone generator gated in idle, the phase accumulators stop
+       while the modulation runs on. After an idle of N samples each tone is
+       off by N steps (90 degrees of a 12.5 MHz tone after 4,001 samples), so
+       a reference carried into the next line is wrong. A point straddling
+       the fall of ``ref_flag``, or a clipped high-gain channel, could be
+       stored as the reference.
+     - serious
+     - Fixed. The phase accumulators step for every pair read, on the
+       ungated clock. Only a point with ``ref_flag`` high throughout is a
+       reference, a point that sees it change is flagged ``ref_changed`` and
+       never stored, and a gain is stored only if its channel did not
+       saturate. Reset and overrun clear the ``VALID`` bits, and a
+       measurement without a valid reference has ``ref_ok`` clear.
+     - ``reference`` (reference line, idle of random length, measurement
+       line, then ``ref_flag`` falling inside point 3 and rising inside
+       point 8), ``saturation`` (``REF_VALID`` holds the low gain only after
+       a reference line with ``adc_hi`` clipped)
+   * - 4
+     - A synchronous-release synchronizer on the ``spi_sclk`` reset spends
+       the first two edges of the first frame after reset, so command and
+       data are decoded two bits late and the write lands at a wrong
+       address with wrong data.
+     - serious
+     - Fixed. The frame logic is reset asynchronously while ``spi_cs_n`` is
+       high or ``rst_n`` is low and leaves reset when ``spi_cs_n`` falls. A
+       frame under way when the chip reset ends is ignored. The minimum
+       ``spi_cs_n`` to ``spi_sclk`` time is 25 ns.
+     - ``resets`` (first frame after a chip reset in mid-traffic and after a
+       data-path reset, a frame across the end of a chip reset ignored)
+   * - 5
+     - The grid ignored layer directions. Metal5 is horizontal like the
+       Metal1 rails and meets only the rail beneath a strap. The turned
+       SRAMs have east-west Metal4 supply pins that no Metal5 strap crosses.
+       A north-south trunk on Metal5 runs against the layer.
+     - serious
+     - Fixed. Rails reach TopMetal1 through via stacks, Metal5 straps lie
+       only over the two flat buffer SRAMs, TopMetal1 stripes cross every
+       turned SRAM at least twice per net with via stacks, and the trunk's
+       north-south leg uses Metal4.
+     - unconnected-supply check in CI at the floorplan, grid and IR checks
+       of the sign-off
+   * - 6
+     - The range-walk neighbours wrap. Amplitude bin 31 reads amplitude
+       point 0 of the next temperature row, and temperature bin 15 wraps the
+       9-bit address to the coldest row.
+     - serious
+     - Fixed. A table is a grid of 32 by 16 points with 31 by 15 intervals,
+       each axis gives an interval index and a fraction, and values beyond
+       the last point are clamped.
+     - ``spi_tables`` (``range_walk_top`` and ``range_walk_interval``, the
+       top amplitude and temperature intervals against the model), and the
+       model's clamp test
+   * - 7
+     - The buffer SRAMs placed from x 816 ran 10.5 um past a 1,590 um core,
+       and some east signal pad faces an SRAM in any pad order. The die
+       size was overstated at 2,150 um.
+     - moderate
+     - Fixed. The flow places the buffer SRAMs 80 um inside the east core
+       edge at any core size, with supply and slow pads at the east ends and
+       the port pads in the middle. The die follows from synthesis, 2,168 um
+       at three tones with the bond-pad band.
+     - floorplan check in CI (legal macros, pin sides), utilization check
+   * - 8
+     - At five tones the engine needs about 103 cycles per point against the
+       100-cycle interval, a low-gain column of five SRAMs does not fit
+       between the buffer SRAMs, and ``mem_bist`` covered only ten SRAMs.
+     - moderate
+     - Fixed for the chip. The engine copies the dump at the point end and
+       overlaps CORDIC with the previous point's correction (90 cycles at
+       five tones), and ``mem_bist`` is sized by ``NUM_TONES``. The chip is
+       built at three tones, so only columns of three SRAMs are laid out, and
+       the five-tone placement is not built.
+     - tone-count test at ``NUM_TONES`` 4 and 5 (records 100 cycles apart),
+       ``stress`` at 3, flat synthesis at 3, 4 and 5
+   * - 9
+     - Spare scan flops with tied clocks fail the check that every flop is
+       in a chain and may show as unclocked registers. Dropping the groups
+       that fall in SRAMs leaves 44 groups, 1.3% of the cell area.
+     - moderate
+     - Fixed. Spare flops are clocked from ``clk_core`` leaves with their
+       inputs tied and are left out of the chains by name. Groups that fall
+       in an SRAM are moved, not dropped (64 groups, 2.0% at three tones).
+     - spare-cell script, scan check, constrained check of the sign-off
+   * - 10
+     - The falling-edge ``port_clk`` flop sees the pad's fall arc (up to
+       0.9 ns), so an ordinary leaf puts it at 3.8 to 4.0 ns of insertion
+       against 3.5 ns.
+     - moderate
+     - Fixed. The toggle flop is tapped at most 1.5 ns below its branch
+       point (3.2 ns in all), and the insertion budget is written for both
+       edges.
+     - insertion-delay script at every corner, both edges
+   * - 11
+     - The sample-rate figure needs a FIFO that never runs empty, so an ADC
+       clock above 60 MHz, while the power workload may run no clock above
+       its constrained rate. At exactly 1 Mpt/s the point rate reads 120.005
+       cycles.
+     - moderate
+     - Fixed. ``point_cycles`` comes from the workload as the mean record
+       interval rounded to a whole cycle, since records leave on port
+       cycles. ``sample_cycles`` comes from a stress run with ``adc_clk``
+       overdriven, and the specification gives the reason.
+     - ``workload`` and ``stress`` (goals ``bench_point_cycles`` and
+       ``bench_sample_cycles``)
+   * - 12
+     - The same full-scale echo integrated over 50 and over 4,096 samples
+       gives magnitudes of about 1.05e8 and 8.6e9. A normalized 16-bit
+       amplitude keeps no scale, and one scaled to fit 4,096 samples reads
+       about 800 at 50 samples, so every point at 1 Mpt/s falls in amplitude
+       interval 0. A model written from the same text agrees with the RTL,
+       so a comparison alone passes.
+     - serious
+     - Fixed. The amplitude undoes the normalization shift and divides by
+       the point length through ``POINT_RECIP``, so amp16 is about 32 times
+       the echo amplitude at every length. The record and the table index
+       use it.
+     - the model's amplitude test (amp16 of a 1,000 LSB echo within 1% of
+       32,000 at 50 and at 4,096 samples), then ``long_point`` (a
+       4,096-sample point against the model) and ``workload`` (50-sample
+       points)
+   * - 13
+     - A reference point still in the engine when the FIFO overruns is
+       stored after the overrun has cleared the valid bits and is marked
+       valid again. Its phase belongs to the relation before the lost sample
+       (72 degrees for a 10 MHz tone, about 3 m of range), and every
+       measurement until the next flyback subtracts it as valid. An overrun
+       inside a reference point stores a mixture of two phases.
+     - serious
+     - Fixed. The first FIFO word after a drop carries ``gap``. Reading it
+       clears every ``VALID`` bit and poisons the point being integrated and
+       every point that has not reached its reference cycle, and a poisoned
+       point never stores a reference.
+     - ``overrun`` (FIFO overrun in the last point of a reference line:
+       ``REF_VALID`` cleared, ``FIFO_OVERRUN`` and ``irq`` set, the point
+       flagged and not stored, the measurement line after it without
+       ``ref_ok``). A point still in the engine is covered by the model's
+       overrun-window test only.
+   * - 14
+     - The 48th edge of a table write flips the request toggle, and
+       ``spi_cs_n`` may rise 25 ns later. If ``spi_cs_n`` resets the SPI
+       domain, data and toggle are cleared while the core has not yet seen
+       the request or the write waits for a busy engine (near 1 us). Cleared
+       data are written, and the toggle's return looks like a second request.
+     - serious
+     - Fixed. Command and data go into a holding register at the 48th edge,
+       with the request toggle. Both are reset by ``rst_n`` only and hold
+       until the core acknowledges.
+     - ``spi_tables`` (four writes to table 0 while the engine reads the
+       tables in ``range_walk_top``, ``spi_cs_n`` rising 55 ns after each
+       48th edge, the last value read back)
+   * - 15
+     - A line of 2,000 points at 1 Mpt/s meets ``port_ready`` held low for
+       1.1 ms. After 1.024 ms the buffer is full and the next record has no
+       defined outcome. Dropping it, overwriting the oldest record or
+       stalling the engine (which then loses dumps) are all possible, and
+       the controller cannot tell which points are missing.
+     - serious
+     - Fixed. The new record is dropped whole, stored records stay
+       unchanged, ``BUFFER_OVERFLOW`` is set (sticky, with ``irq``) and
+       ``point_index`` advances, so the gap shows in the stream. The buffer
+       accepts 1,025 records before the first drop, 1,024 in the SRAMs and
+       one in the serializer.
+     - ``backpressure`` (``BUFFER_LEVEL`` 1,024, ``BUFFER_OVERFLOW`` and
+       ``irq`` with ``port_ready`` low, then every record in order with one
+       ``point_index`` gap)
+   * - 16
+     - The ``port_clk`` toggle flop under the buffer gate stops after every
+       record (16 of 120 cycles at 1 Mpt/s). A receiver that moves a record
+       on the next edge keeps the last record of a line until the next line,
+       and a PLL locked to ``port_clk`` loses lock and the next bytes.
+     - serious
+     - Fixed. The toggle flop and the launch phase stand on the ungated
+       branch, so ``port_clk`` runs whenever the chip is out of reset. The
+       buffer and serializer stay gated.
+     - ``idle`` (``port_clk`` rises counted through 3,000 samples without a
+       point, no ``port_valid``), ``reference`` (last record out in idle)
+
+Testbench runs
+==============
+
+The testbench has eleven runs, selected by name. Each compares every record
+with the reference model's records for its scenario, and at the end checks
+that the chip is idle and reads ``REF_VALID``, ``BUFFER_LEVEL``, ``STATUS`` and
+``irq`` against the model. A port monitor in every run asserts that the port
+registers change only in launch cycles, that ``port_valid`` is low in every
+reset and that no control output is unknown after reset. The tone-count test
+is a separate testbench, built at ``NUM_TONES`` 4 and 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Checks
+   * - ``workload``
+     - three lines of 24 points of 50 samples at 1 Mpt/s, the first a
+       reference line. Prints ``FIGURE point_cycles`` and gives the activity
+       for power.
+   * - ``stress``
+     - the same scenario with ``adc_clk`` overdriven so that the FIFO never
+       runs empty and no sample is lost. Prints ``FIGURE sample_cycles``.
+   * - ``idle``
+     - ADC running with no ``point_sync``. ``port_clk`` keeps running,
+       ``port_valid`` stays low and ``STATUS.IDLE`` is set. Gives the
+       activity for idle power.
+   * - ``long_point``
+     - one point of 4,096 samples.
+   * - ``saturation``
+     - each channel clipped in turn in reference and measurement lines,
+       ``REF_VALID`` after a reference line with ``adc_hi`` clipped, and
+       ``SYNC_IGNORED`` after a ``point_sync`` pulse inside a line.
+   * - ``reference``
+     - a reference line, an idle of random length and a measurement line,
+       with the last record of the first line out in the idle, then a line
+       in which ``ref_flag`` falls and rises inside points.
+   * - ``spi_tables``
+     - reset values, widths and the ``POINT_SAMPLES`` clamp of every
+       register, read-only and unused addresses, frames of 47 and 52 edges,
+       table access and entry wrap, a table number without a memory, table
+       writes against a busy engine, and the top range-walk intervals.
+   * - ``bist``
+     - BIST started while idle, a second start and table accesses while it
+       runs, ``PASS`` with no SRAM failing, then a scenario on the tested
+       memories.
+   * - ``backpressure``
+     - ``port_ready`` held low until the buffer overflows, then the drain.
+   * - ``resets``
+     - a chip reset and a data-path reset, each in the middle of a record,
+       registers and the first frame after each, and a frame across the end
+       of a chip reset.
+   * - ``overrun``
+     - four lines of four 200-sample points with ``adc_clk`` overdriven in
+       the last point of the second reference line, and the port receiver
+       taking bytes at random.
+   * - tone-count test
+     - one line of a reference point and three measurement points at
+       ``NUM_TONES`` 4 and 5, records against the model and no two records
+       more than 100 cycles apart.

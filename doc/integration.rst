@@ -1,0 +1,220 @@
+=================
+Integration notes
+=================
+
+Muslin-PRP is delivered as a complete chip, ``muslin_chip``, with its pad
+ring, seal ring and fill. These notes give what a package, board or system
+integrator needs beyond the interface specification.
+
+Supplies
+========
+
+The core runs from ``VDD`` and ``VSS`` at 1.2 V, and timing is checked at
+1.08 V and 125 C (slow corner) and at 1.32 V and -40 C (fast corner). The I/O
+pads run from ``IOVDD`` and ``IOVSS`` at 3.3 V, and the kit's pad library is
+characterized from 3.0 to 3.6 V. The
+core supply enters at five ``VDD`` and five ``VSS`` pads, a pair on each edge
+and a second pair on the east half of the south edge. The I/O supply uses four
+``IOVDD`` and four ``IOVSS`` pads, a pair on each edge. Every supply pad must
+be bonded, because the power grid and its IR budget count on all of them.
+
+Pad ring
+========
+
+The ring holds 65 pads of the kit's I/O library, each 80 by 180 um, with
+corner cells. A bond pad of 70 by 70 um stands against the outer edge of
+every pad, in a 70 um band inside the die edge, and the seal ring lies outside
+the die. The floorplan of the first synthesis gives a die of 2,168 um square
+inside the seal ring. The final outline is measured on the signed-off layout
+by the utilization check and the seal-ring step. The order of the pads on each edge is
+fixed (see Bonding table). The exact positions come from the pad-ring step of
+the flow and are written into the LEF view. ``spi_miso`` has no output enable,
+so the chip must be the only device on that line.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Clock
+     - Source
+     - Requirement
+   * - ``clk_core``
+     - board oscillator
+     - 120 MHz. It must run whenever the chip is out of reset, since the
+       register writes, the port and the reset release depend on it.
+   * - ``adc_clk``
+     - the ADC, forwarded with the samples
+     - 50 MHz. It may stop, and the sample FIFO then runs empty. The ADC
+       domain leaves reset only while it runs.
+   * - ``spi_sclk``
+     - the controller
+     - at most 20 MHz, mode 0, low between frames
+   * - ``port_clk``
+     - output of the chip, ``clk_core`` / 2
+     - 60 MHz, running whenever the chip is out of reset
+
+The three input clocks need no relation to each other.
+
+Reset sequence
+==============
+
+1. Apply both supplies with ``rst_n`` low, ``spi_cs_n`` high and ``clk_core``
+   running.
+2. Hold ``rst_n`` low for at least 100 ns. ``port_clk`` stays low.
+3. Release ``rst_n``. The core leaves reset two ``clk_core`` edges later, and
+   the ADC domain two ``adc_clk`` edges later. The receiver's byte count
+   starts from 0, and ``port_clk`` starts.
+4. Keep ``spi_cs_n`` high for at least 100 ns after ``rst_n`` rises before the
+   first frame.
+
+The range-walk tables are SRAMs, which the reset does not clear. They hold no
+defined content after power-up and must be loaded before the first line.
+
+Programming sequence
+====================
+
+1. Read ``ID`` (0x4D500103) and check ``NUM_TONES`` in bits 7:0.
+2. Run the memory BIST if wanted. Write 1 to ``BIST``, read ``BIST`` until
+   ``DONE`` is set (about 43 us), and check ``PASS`` and the ``FAIL`` bits. BIST overwrites
+   every table and the buffer, so it comes before the tables are loaded.
+3. Load each range-walk table t = 3 g + k (g = 0 for high gain, t = 0 to 5).
+   Write t x 512 to ``TABLE_ADDR`` and then 512 values to ``TABLE_DATA``,
+   entry t_point x 32 + a_point in order, since the entry increments after
+   each write. At 20 MHz six tables take at least 3,072 frames of 2.55 us,
+   about 7.8 ms. A table can be read back by writing ``TABLE_ADDR`` and
+   reading ``TABLE_DATA`` until ``RDATA_VALID`` is set. Table accesses wait
+   while the data path is in reset, so ``CONTROL`` stays 0 during loading.
+4. Set ``TONE_FREQ[k]`` to round(f_k / 50 MHz x 2^32), the phase step per
+   sample, and ``UNWRAP_SHIFT`` to s_k = log2(f_k / f_0) for every tone above
+   tone 0. Tones of 781.25 kHz, 3.125 MHz and 12.5 MHz, for example, take
+   0x04000000, 0x10000000 and 0x40000000 with ``UNWRAP_SHIFT`` = 0x42.
+5. Set ``POINT_SAMPLES`` (50 to 4,096), then ``POINT_RECIP`` to
+   round(2^39 / (1023.5 x 1.646760258 x N)) with N the value that
+   ``POINT_SAMPLES`` reads back, and ``LINE_POINTS``. These two lengths may
+   change only while no line is active.
+6. Set ``TEMPERATURE`` from the scanner's sensor (one range-walk grid point
+   every 256 codes) and keep it current during operation.
+7. Write 1 and then 0 to ``CONTROL``, then write 0xF to ``STATUS`` to clear
+   it and set ``IRQ_ENABLE``.
+
+The first point with ``ref_flag`` high throughout gives the references, and
+``ref_ok`` in the records shows when every tone has one. Stored references
+belong to the tone frequencies in force when they were taken. After any change
+of ``TONE_FREQ``, write 1 and then 0 to ``CONTROL`` so that the old references
+are cleared and the phase accumulators restart together.
+
+Hand-off views
+==============
+
+``make handoff`` builds the views below from the last routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - View
+     - Content
+     - Corners or modes
+   * - GDS
+     - final layout with seal ring and fill, merged with the kit's cells,
+       SRAMs and pads
+     -
+   * - LEF
+     - outline, pad pins and blockages of ``muslin_chip``
+     -
+   * - Liberty
+     - timing model of ``muslin_chip`` at its pins
+     - slow, typical, fast
+   * - Netlist
+     - Verilog of ``muslin_chip`` with pads, SRAMs, scan chains and spare
+       cells
+     -
+   * - SPEF
+     - parasitics extracted from the filled layout
+     - slow (maximum RC), fast (minimum RC)
+   * - SDC
+     - constraints of the chip
+     - ``func``, ``shift``, ``bist``
+
+The hand-over also includes this bonding table, the spare-cell map written by
+the spare-cell script, and the memory BIST simulation on the final netlist.
+
+Bonding table
+=============
+
+Pads are numbered anticlockwise, starting at the north end of the west edge.
+The ADC pins follow the receiver board's order around the south-west corner,
+and ``port_clk`` stands between ``port_data[3]`` and ``port_data[4]``.
+
+.. csv-table::
+   :header: Pad, Edge, Instance, Signal, Cell
+   :widths: 8, 10, 32, 22, 28
+
+   1, west, ``u_pad_adc_hi_11``, ``adc_hi[11]``, ``sg13g2_IOPadIn``
+   2, west, ``u_pad_adc_hi_10``, ``adc_hi[10]``, ``sg13g2_IOPadIn``
+   3, west, ``u_pad_adc_hi_9``, ``adc_hi[9]``, ``sg13g2_IOPadIn``
+   4, west, ``u_pad_adc_hi_8``, ``adc_hi[8]``, ``sg13g2_IOPadIn``
+   5, west, ``u_pad_adc_hi_7``, ``adc_hi[7]``, ``sg13g2_IOPadIn``
+   6, west, ``u_pad_adc_hi_6``, ``adc_hi[6]``, ``sg13g2_IOPadIn``
+   7, west, ``u_pad_adc_hi_5``, ``adc_hi[5]``, ``sg13g2_IOPadIn``
+   8, west, ``u_pad_adc_hi_4``, ``adc_hi[4]``, ``sg13g2_IOPadIn``
+   9, west, ``u_pad_adc_hi_3``, ``adc_hi[3]``, ``sg13g2_IOPadIn``
+   10, west, ``u_pad_adc_hi_2``, ``adc_hi[2]``, ``sg13g2_IOPadIn``
+   11, west, ``u_pad_adc_hi_1``, ``adc_hi[1]``, ``sg13g2_IOPadIn``
+   12, west, ``u_pad_adc_hi_0``, ``adc_hi[0]``, ``sg13g2_IOPadIn``
+   13, west, ``u_pad_vdd_w``, VDD, ``sg13g2_IOPadVdd``
+   14, west, ``u_pad_vss_w``, VSS, ``sg13g2_IOPadVss``
+   15, west, ``u_pad_adc_clk``, ``adc_clk``, ``sg13g2_IOPadIn``
+   16, west, ``u_pad_iovdd_w``, IOVDD, ``sg13g2_IOPadIOVdd``
+   17, west, ``u_pad_iovss_w``, IOVSS, ``sg13g2_IOPadIOVss``
+   18, west, ``u_pad_adc_lo_0``, ``adc_lo[0]``, ``sg13g2_IOPadIn``
+   19, west, ``u_pad_adc_lo_1``, ``adc_lo[1]``, ``sg13g2_IOPadIn``
+   20, west, ``u_pad_adc_lo_2``, ``adc_lo[2]``, ``sg13g2_IOPadIn``
+   21, south, ``u_pad_adc_lo_3``, ``adc_lo[3]``, ``sg13g2_IOPadIn``
+   22, south, ``u_pad_adc_lo_4``, ``adc_lo[4]``, ``sg13g2_IOPadIn``
+   23, south, ``u_pad_adc_lo_5``, ``adc_lo[5]``, ``sg13g2_IOPadIn``
+   24, south, ``u_pad_adc_lo_6``, ``adc_lo[6]``, ``sg13g2_IOPadIn``
+   25, south, ``u_pad_adc_lo_7``, ``adc_lo[7]``, ``sg13g2_IOPadIn``
+   26, south, ``u_pad_adc_lo_8``, ``adc_lo[8]``, ``sg13g2_IOPadIn``
+   27, south, ``u_pad_adc_lo_9``, ``adc_lo[9]``, ``sg13g2_IOPadIn``
+   28, south, ``u_pad_adc_lo_10``, ``adc_lo[10]``, ``sg13g2_IOPadIn``
+   29, south, ``u_pad_adc_lo_11``, ``adc_lo[11]``, ``sg13g2_IOPadIn``
+   30, south, ``u_pad_iovdd_s``, IOVDD, ``sg13g2_IOPadIOVdd``
+   31, south, ``u_pad_vdd_s``, VDD, ``sg13g2_IOPadVdd``
+   32, south, ``u_pad_vss_s``, VSS, ``sg13g2_IOPadVss``
+   33, south, ``u_pad_iovss_s``, IOVSS, ``sg13g2_IOPadIOVss``
+   34, south, ``u_pad_vdd_s2``, VDD, ``sg13g2_IOPadVdd``
+   35, south, ``u_pad_vss_s2``, VSS, ``sg13g2_IOPadVss``
+   36, east, ``u_pad_vdd_e``, VDD, ``sg13g2_IOPadVdd``
+   37, east, ``u_pad_vss_e``, VSS, ``sg13g2_IOPadVss``
+   38, east, ``u_pad_spi_sclk``, ``spi_sclk``, ``sg13g2_IOPadIn``
+   39, east, ``u_pad_spi_cs_n``, ``spi_cs_n``, ``sg13g2_IOPadIn``
+   40, east, ``u_pad_spi_mosi``, ``spi_mosi``, ``sg13g2_IOPadIn``
+   41, east, ``u_pad_port_ready``, ``port_ready``, ``sg13g2_IOPadIn``
+   42, east, ``u_pad_port_valid``, ``port_valid``, ``sg13g2_IOPadOut30mA``
+   43, east, ``u_pad_port_data_0``, ``port_data[0]``, ``sg13g2_IOPadOut30mA``
+   44, east, ``u_pad_port_data_1``, ``port_data[1]``, ``sg13g2_IOPadOut30mA``
+   45, east, ``u_pad_port_data_2``, ``port_data[2]``, ``sg13g2_IOPadOut30mA``
+   46, east, ``u_pad_port_data_3``, ``port_data[3]``, ``sg13g2_IOPadOut30mA``
+   47, east, ``u_pad_port_clk``, ``port_clk``, ``sg13g2_IOPadOut30mA``
+   48, east, ``u_pad_port_data_4``, ``port_data[4]``, ``sg13g2_IOPadOut30mA``
+   49, east, ``u_pad_port_data_5``, ``port_data[5]``, ``sg13g2_IOPadOut30mA``
+   50, east, ``u_pad_port_data_6``, ``port_data[6]``, ``sg13g2_IOPadOut30mA``
+   51, east, ``u_pad_port_data_7``, ``port_data[7]``, ``sg13g2_IOPadOut30mA``
+   52, east, ``u_pad_spi_miso``, ``spi_miso``, ``sg13g2_IOPadOut16mA``
+   53, east, ``u_pad_irq``, ``irq``, ``sg13g2_IOPadOut4mA``
+   54, east, ``u_pad_iovdd_e``, IOVDD, ``sg13g2_IOPadIOVdd``
+   55, east, ``u_pad_iovss_e``, IOVSS, ``sg13g2_IOPadIOVss``
+   56, north, ``u_pad_iovss_n``, IOVSS, ``sg13g2_IOPadIOVss``
+   57, north, ``u_pad_iovdd_n``, IOVDD, ``sg13g2_IOPadIOVdd``
+   58, north, ``u_pad_ref_flag``, ``ref_flag``, ``sg13g2_IOPadIn``
+   59, north, ``u_pad_point_sync``, ``point_sync``, ``sg13g2_IOPadIn``
+   60, north, ``u_pad_rst_n``, ``rst_n``, ``sg13g2_IOPadIn``
+   61, north, ``u_pad_vss_n``, VSS, ``sg13g2_IOPadVss``
+   62, north, ``u_pad_clk_core``, ``clk_core``, ``sg13g2_IOPadIn``
+   63, north, ``u_pad_vdd_n``, VDD, ``sg13g2_IOPadVdd``
+   64, north, ``u_pad_scan_en``, ``scan_en``, ``sg13g2_IOPadIn``
+   65, north, ``u_pad_test_mode``, ``test_mode``, ``sg13g2_IOPadIn``

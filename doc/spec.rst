@@ -1,0 +1,1252 @@
+=========================
+Muslin-PRP specification
+=========================
+
+Muslin-PRP is the range processor of a phase-shift laser scanner. It takes the
+high-gain and low-gain outputs of the scanner's dual-gain receiver, two 12-bit
+ADC channels at 50 MS/s on one forwarded clock, and correlates every sample with
+``NUM_TONES`` local tones (three in this chip, four or five allowed by the
+parameter). At the end of each point it measures the phase and amplitude of
+every tone in both channels, keeps the channel that did not saturate,
+subtracts the phase of the internal reference path taken during mirror
+flyback, removes the receiver's range walk and unwraps the tones into a 24-bit
+range. Every point leaves as a
+64-bit record through a buffer of 1,024 records and an 8-bit source-synchronous
+port to the scanner's controller FPGA. A SPI slave holds the configuration,
+loads the range-walk tables and starts the memory BIST.
+
+The chip is a single flat level in IHP SG13G2, built from the kit's standard
+cells, SRAMs and I/O pads, with a seal ring and fill. Its first synthesis
+gave 34,608 cells, the 65 pads and eight SRAMs included. Requirements
+are taken from the Muslin-PRP hand-off sheet. Pins, registers, the record
+format and every collision between requests are specified in the Muslin-PRP
+interface specification, which is part of this specification.
+
+Names
+=====
+
+The sign-off limits and the testbench use the following names, which are fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Name
+   * - Sign-off level
+     - ``muslin``
+   * - Top module, core module
+     - ``muslin_chip`` (pads and core), ``muslin_core``
+   * - Modes
+     - ``func``, ``shift``, ``bist``
+   * - Clocks
+     - ``clk_core``, ``adc_clk``, ``spi_sclk``, ``port_clk`` (generated),
+       ``scan_clk`` (shift mode only)
+   * - Pin prefixes and single pins
+     - ``adc_``, ``port_``, ``spi_``, and ``clk_core``, ``rst_n``,
+       ``point_sync``, ``ref_flag``, ``test_mode``, ``scan_en``, ``irq``
+   * - Sizing parameter
+     - ``NUM_TONES`` (3 to 5, default 3), with ``NUM_MIXERS`` =
+       (``NUM_TONES`` + 1) / 2 complex mixers per channel
+   * - Throughput figures printed by the testbench
+     - ``FIGURE point_cycles`` (workload run), ``FIGURE sample_cycles``
+       (stress run)
+
+Data path and rates
+===================
+
+The capture registers take both channels on the rising edge of ``adc_clk`` and
+write each sample pair into an asynchronous FIFO. The core reads at most one
+pair every two ``clk_core`` cycles, which is 60 MS/s against the ADC's 50 MS/s,
+so the FIFO runs close to empty and never stops. A sample slot is two cycles
+long, and each complex mixer serves one tone in each of them. A channel
+therefore needs ``NUM_MIXERS`` complex mixers, which at three tones is two per
+channel, or eight real multipliers fed by four sine and cosine buses.
+
+A line begins at a rising edge of ``point_sync`` and holds ``LINE_POINTS``
+points of ``POINT_SAMPLES`` samples (50 to 4,096). At the last sample of a point
+the sums move to dump registers and the phase engine takes them over, while the
+correlator goes on with the next point. The engine copies the dump into its own
+input registers, vectors it with two iterative CORDIC units (one per channel,
+one iteration per cycle, 18 iterations per vector) and, in parallel, corrects
+and packs the previous point.
+
+.. list-table:: Rates
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Sample pairs read, FIFO never empty
+     - one pair per two cycles of 8.333 ns
+     - 2.0 cycles per pair
+   * - Sample pairs at the ADC rate
+     - 120 MHz / 50 MHz
+     - 2.4 cycles per pair
+   * - Point of 50 samples at the ADC rate
+     - 50 x 2.4 cycles
+     - 120 cycles (1 Mpt/s)
+   * - Point of 50 samples, FIFO never empty
+     - 50 x 2.0 cycles
+     - 100 cycles
+   * - Engine interval
+     - ``NUM_TONES`` x 18 CORDIC cycles plus loading
+     - 54, 72, 90 cycles plus loading at 3, 4, 5 tones, never above 100
+   * - Dump to reference cycle
+     - 18 x ``NUM_TONES`` + 45 cycles
+     - 99 cycles at 3 tones
+   * - Dump to record
+     - reference cycle, unwrap, record register
+     - 106 cycles at 3 tones
+   * - Record on the port
+     - 8 bytes, one per ``port_clk`` period of 2 cycles
+     - 16 cycles
+   * - Buffer fill while ``port_ready`` is low
+     - 1,024 records in the SRAMs and one in the serializer, at 1 Mpt/s
+     - 1.025 ms
+
+The rates follow the Muslin-PRP hand-off sheet, section Function. The engine
+must accept a new point every 100 cycles at every ``NUM_TONES`` from
+3 to 5, because that is the point length when the FIFO never runs empty. The
+workload run measures the point rate at the ADC rate and prints ``FIGURE
+point_cycles`` as the mean record interval in 120 MHz cycles over at least 50
+points, rounded to a whole cycle because records leave on port cycles (exactly
+1 Mpt/s gives 120.005 cycles of 8.333 ns). The sample rate needs a FIFO that
+never runs empty, which needs an ADC clock above 60 MHz. The workload run may
+not do that, because it gives the activity for power and no clock may run
+above its constrained rate there. The stress run therefore overdrives
+``adc_clk`` and prints ``FIGURE sample_cycles`` as the mean number of core cycles
+per pair consumed.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 20 12 38 16 14
+
+   * - Module
+     - Clock
+     - Function
+     - Cells, trial at 4 tones
+     - Plan estimate
+   * - ``adc_capture``
+     - adc_clk
+     - capture registers, flag synchronizers, FIFO write side
+     - 852
+     - 800
+   * - ``sample_fifo_read``
+     - clk_core
+     - FIFO read side, overrun detection
+     - 294
+     - with capture
+   * - ``tone_gen``, ``sine_table``
+     - clk_core
+     - phase accumulators, quarter-wave tables, per-channel output registers
+     - 3,457
+     - 4,500
+   * - ``correlator``
+     - clk_core
+     - mixers, accumulators, dump registers, saturation flags, framing
+     - 13,039
+     - 11,000
+   * - ``phase_engine``
+     - clk_core
+     - normalization, CORDIC, amplitude, range walk, gain, reference, unwrap,
+       record
+     - 17,138
+     - 8,000
+   * - ``point_buffer``, ``port_tx``
+     - clk_core
+     - record FIFO in two SRAMs, serializer, launch logic
+     - 614 (318 and 296)
+     - 1,200
+   * - ``spi_slave``, ``spi_core_side``, ``reg_bank``
+     - spi_sclk, clk_core
+     - SPI frames, registers, table access, interrupt
+     - 2,050 (358, 222 and 1,470)
+     - 3,500
+   * - ``mem_bist``
+     - clk_core
+     - March C- on every SRAM through its BIST port
+     - 529
+     - 1,500
+   * - ``clock_reset``
+     - all
+     - root clock gates, test clock muxes, reset synchronizers, ``port_clk``
+     - 46
+     - 300
+   * - wrappers
+     - all
+     - synchronizers, clock gates, clock muxes, SRAM output registers
+     - 358
+     -
+   * - ``muslin_core``
+     - clk_core
+     - glue between the units, scan output multiplexers
+     - 133
+     -
+   * - Total
+     -
+     -
+     - 38,510
+     - 30,800 (32,000 for the chip)
+
+The measured counts come from a trial synthesis at ``NUM_TONES`` 4 that kept
+the units apart (slow corner, registers kept). The chip itself is synthesized
+flat, which gives 37,772 cells at four tones. The plan's estimates are kept for
+comparison. The phase engine is about twice its estimate, mostly in registers.
+Its copy of the dump alone is 2 x ``NUM_TONES`` x 2 x 36 flops (576 at four
+tones), and the flags and configuration of each point are held in two banks,
+because the next dump arrives before the record of the last one leaves.
+
+``NUM_TONES`` is 3. The flat synthesis at the slow corner gave the counts
+below, pads and SRAMs included. Three tones come nearest the planned 32,000
+cells, and every count stays within the specification's 64,000. The RTL keeps
+the parameter, and the tone-count test builds the core at four and five tones.
+
+.. list-table:: Cells of the flat synthesis
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``NUM_TONES``
+     - Cells
+     - SRAMs
+   * - 3
+     - 34,608
+     - 8
+   * - 4
+     - 37,772
+     - 10
+   * - 5
+     - 45,403
+     - 12
+
+Synchronizers, clock gates and clock muxes stand behind the wrappers
+``sync_2ff``, ``clock_gate`` and ``clock_mux``, and the SRAMs behind
+``sram_512x16`` and ``sram_512x64``. The accumulators and the phase
+accumulators close their loop in one cycle (register, adder, register), and
+neither synthesis nor the flow may retime them.
+
+Data-path arithmetic
+====================
+
+This section defines the data path bit for bit. The reference model follows it,
+and the testbench compares the RTL's records with the model's. ``>>>`` is an
+arithmetic shift, ``>>`` a logical one, and ``mod 2^n`` keeps the low n bits.
+
+Capture and sample FIFO
+-----------------------
+
+``adc_hi`` and ``adc_lo`` are 12-bit two's complement values, and the codes
+12'h7FF and 12'h800 are full scale. Both are registered on the rising edge of
+``adc_clk`` and then pass a second register stage, while ``point_sync`` and
+``ref_flag`` pass through two-flop synchronizers clocked by ``adc_clk``. Both
+paths are two registers deep, so a sample pair and the flag values at the pins
+in the same ``adc_clk`` cycle share a FIFO word.
+
+.. list-table:: FIFO word
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 26
+     - ``gap``
+     - first word written after one or more pairs were dropped
+   * - 25
+     - ``sync_edge``
+     - ``point_sync`` was high with this sample and low with the one before,
+       or that edge fell on a dropped pair
+   * - 24
+     - ``ref``
+     - ``ref_flag`` with this sample
+   * - 23:12
+     - ``hi``
+     - ``adc_hi``
+   * - 11:0
+     - ``lo``
+     - ``adc_lo``
+
+The flags are synchronized in the ADC domain and travel with the samples
+because the FIFO's fill varies by a few words. A synchronizer in the core would
+attach a flag change to whatever sample the FIFO happened to deliver, which
+would move point boundaries and the reference test by a varying number of
+samples.
+
+The FIFO holds eight words, with Gray pointers crossing through two-flop
+synchronizers in both directions. The write side writes every pair unless the
+FIFO is full. A pair that finds it full is dropped, and the next word written
+carries ``gap`` = 1. If a dropped pair carried the rising edge of
+``point_sync``, ``sync_edge`` moves to that next word as well, so the line
+still starts. The read side reads a word at most every second
+``clk_core`` cycle, whenever the FIFO is not empty, inside and outside lines.
+It stops only while the data path is in reset.
+
+A word is seen as occupied by the write side from its write until the read
+pointer has crossed back. That is up to three core cycles for the write
+pointer to cross, up to two more until it is read, and up to three ``adc_clk``
+cycles for the read pointer to return, about 100 ns or five samples. Eight
+words therefore never fill while ``clk_core`` runs at its rate, and an overrun
+means that the core fell behind (the stress run provokes it on purpose).
+
+A dropped pair breaks the fixed phase between the local tones and the laser
+modulation, because the phase accumulators step once per pair read. The
+``gap`` mark tells the core exactly which sample follows the loss, so that the
+references can be invalidated as described under Overrun below.
+
+Tone generator
+--------------
+
+Each tone k has a 32-bit phase accumulator ``P[k]``, cleared by the data-path
+reset. It advances by ``TONE_FREQ[k]`` once for every pair read, after that
+pair's tone values have been formed. Pair n, counted from 0 after the data-path
+reset, is therefore mixed at phase ``n * TONE_FREQ[k] mod 2^32``. A new
+``TONE_FREQ`` value takes effect at the next step, and the accumulator continues
+from where it was.
+
+The accumulators step for every pair read, inside and outside lines, and they
+sit on the ungated clock. The laser modulation is derived from the ADC's time
+base, so a tone keeps a fixed phase to its modulation only if its accumulator
+steps for every sample. A stored reference then stays valid across an idle
+period of any length.
+
+The sine value is taken from a quarter-wave table.
+
+.. code-block:: text
+
+   idx     = P[k][31:22]                     10 bits
+   q       = idx[9:8],  a = idx[7:0]
+   QTAB[a] = round(2047 * sin(2*pi*(a + 0.5) / 1024)),  a = 0 to 255
+   sin     = QTAB[a]        when q = 0
+             QTAB[255 - a]  when q = 1
+             -QTAB[a]       when q = 2
+             -QTAB[255 - a] when q = 3
+   cos(idx) = sin((idx + 256) mod 1024)
+
+``round`` rounds half to even. Both outputs are 12-bit signed. Complex mixer m
+of each channel serves tone 2m in the first cycle of a sample slot and tone
+2m + 1 in the second. At an odd ``NUM_TONES`` the last mixer serves one tone.
+Each channel has its own copy of the sine and cosine output registers, placed
+beside its mixers, so that no bus spans both channels' multipliers.
+
+Correlator and framing
+----------------------
+
+For channel c (0 for high gain, 1 for low gain) and tone k, over the samples
+x of one point, the correlator forms
+
+.. code-block:: text
+
+   I[c][k] =   sum x_c[n] * cos_k[n]
+   Q[c][k] = - sum x_c[n] * sin_k[n]
+
+in 36-bit two's complement accumulators that wrap and never saturate. A sum of
+4,096 products of at most 2,048 x 2,047 stays below 2^35, so no legal point
+wraps. The products are 12 x 12 bits signed, with two pipeline stages.
+
+A line starts at the first sample with ``sync_edge`` = 1 while no line is
+active, and that sample is the first of point 0. The line holds
+``LINE_POINTS`` points of ``POINT_SAMPLES`` consecutive samples and ends after
+the last of them. The framing compares its counters with both registers at
+every sample, so they are written only while no line is active (interface
+specification, Registers). A ``sync_edge`` on a sample that belongs to a line
+is ignored and sets ``STATUS.SYNC_IGNORED``. Samples outside a line are read and discarded.
+The accumulators hold, while the phase accumulators still step.
+
+.. list-table:: Flags of each point
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Flag
+     - Set when
+   * - ``sat_hi``, ``sat_lo``
+     - a sample of that channel in the point was 12'h7FF or 12'h800
+   * - ``ref_all``
+     - ``ref`` = 1 on every sample of the point
+   * - ``ref_any``
+     - ``ref`` = 1 on at least one sample of the point
+   * - ``line_start``
+     - the point is point 0 of its line
+   * - ``gap_in_point``
+     - a word with ``gap`` = 1 was read inside the point
+   * - ``point_index``
+     - 16 bits, the point's number within its line, from 0
+   * - ``line_index``
+     - 4 bits, the line's number since the data-path reset, from 0, modulo 16
+
+At the last sample of a point the sums move to the dump registers in one cycle,
+and the accumulators restart with the next product, so no sample is lost.
+``dump_valid`` is a one-cycle pulse, and the dump registers hold their value
+until the next dump, at least 100 cycles later. A word with ``gap`` = 1 gives a
+one-cycle ``overrun`` pulse when it is read, inside or outside a line. The pulse
+sets ``STATUS.FIFO_OVERRUN`` and reaches the engine.
+
+Phase engine
+------------
+
+The engine processes every tone k of both gains g (0 high, 1 low) of each
+point. The steps below are exact.
+
+**Normalization.** The vector is shifted so that its larger component has at
+most 16 significant bits, then scaled by 4.
+
+.. code-block:: text
+
+   L     = bit length of (|I| OR |Q|)      0 when both are 0, |x| as 37-bit unsigned
+   shift = max(L - 16, 0)
+   x0    = (I >>> shift) << 2
+   y0    = (Q >>> shift) << 2              |x0|, |y0| <= 2^18, held in 22-bit signed
+
+**Pre-rotation.** If x0 < 0, both x0 and y0 are negated and z0 = 2^19.
+Otherwise z0 = 0. The angle z has 20 bits, one turn is 2^20, and it wraps.
+
+**Vectoring.** Eighteen iterations, i = 0 to 17, use
+``ATAN[i] = round(atan(2^-i) / (2*pi) * 2^20)``.
+
+.. code-block:: text
+
+   y >= 0:  x' = x + (y >>> i)   y' = y - (x >>> i)   z' = z + ATAN[i]
+   y <  0:  x' = x - (y >>> i)   y' = y + (x >>> i)   z' = z - ATAN[i]
+
+   ATAN = 131072 77376 40884 20753 10417 5213 2607 1304 652
+          326 163 81 41 20 10 5 3 1
+
+The results are ``phase16 = ((z + 8) >> 4) mod 2^16`` (one turn is 2^16) and
+``mag`` = x, which is non-negative and fits 22 bits. ``mag`` carries the CORDIC
+gain K = 1.646760258.
+
+**Amplitude.** The amplitude restores the normalization shift and divides by
+the point length through the register ``POINT_RECIP`` (24 bits unsigned).
+
+.. code-block:: text
+
+   amp16       = min(65535, (mag * POINT_RECIP) >> (36 - shift))
+   POINT_RECIP = round(2^39 / (1023.5 * 1.646760258 * POINT_SAMPLES))
+
+An echo of amplitude A (in ADC LSB) at a tone's frequency gives
+``|I + jQ|`` of about 1023.5 A N over N samples, and ``mag`` is about
+4 K ``|I + jQ|`` / 2^shift. With the register set as above, amp16 is then about
+32 A for every point length from 50 to 4,096 samples, and a full-scale echo
+(A = 2,047) reads 65,504, just below the clamp. The shift must be undone and the
+length divided out, because the raw sum grows 82 times from 50 to 4,096 samples
+and the normalized magnitude carries no scale at all. Either would place most
+echoes in one amplitude interval of the range-walk grid. ``POINT_RECIP`` is
+6,523,514 at 50 samples (its reset value) and 79,633 at 4,096.
+
+**Range walk.** Each tone and gain has its own table of 32 amplitude points by
+16 temperature points, which gives 31 by 15 intervals. The entry at address
+t * 32 + a is a signed 16-bit phase (one turn is 2^16). Amplitude grid points
+are 2,048 codes of amp16 apart, and temperature grid points 256 codes of the
+12-bit ``TEMPERATURE`` register. A value beyond the last grid point is clamped to
+it.
+
+.. code-block:: text
+
+   a_pt = amp16 >> 11                    0 to 31
+   a_i  = min(a_pt, 30)
+   fa   = 256 if a_pt >= 31 else amp16[10:3]
+   t_pt = TEMPERATURE >> 8               0 to 15
+   t_i  = min(t_pt, 14)
+   ft   = 256 if t_pt >= 15 else TEMPERATURE[7:0]
+
+   v00 = E(t_i, a_i)      v10 = E(t_i, a_i + 1)
+   v01 = E(t_i + 1, a_i)  v11 = E(t_i + 1, a_i + 1)
+   top  = v00 * (256 - fa) + v10 * fa
+   bot  = v01 * (256 - fa) + v11 * fa
+   walk = (top * (256 - ft) + bot * ft + 32768) >>> 16
+   c[g][k] = (phase16[g][k] - walk) mod 2^16
+
+Both gains of every tone are corrected, and the tables are read in parallel.
+The interval index and the clamp keep every corner inside its own table, so
+the top amplitude interval never reads the next temperature row and the top
+temperature interval never wraps to the coldest row.
+
+**Kept gain.** ``g_keep`` = 1 (low gain) if ``sat_hi`` is set, otherwise 0.
+
+**Reference.** A point is a reference point if ``ref_all`` is set and the point
+is not poisoned. For each gain g whose own channel did not saturate (``sat_hi``
+for g = 0, ``sat_lo`` for g = 1) a reference point stores ``REF[g][k]`` =
+``c[g][k]`` and sets ``VALID[g][k]``. A point with ``ref_any`` set and
+``ref_all`` clear is flagged ``ref_changed``. It is a measurement point and is
+never stored, since its phase mixes two optical paths.
+
+.. code-block:: text
+
+   measurement point:  m[k] = (c[g_keep][k] - (REF[g_keep][k] if VALID[g_keep][k] else 0)) mod 2^16
+   reference point:    m[k] = c[g_keep][k]
+   ref_ok = AND over k of VALID[g_keep][k], after this point's store
+
+**Overrun.** An ``overrun`` pulse clears every ``VALID`` bit. It also poisons
+the point being integrated (the one with ``gap_in_point``) and every point that
+has been dumped but has not reached its reference cycle, the cycle in which the
+engine stores references and fixes the record flags. That cycle comes
+18 x ``NUM_TONES`` + 45 cycles after the dump. A poisoned point never stores a
+reference, and an overrun in the reference cycle itself poisons the point. The
+reference model counts a point as in the engine for 50 sample pairs after its
+dump, so the test cases place their overruns where the two rules agree.
+A reference point still in the engine when samples are lost belongs to the
+phase relation before the loss, and storing it would give every later
+measurement a wrong reference flagged as valid. A ten-megahertz tone at 50 MS/s
+turns 72 degrees per lost sample. The data-path reset clears every ``VALID``
+bit too.
+
+**Unwrap.** Tones are ordered from k = 0, the lowest frequency, upward.
+``UNWRAP_SHIFT`` holds s_k for k = 1 to ``NUM_TONES`` - 1, where tone k runs
+at 2^s_k times the frequency of tone 0.
+
+.. code-block:: text
+
+   r = m[0] << 8                                 24 bits
+   for k = 1 to NUM_TONES - 1:
+       pred  = (r << s_k) mod 2^24
+       delta = signed24((m[k] << 8) - pred)
+       r     = (r + (delta >>> s_k)) mod 2^24
+   range = r
+
+**Record.** Each point gives one 64-bit record. It holds ``range``, bits 15:4 of
+``amp16`` for tone 0 of the kept gain, ``g_keep``, ``sat_hi``, ``sat_lo``, the
+reference-point flag, ``ref_ok``, ``ref_changed``, ``line_start``, the poisoned
+flag, ``line_index`` and ``point_index``. The bit positions and the byte order
+are given in the interface specification (Record format).
+
+The engine never waits for the buffer. A record that meets a full buffer is
+dropped whole, the stored records stay as they are, and ``point_index`` still
+advances. Stalling the engine would let new sums overwrite the dump registers,
+and overwriting the oldest record would replace records the controller has not
+read, possibly the one being sent. Dropping keeps every stored record intact,
+and the missing index shows the controller which point was lost.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 28 22
+
+   * - Instances
+     - Macro (wrapper)
+     - Use
+     - Access
+   * - 2 x ``NUM_TONES`` (6)
+     - ``RM_IHPSG13_1P_512x16_c2_bm_bist`` (``sram_512x16``), 236.8 x 191.34 um
+     - range-walk table of one tone and gain, address t * 32 + a
+     - engine reads, SPI reads and writes
+   * - 2
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (``sram_512x64``), 784.48 x 191.34 um
+     - point buffer, 1,024 records, bank chosen by address bit 9
+     - engine writes, serializer reads
+
+``A_BM`` and ``A_BIST_BM`` are tied to ones and ``A_DLY`` to one. The kit's
+Liberty gives a clock-to-output time at the slow corner of 6.25 ns for the
+512x16 macro and 6.42 ns for the 512x64 macro. After 0.25 ns of uncertainty
+and a 5% derate, 8.333 - 0.25 - 1.05 x 6.42 = 1.34 ns of the period remains
+(1.52 ns for the 512x16), which is enough for a flop's setup and little more.
+Every ``A_DOUT`` bit is therefore registered by a flop placed at the macro, with
+no logic in between, in functional and BIST use alike. A read has a latency of
+two cycles. The macro takes the address at the first edge, and the wrapper's
+register takes the data at the second. Collisions on a table or on the buffer
+are resolved as the interface specification states (Collisions).
+
+Clocks and crossings
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 12 46
+
+   * - Clock
+     - Source
+     - Period (ns)
+     - Registers
+   * - ``clk_core``
+     - pad ``clk_core``
+     - 8.333
+     - all core logic
+   * - ``adc_clk``
+     - pad ``adc_clk``, through ``clock_mux``
+     - 20
+     - capture registers, flag synchronizers, FIFO write side
+   * - ``spi_sclk``
+     - pad ``spi_sclk``, through ``clock_mux``
+     - 50
+     - SPI shift register, bit counter, holding register
+   * - ``port_clk``
+     - toggle flop on the falling edge of the ungated ``clk_core``
+     - 16.667
+     - none inside, forwarded on pad ``port_clk``
+   * - ``scan_clk``
+     - pad ``clk_core`` in shift mode
+     - 50
+     - every scan flop
+
+Every clock carries 0.25 ns of setup and 0.05 ns of hold uncertainty, and
+every path a 5% derate, early and late. Setup is signed off at the slow corner
+(1.08 V, 125 C) and hold at the slow and fast corners.
+
+Clock gates and idle
+--------------------
+
+The ``clk_core`` tree runs from its pad on a trunk to the middle of the core,
+where it splits into an ungated branch and five root clock gates
+(``clock_gate``, ``sg13g2_slgcp_1``, test enable from ``test_mode``). Each gate
+opens for its own unit's pending work, and every enable is formed on the
+ungated branch so that a closed gate can open again. Every gate is also open
+while its own domain is in reset, so that the registers below it see clock
+edges during the reset in simulation as in silicon. Synthesis may add
+register-level gates below the root gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Branch
+     - Registers
+     - Enabled while
+   * - ungated
+     - FIFO read side, phase accumulators, framing and control, ``port_clk``
+       toggle flop and launch phase, reset synchronizers, gate enables, SPI
+       request synchronizers, status
+     - always
+   * - ``clk_corr``
+     - tone output registers, sample registers at the mixers, mixers,
+       accumulators, dump registers
+     - a line is active, a sample is taken or still in the mixer pipeline
+   * - ``clk_engine``
+     - phase engine, table read registers
+     - a dump waits, the engine is busy, a table access is pending, or BIST
+       runs
+   * - ``clk_buf``
+     - point buffer, buffer read registers, serializer and port registers
+     - a record arrives, the buffer holds a record, the serializer is busy, or
+       BIST runs
+   * - ``clk_reg``
+     - configuration registers
+     - a register write is being made
+   * - ``clk_bist``
+     - memory BIST and the SRAMs' BIST clocks
+     - BIST is requested or running
+
+The chip is idle when no line is active, no dump waits or is in the engine, the
+buffer is empty and the serializer has sent its last byte. The correlator,
+engine and buffer gates are then closed. The ADC domain, the FIFO read side,
+the phase accumulators and ``port_clk`` keep running. The registers that feed
+the multipliers stand below the correlator gate, so the multipliers see no
+activity while the FIFO output changes.
+
+``port_clk`` is on the ungated branch and runs whenever the chip is out of
+reset, including idle periods and the data-path reset. Under a gate it would
+stop after each record (16 of 120 cycles at 1 Mpt/s). A receiver that moves a
+completed record on the next edge would then hold the last record of a line
+until the next line, and a receiver that locks a PLL to ``port_clk`` would lose
+lock.
+
+A gate enable leaves a flop at a leaf (at most 3.5 ns of insertion) and must
+reach the root gate, which sees the clock about 1.2 ns after the pad (pad and
+trunk). That leaves 8.333 - 0.25 - (3.5 - 1.2) = 5.8 ns for the enable logic
+and the gate's setup, before derate.
+
+Insertion delay
+---------------
+
+The ``clk_core`` insertion delay is limited to 3.5 ns from the pad
+(Muslin-PRP hand-off sheet, section Targets). The budget is split as follows, for both edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage
+     - Rising edge (ns)
+     - Falling edge to ``port_clk`` flop (ns)
+   * - Input pad (kit Liberty, slow)
+     - 0.4 (rise arc 0.13 to 0.37)
+     - 0.9 (fall arc 0.68 to 0.94)
+   * - Trunk to the core middle
+     - 0.8
+     - 0.8
+   * - Root gate
+     - 0.3
+     - none (ungated branch)
+   * - Below the gate or branch point
+     - 2.0
+     - at most 1.5
+   * - Total
+     - 3.5
+     - at most 3.2
+
+The pad figures hold for input transitions up to 0.6 ns. The toggle flop is
+tapped high in the ungated branch because the pad's fall arc would put it at
+3.8 to 4.0 ns on an ordinary leaf. The insertion-delay script measures both
+edges at every corner.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Crossing
+     - Method
+   * - Sample FIFO
+     - Gray pointers through two-flop synchronizers in both directions
+   * - ``point_sync``, ``ref_flag``
+     - two-flop synchronizers clocked by ``adc_clk``, carried through the FIFO
+   * - SPI read and write requests
+     - request toggle into ``clk_core`` and acknowledge toggle back, each
+       through two flops, with command, address and data held stable
+   * - SPI read data
+     - held stable in a core register from the acknowledge to the next
+       request, taken by the frame logic at the 16th edge without a
+       synchronizer
+   * - ``spi_cs_n``
+     - asynchronous reset of the frame logic, and a two-flop synchronizer
+       into ``clk_core``
+   * - Resets
+     - ``reset_sync`` in the ``clk_core`` and ``adc_clk`` domains,
+       asynchronous assertion and synchronous release
+   * - ``irq``
+     - registered level, asynchronous to the controller
+
+Every crossing path is bounded by a maximum delay and has no hold check.
+
+Interface timing
+================
+
+The budgets at the pins are listed in the interface specification (Pins). This
+section derives the margins behind them.
+
+ADC capture
+-----------
+
+The ADC data are valid from 9.0 ns after a rising edge of ``adc_clk`` at the
+pins to 1.0 ns after the next one (Muslin-PRP hand-off sheet, section I/O), a window of 12 ns around each capture edge.
+The data pass an input pad (0.13 to 0.37 ns rising, 0.68 to 0.94 ns falling at
+the slow corner), while the clock passes the same pad cell, ``clock_mux`` and a
+local tree. Setup has 20 - 9.0 - 0.94 - 0.25 = 9.8 ns left for wires, setup
+time and clock skew. Hold is the binding side. The clock path may exceed the
+data path by at most 1.0 - 0.05 = 0.95 ns less the flop's hold time, so the
+path from the ``adc_clk`` pad through the mux and tree must stay within about
+0.9 ns of the data pads' own delay. The capture registers and the FIFO write side therefore
+stand in one fence at the south-west corner beside ``adc_clk``, with a tree of
+one short level. Where hold still fails, delay cells on the data inputs take
+the difference out of the setup side. The sign-off also holds the capture
+registers within its port-skew limit of the mean clock arrival.
+
+Output port
+-----------
+
+``port_clk`` and the port data leave through the same pad cell
+(``IOPadOut30mA``) at the same 10 pF load. The port registers (``port_data``,
+``port_valid``) load only at the launch edge, which is the ``clk_core`` rising
+edge that starts the cycle in which ``port_clk`` falls. With ideal clocks and a
+``clk_core`` rising edge at the pad taken as 0 ns, the edges are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 62
+
+   * - Time (ns)
+     - ``clk_core`` edge
+     - Effect
+   * - 4.167
+     - falling
+     - ``port_clk`` rises (rise n)
+   * - 8.333
+     - rising
+     - launch edge, the port registers load
+   * - 12.500
+     - falling
+     - ``port_clk`` falls
+   * - 16.667
+     - rising
+     - no launch
+   * - 20.833
+     - falling
+     - ``port_clk`` rises (rise n + 1), the receiver takes the byte launched
+       at 8.333
+   * - 25.000
+     - rising
+     - next launch edge
+
+The data thus change 4.17 ns after a ``port_clk`` rise. The receiver needs them
+stable from 7.5 ns before a rise to 1.0 ns after it, so a change may fall from
+1.0 to 9.17 ns after each rise. The margins at the slow corner are spent as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - Hold side (ns)
+     - Setup side (ns)
+   * - Window edge to the nominal change
+     - 3.17
+     - 5.00
+   * - Uncertainty
+     - -0.05
+     - -0.25
+   * - Input pad fall arc for ``port_clk`` against rise arc for the data
+     - -0.55
+     - +0.55
+   * - Data pad falling (3.9 ns) against ``port_clk`` pad rising (4.1 ns)
+     - -0.20
+     - 0
+   * - Left for clock skew between the port registers and the toggle flop,
+       and for derate
+     - 2.37
+     - 5.30
+
+At the fast corner the pad arcs differ by 0.25 ns and the output pads by
+0.37 ns, which leaves 2.50 and 5.00 ns. In the clock-tree budget the port
+registers sit at leaves and the toggle flop high in the ungated branch, so the
+registers trail the flop by up to 0.8 ns of tree delay. That is taken from the setup
+side. The derate on the two paths, each about 8 ns long at the slow corner,
+takes up to 0.8 ns more. Both sides keep over 1.5 ns. The sign-off's timing in
+``func`` mode at the slow and fast corners reports the real slack.
+
+Timing analysis treats every ``clk_core`` rising edge as a launch and pairs the
+non-launch edge with a ``port_clk`` rise only 4.17 ns later. The paths to
+``port_data`` and ``port_valid`` therefore carry a two-cycle launch exception
+(setup 2 and hold 1, counted at the start clock). The exception holds because
+the port registers load only in launch cycles, which a testbench assertion
+checks in every run.
+
+Port ready
+----------
+
+The receiver changes ``port_ready`` only after ``port_clk`` rising edges. The
+value it holds between rise n and rise n + 1 decides whether the byte on the
+pins is taken at rise n + 1. The chip uses that value combinationally at the
+launch edge that follows rise n + 1 (25.0 ns in the table above), where it
+loads the next byte if the current one was taken or ``port_valid`` was low.
+``port_ready`` therefore has a budget relative to the ``port_clk`` rising edge
+at the pin, mirroring the output port, of 7.5 ns maximum and 1.0 ns minimum
+input delay.
+
+In real time, ``port_clk`` at the pin trails the internal falling edge by the
+toggle flop's clock path (at most 3.2 ns), its clock-to-output time and the
+output pad (4.1 ns), about 7.6 ns at the slow corner. The launch edge reaches
+the port registers up to 3.5 ns after the ``clk_core`` edge. The launch edge
+that uses ``port_ready`` thus comes 20.83 + 3.5 - 7.6, about 16.7 ns, after
+rise n at the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Check
+     - Budget (ns)
+   * - Setup at slow, from rise n to the launch edge
+     - 16.7
+   * - less input delay, pad fall arc, uncertainty
+     - 7.5 + 0.94 + 0.25
+   * - left for the enable logic, setup time, derate and hold repair
+     - 8.0
+   * - Hold at fast, from rise n + 1 to the launch edge (output pad 1.8 ns,
+       the two flops within 0.3 ns)
+     - about 2.5
+   * - less minimum input delay and pad rise arc
+     - 1.0 + 0.05
+   * - delay that hold repair must add to ``port_ready``
+     - about 1.5
+
+The hold repair's delay cells cost about twice as much at the slow corner,
+which the 8.0 ns of setup margin absorbs. In timing analysis the paths from
+``port_ready`` carry a setup multicycle of 3 and a hold multicycle of 1 at the
+end clock, because the value is used only at a launch edge, the third
+``clk_core`` edge after the ``port_clk`` edge that launched it. Every register
+that ``port_ready`` reaches loads only in launch cycles, which the same
+testbench assertion checks. The sign-off's timing in ``func`` mode reports the
+slack that is left.
+
+SPI
+---
+
+SPI runs in mode 0 with ``spi_sclk`` idle low, at most 20 MHz. The controller
+changes ``spi_mosi`` and ``spi_cs_n`` after falling edges of ``spi_sclk`` and
+the chip samples them on rising edges. The chip launches ``spi_miso`` on rising
+edges, one bit ahead, and the controller samples it on the next rising edge.
+Each side has 20 ns of the 50 ns period outside the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 22 30
+
+   * - Path
+     - Edges
+     - Time for the chip
+     - Spent on
+   * - ``spi_mosi``, ``spi_cs_n``
+     - controller's falling edge plus 0 to 20 ns, chip's next rising edge
+     - 25 - 20 = 5 ns, plus the ``spi_sclk`` clock path
+     - input pad (up to 0.94 ns), wire, setup, 0.25 ns uncertainty
+   * - ``spi_miso``
+     - chip's rising edge n, controller's rising edge n + 1 with 20 ns setup
+     - 50 - 20 = 30 ns
+     - clock pad and tree (about 1.5 ns), clock-to-output, ``IOPadOut16mA``
+       at 10 pF (4.0 to 4.3 ns at slow)
+   * - ``spi_miso`` hold
+     - chip's rising edge n + 1, controller's hold of 0 ns
+     - the whole path delay at fast
+     - clock pad, tree, flop and output pad (the pad alone 1.5 ns)
+
+A launch on the falling edge would give ``spi_miso`` 25 - 20 = 5 ns, less than
+the output pad alone needs with the clock pad and tree ahead of it. The
+rising-edge launch one bit ahead leaves about 24 ns.
+
+The frame logic (shift register and bit counter) is reset asynchronously while
+``spi_cs_n`` is high or ``rst_n`` is low, and leaves reset when ``spi_cs_n``
+falls while ``spi_sclk`` is still low. It has no synchronous-release
+synchronizer, because ``spi_sclk`` runs only inside frames and would spend the
+first two edges of a frame on the release, so the first write after a reset
+would be decoded two bits late at a wrong address. In test mode only ``rst_n``
+resets the frame logic, so that the scan chains can shift through it. The release must meet the
+flops' recovery time at the first rising edge. Its path is the input pad's fall
+arc (up to 0.94 ns), the reset net of some fifty flops and the recovery time,
+a few nanoseconds in all. The interface specification requires 25 ns from
+``spi_cs_n`` falling to the first rising edge (half a period at 20 MHz), and
+timing analysis checks the harder case of ``spi_cs_n`` 20 ns after a falling
+edge, 5 ns before the rising edge.
+
+At the 48th rising edge of a write the command and data are copied into a
+holding register and a request toggle flips. The holding register and the
+toggle are reset by ``rst_n`` alone, never by ``spi_cs_n``, and hold their
+value until the core acknowledges. ``spi_cs_n`` may rise 25 ns after the last
+edge, while the core needs up to three cycles to see the request and a table
+write may wait up to 100 cycles for the engine. A frame logic reset that
+reached the holding register would clear the data, and the toggle's return
+would look like a second request. A frame lasts at least 48 x 50 + 25 + 25 +
+100 = 2,550 ns, and a write completes within about 110 cycles (920 ns) of its
+last edge, so the holding register is always free when the next write arrives.
+
+A read request crosses at the 8th edge. The core needs up to three cycles for
+the synchronizer and one for the register read, about 35 ns, and the frame
+logic takes the data at the 16th edge, 400 ns after the request.
+
+Interrupt
+---------
+
+``irq`` is a registered level with no clock relation to the controller. It is
+timed with a bound of two ``clk_core`` periods (16.7 ns) from its register to
+the pin at 10 pF, which covers the ``IOPadOut4mA`` pad (8.6 ns at the slow
+corner).
+
+Floorplan
+=========
+
+The flow sizes the core from synthesis. It takes the standard-cell area of the
+synthesized netlist, adds a quarter for scan, the clock tree and repair, adds
+the SRAMs and divides by 53% utilization (Muslin-PRP hand-off sheet, section
+Floorplan). Utilization counts standard cells and SRAMs over the core area,
+without fill and decap. At three tones the chip has eight SRAMs: six range-walk
+tables, three in each column, and two buffer banks. The figures below are those
+that the floorplan step printed for the first synthesis at three tones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Standard cells at synthesis
+     - netlist of the first synthesis at three tones
+     - 530,534 um2
+   * - Standard cells after scan, clock tree and repair
+     - 1.25 x 530,534 um2
+     - 663,168 um2
+   * - SRAM area
+     - 6 x 236.8 x 191.34 + 2 x 784.48 x 191.34 um2
+     - 572,061 um2
+   * - Core area at 53%
+     - (663,168 + 572,061) / 0.53
+     - 2.331 mm2
+   * - Core
+     - square root (1,526.6 um), rounded up to whole sites of 0.48 um and
+       rows of 3.78 um
+     - 1,526.88 x 1,527.12 um
+   * - Die
+     - 1,527.12 + 2 x (70 core ring + 180 pads + 70 bond pads), rounded up
+     - 2,168 um square
+   * - Pad row on each edge
+     - 2,168 - 2 x (70 + 180) for the bond pads and corner cells
+     - 1,668 um
+
+The flow derives these sizes again from every synthesis. The die, core and
+utilization of the chip as built are measured on the routed layout by the
+utilization check (``make check-utilization``), and the outline with the seal
+ring by the seal-ring step of the GDS merge.
+
+Pad ring
+--------
+
+The ring holds 47 signal pads and 18 supply pads, all 80 um wide, and a bond
+pad of 70 by 70 um stands against the outer edge of every pad. Core supply
+uses five ``VDD`` and five ``VSS`` pads (a pair on each edge and a second pair
+on the east half of the south edge), and the I/O supply four ``IOVDD`` and four
+``IOVSS`` pads (a pair on each edge).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 12 12 12 22
+
+   * - Edge
+     - Signals
+     - Signal pads
+     - Supply pads
+     - Total
+     - Row used of 1,668 um
+   * - West
+     - ``adc_hi[11:0]``, ``adc_clk``, ``adc_lo[2:0]``
+     - 16
+     - 4
+     - 20
+     - 1,600
+   * - South
+     - ``adc_lo[11:3]``
+     - 9
+     - 6
+     - 15
+     - 1,200
+   * - East
+     - output port, SPI, ``irq``
+     - 16
+     - 4
+     - 20
+     - 1,600
+   * - North
+     - ``clk_core``, ``rst_n``, ``point_sync``, ``ref_flag``, ``test_mode``,
+       ``scan_en``
+     - 6
+     - 4
+     - 10
+     - 800
+
+The ADC pins follow the receiver board's order around the south-west corner.
+The west half of the south edge (834 um) takes the nine ADC pins, and the east
+half the six supply pads. On the east edge the supply pads and the slow pads
+(SPI and ``irq``) stand at the two ends, facing the buffer SRAMs, and the
+eleven port pads stand in the middle, facing the port logic, with ``port_clk``
+between ``port_data[3]`` and ``port_data[4]``. The pad order is given in the
+integration notes (Bonding table).
+
+Placement
+---------
+
+Data flow from west to east. The flow scales the plan's positions, which were
+set for a core of 1,590 um, to the core it derives. The coordinates below are
+core coordinates in um with the origin at the south-west corner, as placed for
+the first synthesis at three tones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Block
+     - Place
+   * - Capture registers, FIFO write side
+     - one fence at the south-west corner beside ``adc_clk``, sized from its
+       cells (215.5 um square)
+   * - Tone generator, correlator
+     - west part (x below 384), high-gain mixers north of the low-gain
+       mixers and the tone generator between them
+   * - High-gain range-walk SRAMs
+     - column of ``NUM_TONES``, turned 90 degrees (191.34 wide, 236.8 tall),
+       x 384 to 575, y 374 to 1,163, 40 um apart, pins facing east
+   * - Low-gain range-walk SRAMs
+     - same column at x 960 to 1,152, pins facing west
+   * - Phase engine
+     - between the columns, x 575 to 960, with ``mem_bist`` below it
+   * - Buffer SRAMs
+     - flat along the south and north core edges, 80 um from the east edge
+       at x 662 to 1,447 (y 0 to 191 and 1,334 to 1,526), pins facing inward
+   * - Point buffer, port, SPI, registers
+     - east band, x above 1,152, between the buffer SRAMs
+   * - ``clk_core`` pad
+     - north edge at about core x 634, between the high-gain column and the
+       north buffer SRAM
+
+A column of three turned SRAMs is 3 x 236.8 + 2 x 40 = 790 um tall, centred near
+the middle of the core's height. Every SRAM has a 40 um halo, and signals route on Metal2 to
+Metal5. The SRAMs block Metal1 to Metal4, so the channels next to them carry
+the wide buses.
+
+.. list-table:: Channels
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Channel
+     - Width
+     - Use
+   * - Gaps inside each column
+     - 2 x 40 um
+     - about 95 Metal3 tracks each (0.42 um pitch), plus Metal5
+   * - Over each turned SRAM
+     - 236.8 um
+     - about 560 Metal5 tracks, less the grid's via stacks
+   * - Above and below the high-gain column
+     - 364 and 374 um
+     - dump buses and control to the engine
+   * - Between the high-gain column and the north buffer SRAM
+     - 87 um
+     - ``clk_core`` trunk, north-south leg on Metal4
+   * - Between the low-gain column and the buffer SRAMs
+     - 171 um (north), 183 um (south)
+     - engine to buffer and registers
+   * - Inside the east core edge, beside the buffer SRAMs
+     - 80 um
+     - about 166 tracks on each of Metal2 and Metal4 for the pads at the
+       east ends
+
+The dump bus from the correlator to the engine is 2 x ``NUM_TONES`` x 2 x 36
+bits, 432 at three tones. The two gaps and Metal5 over the high-gain column
+give about 1,870 horizontal tracks on their own, and the channels above and
+below the column take the rest of the control and table wiring.
+
+Only the three-tone chip is laid out. The flow's macro step stacks
+``NUM_TONES`` SRAMs in each column at any tone count, and the flat placement of
+a fifth pair between the columns, which the plan gave for five tones, is not
+built.
+
+Power
+=====
+
+The grid is a core ring of TopMetal1 and TopMetal2 fed from the supply pads,
+with TopMetal1 stripes running vertically and TopMetal2 stripes horizontally
+across the core. The Metal1 rails are horizontal and reach TopMetal1 through via
+stacks where they cross it, because Metal5 is horizontal as well and would meet
+only the rail beneath it. The two flat buffer SRAMs take Metal5 straps across
+their vertical Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``). On the
+turned SRAMs those pins run east-west, so TopMetal1 stripes cross them and
+reach them through via stacks. Every net must cross every turned SRAM at least
+twice, so the stripes of each net are no more than 95 um apart (half the
+SRAM's 191 um width).
+
+Static IR drop may reach 2% per rail at 1.25 times the sustained 1 Mpt/s
+power (Muslin-PRP hand-off sheet, section Targets). Static drop scales with current, so at the
+workload's power, where the sign-off computes it, the limit is 2% / 1.25 =
+1.6%. The chip is one flat level, so the whole limit belongs to it.
+
+Decap cells are placed before detailed routing and must cover at least half of
+the filler area left after routing. The correlator, engine and buffer gates
+reopen together at a line start, and the decap supplies that current step.
+The decap script measures the share after routing.
+
+The standard-cell power in idle (ADC running, no point in progress) must stay
+at or below 15% of the power at 1 Mpt/s (Muslin-PRP hand-off sheet, section
+Targets). The root gates provide it, as
+described under Clock gates and idle. The idle-power script computes the ratio
+from the ``idle`` and ``workload`` runs on the final netlist.
+
+Spare cells
+===========
+
+A spare group holds a NAND2, a NOR2, two inverters, a MUX2, an AOI21 and two
+scan flops, with tie cells, about 205 um2 from the kit's cell sizes. Groups
+sit on a square grid of at most 200 um pitch, so every point of the core is
+within 200 / sqrt(2) = 141 um of a group, inside the 150 um limit. The placed
+three-tone core takes 8 x 8 = 64 groups on a 190.9 um grid (every point within
+135 um), 13,122 um2 or 2.0% of the 644,909 um2 of placed standard cells.
+A group that would fall in an SRAM or its halo is moved to the nearest legal
+place, never dropped (18 groups at three tones). Inputs are tied. The spare flops are clocked from
+``clk_core`` leaves with D, scan input and scan enable tied and reset inactive,
+and are left out of the scan chains by name. The spare-cell script checks the
+distance, the share and the ties on the routed design. Antenna violations are
+repaired after global routing, with diodes where needed.
+
+Test
+====
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Mode
+     - Clocks
+     - Held by case analysis
+   * - ``func``
+     - ``clk_core`` 8.333, ``adc_clk`` 20, ``spi_sclk`` 50, ``port_clk``
+       16.667 ns
+     - ``test_mode`` 0, ``scan_en`` 0, BIST enable 0
+   * - ``shift``
+     - ``scan_clk`` 50 ns on pad ``clk_core``, ``port_clk`` 100 ns
+     - ``test_mode`` 1, ``scan_en`` 1
+   * - ``bist``
+     - as ``func``
+     - ``test_mode`` 0, ``scan_en`` 0, BIST enable 1
+
+Eight scan chains of balanced length cover every functional flop. In test mode
+the ADC and SPI domains take ``clk_core`` through ``clock_mux``, the reset
+synchronizers are bypassed, the data-path soft reset is masked and the clock
+gates are forced open. Chain k starts on the capture flop of ``adc_hi[k]`` and
+leaves through a two-input multiplexer in front of the ``port_data[k]`` pad,
+which selects the chain while ``test_mode`` is 1 (k = 0 to 7). The falling-edge ``port_clk`` flop ends a chain, and no
+chain ends on the first stage of a synchronizer. Flops are swapped for scan
+flops after the floorplan and stitched by location after global placement.
+The chain lengths follow from the flop count of synthesis and are reported by
+the stitch step, 655 flops in each chain (5,240 in all) for the first
+synthesis at three tones.
+
+Shift runs at 20 MHz. The tester changes inputs 0 to 20 ns after a falling
+edge of ``scan_clk`` and strobes outputs 10 ns before the next rising edge.
+The chain that ends on the falling-edge ``port_clk`` flop launches at the
+falling edge, 25 ns before the rising edge, and its clock path, flop and
+``IOPadOut30mA`` pad (4.4 ns at 10 pF) need more than the 5 ns that a 20 ns
+strobe would leave. A shift simulation through every chain and a four-state
+simulation, in which no control output is unknown after reset, cover the
+structure.
+
+The memory BIST runs one pass of March C- (ten operations on each of 512
+words) at 120 MHz on all SRAMs at once through their BIST ports, in about
+5,134 cycles (43 us). Its two data backgrounds are the all-zero and all-one
+words. It is started and read through the
+``BIST`` register, which gives a pass or fail flag for each SRAM. The data path
+is held in reset while BIST runs, and the contents of every table and of the
+buffer are lost. The ``bist`` run checks it on RTL, and the BIST simulation is
+repeated on the final netlist.
+
+Targets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 32 38
+
+   * - Target
+     - Value
+     - Measured by
+   * - Synthesized cells
+     - 64,000 at most (32,000 planned, 34,608 at the first synthesis)
+     - sign-off
+   * - Point rate
+     - at most 120 cycles per point at 1 Mpt/s
+     - workload run, ``FIGURE point_cycles``
+   * - Sample rate
+     - at most 2.0 cycles per pair
+     - stress run, ``FIGURE sample_cycles``
+   * - Engine interval
+     - at most 100 cycles at ``NUM_TONES`` 3 to 5
+     - ``stress`` run at 3 tones, tone-count test at 4 and 5
+   * - ``clk_core`` insertion delay
+     - 3.5 ns or less, both edges, every corner
+     - insertion-delay script
+   * - Idle standard-cell power
+     - 15% or less of the 1 Mpt/s power
+     - idle-power script, ``idle`` and ``workload`` runs on the final netlist
+   * - Static IR drop
+     - 1.6% at load (2% at 1.25 times load)
+     - sign-off
+   * - Decap
+     - at least half of the filler area after routing
+     - decap script
+   * - Spare cells
+     - every instance within 150 um of a group, about 2% of cell area
+     - spare-cell script
+   * - Utilization
+     - 53%
+     - utilization script
+   * - Antennas, DRC, LVS
+     - no violation on the filled GDS with seal ring
+     - sign-off
