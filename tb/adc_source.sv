@@ -19,7 +19,8 @@ module adc_source #(
   int burst_first = 0;
   int burst_last = 0;
 
-  // stimulus line: [25] ref_flag, [24] point_sync, [23:12] adc_hi, [11:0] adc_lo
+  // stimulus line: [26] captured after a cycle of burst_period, [25] ref_flag, [24] point_sync,
+  // [23:12] adc_hi, [11:0] adc_lo
   logic [31:0] stimulus [0:WORDS-1];
   int play_next = 0;
   int play_end = 0;
@@ -91,7 +92,11 @@ module adc_source #(
       adc_clk = 1'b1;
       edges++;
       last_edge = $realtime;
-      cycle = (play_next >= burst_first && play_next < burst_last) ? burst_period : period;
+      cycle = period;
+      if (play_next >= burst_first && play_next < burst_last)
+        cycle = burst_period;
+      if (play_next < play_end && stimulus[play_next][26])
+        cycle = burst_period;
       #(data_delay);
       next_word();
       #(cycle / 2.0 - data_delay);

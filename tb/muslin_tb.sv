@@ -153,6 +153,17 @@ module muslin_tb;
     spi.read(address, data);
   endtask
 
+  // a read whose request, at the 8th spi_sclk edge, falls at the given time
+  task automatic read_at(input bit [6:0] address, input realtime request, output bit [31:0] data);
+    realtime lead;
+
+    lead = spi.select_setup + 7.0 * 2.0 * spi.half_period;
+    if ($realtime > request - lead)
+      fail($sformatf("read of register 0x%02h due at %0t could not start in time", address, request));
+    #(request - lead - $realtime);
+    spi.read(address, data);
+  endtask
+
   task automatic expect_reg(input bit [6:0] address, input bit [31:0] mask, input bit [31:0] value,
                             input string what);
     bit [31:0] data;
@@ -587,6 +598,10 @@ module muslin_tb;
       @(posedge adc_clk);
     expect_reg(STATUS, SYNC_IGNORED, SYNC_IGNORED, "saturation: STATUS after point_sync inside a line");
     finish_scenario();
+
+    // points next to an unwrap wrap, where the lower tones' phases decide the range interval
+    chip_reset(200.0);
+    run_scenario("unwrap_margin");
   endtask
 
   // stimulus line of the given rising edge of point_sync, counted from 0
@@ -680,6 +695,7 @@ module muslin_tb;
     expect_reg(REF_VALID, 32'hFFFF_FFFF, 32'h0, "REF_VALID after reset");
     expect_reg(SCRATCH, 32'hFFFF_FFFF, 32'h0, "SCRATCH after reset");
     expect_reg(TABLE_ADDR, 32'hFFFF_FFFF, 32'h0, "TABLE_ADDR after reset");
+    expect_reg(TABLE_DATA, 32'hFFFF_FFFF, 32'h0, "TABLE_DATA after reset");
 
     // every bit of the scratch register both ways
     pattern = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h8000_0001};
@@ -799,7 +815,7 @@ module muslin_tb;
     expect_reg(BIST, 32'h7 | srams, 32'h0, "BIST before a run");
     reg_write(BIST, 32'h1);
     data_path_reset = 1'b1;
-    start = $realtime;
+    start = spi.last_edge_time;
     reg_read(BIST, data);
     if (data[0] !== 1'b1)
       fail($sformatf("BIST read 0x%08h at %0t just after the start, BUSY expected", data, $realtime));
@@ -813,14 +829,20 @@ module muslin_tb;
     reg_read(BIST, data);
     if (data[0] !== 1'b1)
       fail($sformatf("BIST read 0x%08h at %0t, ended before the table accesses had been checked", data, $realtime));
-    while (data[0] === 1'b1) begin
-      if ($realtime - start > 500.0e3)
-        fail($sformatf("BIST still busy at %0t", $realtime));
-      cycles(300);
-      reg_read(BIST, data);
-    end
+
+    // each SRAM port takes one access per cycle, so ten operations on each of 512 words keep BIST
+    // busy for at least 5,120 cycles after the write, and the whole run takes about 5,134. The
+    // second read is the first that the frame timing allows after the first.
+    read_at(BIST, start + 5110.0 * core_period, data);
+    if (data[0] !== 1'b1)
+      fail($sformatf("BIST read 0x%08h with the request 5110 cycles after the start at %0t, too soon to end after ten operations on each of 512 words",
+                     data, start));
+    read_at(BIST, start + 5450.0 * core_period, data);
+    if (data[1:0] !== 2'b10)
+      fail($sformatf("BIST read 0x%08h with the request 5450 cycles after the start at %0t, DONE expected", data,
+                     start));
     data_path_reset = 1'b0;
-    $display("bist: done after about %0.1f us, BIST 0x%08h", ($realtime - start) / 1000.0, data);
+    $display("bist: BIST 0x%08h busy at 5110 cycles after the start, done at 5450", data);
     if (data[2:0] !== 3'b110 || (data & srams) !== 0)
       fail($sformatf("BIST read 0x%08h at %0t, expected DONE and PASS with no SRAM failing", data, $realtime));
     run_scenario("ref_flag_fall");
@@ -980,7 +1002,8 @@ module muslin_tb;
     end
   endtask
 
-  // a FIFO overrun inside a point clears every VALID bit and poisons the point
+  // a FIFO overrun inside a point clears every VALID bit and poisons the point, then overruns on
+  // either side of a reference cycle
   task automatic run_overrun();
     start_chip();
     receiver.ready_mode = receiver.RANDOM;
@@ -997,6 +1020,43 @@ module muslin_tb;
     if (irq !== 1'b1)
       fail($sformatf("overrun: irq %b at %0t with FIFO_OVERRUN", irq, $realtime));
     finish_scenario();
+
+    chip_reset(200.0);
+    load_scenario("overrun_timing");
+    reg_write(IRQ_ENABLE, 32'hF);
+    adc.burst_first = 0;
+    adc.burst_last = 0;
+    start_scenario(0, lines);
+    finish_scenario();
+    check_timed_points();
+  endtask
+
+  // each of these reference points meets an overrun a little later than the one before. An overrun
+  // up to the point's reference cycle poisons it, a later one leaves the record as stored, and the
+  // series must show both, so that one overrun falls just after the reference cycle.
+  task automatic check_timed_points();
+    bit [63:0] record;
+    string pattern;
+    bit poisoned;
+
+    pattern = "";
+    poisoned = 1'b0;
+    for (int i = info[12]; i < info[12] + info[13]; i++) begin
+      record = receiver.records[i];
+      case ({record[20], record[24], record[23]})
+        3'b100: poisoned = 1'b1;
+        3'b011: poisoned = 1'b0;
+        default:
+          fail($sformatf("%s: record %0d has overrun %b reference %b ref_ok %b, neither a poisoned point nor a stored reference",
+                         scenario, i, record[20], record[24], record[23]));
+      endcase
+      pattern = {pattern, poisoned ? "p" : "-"};
+      if (i == info[12] && !poisoned)
+        fail($sformatf("%s: the earliest overrun did not poison its point (%s)", scenario, pattern));
+    end
+    $display("%s: points poisoned by the overruns, from the earliest: %s", scenario, pattern);
+    if (poisoned)
+      fail($sformatf("%s: the latest overrun still poisoned its point (%s)", scenario, pattern));
   endtask
 
 endmodule

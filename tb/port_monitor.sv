@@ -33,13 +33,34 @@ module port_monitor (
     end
   endtask
 
-  always @(posedge port_clk) begin
-    last_rise = $realtime;
-    rises++;
+  // times of the last two clk_core rising edges
+  realtime core_rises [2] = '{-1.0, -1.0};
+  bit first_rise_due = 1'b0;
+
+  always @(posedge clk_core) begin
+    core_rises[0] = core_rises[1];
+    core_rises[1] = $realtime;
   end
+
+  always @(negedge rst_n)
+    first_rise_due = 1'b1;
 
   always @(posedge rst_n)
     reset_release = $realtime;
+
+  // port_clk is held low until the core domain leaves reset, two clk_core edges after rst_n rises
+  always @(posedge port_clk) begin
+    last_rise = $realtime;
+    rises++;
+    if (first_rise_due && rst_n !== 1'b1)
+      fail($sformatf("port_clk rose at %0t with rst_n low", $realtime));
+    if (first_rise_due) begin
+      first_rise_due = 1'b0;
+      if (core_rises[0] < reset_release)
+        fail($sformatf("port_clk rose at %0t, before the second clk_core rising edge after rst_n rose at %0t",
+                       $realtime, reset_release));
+    end
+  end
 
   // port registers move only in the clk_core cycle that follows a port_clk rise, inside the receiver's window
   always @(port_data or port_valid) begin

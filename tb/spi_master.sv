@@ -14,6 +14,7 @@ module spi_master (
 
   int frames = 0;
   event last_edge;
+  realtime last_edge_time;
   int miso_x_bits = 0;
   int miso_stray_bits = 0;
 
@@ -48,8 +49,10 @@ module spi_master (
       if ((edge_number <= 16 || edge_number > 48 || write) && spi_miso !== 1'b0)
         miso_stray_bits++;
       spi_sclk = 1'b1;
-      if (edge_number == edges)
+      if (edge_number == edges) begin
+        last_edge_time = $realtime;
         -> last_edge;
+      end
       #(half_period);
       spi_sclk = 1'b0;
       spi_mosi = (edge_number < 48) ? shift[47 - edge_number] : 1'b0;
