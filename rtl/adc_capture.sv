@@ -1,6 +1,7 @@
 module adc_capture (
   input  logic         adc_clk,
   input  logic         adc_rst_n,
+  input  logic         test_mode,
   input  logic [11:0]  adc_hi,
   input  logic [11:0]  adc_lo,
   input  logic         point_sync,
@@ -30,7 +31,11 @@ module adc_capture (
   logic                full;
   logic                write_en;
   logic [WordBits-1:0] word;
+
+  // every word has one driver, on its own gated clock
+  /* verilator lint_off MULTIDRIVEN */
   logic [WordBits-1:0] store [Depth];
+  /* verilator lint_on MULTIDRIVEN */
 
   // capture registers
   always_ff @(posedge adc_clk or negedge adc_rst_n) begin
@@ -111,12 +116,25 @@ module adc_capture (
     end
   end
 
-  // word storage, read by the core behind the synchronized write pointer
+  // word storage, read by the core behind the synchronized write pointer; each word
+  // has a clock gate that passes only the edge that writes it
   for (genvar i = 0; i < Depth; i++) begin : g_word
-    always_ff @(posedge adc_clk or negedge adc_rst_n) begin
+    logic write_word;
+    logic clk_word;
+
+    assign write_word = write_en && write_bin[2:0] == i[2:0];
+
+    clock_gate u_gate_word (
+      .clk         (adc_clk),
+      .enable      (write_word | ~adc_rst_n),
+      .test_enable (test_mode),
+      .gated_clk   (clk_word)
+    );
+
+    always_ff @(posedge clk_word or negedge adc_rst_n) begin
       if (!adc_rst_n) begin
         store[i] <= '0;
-      end else if (write_en && write_bin[2:0] == i[2:0]) begin
+      end else begin
         store[i] <= word;
       end
     end

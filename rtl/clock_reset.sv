@@ -21,6 +21,7 @@ module clock_reset (
   output logic clk_buf,
   output logic clk_reg,
   output logic clk_bist,
+  output logic corr_clock_on,
   output logic adc_clk_int,
   output logic spi_clk_int,
 
@@ -35,6 +36,7 @@ module clock_reset (
   logic dp_hold;
   logic dp_request_n;
   logic port_clk_q;
+  logic corr_gate_enable;
 
   assign clk_free = clk_core;
 
@@ -42,12 +44,17 @@ module clock_reset (
   // each gate also opens while its domain is in reset, because a simulation
   // that starts at zero sees no falling reset edge and a flop behind a closed
   // gate would keep its start value
+  assign corr_gate_enable = corr_enable | ~dp_rst_n;
+
   clock_gate u_gate_corr (
     .clk         (clk_core),
-    .enable      (corr_enable | ~dp_rst_n),
+    .enable      (corr_gate_enable),
     .test_enable (test_mode),
     .gated_clk   (clk_corr)
   );
+
+  // the tone tables take their phase only while this gate can pass an edge
+  assign corr_clock_on = corr_gate_enable | test_mode;
 
   // the table and buffer read registers also capture BIST reads
   clock_gate u_gate_engine (

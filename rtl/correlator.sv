@@ -4,6 +4,7 @@ module correlator #(
   input  logic                                clk_free,
   input  logic                                clk_corr,
   input  logic                                dp_rst_n,
+  input  logic                                test_mode,
   input  logic                                sample_valid,
   input  logic [11:0]                         sample_hi,
   input  logic [11:0]                         sample_lo,
@@ -34,6 +35,11 @@ module correlator #(
   localparam int NumMixers = (NUM_TONES + 1) / 2;
 
   logic        take;
+  logic        hold_load;
+  logic        stage_busy;
+  logic        clk_frame;
+  logic        clk_hold;
+  logic        clk_stage;
   logic        first_sample;
   logic        last_sample;
   logic        last_point;
@@ -77,13 +83,31 @@ module correlator #(
   assign last_sample = sample_count == point_samples - 13'd1;
   assign last_point = point_count == line_points - 16'd1 || line_points == 16'd0;
 
-  always_ff @(posedge clk_free or negedge dp_rst_n) begin
+  // the framing registers change only on a taken sample, and the held flags only on the
+  // last sample of a point, so each group has a clock gate of its own
+  assign hold_load = take & last_sample;
+
+  clock_gate u_gate_frame (
+    .clk         (clk_free),
+    .enable      (take | ~dp_rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (clk_frame)
+  );
+
+  clock_gate u_gate_hold (
+    .clk         (clk_free),
+    .enable      (hold_load | ~dp_rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (clk_hold)
+  );
+
+  always_ff @(posedge clk_frame or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       line_active <= 1'b0;
       sample_count <= '0;
       point_count <= '0;
       line_count <= '0;
-    end else if (take) begin
+    end else begin
       if (last_sample) begin
         sample_count <= '0;
       end else begin
@@ -121,14 +145,14 @@ module correlator #(
   assign point_ref_any = (run_ref_any & ~first_sample) | sample_ref;
   assign point_gap = (run_gap & ~first_sample) | sample_gap;
 
-  always_ff @(posedge clk_free or negedge dp_rst_n) begin
+  always_ff @(posedge clk_frame or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       run_sat_hi <= 1'b0;
       run_sat_lo <= 1'b0;
       run_ref_all <= 1'b0;
       run_ref_any <= 1'b0;
       run_gap <= 1'b0;
-    end else if (take) begin
+    end else begin
       run_sat_hi <= point_sat_hi;
       run_sat_lo <= point_sat_lo;
       run_ref_all <= point_ref_all;
@@ -138,7 +162,7 @@ module correlator #(
   end
 
   // flags wait here for the dump because the next point may start before it
-  always_ff @(posedge clk_free or negedge dp_rst_n) begin
+  always_ff @(posedge clk_hold or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       hold_sat_hi <= 1'b0;
       hold_sat_lo <= 1'b0;
@@ -148,7 +172,7 @@ module correlator #(
       hold_last_point <= 1'b0;
       hold_point_index <= '0;
       hold_line_index <= '0;
-    end else if (take && last_sample) begin
+    end else begin
       hold_sat_hi <= point_sat_hi;
       hold_sat_lo <= point_sat_lo;
       hold_ref_all <= point_ref_all;
@@ -162,8 +186,17 @@ module correlator #(
 
   // control pipeline
   // stage 1 loads the sample, stages 4 and 5 accumulate the first and second tone of each
-  // mixer, stage 6 dumps
-  always_ff @(posedge clk_free or negedge dp_rst_n) begin
+  // mixer, stage 6 dumps; the stages shift only while a sample is in them
+  assign stage_busy = take | (|take_stage) | (|first_stage) | (|last_stage);
+
+  clock_gate u_gate_stage (
+    .clk         (clk_free),
+    .enable      (stage_busy | ~dp_rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (clk_stage)
+  );
+
+  always_ff @(posedge clk_stage or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       take_stage <= '0;
       first_stage <= '0;

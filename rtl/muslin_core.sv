@@ -37,6 +37,7 @@ module muslin_core #(
   logic clk_buf;
   logic clk_reg;
   logic clk_bist;
+  logic corr_clock_on;
   logic adc_clk_int;
   logic spi_clk_int;
   logic core_rst_n;
@@ -163,6 +164,7 @@ module muslin_core #(
     .clk_buf        (clk_buf),
     .clk_reg        (clk_reg),
     .clk_bist       (clk_bist),
+    .corr_clock_on  (corr_clock_on),
     .adc_clk_int    (adc_clk_int),
     .spi_clk_int    (spi_clk_int),
     .core_rst_n     (core_rst_n),
@@ -176,6 +178,7 @@ module muslin_core #(
   adc_capture u_adc_capture (
     .adc_clk    (adc_clk_int),
     .adc_rst_n  (adc_rst_n),
+    .test_mode  (test_mode),
     .adc_hi     (adc_hi),
     .adc_lo     (adc_lo),
     .point_sync (point_sync),
@@ -188,6 +191,7 @@ module muslin_core #(
   sample_fifo_read u_sample_fifo_read (
     .clk_free         (clk_free),
     .dp_rst_n         (dp_rst_n),
+    .test_mode        (test_mode),
     .write_gray       (write_gray),
     .fifo_words       (fifo_words),
     .read_gray        (read_gray),
@@ -206,6 +210,8 @@ module muslin_core #(
     .clk_free     (clk_free),
     .clk_corr     (clk_corr),
     .dp_rst_n     (dp_rst_n),
+    .test_mode    (test_mode),
+    .table_enable (corr_clock_on),
     .sample_valid (sample_valid),
     .tone_freq    (tone_freq),
     .tone_cos     (tone_cos),
@@ -218,6 +224,7 @@ module muslin_core #(
     .clk_free         (clk_free),
     .clk_corr         (clk_corr),
     .dp_rst_n         (dp_rst_n),
+    .test_mode        (test_mode),
     .sample_valid     (sample_valid),
     .sample_hi        (sample_hi),
     .sample_lo        (sample_lo),
@@ -252,6 +259,7 @@ module muslin_core #(
     .clk_engine    (clk_engine),
     .clk_free      (clk_free),
     .dp_rst_n      (dp_rst_n),
+    .test_mode     (test_mode),
     .engine_busy   (engine_busy),
     .dump_valid    (dump_valid),
     .dump_i        (dump_i),
@@ -374,6 +382,7 @@ module muslin_core #(
   spi_core_side u_spi_core_side (
     .clk            (clk_free),
     .rst_n          (core_rst_n),
+    .test_mode      (test_mode),
     .spi_cs_n       (spi_cs_n),
     .request_toggle (request_toggle),
     .hold_command   (hold_command),
@@ -392,6 +401,7 @@ module muslin_core #(
     .clk             (clk_free),
     .clk_reg         (clk_reg),
     .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
     .reg_write       (reg_write),
     .reg_address     (reg_address),
     .reg_wdata       (reg_wdata),

@@ -4,6 +4,7 @@ module phase_engine #(
   input  logic                        clk_engine,
   input  logic                        clk_free,
   input  logic                        dp_rst_n,
+  input  logic                        test_mode,
   output logic                        engine_busy,
 
   input  logic                        dump_valid,
@@ -369,6 +370,7 @@ module phase_engine #(
     .clk_engine      (clk_engine),
     .clk_free        (clk_free),
     .rst_n           (dp_rst_n),
+    .test_mode       (test_mode),
     .strobe          (reference_cycle),
     .corrected       (corrected),
     .reference_point (reference_point),

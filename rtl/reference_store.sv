@@ -4,6 +4,7 @@ module reference_store #(
   input  logic                        clk_engine,
   input  logic                        clk_free,
   input  logic                        rst_n,
+  input  logic                        test_mode,
   input  logic                        strobe,
   input  logic [2*NUM_TONES*16-1:0]   corrected,
   input  logic                        reference_point,
@@ -23,6 +24,7 @@ module reference_store #(
   logic [Tables-1:0]      subtract;
   logic [NUM_TONES-1:0]   kept_valid_next;
   logic                   keep_low;
+  logic                   clk_valid;
 
   assign keep_low = sat_hi;
 
@@ -37,8 +39,16 @@ module reference_store #(
   end
 
   // valid bits run on the free clock so that an overrun clears them while
-  // the engine clock is stopped
-  always_ff @(posedge clk_free or negedge rst_n) begin
+  // the engine clock is stopped; they change only on an overrun or a strobe,
+  // so their own gate passes just those edges
+  clock_gate u_gate_valid (
+    .clk         (clk_free),
+    .enable      (overrun | strobe | ~rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (clk_valid)
+  );
+
+  always_ff @(posedge clk_valid or negedge rst_n) begin
     if (!rst_n) begin
       valid <= '0;
     end else begin

@@ -6,6 +6,7 @@ module reg_bank
   input  logic        clk,
   input  logic        clk_reg,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        reg_write,
   input  logic [6:0]  reg_address,
@@ -62,9 +63,15 @@ module reg_bank
   logic [3:0]  status_q;
   logic [3:0]  status_set;
   logic [3:0]  status_clear;
+  logic        irq_next;
+  logic        status_change;
+  logic        clk_status;
   logic        idle;
   logic [15:0] table_rdata_q;
   logic        table_rdata_valid_q;
+  logic        table_read_done;
+  logic        table_rdata_load;
+  logic        clk_table_rdata;
 
   logic        write_control;
   logic        write_line_points;
@@ -196,14 +203,25 @@ module reg_bank
 
   assign status_clear = write_status ? reg_wdata[3:0] : 4'd0;
   assign idle         = !line_active && !engine_busy && !port_busy && buffer_level == 11'd0;
+  assign irq_next     = |(status_q & irq_enable_q);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the status bits and irq are clocked only when an event, a clear or a new irq level is due
+  assign status_change = (|status_set) | write_status | (irq_next != irq);
+
+  clock_gate u_gate_status (
+    .clk         (clk),
+    .enable      (status_change | ~rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (clk_status)
+  );
+
+  always_ff @(posedge clk_status or negedge rst_n) begin
     if (!rst_n) begin
       status_q <= 4'd0;
       irq      <= 1'b0;
     end else begin
       status_q <= status_set | (status_q & ~status_clear);
-      irq      <= |(status_q & irq_enable_q);
+      irq      <= irq_next;
     end
   end
 
@@ -219,22 +237,40 @@ module reg_bank
   // table request, held until the engine acknowledges it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tbl_req             <= 1'b0;
-      table_rdata_q       <= 16'd0;
-      table_rdata_valid_q <= 1'b0;
+      tbl_req <= 1'b0;
     end else begin
       if (write_table_addr) begin
-        tbl_req             <= table_exists_addr;
-        table_rdata_q       <= 16'd0;
-        table_rdata_valid_q <= !table_exists_addr;
+        tbl_req <= table_exists_addr;
       end else if (write_table_data) begin
         tbl_req <= table_exists_data;
       end else if (tbl_req && tbl_ack) begin
         tbl_req <= 1'b0;
-        if (!tbl_write) begin
-          table_rdata_q       <= tbl_rdata;
-          table_rdata_valid_q <= 1'b1;
-        end
+      end
+    end
+  end
+
+  // table read data, cleared by an address write and loaded when a read is acknowledged
+  assign table_read_done  = !write_table_data && tbl_req && tbl_ack && !tbl_write;
+  assign table_rdata_load = write_table_addr || table_read_done;
+
+  clock_gate u_gate_table_rdata (
+    .clk         (clk),
+    .enable      (table_rdata_load | ~rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (clk_table_rdata)
+  );
+
+  always_ff @(posedge clk_table_rdata or negedge rst_n) begin
+    if (!rst_n) begin
+      table_rdata_q       <= 16'd0;
+      table_rdata_valid_q <= 1'b0;
+    end else begin
+      if (write_table_addr) begin
+        table_rdata_q       <= 16'd0;
+        table_rdata_valid_q <= !table_exists_addr;
+      end else begin
+        table_rdata_q       <= tbl_rdata;
+        table_rdata_valid_q <= 1'b1;
       end
     end
   end

@@ -1,6 +1,7 @@
 module spi_core_side (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        spi_cs_n,
 
   input  logic        request_toggle,
@@ -20,6 +21,10 @@ module spi_core_side (
   logic       cs_sync;
   logic       armed;
   logic       capture;
+  logic       request_new;
+  logic       read_load;
+  logic       clk_request;
+  logic       clk_read_data;
   logic [7:0] command_q;
 
   sync_2ff u_sync_request (
@@ -38,22 +43,35 @@ module spi_core_side (
     .q     (cs_sync)
   );
 
+  assign request_new = request_sync ^ request_seen;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       armed        <= 1'b0;
       request_seen <= 1'b0;
       capture      <= 1'b0;
-      command_q    <= 8'd0;
-      reg_wdata    <= 32'd0;
     end else begin
       armed        <= armed | cs_sync;
       request_seen <= request_sync;
-      capture      <= request_sync ^ request_seen;
+      capture      <= request_new;
+    end
+  end
 
-      if (request_sync ^ request_seen) begin
-        command_q <= hold_command;
-        reg_wdata <= hold_data;
-      end
+  // command and write data load only when a new request is seen
+  clock_gate u_gate_request (
+    .clk         (clk),
+    .enable      (request_new | ~rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (clk_request)
+  );
+
+  always_ff @(posedge clk_request or negedge rst_n) begin
+    if (!rst_n) begin
+      command_q <= 8'd0;
+      reg_wdata <= 32'd0;
+    end else begin
+      command_q <= hold_command;
+      reg_wdata <= hold_data;
     end
   end
 
@@ -63,7 +81,6 @@ module spi_core_side (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_write  <= 1'b0;
-      read_data  <= 32'd0;
       ack_toggle <= 1'b0;
     end else begin
       reg_write <= capture & armed & command_q[7];
@@ -71,10 +88,24 @@ module spi_core_side (
       if (capture) begin
         ack_toggle <= request_seen;
       end
+    end
+  end
 
-      if (capture && armed && !command_q[7]) begin
-        read_data <= reg_rdata;
-      end
+  // read data loads only for a performed read
+  assign read_load = capture & armed & ~command_q[7];
+
+  clock_gate u_gate_read_data (
+    .clk         (clk),
+    .enable      (read_load | ~rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (clk_read_data)
+  );
+
+  always_ff @(posedge clk_read_data or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= 32'd0;
+    end else begin
+      read_data <= reg_rdata;
     end
   end
 
