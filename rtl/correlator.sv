@@ -47,6 +47,8 @@ module correlator #(
   logic        sample_sat_lo;
   logic [12:0] sample_count;
   logic [15:0] point_count;
+  logic [12:0] point_limit;
+  logic [15:0] line_limit;
   logic [3:0]  line_count;
 
   logic        run_sat_hi;
@@ -80,8 +82,10 @@ module correlator #(
   // line and point framing
   assign take = sample_valid & (line_active | sample_sync_edge);
   assign first_sample = sample_count == 13'd0;
-  assign last_sample = sample_count == point_samples - 13'd1;
-  assign last_point = point_count == line_points - 16'd1 || line_points == 16'd0;
+  // lengths are taken at the start of each line and point, so that a register write
+  // during a line cannot leave a counter past its end
+  assign last_sample = sample_count == point_limit - 13'd1;
+  assign last_point = point_count == line_limit - 16'd1 || line_limit == 16'd0;
 
   // the framing registers change only on a taken sample, and the held flags only on the
   // last sample of a point, so each group has a clock gate of its own
@@ -107,7 +111,17 @@ module correlator #(
       sample_count <= '0;
       point_count <= '0;
       line_count <= '0;
+      point_limit <= 13'd50;
+      line_limit <= '0;
     end else begin
+      if (first_sample) begin
+        point_limit <= point_samples;
+      end
+
+      if (!line_active) begin
+        line_limit <= line_points;
+      end
+
       if (last_sample) begin
         sample_count <= '0;
       end else begin
