@@ -41,10 +41,10 @@ def table_surface(num_tones):
 
 
 class Scenario:
-    def __init__(self, name, num_tones=3, point_samples=50, line_points=8, temperature=1500):
+    def __init__(self, name, num_tones=3, point_samples=50, line_points=8, temperature=1500, steps=None):
         self.name = name
         self.num_tones = num_tones
-        self.steps = STEPS[num_tones]
+        self.steps = steps or STEPS[num_tones]
         self.config = registers.default_config(num_tones)
         self.config.update(
             TONE_FREQ=self.steps,
@@ -59,6 +59,7 @@ class Scenario:
         self.burst = (0, 0)
         self.masked_from = None
         self.timed_points = (0, 0)
+        self.events = []
         self.lines = 0
         self.seed = sum(map(ord, name))
 
@@ -90,7 +91,8 @@ def run(scenario, tables):
     results = []
     for start in range(CANDIDATES):
         words = words_from_pins(scenario.hi, scenario.lo, scenario.sync, scenario.ref, start, scenario.drops)
-        results.append(simulate(words, scenario.config, tables))
+        events = [(line - start, name, value) for line, name, value in scenario.events]
+        results.append(simulate(words, scenario.config, tables, events))
     counts = {len(result["records"]) for result in results}
     assert len(counts) == 1, (scenario.name, counts)
     assert len({result["status"] for result in results}) == 1, scenario.name
@@ -135,6 +137,9 @@ def write_case(scenario, tables, results):
             mask &= ~POISON_FLAGS
         masks.append("%016x" % mask)
     write_lines(base.with_name(scenario.name + "_mask.hex"), masks or ["0" * 16])
+    if scenario.events:
+        events = ["%04x%02x%08x" % (line, getattr(registers, name), value) for line, name, value in scenario.events]
+        write_lines(base.with_name(scenario.name + "_events.hex"), events)
 
     info = [
         len(scenario.hi),
@@ -151,6 +156,7 @@ def write_case(scenario, tables, results):
         scenario.lines,
         first_timed,
         timed_count,
+        len(scenario.events),
     ]
     write_lines(base.with_name(scenario.name + "_info.hex"), ["%08x" % value for value in info])
     return count
@@ -351,6 +357,53 @@ def unwrap_margin(rounds=12):
     return scenario
 
 
+def length_writes():
+    """LINE_POINTS and POINT_SAMPLES written inside lines, each below the count already reached,
+    then LINE_POINTS 0 and POINT_SAMPLES 0x2000 between lines. A write inside a line acts from
+    the next point or line, and every write is placed well inside a point, away from the sample
+    that takes it. POINT_RECIP stays at its 50-sample value, so the longer points read at least
+    twice their amplitude and clamp, and tone 0 steps by an odd multiple of 2^22, so that its
+    points use every entry of the quarter-wave table."""
+    steps = [17 << 22, 68 << 22, 272 << 22]
+    scenario = Scenario("length_writes", point_samples=100, line_points=5, temperature=2300, steps=steps)
+    scenario.config["POINT_RECIP"] = registers.point_recip(50)
+    levels = [1400.0, 150.0, 150.0]
+    # point lengths of each line, with (point, sample, register, value) written inside the line,
+    # then the idle samples after it, with (sample, register, value) written there
+    plan = [
+        ([100, 100, 50, 50, 50], [(1, 60, "POINT_SAMPLES", 50), (4, 25, "LINE_POINTS", 2)], 100, []),
+        ([50, 200], [(0, 20, "POINT_SAMPLES", 200), (1, 120, "LINE_POINTS", 3)], 260,
+         [(60, "LINE_POINTS", 0), (200, "POINT_SAMPLES", 0x2000)]),
+        ([50], [], 0, []),
+        ([50], [], 0, []),
+    ]
+    scenario.add(LEAD, levels, 30.0)
+    scenario.active = []
+    for lengths, writes, idle, idle_writes in plan:
+        for point, length in enumerate(lengths):
+            start = scenario.add(length, levels, 30.0 + 0.7 * len(scenario.active), sync=point == 0)
+            scenario.active.append((start, length))
+            scenario.events += [(start + sample, name, value) for index, sample, name, value in writes
+                                if index == point]
+        start = len(scenario.hi)
+        scenario.add(idle, levels, 30.0)
+        scenario.events += [(start + sample, name, value) for sample, name, value in idle_writes]
+    scenario.add(TAIL, levels, 30.0)
+    scenario.plan = [lengths for lengths, _, _, _ in plan]
+    # a SPI write frame and the pause after it take about 126 samples
+    lines = [line for line, _, _ in scenario.events]
+    assert all(later - earlier >= 130 for earlier, later in zip(lines, lines[1:])), lines
+    return scenario
+
+
+def table_addresses(index):
+    """Quarter-wave table addresses that the sine and cosine tables read for one phase index."""
+    addresses = set()
+    for entry in (index, (index + 256) & 1023):
+        addresses.add(255 - (entry & 0xFF) if entry & 0x100 else entry & 0xFF)
+    return addresses
+
+
 def tones(num_tones):
     scenario = Scenario("tones%d" % num_tones, num_tones=num_tones, line_points=4, temperature=3000)
     scenario.add(LEAD, 300.0, 25.0)
@@ -373,6 +426,7 @@ SCENARIOS = [
     overrun,
     overrun_timing,
     unwrap_margin,
+    length_writes,
     lambda: tones(4),
     lambda: tones(5),
 ]
@@ -418,6 +472,20 @@ def check(scenario, results):
                 assert max(value for value in reached if value < 0) >= -12000, (first, step, reached)
     if name == "reference_across_idle":
         assert all(f["ref_ok"] for f in flags)
+    if name == "length_writes":
+        lines = [(f["line_index"], f["point_index"]) for f in flags]
+        assert lines == [(line, point) for line, lengths in enumerate(scenario.plan) for point in range(len(lengths))]
+        lengths = [length for line in scenario.plan for length in line]
+        for start, result in enumerate(results):
+            ends = [point["dump_sample"] + start + 1 for point in result["points"]]
+            assert ends == [first + length for first, length in scenario.active], (start, ends)
+            clamped = [point["amplitudes"][0][0] == 0xFFFF for point in result["points"]]
+            assert clamped == [length > 50 for length in lengths], (start, clamped)
+            used = set()
+            for first, length in scenario.active:
+                for line in range(first, first + length):
+                    used |= table_addresses(((line - start) * scenario.steps[0] & 0xFFFFFFFF) >> 22)
+            assert len(used) == 256, (start, sorted(set(range(256)) - used))
     return flags
 
 

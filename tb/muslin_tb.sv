@@ -31,6 +31,7 @@ module muslin_tb;
   localparam int EXPECT_WORDS = 2048;
   localparam int MASK_WORDS = 128;
   localparam int WRITE_WORDS = 512;
+  localparam int EVENT_WORDS = 16;
 
   // pins
   logic clk_core = 1'b0;
@@ -110,6 +111,7 @@ module muslin_tb;
     .port_valid(port_valid),
     .spi_miso(spi_miso),
     .irq(irq),
+    .test_mode(test_mode),
     .data_path_reset(data_path_reset),
     .launch_check(launch_check)
   );
@@ -228,8 +230,11 @@ module muslin_tb;
   bit [63:0] expected [0:EXPECT_WORDS-1];
   bit [63:0] masks [0:MASK_WORDS-1];
   bit [31:0] info [0:15];
+  bit [55:0] events [0:EVENT_WORDS-1];
   int lines;
   int write_count;
+  int event_count;
+  bit events_done;
   int per_offset;
 
   // received record k is compared with expected record k + skipped of every live offset
@@ -257,12 +262,16 @@ module muslin_tb;
     lines = info[0];
     write_count = info[1];
     per_offset = info[2];
+    event_count = info[14];
+    if (event_count > 0)
+      $readmemh({base, "_events.hex"}, events);
+    events_done = (event_count == 0);
     if (info[3] != OFFSETS)
       fail($sformatf("%s: %0d start offsets in the expected records", name, info[3]));
     if (info[4] != num_tones)
       fail($sformatf("%s is written for NUM_TONES %0d, the chip has %0d", name, info[4], num_tones));
     if (lines > adc.WORDS || per_offset > MASK_WORDS || per_offset * OFFSETS > EXPECT_WORDS ||
-        write_count > WRITE_WORDS)
+        write_count > WRITE_WORDS || event_count > EVENT_WORDS)
       fail($sformatf("%s does not fit the bench's memories", name));
     if (writes[write_count - 1] != {8'h01, 32'h0} || writes[write_count - 2] != {8'h01, 32'h1})
       fail($sformatf("%s does not end its writes with CONTROL 1, 0", name));
@@ -292,6 +301,37 @@ module muslin_tb;
         adc.play(adc_first, adc_count);
       end
     join
+    if (event_count > 0)
+      fork
+        play_events();
+      join_none
+  endtask
+
+  // writes during the scenario, each with its last spi_sclk edge at the ADC line it names
+  task automatic play_events();
+    int due;
+    int lead;
+    int landed;
+
+    for (int i = 0; i < event_count; i++) begin
+      due = int'(events[i][55:40]);
+      lead = $rtoi((spi.select_setup + 47.0 * 2.0 * spi.half_period) / adc.period + 0.5);
+      if (adc.play_next > due - lead)
+        fail($sformatf("%s: write %0d due at ADC line %0d could not start in time (line %0d)", scenario, i, due,
+                       adc.play_next));
+      while (adc.play_next < due - lead)
+        @(posedge adc_clk);
+      fork
+        begin
+          @(spi.last_edge);
+          landed = adc.play_next;
+        end
+      join_none
+      reg_write(events[i][38:32], events[i][31:0]);
+      $display("%s: register 0x%02h written with 0x%08h at ADC line %0d, due at %0d", scenario, events[i][38:32],
+               events[i][31:0], landed, due);
+    end
+    events_done = 1'b1;
   endtask
 
   function automatic string describe(input bit [63:0] record);
@@ -416,6 +456,7 @@ module muslin_tb;
 
     wait_records(-1, 200.0e3 + 40.0 * lines * (expected_total / per_offset + 1));
     adc.wait_played();
+    wait (events_done);
     wait_status(IDLE | LINE_ACTIVE, IDLE, 200.0e3, {scenario, " idle at the end"});
     cycles(64);
     check_records();
@@ -578,6 +619,12 @@ module muslin_tb;
   task automatic run_long_point();
     start_chip();
     run_scenario("long_point");
+
+    // lengths written inside a line act from the next point or line, even below the count reached
+    chip_reset(200.0);
+    run_scenario("length_writes");
+    expect_reg(LINE_POINTS, 32'hFFFF_FFFF, 32'h0, "length_writes: LINE_POINTS 0 reads back as written");
+    expect_reg(POINT_SAMPLES, 32'hFFFF_FFFF, 32'd50, "length_writes: POINT_SAMPLES after a write of 0x2000");
   endtask
 
   // a saturated high-gain reference stores the low gain only
@@ -989,6 +1036,51 @@ module muslin_tb;
     join
     expect_reg(SCRATCH, 32'hFFFF_FFFF, 32'h0BAD_F00D, "SCRATCH in the first frame after data-path reset");
     finish_scenario();
+
+    check_test_mode();
+  endtask
+
+  // test mode bypasses the reset synchronizers, so the core leaves reset as rst_n rises and
+  // port_clk rises at the next falling clk_core edge, not after the synchronizers' two edges
+  task automatic check_test_mode();
+    realtime released;
+    realtime delay;
+    int rises;
+
+    scenario = "";
+    launch_check = 1'b0;
+    rst_n = 1'b0;
+    #(100.0);
+    test_mode = 1'b1;
+    #(100.0);
+    if (port_clk !== 1'b0 || port_valid !== 1'b0)
+      fail($sformatf("test mode: port_clk %b port_valid %b at %0t with rst_n low", port_clk, port_valid,
+                     $realtime));
+    @(posedge clk_core);
+    #(core_period / 4.0);
+    rst_n = 1'b1;
+    released = $realtime;
+    @(posedge port_clk);
+    delay = $realtime - released;
+    if (delay > core_period)
+      fail($sformatf("test mode: port_clk rose %0.3f ns after rst_n, later than the first falling clk_core edge",
+                     delay));
+    rises = monitor.rises;
+    cycles(32);
+    rises = monitor.rises - rises;
+    if (rises < 15 || rises > 17)
+      fail($sformatf("test mode: %0d port_clk rises in 32 clk_core cycles", rises));
+    if (port_valid !== 1'b0)
+      fail($sformatf("test mode: port_valid %b at %0t with no record", port_valid, $realtime));
+    $display("test mode: port_clk rose %0.3f ns after rst_n, %0d rises in 32 cycles", delay, rises);
+
+    rst_n = 1'b0;
+    #(100.0);
+    test_mode = 1'b0;
+    chip_reset(200.0);
+    check_id();
+    reg_write(SCRATCH, 32'h5EED_0001);
+    expect_reg(SCRATCH, 32'hFFFF_FFFF, 32'h5EED_0001, "SCRATCH after leaving test mode");
   endtask
 
   // the data-path reset acts at a launch edge, so the launch check stays on

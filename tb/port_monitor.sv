@@ -8,6 +8,7 @@ module port_monitor (
   input logic       port_valid,
   input logic       spi_miso,
   input logic       irq,
+  input logic       test_mode,
   input logic       data_path_reset,
   input logic       launch_check
 );
@@ -48,12 +49,15 @@ module port_monitor (
   always @(posedge rst_n)
     reset_release = $realtime;
 
-  // port_clk is held low until the core domain leaves reset, two clk_core edges after rst_n rises
+  // port_clk is held low until the core domain leaves reset, two clk_core edges after rst_n rises,
+  // or at once in test mode
   always @(posedge port_clk) begin
     last_rise = $realtime;
     rises++;
     if (first_rise_due && rst_n !== 1'b1)
       fail($sformatf("port_clk rose at %0t with rst_n low", $realtime));
+    if (first_rise_due && test_mode === 1'b1)
+      first_rise_due = 1'b0;
     if (first_rise_due) begin
       first_rise_due = 1'b0;
       if (core_rises[0] < reset_release)
