@@ -5,7 +5,8 @@ Design review
 The plan was reviewed against the Muslin-PRP hand-off sheet before design
 work, by working concrete cases through it and recomputing its budgets.
 Findings 1 to 11 come from that review and findings 12 to 16 from a second
-review of the same kind. Every finding is fixed in the design as built, and
+review of the same kind. Finding 17 came from the idle-power script on trial
+clock-tree databases. Every finding is fixed in the design as built, and
 each fix is part of the specification. A finding is serious where the design
 would give wrong results, hang or miss a target without the fix, and moderate
 where a check or a layout rule would fail. The last column names the testbench
@@ -58,12 +59,13 @@ run or the check that covers the fix.
        the fall of ``ref_flag``, or a clipped high-gain channel, could be
        stored as the reference.
      - serious
-     - Fixed. The phase accumulators step for every pair read, on the
-       ungated clock. Only a point with ``ref_flag`` high throughout is a
-       reference, a point that sees it change is flagged ``ref_changed`` and
-       never stored, and a gain is stored only if its channel did not
-       saturate. Reset and overrun clear the ``VALID`` bits, and a
-       measurement without a valid reference has ``ref_ok`` clear.
+     - Fixed. The phase accumulators step for every pair read, in idle as in a
+       line, behind clock gates that pass only their step edges. Only a point
+       with ``ref_flag`` high throughout is a reference, a point that sees it
+       change is flagged ``ref_changed`` and never stored, and a gain is stored
+       only if its channel did not saturate. Reset and overrun clear the
+       ``VALID`` bits, and a measurement without a valid reference has
+       ``ref_ok`` clear.
      - ``reference`` (reference line, idle of random length, measurement
        line, then ``ref_flag`` falling inside point 3 and rising inside
        point 8), ``saturation`` (``REF_VALID`` holds the low gain only after
@@ -227,6 +229,19 @@ run or the check that covers the fix.
        buffer and serializer stay gated.
      - ``idle`` (``port_clk`` rises counted through 3,000 samples without a
        point, no ``port_valid``), ``reference`` (last record out in idle)
+   * - 17
+     - With only the root gates, idle power was 19.5% of the workload power
+       against the 15% target (idle-power script on a clock-tree database
+       with placement parasitics). The sine and cosine tables followed the
+       phase accumulators in idle, and 345 flops on the ungated branch and
+       the 216 FIFO word flops were clocked every cycle.
+     - serious
+     - Fixed. Register groups on the ungated branch and every FIFO word stand
+       behind register-level clock gates enabled by their load conditions,
+       and the table index is held at 0 while the correlator gate is closed.
+       The same flow then gave 11.9%.
+     - idle-power script (``idle`` and ``workload`` runs on the final
+       netlist), ``idle``
 
 Testbench runs
 ==============
@@ -237,7 +252,8 @@ that the chip is idle and reads ``REF_VALID``, ``BUFFER_LEVEL``, ``STATUS`` and
 ``irq`` against the model. A port monitor in every run asserts that the port
 registers change only in launch cycles, that ``port_valid`` is low in every
 reset and that no control output is unknown after reset. The tone-count test
-is a separate testbench, built at ``NUM_TONES`` 4 and 5.
+is a separate testbench, built at ``NUM_TONES`` 4 and 5. Together the runs
+reach 100% line and branch coverage of the RTL, with no exclusion.
 
 .. list-table::
    :header-rows: 1
@@ -257,7 +273,11 @@ is a separate testbench, built at ``NUM_TONES`` 4 and 5.
        ``port_valid`` stays low and ``STATUS.IDLE`` is set. Gives the
        activity for idle power.
    * - ``long_point``
-     - one point of 4,096 samples.
+     - one point of 4,096 samples, then the ``length_writes`` case.
+       ``LINE_POINTS`` and ``POINT_SAMPLES`` are written inside lines and
+       between them, and each write takes effect only from the next line or
+       point, also where the new value is below the count already reached.
+       The case reads every sine-table entry and drives amp16 into its clamp.
    * - ``saturation``
      - each channel clipped in turn in reference and measurement lines,
        ``REF_VALID`` after a reference line with ``adc_hi`` clipped, and
@@ -280,7 +300,10 @@ is a separate testbench, built at ``NUM_TONES`` 4 and 5.
    * - ``resets``
      - a chip reset and a data-path reset, each in the middle of a record,
        registers and the first frame after each, and a frame across the end
-       of a chip reset.
+       of a chip reset. The run ends in test mode, where the reset bypass
+       lets ``port_clk`` rise at the first falling ``clk_core`` edge after
+       ``rst_n`` rises and keep running, and then checks registers after
+       leaving test mode.
    * - ``overrun``
      - four lines of four 200-sample points with ``adc_clk`` overdriven in
        the last point of the second reference line, and the port receiver

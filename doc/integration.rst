@@ -93,8 +93,8 @@ Programming sequence
    0x04000000, 0x10000000 and 0x40000000 with ``UNWRAP_SHIFT`` = 0x42.
 5. Set ``POINT_SAMPLES`` (50 to 4,096), then ``POINT_RECIP`` to
    round(2^39 / (1023.5 x 1.646760258 x N)) with N the value that
-   ``POINT_SAMPLES`` reads back, and ``LINE_POINTS``. These two lengths may
-   change only while no line is active.
+   ``POINT_SAMPLES`` reads back, and ``LINE_POINTS``. Change them while no
+   line is active, so that ``POINT_RECIP`` matches the length of every point.
 6. Set ``TEMPERATURE`` from the scanner's sensor (one range-walk grid point
    every 256 codes) and keep it current during operation.
 7. Write 1 and then 0 to ``CONTROL``, then write 0xF to ``STATUS`` to clear

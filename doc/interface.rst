@@ -420,9 +420,10 @@ the next such point.
 
    * - Register
      - Taken
-   * - ``LINE_POINTS``, ``POINT_SAMPLES``
-     - at every sample, so they may be written only while
-       ``STATUS.LINE_ACTIVE`` is 0
+   * - ``LINE_POINTS``
+     - at the first sample of each line, for that line
+   * - ``POINT_SAMPLES``
+     - at the first sample of each point, for that point
    * - ``POINT_RECIP``, ``TEMPERATURE``, ``UNWRAP_SHIFT``
      - when the engine copies a point's dump, for that point
    * - ``TONE_FREQ[k]``
@@ -431,10 +432,13 @@ the next such point.
      - at the next launch edge of the port, when set and when cleared
 
 A write that lands in the cycle in which the value is taken is seen from the
-next point or step. A write of ``LINE_POINTS`` or ``POINT_SAMPLES`` inside a
-line changes the current line and point, and a value below the count already
-reached lets the count run on until it wraps (8,192 samples or 65,536
-points).
+next line, point or step. A write of ``LINE_POINTS`` during a line takes effect
+from the next line, and a write of ``POINT_SAMPLES`` during a point from the
+next point, even where the new value is below the count already reached.
+``POINT_RECIP`` is taken for each point at its dump, so a change of
+``POINT_SAMPLES`` during a line can leave points around the change scaled for
+the other length. The lengths are therefore best changed while no line is
+active.
 
 Collisions
 ==========

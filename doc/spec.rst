@@ -304,11 +304,14 @@ reset, is therefore mixed at phase ``n * TONE_FREQ[k] mod 2^32``. A new
 ``TONE_FREQ`` value takes effect at the next step, and the accumulator continues
 from where it was.
 
-The accumulators step for every pair read, inside and outside lines, and they
-sit on the ungated clock. The laser modulation is derived from the ADC's time
-base, so a tone keeps a fixed phase to its modulation only if its accumulator
-steps for every sample. A stored reference then stays valid across an idle
-period of any length.
+The accumulators step for every pair read, inside and outside lines, whether
+or not the correlator gate is open. The laser modulation is derived from the
+ADC's time base, so a tone keeps a fixed phase to its modulation only if its
+accumulator steps for every sample. A stored reference then stays valid across
+an idle period of any length. The accumulators of the even tones are clocked
+through a register-level gate that opens in the first cycle of each sample
+slot, and those of the odd tones through one that opens in the second, so each
+accumulator sees only its step edges.
 
 The sine value is taken from a quarter-wave table.
 
@@ -327,7 +330,10 @@ The sine value is taken from a quarter-wave table.
 of each channel serves tone 2m in the first cycle of a sample slot and tone
 2m + 1 in the second. At an odd ``NUM_TONES`` the last mixer serves one tone.
 Each channel has its own copy of the sine and cosine output registers, placed
-beside its mixers, so that no bus spans both channels' multipliers.
+beside its mixers, so that no bus spans both channels' multipliers. While the
+correlator gate is closed, the table index is held at 0, because the tables
+would otherwise follow the stepping phase in idle with no register to take
+their output.
 
 Correlator and framing
 ----------------------
@@ -347,10 +353,12 @@ wraps. The products are 12 x 12 bits signed, with two pipeline stages.
 A line starts at the first sample with ``sync_edge`` = 1 while no line is
 active, and that sample is the first of point 0. The line holds
 ``LINE_POINTS`` points of ``POINT_SAMPLES`` consecutive samples and ends after
-the last of them. The framing compares its counters with both registers at
-every sample, so they are written only while no line is active (interface
-specification, Registers). A ``sync_edge`` on a sample that belongs to a line
-is ignored and sets ``STATUS.SYNC_IGNORED``. Samples outside a line are read and discarded.
+the last of them. The framing latches ``LINE_POINTS`` at the first sample of a
+line and ``POINT_SAMPLES`` at the first sample of each point, and compares its
+counters with the latched values. A write during a line therefore takes effect
+from the next line or point (interface specification, Registers). A
+``sync_edge`` on a sample that belongs to a line is ignored and sets
+``STATUS.SYNC_IGNORED``. Samples outside a line are read and discarded.
 The accumulators hold, while the phase accumulators still step.
 
 .. list-table:: Flags of each point
@@ -592,8 +600,7 @@ where it splits into an ungated branch and five root clock gates
 opens for its own unit's pending work, and every enable is formed on the
 ungated branch so that a closed gate can open again. Every gate is also open
 while its own domain is in reset, so that the registers below it see clock
-edges during the reset in simulation as in silicon. Synthesis may add
-register-level gates below the root gates.
+edges during the reset in simulation as in silicon.
 
 .. list-table::
    :header-rows: 1
@@ -603,9 +610,10 @@ register-level gates below the root gates.
      - Registers
      - Enabled while
    * - ungated
-     - FIFO read side, phase accumulators, framing and control, ``port_clk``
-       toggle flop and launch phase, reset synchronizers, gate enables, SPI
-       request synchronizers, status
+     - ``port_clk`` toggle flop and launch phase, reset synchronizers, gate
+       enables and busy flags, sample strobes, slot flags and dump pulses,
+       SPI request synchronizers and handshake, table request, and the
+       register-level gates listed below
      - always
    * - ``clk_corr``
      - tone output registers, sample registers at the mixers, mixers,
@@ -626,12 +634,53 @@ register-level gates below the root gates.
      - memory BIST and the SRAMs' BIST clocks
      - BIST is requested or running
 
+Register groups on the ungated branch that load only on some cycles stand
+behind register-level gates, built from the same wrapper with the same test
+enable and likewise open during their domain's reset. Each enable is the
+group's former load condition, so the registers behave as with a load enable.
+In the ADC domain every FIFO word has a gate of its own that passes only the
+edge that writes it. Synthesis may add further register-level gates below the
+root gates.
+
+.. list-table:: Register-level gates
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Registers
+     - Enabled while
+   * - phase accumulators of the even tones
+     - first cycle of a sample slot
+   * - phase accumulators of the odd tones
+     - second cycle of a sample slot
+   * - correlator framing (line state, counters, latched lengths, running
+       point flags)
+     - a sample is taken
+   * - correlator held flags and indices
+     - the last sample of a point is taken
+   * - correlator control pipeline
+     - a taken sample is in the pipeline
+   * - FIFO read pointer and sample registers
+     - a pair is read
+   * - SPI command and write data, core side
+     - a new request is seen
+   * - SPI read data, core side
+     - a read is performed
+   * - ``STATUS`` bits and ``irq``
+     - a bit is set or cleared, or ``irq`` changes
+   * - ``TABLE_DATA`` read value
+     - ``TABLE_ADDR`` is written or a table read completes
+   * - ``VALID`` bits
+     - an overrun pulse or a reference cycle
+   * - each FIFO word (``adc_clk``)
+     - that word is written
+
 The chip is idle when no line is active, no dump waits or is in the engine, the
 buffer is empty and the serializer has sent its last byte. The correlator,
-engine and buffer gates are then closed. The ADC domain, the FIFO read side,
-the phase accumulators and ``port_clk`` keep running. The registers that feed
-the multipliers stand below the correlator gate, so the multipliers see no
-activity while the FIFO output changes.
+engine and buffer gates are then closed. The ADC domain and ``port_clk`` keep
+running, and the FIFO read side and the phase accumulators are clocked once
+for every pair read. The table index is held at 0, and the registers that feed
+the multipliers stand below the correlator gate, so neither the tables nor the
+multipliers see activity while the phase and the FIFO output change.
 
 ``port_clk`` is on the ungated branch and runs whenever the chip is out of
 reset, including idle periods and the data-path reset. Under a gate it would
@@ -1136,9 +1185,14 @@ The decap script measures the share after routing.
 
 The standard-cell power in idle (ADC running, no point in progress) must stay
 at or below 15% of the power at 1 Mpt/s (Muslin-PRP hand-off sheet, section
-Targets). The root gates provide it, as
-described under Clock gates and idle. The idle-power script computes the ratio
-from the ``idle`` and ``workload`` runs on the final netlist.
+Targets). The root gates alone did not provide it. With them only, the
+idle-power script gave 19.5% on trial clock-tree databases with placement
+parasitics, because the tables followed the phase accumulators in idle and
+the ungated branch and the FIFO words were clocked every cycle. With the
+register-level gates and the table hold described under Clock gates and idle,
+the same script gave 11.9% on the same flow. Both are trial figures. The
+figure that counts is the one the script computes from the ``idle`` and
+``workload`` runs on the final netlist.
 
 Spare cells
 ===========
@@ -1206,6 +1260,17 @@ words. It is started and read through the
 is held in reset while BIST runs, and the contents of every table and of the
 buffer are lost. The ``bist`` run checks it on RTL, and the BIST simulation is
 repeated on the final netlist.
+
+Verification
+============
+
+The testbench drives the chip's pins with the test cases of the reference
+model and compares every record with the model's. Its runs are
+listed in the design review (Testbench runs). In RTL simulation with random
+initial values, Verilator does not apply an asynchronous reset that is already
+asserted at time zero to flops whose clock does not run (the SPI frame logic
+before the first frame), so the RTL testbench is run from zero initial values.
+The netlist simulations' cell models apply such a reset.
 
 Targets
 =======
