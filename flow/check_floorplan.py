@@ -203,11 +203,14 @@ def main():
     parser.add_argument("--flow", default=os.path.dirname(os.path.abspath(__file__)))
     args = parser.parse_args()
 
+    # the views that the layout is made with
+    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
     macros = {}
-    for lef in ["sg13g2_stdcell/lef/sg13g2_stdcell.lef", "sg13g2_io/lef/sg13g2_io.lef",
-                f"sg13g2_sram/lef/{TABLE}.lef", f"sg13g2_sram/lef/{BANK}.lef"]:
-        read_lef(os.path.join(kit, lef), macros)
+    for lef in [os.path.join(platform, "sg13g2_stdcell.lef"), os.path.join(platform, "sg13g2_io.lef"),
+                os.path.join(platform, "bondpad_70x70.lef"), os.path.join(kit, "sg13g2_sram", "lef", f"{TABLE}.lef"),
+                os.path.join(platform, f"{BANK}.lef")]:
+        read_lef(lef, macros)
     design = read_def(args.def_file)
     components = design["components"]
     report = Report()
@@ -310,8 +313,9 @@ def main():
         x = x1 - core[0]
         at_edge = (y1 - core[1] <= 4.0) if edge == "south" else (core[3] - y2 <= 4.0)
         right_edge = core[2] - x2
+        # the bank's west end follows from its width and the 80 um channel, whatever the core's size
         good = (component["orient"] not in TURNED and pin_side(component, macros, "A_ADDR[0]") == facing
-                and at_edge and 78.0 <= right_edge <= 82.0 and abs(x - 725.0 * scale_x) <= 2.0 + abs(scale_x - 1) * 800)
+                and at_edge and 78.0 <= right_edge <= 82.0)
         report.check(f"bank {name}", good,
                      f"{component['orient']} pins {pin_side(component, macros, 'A_ADDR[0]')} on the {edge} edge, "
                      f"core x {x:.1f} to {x + bank_width:.1f}, {right_edge:.1f} um from the east edge")
@@ -376,14 +380,14 @@ def main():
             (drivers if direction == "OUTPUT" else loads).setdefault(net_name, []).append((component, pin))
 
     def follow(net_name, with_parity=False):
-        # the net and those behind the buffers and inverters that repair put on it
+        # the net and those behind the buffers, delay cells and inverters that repair put on it
         seen = {net_name: 0}
         queue = [net_name]
         for net in queue:
             for component, pin in loads.get(net, []):
                 master = components[component]["master"]
                 output = None
-                if master.startswith("sg13g2_buf_"):
+                if master.startswith(("sg13g2_buf_", "sg13g2_dlygate")):
                     output, parity = pin_net.get((component, "X")), seen[net]
                 elif master.startswith("sg13g2_inv_"):
                     output, parity = pin_net.get((component, "Y")), 1 - seen[net]
@@ -466,7 +470,9 @@ def main():
     farthest = 0.0
     farthest_cell = None
     for name, component in components.items():
-        if name.startswith("spare_") or not macros[component["master"]]["class"].startswith("CORE"):
+        # fill and decap, placed in the routed layout, hold no logic to mend
+        if (name.startswith("spare_") or not macros[component["master"]]["class"].startswith("CORE")
+                or re.match(r"sg13g2_(fill|decap)", component["master"])):
             continue
         x1, y1, x2, y2 = bbox(component, macros)
         x, y = (x1 + x2) / 2, (y1 + y2) / 2

@@ -64,11 +64,11 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 make_tracks TopMetal1
 make_tracks TopMetal2
-align_tracks
 
-# pad ring
+# pad ring; the platform's pad views have no corner site, so the corner rows get one of their own
+make_fake_io_site -name pad_corner_site -width $pad_depth -height $pad_depth
 make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite \
-  -corner_site sg13g2_cornerSite -offset $bond_band
+  -corner_site pad_corner_site -offset $bond_band
 
 set row_start [expr {$bond_band + $pad_depth}]
 set row_length [expr {$die_side - 2 * $row_start}]
@@ -136,10 +136,28 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 }
 global_connect
 connect_by_abutment
+
+# a bond pad against the outer edge of every pad, supplies included; each takes its pad's net,
+# and the chip's ports, supply ports too, are made on the bond pads
+place_bondpad -bond bondpad_70x70 -offset [list 5.0 -$bond_band] u_pad_*
 remove_io_rows
 
-# chip ports on the pads' bond pins
-place_io_terminals u_pad_*/pad
+# a signal port keeps only the bond pad's Metal5 shape, since no signal may show above Metal5
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set rects [lmap box [$bpin getBoxes] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    odb::dbBPin_destroy $bpin
+    set pin [odb::dbBPin_create $bterm]
+    foreach rect $rects {
+      odb::dbBox_create $pin $metal5 {*}$rect
+    }
+    $pin setPlacementStatus FIRM
+  }
+}
 
 # every pad is placed and fixed
 set unplaced 0

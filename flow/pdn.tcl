@@ -54,16 +54,25 @@ foreach via [$block getVias] {
   }
 }
 
-# supply shapes by net and layer, and each net's ring segment on each side
+# supply shapes by net and layer, each net's ring segment on each side, and the vias
+# between the top metals, which a new strap's vias must keep clear of
+set top_vias {}
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       if {[$box isVia]} {
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        if {[string match via6_7_* [$via getName]]} {
+          lappend top_vias $rect
+        }
         continue
       }
       set layer [[$box getTechLayer] getName]
-      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       lappend shapes($net_name,$layer) $rect
+      if {[$box getWireShapeType] eq "STRIPE" && $layer in {TopMetal1 TopMetal2}} {
+        lappend pad_straps($net_name) $rect
+      }
       if {[$box getWireShapeType] eq "RING"} {
         if {[$box getDX] < [$box getDY]} {
           set side [expr {[$box xMin] < [$die xCenter] ? "west" : "east"}]
@@ -119,6 +128,7 @@ proc ring_depth {side pad_box rect} {
 }
 
 set strapped 0
+set by_pdngen 0
 foreach inst [$block getInsts] {
   switch [[$inst getMaster] getName] {
     sg13g2_IOPadVdd {set net_name VDD}
@@ -127,6 +137,22 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   set pad_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+
+  # a pad that pdngen already joined to the ring keeps that strap alone
+  set joined 0
+  if {[info exists pad_straps($net_name)]} {
+    foreach rect $pad_straps($net_name) {
+      lassign $rect a1 b1 a2 b2
+      if {$a1 < [$box xMax] && [$box xMin] < $a2 && $b1 < [$box yMax] && [$box yMin] < $b2} {
+        set joined 1
+      }
+    }
+  }
+  if {$joined} {
+    incr strapped
+    incr by_pdngen
+    continue
+  }
   set distance [list west [expr {[$box xMin] - [$die xMin]}] east [expr {[$die xMax] - [$box xMax]}] \
     south [expr {[$box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$box yMax]}]]
   set side [lindex [lsort -stride 2 -index 1 -integer $distance] 0]
@@ -147,7 +173,8 @@ foreach inst [$block getInsts] {
     set vias [list $at_ring]
   }
 
-  # the place nearest the pad's middle where no piece meets the other net
+  # the place nearest the pad's middle where no piece meets the other net and no via meets
+  # another via, such as the ring's own at a corner
   set found ""
   foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10 11 -11 12 -12 13 -13 14 -14} {
     set offset [expr {$step * 2 * $dbu}]
@@ -156,6 +183,16 @@ foreach inst [$block getInsts] {
       lassign $piece layer d1 d2
       if {![clear_of [strap_rect $side $pad_box $d1 $d2 $offset] $layer $net_name]} {
         set clear 0
+      }
+    }
+    set gap [expr {2 * $dbu}]
+    foreach via $vias {
+      lassign [strap_rect $side $pad_box {*}$via $offset] x1 y1 x2 y2
+      foreach rect $top_vias {
+        lassign $rect a1 b1 a2 b2
+        if {$x1 - $gap < $a2 && $a1 < $x2 + $gap && $y1 - $gap < $b2 && $b1 < $y2 + $gap} {
+          set clear 0
+        }
       }
     }
     if {$clear} {
@@ -179,7 +216,7 @@ foreach inst [$block getInsts] {
   }
   incr strapped
 }
-puts "pdn: $strapped core supply pads strapped to the ring"
+puts "pdn: $strapped core supply pads strapped to the ring, $by_pdngen of them by pdngen"
 
 # the chip has no supply ports: the pads feed the ring
 foreach net {VDD VSS} {
