@@ -7,6 +7,7 @@ export TMPDIR ?= /tmp
 BUILD := build
 FLOW_DIR := $(BUILD)/flow
 SYNTH_DIR := $(FLOW_DIR)/synth
+FINAL_DIR := $(FLOW_DIR)/final
 STAMPS := $(BUILD)/stamps
 
 RTL := $(wildcard rtl/muslin_pkg.sv) $(filter-out rtl/muslin_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -18,9 +19,10 @@ NETLIST := $(SYNTH_NETLIST)
 
 export FLOW_DIR
 export FLOW_SDC := $(SDC)
+export FLOW_MODE_SDCS := $(MODE_SDCS)
 export NETLIST
 
-.PHONY: all synth floorplan place picture check check-floorplan clean-flow FORCE
+.PHONY: all synth floorplan place cts route final picture check check-floorplan clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place picture
@@ -28,8 +30,10 @@ all: place picture
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_DIR)/4_pdn.odb
 place: $(FLOW_DIR)/8_placed.def $(FLOW_DIR)/reports/timing.txt
+cts: $(FLOW_DIR)/9_cts.odb
+route: $(FLOW_DIR)/11_routed.odb
+final: $(FINAL_DIR)/muslin_chip.def
 picture: $(FLOW_DIR)/placed.png
-check: check-floorplan
 
 # A stamp holds the hash of a step's inputs and is rewritten only when that changes,
 # so that a step runs again on a change of content and not of time alone.
@@ -59,7 +63,7 @@ $(FLOW_DIR)/$(3).odb: $(STAMPS)/$(1).sum
 	@start=$$$$(date +%s); $(PNR) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 \
 	  || (tail -20 $(FLOW_DIR)/logs/$(1).log; false); \
 	  echo "$(1) $$$$(( $$$$(date +%s) - start )) s" > $(FLOW_DIR)/logs/$(1).time
-	@grep -E "^(floorplan|macros|scan|stitch|spares|timing):" $(FLOW_DIR)/logs/$(1).log || true
+	@grep -E "^(floorplan|macros|scan|stitch|spares|timing|cts|route|eco):" $(FLOW_DIR)/logs/$(1).log || true
 endef
 
 $(eval $(call stage,floorplan,$(NETLIST),1_floorplan))
@@ -72,6 +76,18 @@ $(eval $(call stage,spares,$(FLOW_DIR)/6_stitch.odb,7_spares))
 $(eval $(call stage,detail_place,$(FLOW_DIR)/7_spares.odb,8_placed))
 
 $(FLOW_DIR)/8_placed.def: $(FLOW_DIR)/8_placed.odb
+
+# clock tree, routing and the last repairs, timed in every mode
+$(eval $(call stage,cts,$(FLOW_DIR)/8_placed.odb $(MODE_SDCS),9_cts))
+$(eval $(call stage,global_route,$(FLOW_DIR)/9_cts.odb $(MODE_SDCS),10_grouted))
+$(eval $(call stage,detail_route,$(FLOW_DIR)/10_grouted.odb $(MODE_SDCS),11_routed))
+$(eval $(call stage,eco,$(FLOW_DIR)/11_routed.odb $(MODE_SDCS),12_eco))
+
+$(FLOW_DIR)/9_cts.def: $(FLOW_DIR)/9_cts.odb
+$(FLOW_DIR)/10_grouted.def: $(FLOW_DIR)/10_grouted.odb
+$(FLOW_DIR)/11_routed.def: $(FLOW_DIR)/11_routed.odb
+$(FLOW_DIR)/12_eco.def: $(FLOW_DIR)/12_eco.odb
+$(FINAL_DIR)/muslin_chip.def $(FINAL_DIR)/muslin_chip.odb $(FINAL_DIR)/muslin_chip.v: $(FLOW_DIR)/12_eco.odb
 
 # placed timing at the slow corner, one session for each mode
 $(STAMPS)/timing.sum: flow/timing.tcl $(FLOW_COMMON) $(FLOW_DIR)/8_placed.odb $(MODE_SDCS)
@@ -97,7 +113,7 @@ check-floorplan: $(FLOW_DIR)/8_placed.def
 	python3 flow/check_floorplan.py --def $(FLOW_DIR)/8_placed.def --flow flow
 
 clean-flow:
-	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/reports $(FLOW_DIR)/logs $(STAMPS)
+	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FINAL_DIR) $(FLOW_DIR)/reports $(FLOW_DIR)/logs $(STAMPS)
 
 # further targets, one file for each area
 include $(sort $(wildcard mk/*.mk))

@@ -1,0 +1,246 @@
+source [file dirname [info script]]/settings.tcl
+load_scenes 8_placed 0
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc place_near {inst x y} {
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+# a buffer at (x, y) um between a net and some of its loads, which move to the buffer's own net
+proc split_net {net loads master name x y} {
+  set buffer [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  set output [odb::dbNet_create $::block ${name}_out]
+  $output setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    }
+  }
+  place_near $buffer $x $y
+  return $output
+}
+
+# clock cells by query
+set root_gates {}
+foreach inst [$block getInsts] {
+  if {[string match u_core.u_clock_reset.* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lappend root_gates $inst
+  }
+}
+if {[llength $root_gates] != 5} {
+  error "cts: [llength $root_gates] root clock gates found, 5 expected"
+}
+set port_clock_flop NULL
+foreach inst [$block getInsts] {
+  if {[string match u_core.u_clock_reset.port_clk_q* [$inst getName]]} {
+    set port_clock_flop $inst
+  }
+}
+set port_clock_inverter NULL
+foreach iterm [[[$port_clock_flop findITerm CLK] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set port_clock_inverter [$iterm getInst]
+  }
+}
+set test_muxes {}
+foreach name {u_core.u_clock_reset.u_mux_adc.u_cell u_pad_adc_clk u_core.u_clock_reset.u_mux_spi.u_cell u_pad_spi_sclk} {
+  lappend test_muxes [$block findInst $name]
+}
+
+# trunk from the pad's core pin, down the die to the middle of the core
+set pad_pin [[$block findInst u_pad_clk_core] findITerm p2c]
+set pad_net [$pad_pin getNet]
+set pad_box [$pad_pin getBBox]
+set trunk_x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2.0 / $dbu}]
+set head_y [expr {[$core yMax] / double($dbu) - 8.0}]
+set middle_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+set trunk [split_net $pad_net [loads_of $pad_net] sg13g2_buf_8 clock_trunk_head $trunk_x $head_y]
+set root [split_net $trunk [loads_of $trunk] sg13g2_buf_16 clock_trunk_tail $middle_x $middle_y]
+
+# the root feeds the root gates and the port clock's flop; all else takes the ungated branch
+set high [list [$port_clock_inverter findITerm A]]
+foreach gate $root_gates {
+  lappend high [$gate findITerm CLK]
+}
+set free_loads {}
+foreach iterm [loads_of $root] {
+  if {$iterm ni $high} {
+    lappend free_loads $iterm
+  }
+}
+set free [split_net $root $free_loads sg13g2_buf_8 clock_free_root [expr {$middle_x - 12.0}] [expr {$middle_y - 8.0}]]
+puts [format "cts: trunk from (%.1f, %.1f) to (%.1f, %.1f), root with %d gates and the port clock flop, %d loads ungated" \
+  $trunk_x $head_y $middle_x $middle_y [llength $root_gates] [llength $free_loads]]
+
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net [list $trunk $root] {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# root gates in a block beside the end of the trunk
+set index 0
+foreach gate $root_gates {
+  place_near $gate [expr {$middle_x + 8.0 + 12.0 * ($index / 3)}] [expr {$middle_y + 3.78 * ($index % 3 - 1)}]
+  incr index
+}
+
+# test clock muxes at their pads, so that the functional clocks start there
+foreach {mux pad} $test_muxes {
+  set box [[$pad findITerm p2c] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 5 * $dbu), [$core xMax] - 20 * $dbu) / double($dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 5 * $dbu), [$core yMax] - 20 * $dbu) / double($dbu)}]
+  place_near $mux $x $y
+}
+detailed_placement
+
+# a tree behind the ungated branch, each root gate, each test mux and each gate that synthesis
+# put in at register level
+set tree_roots [list [$block findInst clock_free_root]]
+foreach gate $root_gates {
+  lappend tree_roots $gate
+}
+foreach {mux pad} $test_muxes {
+  lappend tree_roots $mux
+}
+set register_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && $inst ni $root_gates} {
+    lappend register_gates $inst
+  }
+}
+puts "cts: [llength $root_gates] root gates and [llength $register_gates] register-level gates"
+
+# upper tree nets on the two top signal layers, so that the trunk runs north-south on Metal4
+set_routing_layers -signal $signal_layers -clock Metal4-Metal5
+
+# IHP's Liberty allows a fanout of 8, on clocks too. The trees behind the register-level gates
+# come first, so that the trees above count the time behind each gate when they are balanced.
+set tree_options {-buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16
+  -sink_clustering_size 8 -distance_between_buffers 900 -max_slew 0.15 -max_skew 0.1 -apply_ndr none}
+if {[llength $register_gates] > 0} {
+  clock_tree_synthesis -clk_nets [lmap inst $register_gates {[[output_of $inst] getNet] getName}] {*}$tree_options
+}
+clock_tree_synthesis -clk_nets [lmap inst $tree_roots {[[output_of $inst] getNet] getName}] {*}$tree_options
+
+# constraints again with propagated clocks; a second read adds to the first, so the source
+# latencies that stood in for the tree go first
+set ::clock_tree_built 1
+foreach mode [modes] {
+  set_mode $mode
+  foreach clock [all_clocks] {
+    unset_clock_latency -source $clock
+  }
+}
+set_mode func
+read_modes
+estimate_parasitics -placement
+
+# registers and memories behind a tree's root, through its buffers and register-level gates
+proc tree_sinks {net} {
+  set sinks {}
+  foreach iterm [loads_of $net] {
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^sg13g2_(buf_|slgcp_)} [$master getName]] && [[$iterm getMTerm] getName] in {A CLK}} {
+      lappend sinks {*}[tree_sinks [[output_of [$iterm getInst]] getNet]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {sinks} {
+  set total 0.0
+  foreach iterm $sinks {
+    set total [expr {$total + [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $sinks]}]
+}
+
+# balance the clk_core trees on their mean arrival at the slow corner: buffers go in ahead of the
+# gates and of the ungated branch, so that the gates see the same delay as the registers behind them
+set balanced [lrange $tree_roots 0 5]
+foreach inst $balanced {
+  set sinks([$inst getName]) [tree_sinks [[output_of $inst] getNet]]
+}
+set target 0.0
+foreach inst $balanced {
+  set target [expr {max($target, [mean_arrival $sinks([$inst getName])])}]
+}
+set added 0
+foreach inst $balanced {
+  set name [$inst getName]
+  set before [mean_arrival $sinks($name)]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+      set input $iterm
+    }
+  }
+  lassign [$inst getLocation] x y
+  set step 0.1
+  set mean $before
+  while {$target - $mean > $step / 2} {
+    split_net [$input getNet] [list $input] sg13g2_buf_2 clock_balance_$added [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+    incr added
+    estimate_parasitics -placement
+    set step [expr {[mean_arrival $sinks($name)] - $mean}]
+    set mean [mean_arrival $sinks($name)]
+  }
+  puts [format "cts: tree of %-40s %4d sinks, mean arrival %.3f ns, %.3f ns after balancing" \
+    $name [llength $sinks($name)] $before [mean_arrival $sinks($name)]]
+}
+puts "cts: $added buffers balance the trees"
+detailed_placement
+estimate_parasitics -placement
+report_insertion cts
+report_scenes "cts: tree"
+
+# setup, then hold, over every mode and both corners
+add_memory_hold_margin
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_scenes cts
+report_insertion cts
+report_checks -path_delay max -scene func_slow -group_path_count 3 -format full_clock_expanded
+report_checks -path_delay min -scene func_fast -group_path_count 3 -format full_clock_expanded
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+report_area cts
+
+save_stage 9_cts
+write_def $flow_dir/9_cts.def
