@@ -3,7 +3,9 @@ FINAL_DIR ?= $(FLOW_DIR)/final
 CHECK_NETLIST ?= $(FINAL_DIR)/muslin_chip.v
 CHECK_DB ?= $(FINAL_DIR)/muslin_chip.def
 CHECK_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
-CHECK_SPEF ?=
+# the final database's extraction, made by the flow with sign-off's rules after the bond pads
+# are taken out; the DEF alone would count each bond pad's metal as wire of its port net
+CHECK_SPEF ?= $(FLOW_DIR)/12_eco.spef
 CHECK_THREADS ?= 4
 CHECKS_DIR := $(BUILD)/checks
 ACTIVITY_DIR := $(CHECKS_DIR)/activity

@@ -162,3 +162,8 @@ reason = "held by the tester, and at 0 in functional use"
 
 [power]
 mode = "func"
+
+# the layout is made on the flow platform's views, with the pads' and bond pads' LEFs,
+# so the checks read the same ones
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
