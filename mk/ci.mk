@@ -3,7 +3,7 @@
 CI_DIR := $(BUILD)/ci
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/muslin.toml
-SIGNOFF_CI_CHECKS := lock,design,bench,mutants
+SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TONES_BENCH := tests/tones_tb.sv
 BENCH_HELPERS := $(filter-out tb/muslin_tb.sv,$(sort $(wildcard tb/*.sv)))
