@@ -14,7 +14,14 @@ module reset_sync (
     .q     (released)
   );
 
-  // scan controls the reset straight from the pin
-  assign sync_rst_n = test_mode ? rst_n : released;
+  // scan controls the reset straight from the pin. The bypass is a kit cell, so that
+  // synthesis cannot merge the pin into the released reset, which would give the raw
+  // reset a path around the synchronizer.
+  sg13g2_mux2_2 u_bypass (
+    .A0 (released),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (sync_rst_n)
+  );
 
 endmodule
