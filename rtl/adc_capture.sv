@@ -126,7 +126,7 @@ module adc_capture (
 
     clock_gate u_gate_word (
       .clk         (adc_clk),
-      .enable      (write_word | ~adc_rst_n),
+      .enable      (write_word),
       .test_enable (test_mode),
       .gated_clk   (clk_word)
     );

@@ -41,10 +41,7 @@ module clock_reset (
   assign clk_free = clk_core;
 
   // root clock gates
-  // each gate also opens while its domain is in reset, because a simulation
-  // that starts at zero sees no falling reset edge and a flop behind a closed
-  // gate would keep its start value
-  assign corr_gate_enable = corr_enable | ~dp_rst_n;
+  assign corr_gate_enable = corr_enable;
 
   clock_gate u_gate_corr (
     .clk         (clk_core),
@@ -59,28 +56,28 @@ module clock_reset (
   // the table and buffer read registers also capture BIST reads
   clock_gate u_gate_engine (
     .clk         (clk_core),
-    .enable      (engine_enable | dump_waiting | table_request | bist_busy | ~dp_rst_n),
+    .enable      (engine_enable | dump_waiting | table_request | bist_busy),
     .test_enable (test_mode),
     .gated_clk   (clk_engine)
   );
 
   clock_gate u_gate_buf (
     .clk         (clk_core),
-    .enable      (buffer_enable | bist_busy | ~dp_rst_n),
+    .enable      (buffer_enable | bist_busy),
     .test_enable (test_mode),
     .gated_clk   (clk_buf)
   );
 
   clock_gate u_gate_reg (
     .clk         (clk_core),
-    .enable      (register_write | ~core_rst_n),
+    .enable      (register_write),
     .test_enable (test_mode),
     .gated_clk   (clk_reg)
   );
 
   clock_gate u_gate_bist (
     .clk         (clk_core),
-    .enable      (bist_start | bist_busy | ~core_rst_n),
+    .enable      (bist_start | bist_busy),
     .test_enable (test_mode),
     .gated_clk   (clk_bist)
   );

@@ -93,14 +93,14 @@ module correlator #(
 
   clock_gate u_gate_frame (
     .clk         (clk_free),
-    .enable      (take | ~dp_rst_n),
+    .enable      (take),
     .test_enable (test_mode),
     .gated_clk   (clk_frame)
   );
 
   clock_gate u_gate_hold (
     .clk         (clk_free),
-    .enable      (hold_load | ~dp_rst_n),
+    .enable      (hold_load),
     .test_enable (test_mode),
     .gated_clk   (clk_hold)
   );
@@ -205,7 +205,7 @@ module correlator #(
 
   clock_gate u_gate_stage (
     .clk         (clk_free),
-    .enable      (stage_busy | ~dp_rst_n),
+    .enable      (stage_busy),
     .test_enable (test_mode),
     .gated_clk   (clk_stage)
   );

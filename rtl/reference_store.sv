@@ -43,7 +43,7 @@ module reference_store #(
   // so their own gate passes just those edges
   clock_gate u_gate_valid (
     .clk         (clk_free),
-    .enable      (overrun | strobe | ~rst_n),
+    .enable      (overrun | strobe),
     .test_enable (test_mode),
     .gated_clk   (clk_valid)
   );

@@ -210,7 +210,7 @@ module reg_bank
 
   clock_gate u_gate_status (
     .clk         (clk),
-    .enable      (status_change | ~rst_n),
+    .enable      (status_change),
     .test_enable (test_mode),
     .gated_clk   (clk_status)
   );
@@ -255,7 +255,7 @@ module reg_bank
 
   clock_gate u_gate_table_rdata (
     .clk         (clk),
-    .enable      (table_rdata_load | ~rst_n),
+    .enable      (table_rdata_load),
     .test_enable (test_mode),
     .gated_clk   (clk_table_rdata)
   );

@@ -43,7 +43,7 @@ module sample_fifo_read (
   // the pointer and the word registers load only on a read
   clock_gate u_gate_read (
     .clk         (clk_free),
-    .enable      (read_en | ~dp_rst_n),
+    .enable      (read_en),
     .test_enable (test_mode),
     .gated_clk   (clk_read)
   );

@@ -60,7 +60,7 @@ module spi_core_side (
   // command and write data load only when a new request is seen
   clock_gate u_gate_request (
     .clk         (clk),
-    .enable      (request_new | ~rst_n),
+    .enable      (request_new),
     .test_enable (test_mode),
     .gated_clk   (clk_request)
   );
@@ -96,7 +96,7 @@ module spi_core_side (
 
   clock_gate u_gate_read_data (
     .clk         (clk),
-    .enable      (read_load | ~rst_n),
+    .enable      (read_load),
     .test_enable (test_mode),
     .gated_clk   (clk_read_data)
   );

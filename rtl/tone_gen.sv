@@ -37,14 +37,14 @@ module tone_gen #(
   // gate of each group passes only its step edge
   clock_gate u_gate_even (
     .clk         (clk_free),
-    .enable      (slot_first | ~dp_rst_n),
+    .enable      (slot_first),
     .test_enable (test_mode),
     .gated_clk   (clk_even)
   );
 
   clock_gate u_gate_odd (
     .clk         (clk_free),
-    .enable      (slot_second | ~dp_rst_n),
+    .enable      (slot_second),
     .test_enable (test_mode),
     .gated_clk   (clk_odd)
   );

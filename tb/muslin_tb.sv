@@ -220,6 +220,10 @@ module muslin_tb;
     adc.running = 1'b1;
     receiver.ready_mode = receiver.ALWAYS;
     #(1.0);
+
+    // a first pulse lets the reset synchronizers release, so that the chip reset after it
+    // gives every asynchronous reset a falling edge, which an edge-driven simulation needs
+    chip_reset(50.0);
     chip_reset(200.0);
     check_id();
   endtask
