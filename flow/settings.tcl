@@ -141,8 +141,9 @@ proc route_clean {drc_report antenna_report} {
     detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -or_seed 1 \
       -output_drc $drc_report
     set file [open $drc_report]
-    set markers [regexp -all -line {^violation type} [read $file]]
+    set text [read $file]
     close $file
+    set markers [regexp -all -line {^violation type} $text]
     set antennas [check_antennas -report_file $antenna_report]
     puts "route: detailed routing call $call, $markers markers, $antennas antenna nets"
     if {$markers == 0 && $antennas == 0} {
@@ -150,6 +151,18 @@ proc route_clean {drc_report antenna_report} {
     }
     if {$antennas > 0} {
       repair_antennas sg13g2_antennanp -ratio_margin 10
+    }
+
+    # a marker that a further call left in place is a knot of its nets' own wires, so
+    # those nets lose their wires and the next call routes them again on their guides
+    if {$call >= 2} {
+      foreach source [lsort -unique [regexp -all -inline {net:\S+} $text]] {
+        set net [[ord::get_db_block] findNet [string map {\\ {}} [string range $source 4 end]]]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+          puts "route: rerouting [$net getName]"
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
     }
   }
   error "route: markers or antennas left after four calls of the router"
