@@ -4,7 +4,7 @@ design = "design.json"
 # synthesized netlist and final layout
 [files]
 synth = "build/flow/synth/muslin_chip.v"
-def = "build/flow/final/muslin_chip.def"
+def = "build/flow/final/muslin_chip_filled.def"
 gds = "build/flow/final/muslin_chip.gds"
 
 # the kit's corners, with the pads' views at the same core supply
