@@ -43,8 +43,8 @@ run or the check that covers the fix.
        the core needed another crossing and let stale samples into the next
        line.
      - serious
-     - Fixed. Each root gate opens for its own unit's pending work and while
-       its domain is in reset. ``IDLE`` requires an empty engine, buffer and
+     - Fixed. Each root gate opens for its own unit's pending work.
+       ``IDLE`` requires an empty engine, buffer and
        serializer. The register and BIST gates open on request, and the FIFO
        never stops.
      - ``reference`` (the last record of a line leaves in the idle that

@@ -598,9 +598,9 @@ The ``clk_core`` tree runs from its pad on a trunk to the middle of the core,
 where it splits into an ungated branch and five root clock gates
 (``clock_gate``, ``sg13g2_slgcp_1``, test enable from ``test_mode``). Each gate
 opens for its own unit's pending work, and every enable is formed on the
-ungated branch so that a closed gate can open again. Every gate is also open
-while its own domain is in reset, so that the registers below it see clock
-edges during the reset in simulation as in silicon.
+ungated branch so that a closed gate can open again. No enable carries a
+reset. The asynchronous resets need no clock, and a reset term in an enable
+would give the raw reset a path into every gate.
 
 .. list-table::
    :header-rows: 1
@@ -636,7 +636,7 @@ edges during the reset in simulation as in silicon.
 
 Register groups on the ungated branch that load only on some cycles stand
 behind register-level gates, built from the same wrapper with the same test
-enable and likewise open during their domain's reset. Each enable is the
+enable. Each enable is the
 group's former load condition, so the registers behave as with a load enable.
 In the ADC domain every FIFO word has a gate of its own that passes only the
 edge that writes it. Synthesis may add further register-level gates below the
@@ -1233,7 +1233,9 @@ Test
 
 Eight scan chains of balanced length cover every functional flop. In test mode
 the ADC and SPI domains take ``clk_core`` through ``clock_mux``, the reset
-synchronizers are bypassed, the data-path soft reset is masked and the clock
+synchronizers are bypassed through a kit multiplexer (an instance, so that
+synthesis cannot fold the pin into the synchronized reset and give the raw
+reset a path around the synchronizer), the data-path soft reset is masked and the clock
 gates are forced open. Chain k starts on the capture flop of ``adc_hi[k]`` and
 leaves through a two-input multiplexer in front of the ``port_data[k]`` pad,
 which selects the chain while ``test_mode`` is 1 (k = 0 to 7). The falling-edge ``port_clk`` flop ends a chain, and no
@@ -1270,7 +1272,10 @@ listed in the design review (Testbench runs). In RTL simulation with random
 initial values, Verilator does not apply an asynchronous reset that is already
 asserted at time zero to flops whose clock does not run (the SPI frame logic
 before the first frame), so the RTL testbench is run from zero initial values.
-The netlist simulations' cell models apply such a reset.
+The netlist simulations' cell models apply such a reset. For the same reason
+every run begins with a short reset pulse that lets the reset synchronizers
+release, so that the chip reset after it gives each asynchronous reset a
+falling edge.
 
 Targets
 =======
