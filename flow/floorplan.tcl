@@ -35,23 +35,25 @@ puts "floorplan: SRAMs                            [format %10.0f $sram_area] um2
 puts "floorplan: core for $utilization utilization          [format %10.0f [expr {$core_side * $core_side}]] um2, [format %.1f $core_side] um square"
 
 # pads stand 70 um outside the core so that the core ring fits between;
-# bond pads take a further 70 um band outside the pad cells
+# bond pads take a further 70 um band outside the pad cells, and the seal ring
+# 70 um more at the die's edge
 set site_width 0.48
 set row_height 3.78
 set pad_depth 180.0
 set ring_gap 70.0
 set bond_band 70.0
+set seal_band 70.0
 set site_count [expr {int(ceil($core_side / $site_width))}]
 set row_count [expr {int(ceil($core_side / $row_height))}]
 set core_width [expr {$site_count * $site_width}]
 set core_height [expr {$row_count * $row_height}]
-set margin [expr {$bond_band + $pad_depth + $ring_gap}]
+set margin [expr {$seal_band + $bond_band + $pad_depth + $ring_gap}]
 set die_side [expr {int(ceil(max($core_width, $core_height) + 2 * $margin))}]
 set core_x [expr {floor(($die_side - $core_width) / 2 / $site_width) * $site_width}]
 set core_y [expr {floor(($die_side - $core_height) / 2 / $row_height) * $row_height}]
 
 puts "floorplan: core [format %.2f $core_width] x [format %.2f $core_height] um ($site_count sites, $row_count rows)"
-puts "floorplan: die  $die_side x $die_side um = core + 2 x ($ring_gap ring + $pad_depth pads + $bond_band bond pads)"
+puts "floorplan: die  $die_side x $die_side um = core + 2 x ($ring_gap ring + $pad_depth pads + $bond_band bond pads + $seal_band seal ring)"
 puts "floorplan: core at ([format %.2f $core_x], [format %.2f $core_y]), $pad_count pads"
 
 initialize_floorplan -site $site \
@@ -68,9 +70,9 @@ make_tracks TopMetal2
 # pad ring; the platform's pad views have no corner site, so the corner rows get one of their own
 make_fake_io_site -name pad_corner_site -width $pad_depth -height $pad_depth
 make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite \
-  -corner_site pad_corner_site -offset $bond_band
+  -corner_site pad_corner_site -offset [expr {$seal_band + $bond_band}]
 
-set row_start [expr {$bond_band + $pad_depth}]
+set row_start [expr {$seal_band + $bond_band + $pad_depth}]
 set row_length [expr {$die_side - 2 * $row_start}]
 set pad_width 80.0
 
