@@ -167,3 +167,67 @@ mode = "func"
 # so the checks read the same ones
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
+# each own check is seen to fail on a damaged copy of the file that it reads
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/scan_chain_cut.py build/flow/final/muslin_chip.v build/flow/scan_chains.txt"
+command = "make check-scan"
+says = "CHECK scan FAIL"
+needs = ["build/flow/final/muslin_chip.v", "build/flow/scan_chains.txt"]
+
+[[fault]]
+name = "port_valid_floating"
+build = "python3 tests/faults/port_valid_floating.py build/flow/final/muslin_chip.v"
+command = "make check-xreset"
+says = "CHECK xreset FAIL"
+needs = ["build/flow/final/muslin_chip.v"]
+
+[[fault]]
+name = "bist_data_stuck"
+build = "python3 tests/faults/bist_data_stuck.py build/flow/final/muslin_chip.v"
+command = "make check-bist_netlist"
+says = "CHECK bist_netlist FAIL"
+needs = ["build/flow/final/muslin_chip.v"]
+
+[[fault]]
+name = "clock_tree_delay_cells"
+build = "python3 tests/faults/clock_tree_delay_cells.py build/flow/final/muslin_chip.def"
+command = "make check-insertion"
+says = "CHECK insertion FAIL"
+needs = ["build/flow/final/muslin_chip.def", "build/flow/12_eco.spef"]
+
+[[fault]]
+name = "decap_as_fill"
+build = "python3 tests/faults/decap_as_fill.py build/flow/final/muslin_chip.def"
+command = "make check-decap"
+says = "CHECK decap FAIL"
+needs = ["build/flow/final/muslin_chip.def"]
+
+[[fault]]
+name = "spare_group_moved"
+build = "python3 tests/faults/spare_group_moved.py build/flow/final/muslin_chip.def"
+command = "make check-spares"
+says = "CHECK spares FAIL"
+needs = ["build/flow/final/muslin_chip.def"]
+
+[[fault]]
+name = "core_row_added"
+build = "python3 tests/faults/core_row_added.py build/flow/final/muslin_chip.def"
+command = "make check-utilization"
+says = "CHECK utilization FAIL"
+needs = ["build/flow/final/muslin_chip.def"]
+
+[[fault]]
+name = "clock_gates_open"
+build = "python3 tests/faults/clock_gates_open.py build/flow/final/muslin_chip.v"
+command = "make check-idle_power"
+says = "CHECK idle_power FAIL"
+needs = ["build/flow/final/muslin_chip.v", "build/flow/final/muslin_chip.def", "build/flow/12_eco.spef"]
+
+[[fault]]
+name = "supply_stripes_thinned"
+build = "python3 tests/faults/supply_stripes_thinned.py build/flow/final/muslin_chip.def"
+command = "make check-ir_125"
+says = "CHECK ir_125 FAIL"
+needs = ["build/flow/final/muslin_chip.v", "build/flow/final/muslin_chip.def", "build/flow/12_eco.spef"]

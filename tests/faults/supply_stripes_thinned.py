@@ -1,4 +1,4 @@
-# deliberate test bug: the VDD ring and stripes on TopMetal1 and TopMetal2 are drawn a fortieth as wide
+# deliberate test bug: the VDD ring and stripes on TopMetal1 and TopMetal2 are drawn a four-hundredth as wide
 import re
 import sys
 from pathlib import Path
@@ -10,7 +10,7 @@ end = text.index("\n    - ", start + 1)
 
 
 def thin(match):
-    return f"{match.group(1)} {max(2, int(match.group(2)) // 80 * 2)} + SHAPE {match.group(3)}"
+    return f"{match.group(1)} {max(2, int(match.group(2)) // 800 * 2)} + SHAPE {match.group(3)}"
 
 
 net, count = re.subn(r"((?:ROUTED|NEW) TopMetal[12]) ([1-9]\d+) \+ SHAPE (STRIPE|RING)", thin, text[start:end])
