@@ -48,7 +48,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sum
 	@mkdir -p $(SYNTH_DIR) $(FLOW_DIR)/logs
 	@echo "stage synth"
 	@start=$$(date +%s); $(SYNTH) $(SYNTH_DIR) $(SDC) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
-	  || (tail -20 $(SYNTH_DIR)/synth.log; false); \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; \
 	  echo "synth $$(( $$(date +%s) - start )) s" > $(FLOW_DIR)/logs/synth.time
 	@grep -E "^(cells|registers|area|worst slack)" $(SYNTH_DIR)/synth.log
 
@@ -61,7 +61,8 @@ $(FLOW_DIR)/$(3).odb: $(STAMPS)/$(1).sum
 	@mkdir -p $(FLOW_DIR)/logs
 	@echo "stage $(1)"
 	@start=$$$$(date +%s); $(PNR) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 \
-	  || (tail -20 $(FLOW_DIR)/logs/$(1).log; false); \
+	  && ! grep -q "^Error: " $(FLOW_DIR)/logs/$(1).log \
+	  || { tail -20 $(FLOW_DIR)/logs/$(1).log; rm -f $$@; exit 1; }; \
 	  echo "$(1) $$$$(( $$$$(date +%s) - start )) s" > $(FLOW_DIR)/logs/$(1).time
 	@grep -E "^(floorplan|macros|scan|stitch|spares|timing|cts|route|eco):" $(FLOW_DIR)/logs/$(1).log || true
 endef
@@ -81,7 +82,7 @@ $(FLOW_DIR)/8_placed.def: $(FLOW_DIR)/8_placed.odb
 $(eval $(call stage,cts,$(FLOW_DIR)/8_placed.odb $(MODE_SDCS),9_cts))
 $(eval $(call stage,global_route,$(FLOW_DIR)/9_cts.odb $(MODE_SDCS),10_grouted))
 $(eval $(call stage,detail_route,$(FLOW_DIR)/10_grouted.odb $(MODE_SDCS),11_routed))
-$(eval $(call stage,eco,$(FLOW_DIR)/11_routed.odb $(MODE_SDCS),12_eco))
+$(eval $(call stage,eco,$(FLOW_DIR)/11_routed.odb $(MODE_SDCS) flow/antenna_probe.tcl,12_eco))
 
 $(FLOW_DIR)/9_cts.def: $(FLOW_DIR)/9_cts.odb
 $(FLOW_DIR)/10_grouted.def: $(FLOW_DIR)/10_grouted.odb

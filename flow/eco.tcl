@@ -72,6 +72,80 @@ if {$missed} {
   check_placement
 }
 
+# Antennas as OpenROAD counts them, which is how sign-off counts them: the router's own check
+# counts no gate on some layers of the memories' inputs and passes nets that break the ratio
+# there. Each such net gets a diode, legalized beside the memory's halo, and is routed again.
+proc antenna_nets {label} {
+  set def $::flow_dir/reports/antenna_probe.def
+  set report $::flow_dir/reports/antenna_probe_$label.rpt
+  write_def $def
+  exec env PROBE_LEFS=$::lef_files PROBE_DEF=$def PROBE_REPORT=$report \
+    openroad -no_splash -exit [file dirname [info script]]/antenna_probe.tcl >@ stdout
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set names {}
+  foreach {line name} [regexp -all -inline -line {^Net: (\S+)} $text] {
+    lappend names $name
+  }
+  return [lsort -unique $names]
+}
+
+set nets [antenna_nets before]
+puts "eco: [llength $nets] nets break an antenna rule as sign-off counts it: $nets"
+if {[llength $nets]} {
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  set standing [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {PLACED FIRM}} {
+      dict set standing [$inst getName] [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+
+  global_route -start_incremental
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  set count 0
+  foreach name $nets {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getType] ne "BLOCK" || ![$iterm isInputSignal]} {
+        continue
+      }
+      set diode [odb::dbInst_create $block $diode_master eco_diode_$count]
+      [$diode findITerm A] connect $net
+      set box [$iterm getBBox]
+      $diode setLocation [$box xMin] [$box yMin]
+      $diode setPlacementStatus PLACED
+      incr count
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_placement
+  dict for {name status} $standing {
+    [$block findInst $name] setPlacementStatus $status
+  }
+  global_connect
+  global_route -end_incremental
+  puts "eco: $count diodes for [llength $nets] nets"
+
+  route_clean $flow_dir/reports/eco_drc.rpt $flow_dir/reports/antenna_eco.rpt
+  filler_placement -prefix FILLER_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement
+
+  set nets [antenna_nets after]
+  if {[llength $nets]} {
+    error "eco: antennas left after the diodes: $nets"
+  }
+}
+
 report_area eco
 
 # final views, before extraction

@@ -47,7 +47,7 @@ $(GDS_DIR)/fill_metal.gds $(GDS_DIR)/fill_feol.gds $(GDS_DIR)/fill_metal.tcl &: 
 	@start=$$(date +%s); $(GDS_PYTHON) flow/fill_chip.py --gds $(GDS_DIR)/design.gds --seal $(GDS_DIR)/seal.gds \
 	  --top muslin_chip --metal-gds $(GDS_DIR)/fill_metal.gds --feol-gds $(GDS_DIR)/fill_feol.gds \
 	  --metal-tcl $(GDS_DIR)/fill_metal.tcl --threads $(GDS_THREADS) > $(GDS_DIR)/fill.log 2>&1 \
-	  || (tail -20 $(GDS_DIR)/fill.log; false); \
+	  || { tail -20 $(GDS_DIR)/fill.log; exit 1; }; \
 	  echo "fill $$(( $$(date +%s) - start )) s" >> $(GDS_DIR)/fill.log
 	@cat $(GDS_DIR)/fill.log
 
