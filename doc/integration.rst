@@ -23,10 +23,9 @@ Pad ring
 
 The ring holds 65 pads of the kit's I/O library, each 80 by 180 um, with
 corner cells. A bond pad of 70 by 70 um stands against the outer edge of
-every pad, in a 70 um band inside the die edge, and the seal ring lies outside
-the die. The floorplan of the first synthesis gives a die of 2,168 um square
-inside the seal ring. The final outline is measured on the signed-off layout
-by the utilization check and the seal-ring step. The order of the pads on each edge is
+every pad, in a 70 um band outside the pad cells, and the seal ring fills a
+further 70 um band at the die's edge. The die is 2,304 um square, seal ring
+included, and the LEF view and the GDS give the same outline. The order of the pads on each edge is
 fixed (see Bonding table). The exact positions come from the pad-ring step of
 the flow and are written into the LEF view. ``spi_miso`` has no output enable,
 so the chip must be the only device on that line.

@@ -1017,16 +1017,19 @@ that the floorplan step printed for the first synthesis at three tones.
        rows of 3.78 um
      - 1,526.88 x 1,527.12 um
    * - Die
-     - 1,527.12 + 2 x (70 core ring + 180 pads + 70 bond pads), rounded up
-     - 2,168 um square
+     - 1,527.12 + 2 x (70 core ring + 180 pads + 70 bond pads + 70 seal
+       ring), rounded up
+     - 2,308 um square
    * - Pad row on each edge
-     - 2,168 - 2 x (70 + 180) for the bond pads and corner cells
+     - 2,308 - 2 x (70 + 70 + 180) for the seal ring, bond pads and corner
+       cells
      - 1,668 um
 
-The flow derives these sizes again from every synthesis. The die, core and
-utilization of the chip as built are measured on the routed layout by the
-utilization check (``make check-utilization``), and the outline with the seal
-ring by the seal-ring step of the GDS merge.
+The flow derives these sizes again from every synthesis. The seal ring lies
+on the die's edge, inside the outline of the database, so the die of the
+database, the LEF view and the GDS are the same square. The chip as built has
+a core of 1,521.12 x 1,523.34 um on a die of 2,304 um square (utilization
+check on the final database, run S3 in the run records).
 
 Pad ring
 --------
@@ -1208,7 +1211,11 @@ place, never dropped (18 groups at three tones). Inputs are tied. The spare flop
 ``clk_core`` leaves with D, scan input and scan enable tied and reset inactive,
 and are left out of the scan chains by name. The spare-cell script checks the
 distance, the share and the ties on the routed design. Antenna violations are
-repaired after global routing, with diodes where needed.
+repaired after global routing, with diodes where needed, and by the router's
+bridges where the SRAM halos leave no room for a diode. The ECO stage counts
+antennas once more with the check that sign-off runs, which counts the gates
+of the SRAMs' input pins on every layer, and gives each net that still breaks
+a rule a diode beside the halo.
 
 Test
 ====
