@@ -1,0 +1,321 @@
+Runs
+====
+
+Muslin-PRP was taken from its first synthesis to the final routed layout in the
+runs below, listed in the order in which they were made. T3, T4 and T5 are the
+synthesis trials at three, four and five tones, P0 is the first placement, L1
+to L15 are the layout runs at three tones, and S1 to S4 are whole sign-off
+runs of the final layout.
+
+Slacks are in ns, the worst over the three modes, setup at the slow corner and
+hold at slow and fast. Where two figures are given, the first is the flow's own
+timing at the end of the stage reached and the second comes from a sign-off
+run on the same layout, which the run's record names. The flow's hold figures
+of L10 and L12 include the 0.1 ns hold margin that the flow keeps at SRAM
+inputs (L10 reads +0.072 without it). Overflow is that of global routing, and
+DRC counts the router's markers left after detailed routing. Cell area counts
+standard cells without fill and decap, and utilization counts standard cells
+and SRAMs over the core. The stage logs under ``build/flow/logs`` that the
+records quote come from a repeat of L12 from the floorplan on the same
+netlist, which wrote the same final DEF. An empty cell is a figure that the
+stage reached does not give or that was not recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 5 16 13 6 13 6 5 10 6 16
+
+   * - No.
+     - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Worst hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Util.
+     - Commit
+   * - 1
+     - P0
+     - placed, 4 tones, ideal clocks
+     - +0.374 func, -0.885 shift
+     -
+     -
+     -
+     -
+     -
+     -
+     - ad4950b (fix 55ddaa0)
+   * - 2
+     - T3
+     - synthesis, 34,608 cells
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - c4d725c
+   * - 2
+     - T4
+     - synthesis, 37,772 cells
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - c4d725c
+   * - 2
+     - T5
+     - synthesis, 45,403 cells
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - c4d725c
+   * - 3
+     - L1
+     - placed, early sign-off, ideal clocks
+     - +0.552
+     - 0
+     - -0.470 (no tree)
+     -
+     -
+     - 644,909
+     - 52.3%
+     -
+   * - 4
+     - L2
+     - clock tree trials on L1
+     - -0.29 to +0.46
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 5
+     - L3
+     - clock tree
+     - +0.282
+     - 0
+     - +0.051
+     -
+     -
+     -
+     -
+     -
+   * - 6
+     - L4
+     - routed
+     - +0.607 (sign-off only)
+     - 0
+     - +0.054 (sign-off only)
+     - 0
+     - 86
+     -
+     -
+     -
+   * - 7
+     - L5
+     - final
+     - +0.699 / +0.696
+     - 0
+     - +0.046 / +0.110
+     - 0
+     - 0
+     - 673,487
+     - 53.4%
+     -
+   * - 8
+     - L6
+     - clock tree, stopped
+     - +0.033
+     - 0
+     - +0.050
+     -
+     -
+     - 661,489
+     - 53.2%
+     -
+   * - 9
+     - L7
+     - final
+     - +0.535
+     - 0
+     - +0.020
+     - 0
+     - 0
+     - 665,335
+     - 53.4%
+     -
+   * - 10
+     - L8
+     - final
+     - +0.690 / +0.767
+     - 0
+     - +0.007 / +0.084
+     - 0
+     - 0
+     - 666,170
+     - 53.5%
+     -
+   * - 11
+     - L9
+     - final
+     - -1.287
+     - -79.9
+     - +0.077
+     - 0
+     - 0
+     - 667,093
+     - 53.5%
+     -
+   * - 12
+     - L10
+     - final
+     - +0.702 / +0.767
+     - 0
+     - +0.007 / +0.084
+     - 0
+     - 0
+     - 666,168
+     - 53.4%
+     -
+   * - 13
+     - L11
+     - final
+     - +0.624 / +0.732
+     - 0
+     - +0.000 / +0.085
+     - 0
+     - 0
+     - 675,173
+     - 53.8%
+     - RTL 9edd99a
+   * - 14
+     - L12
+     - final
+     - +0.702 / +0.721
+     - 0
+     - +0.062 / +0.098
+     - 0
+     - 0
+     - 677,254
+     - 53.8%
+     - 8bad1ad and d5cab13, RTL 9edd99a
+   * - 15
+     - S1
+     - whole sign-off of L12 (filled database)
+     - +0.721
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 677,254
+     - 53.8%
+     - 3bf0150 less the crossing fix
+   * - 16
+     - L13
+     - final after the crossing fix
+     - +0.305 flow
+     - 0
+     - +0.001 flow (with the 0.1 ns memory margin)
+     - 0
+     - 0 (third call)
+     - 672,705
+     - 53.7%
+     - 3bf0150
+   * - 17
+     - S2
+     - whole sign-off of L13, stopped after 24 checks had passed (crossings
+       18 of 18), for L14
+     - sign-off slack passed
+     - 0
+     - sign-off slack passed
+     - 0
+     - not run
+     -
+     -
+     - 3bf0150
+   * - 18
+     - L14
+     - final with the seal-ring band in the die
+     - +0.685 flow
+     - 0
+     - +0.022 flow (with the 0.1 ns memory margin)
+     - 0
+     - 0
+     - 674,991
+     - 53.8%
+     - f45e99c
+   * - 19
+     - S3
+     - whole sign-off of L14, stopped after 22 checks: antenna failed on 2
+       nets, the other 21 passed
+     - sign-off slack passed
+     - 0
+     - sign-off slack passed
+     - 0
+     - not run
+     -
+     -
+     - 7cee173
+   * - 20
+     - L15
+     - final with the antenna ECO
+     - +0.685 flow
+     - 0
+     - +0.022 flow (with the 0.1 ns memory margin)
+     - 0
+     - 0
+     - 675,013
+     - 53.8%
+     - 5c0af8b
+   * - 21
+     - S4
+     - whole sign-off of L15
+     - +0.591
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 675,013
+     - 53.8%
+     - 5c0af8b
+
+The three synthesis trials were one comparison, so they share a place in the
+order. The layout scripts were committed only with L12, so no commit is given
+for L1 to L10, and L11 names only its RTL. S1 and S2 give sign-off's own
+figures, with the DRC column counting the kit deck's markers on the GDS.
+
+Records
+-------
+
+- ``synthesis.rst``: synthesis trials and the tone count (T3, T4, T5)
+- ``first_placement.rst``: first placement and the shift-mode output strobe (P0)
+- ``l1_signoff_views.rst``: the sign-off views and the bond pads (L1), with the
+  placed picture
+- ``l2_l3_clock_tree.rst``: clock tree trials and the first tree with repair (L2, L3)
+- ``l4_first_route.rst``: first routed database, 86 router markers and antennas
+  at SRAM pins (L4, L5)
+- ``l6_l7_clock_gates.rst``: register-level clock gates without a tree (L6, L7, L8)
+- ``l8_l10_port_pins.rst``: port pins on TopMetal2 and the extraction of the
+  port pins (L8, L9, L10)
+- ``l11_l12_table_antenna.rst``: the Metal2 antenna at a table pin and the hold
+  repair of the ECO stage (L11, L12), with the congestion map and the final
+  layout picture
+- ``idle_power.rst``: idle power from 19.5% to 11.9% and 10.6%
+- ``testbench_faults.rst``: the two register-bank faults that the testbench found
+- ``mutants_coverage.rst``: mutant survivors and line and branch coverage
+- ``timing_paths.rst``: worst paths of the final layout by mode and corner
+- ``s1_s2_signoff.rst``: the whole sign-off runs, the crossing fault of S1 and
+  its fix, the router marker of L13, the seal-ring band of L14 and the antenna
+  ECO of L15
