@@ -90,11 +90,11 @@ These are written down plainly; none is hidden by a waiver.
   planned 32,000 ([runs/synthesis.rst](runs/synthesis.rst)). It therefore holds eight
   SRAMs, not ten. The five-tone floorplan of the plan (a flat fifth pair) is not built; the
   macro stage stacks every table pair in the two columns.
-- Six mutants survive the testbench without changing anything visible at the pins within
-  the specification: the ADC capture edge (a half-sample move of the whole ADC domain), the
-  buffer's clock-gate enable (power only), the reset of the engine's bank pointer and of a
-  table read register, one unwrap register load, and the BIST enable's hold cycle. They are
-  listed in [runs/mutants_coverage.rst](runs/mutants_coverage.rst).
+- Five mutants of run S4 survive the testbench without changing anything visible at the pins
+  within the specification: the ADC capture edge (a half-sample move of the whole ADC
+  domain), the buffer's clock-gate enable (power only), the reset of the engine's bank
+  pointer, one unwrap register load, and the BIST enable's hold cycle. They are discussed in
+  [runs/mutants_coverage.rst](runs/mutants_coverage.rst).
 - The BIST fail bits are seen only clear: a memory fault cannot be made from the pins.
 - In RTL simulation with random initial values the SPI frame logic keeps its start value
   until its first frame, because the simulator applies an asynchronous reset only on its
