@@ -10,12 +10,10 @@ read_db $::env(HANDOFF_ODB)
 # propagated clocks; the SDC has no board driver, which the view would count into every arc
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
+set_operating_conditions -analysis_type on_chip_variation
 
-# parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(HANDOFF_RC_RULES)
-write_spef $out_dir/muslin_chip_$corner.spef
+# the corner's extraction, as sign-off times it
+read_spef $::env(HANDOFF_SPEF)
 
-# timing view
 write_timing_model -library_name muslin_chip_$corner -cell_name muslin_chip $out_dir/muslin_chip_$corner.lib
-puts "handoff: $corner view and parasitics written"
+puts "handoff: $corner timing view written"

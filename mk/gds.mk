@@ -1,4 +1,4 @@
-.PHONY: gds gds-drc gds-density handoff
+.PHONY: gds gds-drc gds-density
 
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 GDS_THREADS ?= 4
@@ -78,61 +78,3 @@ gds-density: $(FINAL_GDS)
 	rm -rf $(GDS_DIR)/density
 	$(GDS_PYTHON) $(KIT_KLAYOUT)/tech/drc/run_drc.py --path=$(abspath $<) --topcell=muslin_chip \
 	  --run_dir=$(abspath $(GDS_DIR))/density --density_only --density_thr=$(GDS_THREADS) > $(GDS_DIR)/density.log 2>&1
-
-# hand-off views: GDS, abstract, netlist, and per corner and mode the timing view, parasitics and constraints
-HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-HANDOFF_MODES := func shift bist
-HANDOFF_RC_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
-
-corner_libs = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib $(KIT_REF)/sg13g2_io/lib/sg13g2_io_$(2).lib \
-  $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(sram)_$(3).lib)
-LIBS_slow_1p08V_125C := $(call corner_libs,slow_1p08V_125C,slow_1p08V_3p0V_125C,slow_1p08V_125C)
-LIBS_typ_1p20V_25C := $(call corner_libs,typ_1p20V_25C,typ_1p2V_3p3V_25C,typ_1p20V_25C)
-LIBS_fast_1p32V_m40C := $(call corner_libs,fast_1p32V_m40C,fast_1p32V_3p6V_m40C,fast_1p32V_m55C)
-
-HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/muslin_chip,.gds .lef .v) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/muslin_chip_$(corner).lib $(HANDOFF_DIR)/muslin_chip_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/muslin_chip_$(mode).sdc)
-
-# the views name the flow, not the tool that wrote them
-UNSTAMP = sed -i -e '1{/generated-by:/d}'
-UNSTAMP_SPEF = sed -i -e '1,10s/^\*PROGRAM .*/*PROGRAM "place and route"/' -e '1,10s/^\*VERSION .*/*VERSION ""/'
-
-handoff: $(HANDOFF_FILES)
-	@cd $(HANDOFF_DIR) && ls -l $(notdir $(HANDOFF_FILES))
-
-$(HANDOFF_DIR)/muslin_chip.gds: $(FINAL_GDS)
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_DIR)/muslin_chip.v: $(FINAL_NETLIST)
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_DIR)/muslin_chip.lef: $(FINAL_ODB) flow/handoff_abstract.tcl
-	@mkdir -p $(@D)/logs
-	HANDOFF_ODB=$(FINAL_ODB) HANDOFF_DIR=$(@D) $(PNR) flow/handoff_abstract.tcl > $(@D)/logs/abstract.log 2>&1 \
-	  || (tail -20 $(@D)/logs/abstract.log; false)
-	$(UNSTAMP) $@
-
-# the timing views leave out the board driver of every input, which they would count into each arc
-HANDOFF_SDC_DIR := $(HANDOFF_DIR)/logs/constraints
-$(HANDOFF_SDC_DIR)/func.sdc: $(SDC_FILES)
-	@mkdir -p $(@D)
-	for sdc in $(SDC_FILES); do sed '/^ *set_driving_cell/d' $$sdc > $(@D)/$$(basename $$sdc); done
-
-$(HANDOFF_DIR)/muslin_chip_%.lib $(HANDOFF_DIR)/muslin_chip_%.spef: $(FILLED_ODB) $(HANDOFF_SDC_DIR)/func.sdc flow/handoff_timing.tcl
-	@mkdir -p $(@D)/logs
-	HANDOFF_CORNER=$* HANDOFF_LIBS="$(LIBS_$*)" HANDOFF_ODB=$(FILLED_ODB) HANDOFF_SDC=$(HANDOFF_SDC_DIR)/func.sdc \
-	  HANDOFF_RC_RULES=$(HANDOFF_RC_RULES) HANDOFF_DIR=$(@D) $(PNR) flow/handoff_timing.tcl \
-	  > $(@D)/logs/timing_$*.log 2>&1 || (tail -20 $(@D)/logs/timing_$*.log; false)
-	$(UNSTAMP) $(@D)/muslin_chip_$*.lib
-	$(UNSTAMP_SPEF) $(@D)/muslin_chip_$*.spef
-
-$(HANDOFF_DIR)/muslin_chip_%.sdc: constraints/%.sdc $(SDC_FILES) $(FINAL_ODB) flow/handoff_mode.tcl
-	@mkdir -p $(@D)/logs
-	HANDOFF_MODE=$* HANDOFF_LIBS="$(LIBS_slow_1p08V_125C)" HANDOFF_ODB=$(FINAL_ODB) HANDOFF_SDC=$< \
-	  HANDOFF_DIR=$(@D) $(PNR) flow/handoff_mode.tcl > $(@D)/logs/mode_$*.log 2>&1 \
-	  || (tail -20 $(@D)/logs/mode_$*.log; false)
-	$(UNSTAMP) $@
