@@ -1,4 +1,4 @@
-.PHONY: handoff
+.PHONY: handoff handoff-compare
 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -77,3 +77,21 @@ $(HANDOFF_DIR)/muslin_chip_%.sdc: constraints/%.sdc $(SDC_FILES) $(FINAL_ODB) fl
 	  HANDOFF_DIR=$(@D) $(PNR) flow/handoff_mode.tcl > $(@D)/logs/mode_$*.log 2>&1 \
 	  || (tail -20 $(@D)/logs/mode_$*.log; false)
 	$(UNSTAMP) $@
+
+# port timing of each Liberty view against flat timing of the netlist with the corner's SPEF
+HANDOFF_TOLERANCE ?= 0.05
+COMPARE_DIR := $(HANDOFF_DIR)/compare
+
+$(COMPARE_DIR)/%/compare.tsv: $(HANDOFF_DIR)/muslin_chip_%.lib $(HANDOFF_DIR)/muslin_chip_%.spef \
+    $(HANDOFF_DIR)/muslin_chip.lef $(HANDOFF_DIR)/muslin_chip.v $(HANDOFF_DIR)/muslin_chip_func.sdc \
+    constraints/func.sdc flow/handoff_compare.py flow/handoff_ports.tcl
+	@mkdir -p $(COMPARE_DIR)
+	@python3 flow/handoff_compare.py --corner $* --libs $(LIBS_$*) --lefs $(HANDOFF_LEFS) \
+	  --netlist $(HANDOFF_DIR)/muslin_chip.v --spef $(HANDOFF_DIR)/muslin_chip_$*.spef \
+	  --view $(HANDOFF_DIR)/muslin_chip_$*.lib --abstract $(HANDOFF_DIR)/muslin_chip.lef \
+	  --mode-sdc constraints/func.sdc --handoff-sdc $(HANDOFF_DIR)/muslin_chip_func.sdc \
+	  --tolerance $(HANDOFF_TOLERANCE) --work $(COMPARE_DIR)/$* > $(COMPARE_DIR)/$*.log 2>&1; \
+	  status=$$?; cat $(COMPARE_DIR)/$*.log; exit $$status
+
+handoff-compare: $(foreach corner,$(HANDOFF_CORNERS),$(COMPARE_DIR)/$(corner)/compare.tsv)
+	@grep -h "PASS\|FAIL" $(foreach corner,$(HANDOFF_CORNERS),$(COMPARE_DIR)/$(corner).log)
