@@ -207,7 +207,8 @@ def main():
     # hand-off SDC; unexcepted: both without path exceptions, asynchronous inputs clocked
     results = {}
     results["flat_signed_off"] = run_ports("flat_signed_off", work,
-                                           dict(flat, PORTS_SDC=os.path.abspath(args.mode_sdc)), root)
+                                           dict(flat, PORTS_SDC=os.path.abspath(args.mode_sdc),
+                                                PORTS_PADS=os.path.join(work, "pads.tsv")), root)
     results["view_signed_off"] = run_ports("view_signed_off", work,
                                            dict(view, PORTS_SDC=os.path.join(work, "view_signed_off.sdc")), root)
     results["flat_unexcepted"] = run_ports("flat_unexcepted", work,

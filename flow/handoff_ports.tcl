@@ -44,4 +44,23 @@ foreach side {max min} {
   }
 }
 close $report
+
+# each output pad at the board's load: the arc from the core side to the pad, and the pad's slew
+if {[info exists ::env(PORTS_PADS)]} {
+  set pads [open $::env(PORTS_PADS) w]
+  foreach port [all_outputs] {
+    set pin [get_pins -of_objects [get_nets [get_full_name $port]] -filter "direction == output"]
+    set inst [get_cells -of_objects $pin]
+    set edge [get_timing_edges -from [get_pins [get_full_name $inst]/c2p] -to $pin]
+    set figures {}
+    foreach property {delay_max_rise delay_max_fall delay_min_rise delay_min_fall} {
+      lappend figures [get_property $edge $property]
+    }
+    foreach property {slew_max_rise slew_max_fall} {
+      lappend figures [get_property $pin $property]
+    }
+    puts $pads [join [list [get_full_name $port] [get_full_name $inst] [get_property $inst ref_name] {*}$figures] \t]
+  }
+  close $pads
+}
 puts "ports: report written"
