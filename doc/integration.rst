@@ -108,38 +108,223 @@ are cleared and the phase accumulators restart together.
 Hand-off views
 ==============
 
-``make handoff`` builds the views below from the last routed database.
+``make handoff`` builds the views below in ``build/handoff/`` from the
+signed-off database of layout L15, which sign-off run S4 passed, without
+remaking it. Every timing view and extraction is written at one corner in a
+session of its own, with the cell, pad and SRAM Liberty that sign-off reads:
+the flow platform's standard cells and the kit's ``sg13g2_io`` and SRAM views
+of that corner. The SRAMs are timed with the kit's view of each corner, so no
+figure of these notes rests on a typical-only or abstract SRAM model.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 56 30
+   :widths: 12 30 58
 
    * - View
-     - Content
-     - Corners or modes
+     - Files
+     - Content and how it is built
    * - GDS
-     - final layout with seal ring and fill, merged with the kit's cells,
-       SRAMs and pads
-     -
+     - ``muslin_chip.gds``
+     - the final GDS: the filled layout merged with the kit's cells, SRAMs
+       and pads, with the seal ring, 2,304 um square
    * - LEF
-     - outline, pad pins and blockages of ``muslin_chip``
-     -
-   * - Liberty
-     - timing model of ``muslin_chip`` at its pins
-     - slow, typical, fast
+     - ``muslin_chip.lef``
+     - abstract of the final database: the 2,304 um outline, the 47 signal
+       pins on Metal5 and the four supplies on TopMetal2, each a 70 um square
+       at its bond pad, and every metal layer blocked, Metal5 inside the ring
+       of bond pads
    * - Netlist
-     - Verilog of ``muslin_chip`` with pads, SRAMs, scan chains and spare
-       cells
-     -
+     - ``muslin_chip.v``, ``muslin_chip_pg.v``
+     - Verilog of the final database with pads, SRAMs, scan chains, spare
+       cells, antenna diodes and pad fillers, without fill, decap or bond
+       pads. The second file also connects every cell's supply pins.
    * - SPEF
-     - parasitics extracted from the filled layout
-     - slow (maximum RC), fast (minimum RC)
+     - ``muslin_chip_<corner>.spef``
+     - OpenROAD's extraction of the filled layout with the kit's rules, as
+       sign-off extracts it: capacitance times 1.12 at slow, 1.0 at typical
+       and 0.88 at fast, resistance as extracted. Floating fill is not
+       extracted, and the wires from each pad to its bond pad carry none.
+   * - Liberty
+     - ``muslin_chip_<corner>.lib``
+     - timing model of ``muslin_chip`` in ``func``: the final database with
+       the corner's SPEF, under the ``func`` constraints without the board
+       drivers. It holds setup, hold, recovery and removal arcs of each input
+       to its clock pins, early and late clock-to-output arcs by input slew
+       and load, the clock pins' tree delays, pulse widths and least
+       periods, and the pads' pin limits.
    * - SDC
-     - constraints of the chip
-     - ``func``, ``shift``, ``bist``
+     - ``muslin_chip_<mode>.sdc``
+     - each mode's constraints (``func``, ``shift``, ``bist``) as read on the
+       final database, clocks propagated, written as one file
 
-The hand-over also includes this bonding table, the spare-cell map written by
-the spare-cell script, and the memory BIST simulation on the final netlist.
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``. The netlist with the SPEF and the mode's SDC reproduces
+sign-off's port timing exactly. ``make handoff-compare`` times each Liberty
+view in a wrapper against that flat timing. Every view is within 0.05 ns of it
+or harder: up to 0.042 ns easier at the recovery of the SPI frame logic, and
+0.035 to 0.103 ns harder at the ports timed against ``port_clk``, because a
+model cannot take back the common path of ``clk_core`` that the port
+registers and ``port_clk`` share. The comparison and what it leaves out are
+in the run records (Hand-off views of L15).
+
+A top that times the chip from its Liberty view must note three points.
+
+* The views leave out path exceptions given with ``-through`` or ``-to``. The
+  multicycle paths of ``port_data``, ``port_valid`` and ``port_ready`` name
+  only ports and clocks, so the top applies them as the hand-off SDC gives
+  them.
+* ``rst_n``, ``point_sync`` and ``ref_flag`` are asynchronous, ``spi_cs_n`` is
+  asynchronous to ``clk_core``, and ``irq`` is a level at the controller. The
+  chip bounds these paths with ``-ignore_clock_latency``, and the bounds are
+  signed off. A view folds the chip's clock latency into its arcs, so the same
+  bounds on a view read up to 1.5 ns easier at the inputs and 2.0 ns harder at
+  ``irq``. At the top these paths take no bound.
+* The views' least period of ``clk_core`` is 9.47 ns at slow (7.33 at
+  typical, 6.06 at fast), above the 8.333 ns period, although every
+  ``clk_core`` path of the chip meets 8.333 ns at slow with +0.691 ns of slack
+  in sign-off. The figure is not a requirement of the chip. It was not traced
+  to a path.
+
+The hand-over also includes the bonding table below, the spare-cell map
+written by the spare-cell script, and the memory BIST simulation on the final
+netlist. The test procedures are in the test notes.
+
+Output pads at the board's load
+===============================
+
+The controller board loads every output with 10 pF, which lies above the
+maximum capacitance of each output pad's Liberty at every corner, and inside
+the range of its delay tables. The delay tables of ``sg13g2_IOPadOut30mA``
+reach 30 pF, those of ``sg13g2_IOPadOut16mA`` 15 pF, and those of
+``sg13g2_IOPadOut4mA`` end at 10 pF, so the timing at 10 pF is read from the
+tables and not extrapolated. Sign-off holds these pad pins to their tables'
+range and does not judge their slew. The Liberty views carry the pads'
+capacitance limits, so a top that reads them sees every output over its limit
+at every corner.
+
+.. list-table:: Maximum capacitance of the pad pin (pF)
+   :header-rows: 1
+
+   * - Cell
+     - Outputs
+     - Slow
+     - Typical
+     - Fast
+   * - ``sg13g2_IOPadOut30mA``
+     - ``port_data[7:0]``, ``port_valid``, ``port_clk``
+     - 2.63
+     - 4.53
+     - 9.69
+   * - ``sg13g2_IOPadOut16mA``
+     - ``spi_miso``
+     - 2.10
+     - 4.21
+     - 6.50
+   * - ``sg13g2_IOPadOut4mA``
+     - ``irq``
+     - 0.66
+     - 1.11
+     - 1.69
+
+The delay from the pad's core input to the pad and the transition at the pad
+at 10 pF are given below, as the timer reads them from the kit's tables at the
+input slew of each pad in the layout (the flat run of ``make
+handoff-compare``, ``pads.tsv``). Transitions are from 10% to 90%, as the
+pad library measures them. All but the rise of the 30 mA pads at fast exceed
+the library's default limit of 1.2 ns.
+
+.. list-table:: Pads at 10 pF (ns, rise / fall)
+   :header-rows: 1
+
+   * - Cell and outputs
+     - Corner
+     - Delay
+     - Transition
+   * - ``sg13g2_IOPadOut30mA``, ``port_data``, ``port_valid``
+     - slow
+     - 4.16 to 4.27 / 3.91 to 3.93
+     - 2.44 / 2.54
+   * -
+     - typical
+     - 2.56 to 2.63 / 2.19 to 2.21
+     - 1.62 / 1.67
+   * -
+     - fast
+     - 1.83 to 1.87 / 1.46
+     - 1.18 / 1.22
+   * - ``sg13g2_IOPadOut30mA``, ``port_clk``
+     - slow
+     - 4.29 / 3.93
+     - 2.44 / 2.54
+   * -
+     - typical
+     - 2.63 / 2.21
+     - 1.62 / 1.67
+   * -
+     - fast
+     - 1.87 / 1.47
+     - 1.18 / 1.22
+   * - ``sg13g2_IOPadOut16mA``, ``spi_miso``
+     - slow
+     - 4.49 / 4.07
+     - 3.75 / 3.55
+   * -
+     - typical
+     - 2.73 / 2.28
+     - 2.45 / 2.26
+   * -
+     - fast
+     - 1.90 / 1.51
+     - 1.73 / 1.61
+   * - ``sg13g2_IOPadOut4mA``, ``irq``
+     - slow
+     - 8.90 / 8.63
+     - 14.17 / 13.33
+   * -
+     - typical
+     - 5.56 / 5.22
+     - 9.19 / 8.48
+   * -
+     - fast
+     - 3.83 / 3.61
+     - 6.43 / 6.01
+
+With these loads the port timing of sign-off run S4 holds at every corner.
+Because ``port_clk`` and the port data leave through the same cell at the
+same load, most of the pad delay cancels at the receiver.
+
+.. list-table:: Port timing at 10 pF, worst slack (ns)
+   :header-rows: 1
+
+   * - Outputs
+     - Requirement
+     - Slow
+     - Typical
+     - Fast
+   * - ``port_data``, ``port_valid``, setup
+     - 7.5 ns before a ``port_clk`` rise
+     - +3.485
+     - +3.976
+     - +4.229
+   * - ``port_data``, ``port_valid``, hold
+     - 1.0 ns after a ``port_clk`` rise
+     - +2.444
+     - +2.502
+     - +2.577
+   * - ``spi_miso``, setup / hold
+     - 20 ns before and 0 ns after a ``spi_sclk`` rise
+     - +22.276 / +6.119
+     - +25.150 / +3.562
+     - +26.620 / +2.341
+   * - ``irq``
+     - at most 16.666 ns from its register
+     - +6.554
+     - +10.352
+     - +12.332
+
+The receiver must accept these transitions, which at slow reach 2.5 ns on the
+port and 3.7 ns on ``spi_miso``. ``irq`` is a level and has no edge
+requirement.
 
 Bonding table
 =============
