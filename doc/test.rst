@@ -1,0 +1,221 @@
+==========
+Test notes
+==========
+
+Muslin-PRP is tested through eight scan chains, which the tester shifts on
+the chip's functional pins, and through a memory BIST that runs March C- on
+all eight SRAMs and is started and read over SPI. These notes give the tester
+what it needs for both, on the final layout L15. Pin names, registers and SPI
+frames are those of the interface specification.
+
+Reset
+=====
+
+Every test starts from the chip reset.
+
+1. Apply both supplies with ``rst_n`` low, ``test_mode`` and ``scan_en`` low,
+   ``spi_cs_n`` high, ``spi_sclk`` and ``adc_clk`` low, and ``clk_core``
+   running.
+2. Hold ``rst_n`` low for at least 100 ns. ``port_clk``, ``port_valid``,
+   ``irq`` and ``spi_miso`` are low meanwhile.
+3. Release ``rst_n``. The core leaves reset two ``clk_core`` edges later, and
+   ``port_clk`` starts. The ADC domain leaves reset two ``adc_clk`` edges
+   later, so it stays in reset while ``adc_clk`` is stopped, which does not
+   affect BIST.
+4. Keep ``spi_cs_n`` high for at least 100 ns after ``rst_n`` rises before the
+   first SPI frame.
+
+While ``test_mode`` is 1 the reset synchronizers are bypassed, so ``rst_n``
+resets every flop at once and releases them as soon as it rises, and the SPI
+frame logic follows ``rst_n`` alone.
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 62
+
+   * - Use
+     - ``test_mode``
+     - ``scan_en``
+     - Effect
+   * - functional, BIST
+     - 0
+     - 0
+     - every domain on its own clock, reset through the synchronizers
+   * - scan shift
+     - 1
+     - 1
+     - ``clk_core`` clocks every flop, including the ADC and SPI domains
+       through their clock multiplexers, the clock gates are open, the chains
+       shift, and ``port_data[7:0]`` carries the chains' outputs
+   * - scan capture
+     - 1
+     - 0
+     - the flops take their functional inputs on ``clk_core``. This state is
+       not a signed-off mode and is not timed at any frequency.
+
+``test_mode`` switches the clock multiplexers, which are plain kit
+multiplexers. It must therefore change only while ``clk_core``, ``adc_clk``
+and ``spi_sclk`` are all low, to avoid a short clock pulse in the ADC and SPI
+domains. The order is:
+
+1. Stop ``clk_core`` low, and hold ``adc_clk`` and ``spi_sclk`` low.
+2. Set ``test_mode`` to 1, with ``rst_n`` high.
+3. Set ``scan_en`` to 1.
+4. Shift with ``clk_core`` as below.
+5. To leave, stop ``clk_core`` low, set ``scan_en`` to 0, then ``test_mode``
+   to 0, and apply the chip reset above, since the flops hold scan data.
+
+Scan chains
+===========
+
+Chain k enters on ``adc_hi[k]`` and leaves on ``port_data[k]`` (k = 0 to 7),
+through a multiplexer in front of the output pad that selects the chain while
+``test_mode`` is 1. The chains below are the ones that the stitch step wrote
+for L15 (``build/flow/scan_chains.txt`` of the final layout, from
+``flow/stitch.tcl``). They hold 5,269 flops in all, every functional flop of
+the netlist. Spare flops are not in any chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 18 14 14 26
+
+   * - Chain
+     - Scan in
+     - Scan out
+     - Flops
+     - Shift cycles
+     - Last flop
+   * - 0
+     - ``adc_hi[0]``
+     - ``port_data[0]``
+     - 659
+     - 659
+     -
+   * - 1
+     - ``adc_hi[1]``
+     - ``port_data[1]``
+     - 659
+     - 659
+     -
+   * - 2
+     - ``adc_hi[2]``
+     - ``port_data[2]``
+     - 659
+     - 659
+     -
+   * - 3
+     - ``adc_hi[3]``
+     - ``port_data[3]``
+     - 659
+     - 659
+     -
+   * - 4
+     - ``adc_hi[4]``
+     - ``port_data[4]``
+     - 659
+     - 659
+     -
+   * - 5
+     - ``adc_hi[5]``
+     - ``port_data[5]``
+     - 658
+     - 658
+     -
+   * - 6
+     - ``adc_hi[6]``
+     - ``port_data[6]``
+     - 658
+     - 657
+     - the falling-edge ``port_clk`` flop
+   * - 7
+     - ``adc_hi[7]``
+     - ``port_data[7]``
+     - 658
+     - 658
+     -
+
+A bit applied before rising edge n of ``clk_core`` appears on the chain's
+output before rising edge n + c, where c is the number of shift cycles in the
+table. Chain 6 ends on the falling-edge flop that makes ``port_clk``, which
+takes its bit at the falling edge, so that chain is one cycle shorter than its
+flop count. During shift ``port_clk`` shows the same bit as ``port_data[6]``.
+
+Shift runs at 20 MHz at most (``scan_clk``, a period of 50 ns on the
+``clk_core`` pin, high and low for 25 ns each), as the ``shift`` constraints
+set it.
+
+.. list-table:: Tester timing in shift
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Pins
+     - Timing
+   * - ``adc_hi``, ``adc_lo``, ``spi_cs_n``, ``spi_mosi``, ``port_ready``
+     - change 0 to 20 ns after a falling edge of ``clk_core``
+   * - ``port_data``, ``port_valid``, ``spi_miso``, ``irq``
+     - strobe from 10 ns before a rising edge of ``clk_core`` up to that edge
+   * - ``rst_n``
+     - high
+   * - ``adc_clk``, ``spi_sclk``
+     - low, unused
+
+Only ``adc_hi[7:0]`` and ``port_data[7:0]`` carry chain data. Sign-off run S4
+timed this mode at every corner, with a worst setup slack of +0.591 ns and a
+worst output setup slack of +7.012 ns at slow, and a worst hold slack of
++0.104 ns at fast. The shift simulation of the final netlist
+(``make check-scan``, ``build/checks/scan.log`` of the own checks on L15)
+passed 134 pattern bits through all eight chains in 793 cycles at 50 ns.
+
+Capture, and with it any ATPG pattern set, is not part of this hand-off. No
+pattern other than the shift check was made, and the capture state is not
+timed.
+
+Memory BIST
+===========
+
+BIST runs one pass of March C- on all eight SRAMs at once, through their BIST
+ports, on ``clk_core``. It is timed at 120 MHz (the ``bist`` mode) and takes
+about 5,134 cycles, 43 us. While it runs the data path is held in reset, and
+it overwrites every range-walk table and the point buffer, so the tables are
+loaded after it.
+
+The ``BIST`` register is at address 0x14. A read frame sends the command
+0x14 and a write frame 0x94, each with 8 turnaround cycles and 32 data bits,
+at a ``spi_sclk`` of 20 MHz at most.
+
+1. Apply the chip reset with ``test_mode`` and ``scan_en`` at 0 and
+   ``clk_core`` at 120 MHz.
+2. Read ``ID`` (0x00). It reads 0x4D500103.
+3. Read ``BIST``. It reads 0x00000000.
+4. Write 0x00000001 to ``BIST`` to start.
+5. Read ``BIST`` until bit 0 (``BUSY``) is 0. It reads 0x00000001 while the
+   test runs.
+6. The result reads 0x00000006 (``DONE`` and ``PASS``) when every SRAM
+   passes. A failing SRAM i sets bit 16 + i and clears ``PASS``, so that for
+   example 0x00010002 means that SRAM 0 failed.
+
+.. list-table:: SRAM of each ``FAIL`` bit
+   :header-rows: 1
+   :widths: 12 12 36 40
+
+   * - Bit
+     - SRAM
+     - Instance
+     - Content
+   * - 16 to 21
+     - 0 to 5
+     - ``u_core.g_table_sram[i].u_sram.u_macro``
+     - range-walk table of gain g and tone k, i = 3 g + k
+   * - 22, 23
+     - 6, 7
+     - ``u_core.g_buffer_sram[0]`` and ``[1]``, ``.u_sram.u_macro``
+     - point buffer banks 0 and 1
+
+The BIST simulation of the final netlist (``make check-bist_netlist``,
+``build/checks/bist_netlist.log`` of the own checks on L15) read
+``ID`` 0x4D500103 and ``BIST`` 0x00000006 about 48.4 us after the start, when
+it polled every 300 cycles. A failing SRAM cannot be made from the pins, so
+the ``FAIL`` bits have been seen only clear.
