@@ -180,10 +180,11 @@ A top that times the chip from its Liberty view must note three points.
   bounds on a view read up to 1.5 ns easier at the inputs and 2.0 ns harder at
   ``irq``. At the top these paths take no bound.
 * The views' least period of ``clk_core`` is 9.47 ns at slow (7.33 at
-  typical, 6.06 at fast), above the 8.333 ns period, although every
-  ``clk_core`` path of the chip meets 8.333 ns at slow with +0.691 ns of slack
-  in sign-off. The figure is not a requirement of the chip. It was not traced
-  to a path.
+  typical, 6.06 at fast), above the 8.333 ns period. It is twice the
+  requirement of the half-cycle path from the falling-edge ``port_clk`` flop
+  to the port registers, which sign-off meets in its half period with
+  +0.80 ns of slack at slow (the worst ``clk_core`` path of the chip has
+  +0.691 ns). The figure is not a requirement of the chip.
 
 The hand-over also includes the bonding table below, the spare-cell map
 written by the spare-cell script, and the memory BIST simulation on the final

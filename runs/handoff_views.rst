@@ -320,8 +320,14 @@ Not compared
   ``clk_core`` a ``minimum_period`` of 9.47 ns at slow (7.33 at typical, 6.06
   at fast), above its 8.333 ns period, although sign-off meets every
   ``clk_core`` path at 8.333 ns with +0.691 ns of slack at slow and the
-  place-and-route tool's own least period of ``clk_core`` is 7.65 ns. The
-  figure was not traced to a path.
+  place-and-route tool's own least period of ``clk_core`` is 7.65 ns. Slow
+  views written as trials (``build/scratch/mp/``)
+  place it at the half-cycle path from the falling-edge ``port_clk`` flop to
+  the port registers, doubled: without any path exception it stays 9.47 ns,
+  without clock uncertainty it falls by 0.50 ns, twice the uncertainty, where
+  the other clocks' least periods fall by 0.25 ns, and with ideal clocks it is
+  7.61 ns, about twice that path's 3.54 ns and 0.25 ns of uncertainty.
+  Sign-off times the path in its half period with +0.80 ns of slack at slow.
 * The wires between each pad and its bond pad, which sign-off's extraction
   leaves without parasitics (47 nets); the views and the flat run leave them
   bare too.
