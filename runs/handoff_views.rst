@@ -311,8 +311,9 @@ Not compared
   cuts their hold from the pin, and the views have no hold arcs for them.
 * The ``shift`` mode. The views are written in ``func``, whose case analysis
   holds ``test_mode`` and ``scan_en`` at 0. The ``bist`` mode has the port
-  constraints of ``func`` and differs only at the SRAMs' BIST enable, so it
-  was not compared on its own.
+  constraints of ``func`` and differs only at the SRAMs' BIST enable, and
+  sign-off's ``bist`` reports of S4 equal the ``func`` ones byte for byte
+  (Worst paths of the final layout), so it was not compared on its own.
 * The views' own limits, which a slack does not show: every output carries
   its pad's ``max_capacitance`` (0.66 to 9.69 pF by cell and corner), which the
   board's 10 pF exceeds, and the library default of 1.2 ns of transition
