@@ -97,18 +97,18 @@ def chip_ports(netlist):
     """Port declarations of muslin_chip in the netlist: (direction, range, name)."""
     text = open(netlist).read(400000)
     header = re.search(r"module\s+muslin_chip\s*\((.*?)\);", text, re.S)
-    names = [name.strip() for name in header.group(1).split(",")]
+    order = [name.strip() for name in header.group(1).split(",")]
     body = text[header.end():]
     declared = re.findall(r"^\s*(input|output)\s*(\[\d+:\d+\])?\s*(\w+)\s*;", body, re.M)
-    return names, declared
+    return order, declared
 
 
 def wrapper(netlist, path):
-    names, declared = chip_ports(netlist)
-    lines = ["module muslin_board (%s);" % ", ".join(names)]
+    order, declared = chip_ports(netlist)
+    lines = ["module muslin_board (%s);" % ", ".join(order)]
     for direction, width, name in declared:
         lines.append("  %s %s%s;" % (direction, width + " " if width else "", name))
-    lines.append("  muslin_chip u_chip (%s);" % ", ".join(".%s(%s)" % (n, n) for n in names))
+    lines.append("  muslin_chip u_chip (%s);" % ", ".join(".%s(%s)" % (n, n) for n in order))
     lines.append("endmodule")
     with open(path, "w") as out:
         out.write("\n".join(lines) + "\n")
