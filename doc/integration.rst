@@ -229,9 +229,9 @@ at every corner.
 
 The delay from the pad's core input to the pad and the transition at the pad
 at 10 pF are given below, as the timer reads them from the kit's tables at the
-input slew of each pad in the layout (the flat run of ``make
-handoff-compare``, ``pads.tsv``). Transitions are from 10% to 90%, as the
-pad library measures them. All but the rise of the 30 mA pads at fast exceed
+input slew of each pad in the layout, before the 5% derate of timing (the
+flat run of ``make handoff-compare`` on L15, ``pads.tsv``). Transitions are
+from 10% to 90%, as the pad library measures them. All but the rise of the 30 mA pads at fast exceed
 the library's default limit of 1.2 ns.
 
 .. list-table:: Pads at 10 pF (ns, rise / fall)
