@@ -334,4 +334,8 @@ Not compared
   bare too.
 * The LEF view was read by the wrapper's timing only, and the GDS, the
   netlists and the SDC were not checked beyond their build (the netlist
-  without supply pins equals the flow's final netlist byte for byte).
+  without supply pins equals the flow's final netlist byte for byte). In the
+  LEF the Metal5 obstruction (70 to 2,234 um on both axes) covers the 70 um
+  Metal5 squares of the signal pins, so a tool that honours obstructions over
+  pins cannot reach them there. The supply pins, on TopMetal2, lie under that
+  layer's obstruction of the whole die in the same way.
