@@ -231,3 +231,10 @@ build = "python3 tests/faults/supply_stripes_thinned.py build/flow/final/muslin_
 command = "make check-ir_125"
 says = "CHECK ir_125 FAIL"
 needs = ["build/flow/final/muslin_chip.v", "build/flow/final/muslin_chip.def", "build/flow/12_eco.spef"]
+
+[[fault]]
+name = "handoff_view_early"
+build = "python3 tests/faults/handoff_view_early.py build/handoff/muslin_chip_slow_1p08V_125C.lib"
+command = "make handoff-compare"
+says = "handoff-compare slow_1p08V_125C: FAIL"
+needs = ["build/handoff/muslin_chip_slow_1p08V_125C.lib"]
