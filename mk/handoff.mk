@@ -82,16 +82,19 @@ $(HANDOFF_DIR)/muslin_chip_%.sdc: constraints/%.sdc $(SDC_FILES) $(FINAL_ODB) fl
 HANDOFF_TOLERANCE ?= 0.05
 COMPARE_DIR := $(HANDOFF_DIR)/compare
 
-$(COMPARE_DIR)/%/compare.tsv: $(HANDOFF_DIR)/muslin_chip_%.lib $(HANDOFF_DIR)/muslin_chip_%.spef \
-    $(HANDOFF_DIR)/muslin_chip.lef $(HANDOFF_DIR)/muslin_chip.v $(HANDOFF_DIR)/muslin_chip_func.sdc \
-    constraints/func.sdc flow/handoff_compare.py flow/handoff_ports.tcl
-	@mkdir -p $(COMPARE_DIR)
-	@python3 flow/handoff_compare.py --corner $* --libs $(LIBS_$*) --lefs $(HANDOFF_LEFS) \
-	  --netlist $(HANDOFF_DIR)/muslin_chip.v --spef $(HANDOFF_DIR)/muslin_chip_$*.spef \
-	  --view $(HANDOFF_DIR)/muslin_chip_$*.lib --abstract $(HANDOFF_DIR)/muslin_chip.lef \
-	  --mode-sdc constraints/func.sdc --handoff-sdc $(HANDOFF_DIR)/muslin_chip_func.sdc \
-	  --tolerance $(HANDOFF_TOLERANCE) --work $(COMPARE_DIR)/$* > $(COMPARE_DIR)/$*.log 2>&1; \
-	  status=$$?; cat $(COMPARE_DIR)/$*.log; exit $$status
+# the comparison reads the views as they stand, so that a damaged view is judged and not rebuilt
+compare_corner = python3 flow/handoff_compare.py --corner $(1) --libs $(LIBS_$(1)) --lefs $(HANDOFF_LEFS) \
+  --netlist $(HANDOFF_DIR)/muslin_chip.v --spef $(HANDOFF_DIR)/muslin_chip_$(1).spef \
+  --view $(HANDOFF_DIR)/muslin_chip_$(1).lib --abstract $(HANDOFF_DIR)/muslin_chip.lef \
+  --mode-sdc constraints/func.sdc --handoff-sdc $(HANDOFF_DIR)/muslin_chip_func.sdc \
+  --tolerance $(HANDOFF_TOLERANCE) --work $(COMPARE_DIR)/$(1) > $(COMPARE_DIR)/$(1).log 2>&1; \
+  status=$$?; cat $(COMPARE_DIR)/$(1).log; [ $$status -eq 0 ] || failed=1;
 
-handoff-compare: $(foreach corner,$(HANDOFF_CORNERS),$(COMPARE_DIR)/$(corner)/compare.tsv)
-	@grep -h "PASS\|FAIL" $(foreach corner,$(HANDOFF_CORNERS),$(COMPARE_DIR)/$(corner).log)
+.PHONY: handoff-compare-views
+handoff-compare-views:
+	@mkdir -p $(COMPARE_DIR)
+	@failed=0; $(foreach corner,$(HANDOFF_CORNERS),$(call compare_corner,$(corner))) \
+	  grep -h "PASS\|FAIL" $(foreach corner,$(HANDOFF_CORNERS),$(COMPARE_DIR)/$(corner).log); exit $$failed
+
+handoff-compare: $(HANDOFF_FILES)
+	@$(MAKE) --no-print-directory handoff-compare-views

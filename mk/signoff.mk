@@ -3,6 +3,6 @@
 
 .PHONY: signoff
 
-signoff: gds
+signoff: gds handoff
 	signoff run signoff/muslin.toml --record
 	$(MAKE) --no-print-directory own-checks

@@ -235,6 +235,9 @@ needs = ["build/flow/final/muslin_chip.v", "build/flow/final/muslin_chip.def", "
 [[fault]]
 name = "handoff_view_early"
 build = "python3 tests/faults/handoff_view_early.py build/handoff/muslin_chip_slow_1p08V_125C.lib"
-command = "make handoff-compare"
+command = "make handoff-compare-views"
 says = "handoff-compare slow_1p08V_125C: FAIL"
-needs = ["build/handoff/muslin_chip_slow_1p08V_125C.lib"]
+needs = ["build/handoff/muslin_chip_slow_1p08V_125C.lib", "build/handoff/muslin_chip_typ_1p20V_25C.lib",
+  "build/handoff/muslin_chip_fast_1p32V_m40C.lib", "build/handoff/muslin_chip_slow_1p08V_125C.spef",
+  "build/handoff/muslin_chip_typ_1p20V_25C.spef", "build/handoff/muslin_chip_fast_1p32V_m40C.spef",
+  "build/handoff/muslin_chip.lef", "build/handoff/muslin_chip.v", "build/handoff/muslin_chip_func.sdc"]
