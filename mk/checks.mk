@@ -6,11 +6,14 @@ CHECK_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 # the final database's extraction, made by the flow with sign-off's rules after the bond pads
 # are taken out; the DEF alone would count each bond pad's metal as wire of its port net
 CHECK_SPEF ?= $(FLOW_DIR)/12_eco.spef
+# the filled layout and the fill's shapes, which sign-off's extraction leaves out
+CHECK_FILLED_DEF ?= $(FINAL_DIR)/muslin_chip_filled.def
+CHECK_FILL_DIR ?= $(BUILD)/gds
 CHECK_THREADS ?= 4
 CHECKS_DIR := $(BUILD)/checks
 ACTIVITY_DIR := $(CHECKS_DIR)/activity
 
-OWN_CHECKS := scan xreset insertion idle_power ir_125 decap spares utilization bist_netlist
+OWN_CHECKS := scan xreset insertion idle_power ir_125 decap spares utilization bist_netlist fill_coupling
 CHECK_TARGETS := $(addprefix check-,$(OWN_CHECKS))
 
 .PHONY: own-checks $(CHECK_TARGETS)
@@ -56,6 +59,17 @@ check-ir_125:
 	@PNR="$(PNR)" python3 scripts/check_ir_125.py --netlist $(CHECK_NETLIST) --db $(CHECK_DB) \
 	  --activity $(ACTIVITY_DIR) --work $(CHECKS_DIR)/ir_125 | tee $(CHECKS_DIR)/ir_125.log; \
 	  $(call check_result,ir_125)
+
+# timing with the fill's capacitance, by OpenROAD as sign-off times, so that the figures without
+# fill equal sign-off's
+FILL_TIMER ?= openroad -no_splash -threads 1 -exit
+check-fill_coupling:
+	@mkdir -p $(CHECKS_DIR)
+	@FILL_TIMER="$(FILL_TIMER)" python3 scripts/fill_coupling.py --def $(CHECK_FILLED_DEF) \
+	  --fill-script flow/fill_chip.py --fill-log $(CHECK_FILL_DIR)/fill.log \
+	  --fill-gds $(CHECK_FILL_DIR)/fill_metal.gds $(CHECK_FILL_DIR)/fill_feol.gds \
+	  --work $(CHECKS_DIR)/fill_coupling --threads $(CHECK_THREADS) | tee $(CHECKS_DIR)/fill_coupling.log; \
+	  $(call check_result,fill_coupling)
 
 # layout figures
 define layout_check
