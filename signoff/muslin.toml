@@ -231,3 +231,10 @@ build = "python3 tests/faults/supply_stripes_thinned.py build/flow/final/muslin_
 command = "make check-ir_125"
 says = "CHECK ir_125 FAIL"
 needs = ["build/flow/final/muslin_chip.v", "build/flow/final/muslin_chip.def", "build/flow/12_eco.spef"]
+
+[[fault]]
+name = "fill_beside_wires"
+patch = "tests/faults/fill_beside_wires.patch"
+command = "make check-fill_coupling"
+says = "CHECK fill_coupling FAIL"
+needs = ["build/flow/final/muslin_chip_filled.def", "build/gds/fill.log", "build/gds/fill_metal.gds", "build/gds/fill_feol.gds"]
