@@ -241,3 +241,10 @@ needs = ["build/handoff/muslin_chip_slow_1p08V_125C.lib", "build/handoff/muslin_
   "build/handoff/muslin_chip_fast_1p32V_m40C.lib", "build/handoff/muslin_chip_slow_1p08V_125C.spef",
   "build/handoff/muslin_chip_typ_1p20V_25C.spef", "build/handoff/muslin_chip_fast_1p32V_m40C.spef",
   "build/handoff/muslin_chip.lef", "build/handoff/muslin_chip.v", "build/handoff/muslin_chip_func.sdc"]
+
+[[fault]]
+name = "fill_beside_wires"
+patch = "tests/faults/fill_beside_wires.patch"
+command = "make check-fill_coupling"
+says = "CHECK fill_coupling FAIL"
+needs = ["build/flow/final/muslin_chip_filled.def", "build/gds/fill.log", "build/gds/fill_metal.gds", "build/gds/fill_feol.gds"]
