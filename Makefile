@@ -64,10 +64,10 @@ $(FLOW_DIR)/$(3).odb: $(STAMPS)/$(1).sum
 	  && ! grep -q "^Error: " $(FLOW_DIR)/logs/$(1).log \
 	  || { tail -20 $(FLOW_DIR)/logs/$(1).log; rm -f $$@; exit 1; }; \
 	  echo "$(1) $$$$(( $$$$(date +%s) - start )) s" > $(FLOW_DIR)/logs/$(1).time
-	@grep -E "^(floorplan|macros|scan|stitch|spares|timing|cts|route|eco):" $(FLOW_DIR)/logs/$(1).log || true
+	@grep -E "^(floorplan|macros|scan|place|stitch|spares|timing|cts|route|eco):" $(FLOW_DIR)/logs/$(1).log || true
 endef
 
-$(eval $(call stage,floorplan,$(NETLIST),1_floorplan))
+$(eval $(call stage,floorplan,$(NETLIST) flow/pad_ring.csv,1_floorplan))
 $(eval $(call stage,macros,$(FLOW_DIR)/1_floorplan.odb,2_macros))
 $(eval $(call stage,scan_swap,$(FLOW_DIR)/2_macros.odb,3_scan))
 $(eval $(call stage,pdn,$(FLOW_DIR)/3_scan.odb,4_pdn))
