@@ -22,7 +22,7 @@ export FLOW_SDC := $(SDC)
 export FLOW_MODE_SDCS := $(MODE_SDCS)
 export NETLIST
 
-.PHONY: all synth floorplan place cts route final picture check check-floorplan clean-flow FORCE
+.PHONY: all synth floorplan place cts route final picture check check-floorplan bonding-table clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place picture
@@ -109,9 +109,19 @@ $(FLOW_DIR)/placed.png: flow/picture.tcl $(FLOW_DIR)/8_placed.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/8_placed.def PICTURE_PNG=$@ PICTURE_RESOLUTION=1.0 \
 	  openroad -exit -no_splash flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
 
-# the placed design against the floorplan and scan targets
-check-floorplan: $(FLOW_DIR)/8_placed.def
-	python3 flow/check_floorplan.py --def $(FLOW_DIR)/8_placed.def --flow flow
+# the placed design against the floorplan and scan targets, the frozen outline and pad ring, the
+# bonding table and the SRAM read paths; FLOORPLAN_DEF=... checks another layout as it stands
+ifdef FLOORPLAN_DEF
+check-floorplan:
+else
+FLOORPLAN_DEF := $(FLOW_DIR)/8_placed.def
+check-floorplan: $(FLOORPLAN_DEF)
+endif
+	python3 flow/check_floorplan.py --def $(FLOORPLAN_DEF) --flow flow
+
+# the bonding table of the integration notes, from the pad ring table that places the pads
+bonding-table:
+	python3 flow/bonding_table.py --pads flow/pad_ring.csv --doc doc/integration.rst
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FINAL_DIR) $(FLOW_DIR)/reports $(FLOW_DIR)/logs $(STAMPS)

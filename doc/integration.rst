@@ -146,74 +146,82 @@ Bonding table
 
 Pads are numbered anticlockwise, starting at the north end of the west edge.
 The ADC pins follow the receiver board's order around the south-west corner,
-and ``port_clk`` stands between ``port_data[3]`` and ``port_data[4]``.
+and ``port_clk`` stands between ``port_data[3]`` and ``port_data[4]``. The
+bond pad position is the centre of the 70 by 70 um bond pad in die
+coordinates, with the origin at the south-west corner of the 2,304 um die.
+The positions were frozen at RTL freeze together with the outline.
+
+The rows are written by ``make bonding-table`` from the pad ring table of the
+floorplan step (``flow/pad_ring.csv``), which also places the pads. The
+floorplan check compares every row with the placed pads and bond pads (cell,
+signal, edge, number and position) and fails on any difference.
 
 .. csv-table::
-   :header: Pad, Edge, Instance, Signal, Cell
-   :widths: 8, 10, 32, 22, 28
+   :header: Pad, Edge, Instance, Signal, Cell, Bond pad x (um), Bond pad y (um)
+   :widths: 6, 8, 26, 16, 22, 11, 11
 
-   1, west, ``u_pad_adc_hi_11``, ``adc_hi[11]``, ``sg13g2_IOPadIn``
-   2, west, ``u_pad_adc_hi_10``, ``adc_hi[10]``, ``sg13g2_IOPadIn``
-   3, west, ``u_pad_adc_hi_9``, ``adc_hi[9]``, ``sg13g2_IOPadIn``
-   4, west, ``u_pad_adc_hi_8``, ``adc_hi[8]``, ``sg13g2_IOPadIn``
-   5, west, ``u_pad_adc_hi_7``, ``adc_hi[7]``, ``sg13g2_IOPadIn``
-   6, west, ``u_pad_adc_hi_6``, ``adc_hi[6]``, ``sg13g2_IOPadIn``
-   7, west, ``u_pad_adc_hi_5``, ``adc_hi[5]``, ``sg13g2_IOPadIn``
-   8, west, ``u_pad_adc_hi_4``, ``adc_hi[4]``, ``sg13g2_IOPadIn``
-   9, west, ``u_pad_adc_hi_3``, ``adc_hi[3]``, ``sg13g2_IOPadIn``
-   10, west, ``u_pad_adc_hi_2``, ``adc_hi[2]``, ``sg13g2_IOPadIn``
-   11, west, ``u_pad_adc_hi_1``, ``adc_hi[1]``, ``sg13g2_IOPadIn``
-   12, west, ``u_pad_adc_hi_0``, ``adc_hi[0]``, ``sg13g2_IOPadIn``
-   13, west, ``u_pad_vdd_w``, VDD, ``sg13g2_IOPadVdd``
-   14, west, ``u_pad_vss_w``, VSS, ``sg13g2_IOPadVss``
-   15, west, ``u_pad_adc_clk``, ``adc_clk``, ``sg13g2_IOPadIn``
-   16, west, ``u_pad_iovdd_w``, IOVDD, ``sg13g2_IOPadIOVdd``
-   17, west, ``u_pad_iovss_w``, IOVSS, ``sg13g2_IOPadIOVss``
-   18, west, ``u_pad_adc_lo_0``, ``adc_lo[0]``, ``sg13g2_IOPadIn``
-   19, west, ``u_pad_adc_lo_1``, ``adc_lo[1]``, ``sg13g2_IOPadIn``
-   20, west, ``u_pad_adc_lo_2``, ``adc_lo[2]``, ``sg13g2_IOPadIn``
-   21, south, ``u_pad_adc_lo_3``, ``adc_lo[3]``, ``sg13g2_IOPadIn``
-   22, south, ``u_pad_adc_lo_4``, ``adc_lo[4]``, ``sg13g2_IOPadIn``
-   23, south, ``u_pad_adc_lo_5``, ``adc_lo[5]``, ``sg13g2_IOPadIn``
-   24, south, ``u_pad_adc_lo_6``, ``adc_lo[6]``, ``sg13g2_IOPadIn``
-   25, south, ``u_pad_adc_lo_7``, ``adc_lo[7]``, ``sg13g2_IOPadIn``
-   26, south, ``u_pad_adc_lo_8``, ``adc_lo[8]``, ``sg13g2_IOPadIn``
-   27, south, ``u_pad_adc_lo_9``, ``adc_lo[9]``, ``sg13g2_IOPadIn``
-   28, south, ``u_pad_adc_lo_10``, ``adc_lo[10]``, ``sg13g2_IOPadIn``
-   29, south, ``u_pad_adc_lo_11``, ``adc_lo[11]``, ``sg13g2_IOPadIn``
-   30, south, ``u_pad_iovdd_s``, IOVDD, ``sg13g2_IOPadIOVdd``
-   31, south, ``u_pad_vdd_s``, VDD, ``sg13g2_IOPadVdd``
-   32, south, ``u_pad_vss_s``, VSS, ``sg13g2_IOPadVss``
-   33, south, ``u_pad_iovss_s``, IOVSS, ``sg13g2_IOPadIOVss``
-   34, south, ``u_pad_vdd_s2``, VDD, ``sg13g2_IOPadVdd``
-   35, south, ``u_pad_vss_s2``, VSS, ``sg13g2_IOPadVss``
-   36, east, ``u_pad_vdd_e``, VDD, ``sg13g2_IOPadVdd``
-   37, east, ``u_pad_vss_e``, VSS, ``sg13g2_IOPadVss``
-   38, east, ``u_pad_spi_sclk``, ``spi_sclk``, ``sg13g2_IOPadIn``
-   39, east, ``u_pad_spi_cs_n``, ``spi_cs_n``, ``sg13g2_IOPadIn``
-   40, east, ``u_pad_spi_mosi``, ``spi_mosi``, ``sg13g2_IOPadIn``
-   41, east, ``u_pad_port_ready``, ``port_ready``, ``sg13g2_IOPadIn``
-   42, east, ``u_pad_port_valid``, ``port_valid``, ``sg13g2_IOPadOut30mA``
-   43, east, ``u_pad_port_data_0``, ``port_data[0]``, ``sg13g2_IOPadOut30mA``
-   44, east, ``u_pad_port_data_1``, ``port_data[1]``, ``sg13g2_IOPadOut30mA``
-   45, east, ``u_pad_port_data_2``, ``port_data[2]``, ``sg13g2_IOPadOut30mA``
-   46, east, ``u_pad_port_data_3``, ``port_data[3]``, ``sg13g2_IOPadOut30mA``
-   47, east, ``u_pad_port_clk``, ``port_clk``, ``sg13g2_IOPadOut30mA``
-   48, east, ``u_pad_port_data_4``, ``port_data[4]``, ``sg13g2_IOPadOut30mA``
-   49, east, ``u_pad_port_data_5``, ``port_data[5]``, ``sg13g2_IOPadOut30mA``
-   50, east, ``u_pad_port_data_6``, ``port_data[6]``, ``sg13g2_IOPadOut30mA``
-   51, east, ``u_pad_port_data_7``, ``port_data[7]``, ``sg13g2_IOPadOut30mA``
-   52, east, ``u_pad_spi_miso``, ``spi_miso``, ``sg13g2_IOPadOut16mA``
-   53, east, ``u_pad_irq``, ``irq``, ``sg13g2_IOPadOut4mA``
-   54, east, ``u_pad_iovdd_e``, IOVDD, ``sg13g2_IOPadIOVdd``
-   55, east, ``u_pad_iovss_e``, IOVSS, ``sg13g2_IOPadIOVss``
-   56, north, ``u_pad_iovss_n``, IOVSS, ``sg13g2_IOPadIOVss``
-   57, north, ``u_pad_iovdd_n``, IOVDD, ``sg13g2_IOPadIOVdd``
-   58, north, ``u_pad_ref_flag``, ``ref_flag``, ``sg13g2_IOPadIn``
-   59, north, ``u_pad_point_sync``, ``point_sync``, ``sg13g2_IOPadIn``
-   60, north, ``u_pad_rst_n``, ``rst_n``, ``sg13g2_IOPadIn``
-   61, north, ``u_pad_vss_n``, VSS, ``sg13g2_IOPadVss``
-   62, north, ``u_pad_clk_core``, ``clk_core``, ``sg13g2_IOPadIn``
-   63, north, ``u_pad_vdd_n``, VDD, ``sg13g2_IOPadVdd``
-   64, north, ``u_pad_scan_en``, ``scan_en``, ``sg13g2_IOPadIn``
-   65, north, ``u_pad_test_mode``, ``test_mode``, ``sg13g2_IOPadIn``
+   1, west, ``u_pad_adc_hi_11``, ``adc_hi[11]``, ``sg13g2_IOPadIn``, 105, 1942
+   2, west, ``u_pad_adc_hi_10``, ``adc_hi[10]``, ``sg13g2_IOPadIn``, 105, 1859
+   3, west, ``u_pad_adc_hi_9``, ``adc_hi[9]``, ``sg13g2_IOPadIn``, 105, 1776
+   4, west, ``u_pad_adc_hi_8``, ``adc_hi[8]``, ``sg13g2_IOPadIn``, 105, 1693
+   5, west, ``u_pad_adc_hi_7``, ``adc_hi[7]``, ``sg13g2_IOPadIn``, 105, 1610
+   6, west, ``u_pad_adc_hi_6``, ``adc_hi[6]``, ``sg13g2_IOPadIn``, 105, 1526
+   7, west, ``u_pad_adc_hi_5``, ``adc_hi[5]``, ``sg13g2_IOPadIn``, 105, 1443
+   8, west, ``u_pad_adc_hi_4``, ``adc_hi[4]``, ``sg13g2_IOPadIn``, 105, 1360
+   9, west, ``u_pad_adc_hi_3``, ``adc_hi[3]``, ``sg13g2_IOPadIn``, 105, 1277
+   10, west, ``u_pad_adc_hi_2``, ``adc_hi[2]``, ``sg13g2_IOPadIn``, 105, 1194
+   11, west, ``u_pad_adc_hi_1``, ``adc_hi[1]``, ``sg13g2_IOPadIn``, 105, 1110
+   12, west, ``u_pad_adc_hi_0``, ``adc_hi[0]``, ``sg13g2_IOPadIn``, 105, 1027
+   13, west, ``u_pad_vdd_w``, VDD, ``sg13g2_IOPadVdd``, 105, 944
+   14, west, ``u_pad_vss_w``, VSS, ``sg13g2_IOPadVss``, 105, 861
+   15, west, ``u_pad_adc_clk``, ``adc_clk``, ``sg13g2_IOPadIn``, 105, 778
+   16, west, ``u_pad_iovdd_w``, IOVDD, ``sg13g2_IOPadIOVdd``, 105, 694
+   17, west, ``u_pad_iovss_w``, IOVSS, ``sg13g2_IOPadIOVss``, 105, 611
+   18, west, ``u_pad_adc_lo_0``, ``adc_lo[0]``, ``sg13g2_IOPadIn``, 105, 528
+   19, west, ``u_pad_adc_lo_1``, ``adc_lo[1]``, ``sg13g2_IOPadIn``, 105, 445
+   20, west, ``u_pad_adc_lo_2``, ``adc_lo[2]``, ``sg13g2_IOPadIn``, 105, 362
+   21, south, ``u_pad_adc_lo_3``, ``adc_lo[3]``, ``sg13g2_IOPadIn``, 366, 105
+   22, south, ``u_pad_adc_lo_4``, ``adc_lo[4]``, ``sg13g2_IOPadIn``, 459, 105
+   23, south, ``u_pad_adc_lo_5``, ``adc_lo[5]``, ``sg13g2_IOPadIn``, 551, 105
+   24, south, ``u_pad_adc_lo_6``, ``adc_lo[6]``, ``sg13g2_IOPadIn``, 644, 105
+   25, south, ``u_pad_adc_lo_7``, ``adc_lo[7]``, ``sg13g2_IOPadIn``, 736, 105
+   26, south, ``u_pad_adc_lo_8``, ``adc_lo[8]``, ``sg13g2_IOPadIn``, 828, 105
+   27, south, ``u_pad_adc_lo_9``, ``adc_lo[9]``, ``sg13g2_IOPadIn``, 921, 105
+   28, south, ``u_pad_adc_lo_10``, ``adc_lo[10]``, ``sg13g2_IOPadIn``, 1013, 105
+   29, south, ``u_pad_adc_lo_11``, ``adc_lo[11]``, ``sg13g2_IOPadIn``, 1106, 105
+   30, south, ``u_pad_iovdd_s``, IOVDD, ``sg13g2_IOPadIOVdd``, 1221, 105
+   31, south, ``u_pad_vdd_s``, VDD, ``sg13g2_IOPadVdd``, 1360, 105
+   32, south, ``u_pad_vss_s``, VSS, ``sg13g2_IOPadVss``, 1499, 105
+   33, south, ``u_pad_iovss_s``, IOVSS, ``sg13g2_IOPadIOVss``, 1637, 105
+   34, south, ``u_pad_vdd_s2``, VDD, ``sg13g2_IOPadVdd``, 1776, 105
+   35, south, ``u_pad_vss_s2``, VSS, ``sg13g2_IOPadVss``, 1915, 105
+   36, east, ``u_pad_vdd_e``, VDD, ``sg13g2_IOPadVdd``, 2199, 362
+   37, east, ``u_pad_vss_e``, VSS, ``sg13g2_IOPadVss``, 2199, 445
+   38, east, ``u_pad_spi_sclk``, ``spi_sclk``, ``sg13g2_IOPadIn``, 2199, 528
+   39, east, ``u_pad_spi_cs_n``, ``spi_cs_n``, ``sg13g2_IOPadIn``, 2199, 611
+   40, east, ``u_pad_spi_mosi``, ``spi_mosi``, ``sg13g2_IOPadIn``, 2199, 694
+   41, east, ``u_pad_port_ready``, ``port_ready``, ``sg13g2_IOPadIn``, 2199, 778
+   42, east, ``u_pad_port_valid``, ``port_valid``, ``sg13g2_IOPadOut30mA``, 2199, 861
+   43, east, ``u_pad_port_data_0``, ``port_data[0]``, ``sg13g2_IOPadOut30mA``, 2199, 944
+   44, east, ``u_pad_port_data_1``, ``port_data[1]``, ``sg13g2_IOPadOut30mA``, 2199, 1027
+   45, east, ``u_pad_port_data_2``, ``port_data[2]``, ``sg13g2_IOPadOut30mA``, 2199, 1110
+   46, east, ``u_pad_port_data_3``, ``port_data[3]``, ``sg13g2_IOPadOut30mA``, 2199, 1194
+   47, east, ``u_pad_port_clk``, ``port_clk``, ``sg13g2_IOPadOut30mA``, 2199, 1277
+   48, east, ``u_pad_port_data_4``, ``port_data[4]``, ``sg13g2_IOPadOut30mA``, 2199, 1360
+   49, east, ``u_pad_port_data_5``, ``port_data[5]``, ``sg13g2_IOPadOut30mA``, 2199, 1443
+   50, east, ``u_pad_port_data_6``, ``port_data[6]``, ``sg13g2_IOPadOut30mA``, 2199, 1526
+   51, east, ``u_pad_port_data_7``, ``port_data[7]``, ``sg13g2_IOPadOut30mA``, 2199, 1610
+   52, east, ``u_pad_spi_miso``, ``spi_miso``, ``sg13g2_IOPadOut16mA``, 2199, 1693
+   53, east, ``u_pad_irq``, ``irq``, ``sg13g2_IOPadOut4mA``, 2199, 1776
+   54, east, ``u_pad_iovdd_e``, IOVDD, ``sg13g2_IOPadIOVdd``, 2199, 1859
+   55, east, ``u_pad_iovss_e``, IOVSS, ``sg13g2_IOPadIOVss``, 2199, 1942
+   56, north, ``u_pad_iovss_n``, IOVSS, ``sg13g2_IOPadIOVss``, 1911, 2199
+   57, north, ``u_pad_iovdd_n``, IOVDD, ``sg13g2_IOPadIOVdd``, 1764, 2199
+   58, north, ``u_pad_ref_flag``, ``ref_flag``, ``sg13g2_IOPadIn``, 1617, 2199
+   59, north, ``u_pad_point_sync``, ``point_sync``, ``sg13g2_IOPadIn``, 1470, 2199
+   60, north, ``u_pad_rst_n``, ``rst_n``, ``sg13g2_IOPadIn``, 1323, 2199
+   61, north, ``u_pad_vss_n``, VSS, ``sg13g2_IOPadVss``, 1176, 2199
+   62, north, ``u_pad_clk_core``, ``clk_core``, ``sg13g2_IOPadIn``, 1023, 2199
+   63, north, ``u_pad_vdd_n``, VDD, ``sg13g2_IOPadVdd``, 839, 2199
+   64, north, ``u_pad_scan_en``, ``scan_en``, ``sg13g2_IOPadIn``, 631, 2199
+   65, north, ``u_pad_test_mode``, ``test_mode``, ``sg13g2_IOPadIn``, 424, 2199

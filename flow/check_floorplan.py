@@ -1,12 +1,16 @@
 #!/usr/bin/env python3
 
 import argparse
+import csv
 import math
 import os
 import re
 import sys
 
 PLAN_SIDE = 1590.0
+DIE_SIDE = 2304.0
+CORE_BOX = (391.20, 389.34, 1912.32, 1912.68)
+POSITION_TOLERANCE = 0.005
 UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.04
 HALO = 40.0
@@ -94,7 +98,7 @@ def read_def(path):
     with open(path) as handle:
         text = handle.read()
     design = {"components": {}, "nets": {}, "blockages": [], "regions": {}, "groups": {},
-              "special_vias": [], "special_wires": []}
+              "special_vias": [], "special_wires": [], "special_nets": {}}
     design["dbu"] = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     design["die"] = tuple(int(v) / design["dbu"] for v in die.groups())
@@ -120,6 +124,8 @@ def read_def(path):
 
     for item in statements(text, "SPECIALNETS"):
         name = item.split()[1]
+        pins = re.findall(r"\( (\S+) (\S+) \)", item.split("+")[0])
+        design["special_nets"][unescape(name)] = [(unescape(c), p) for c, p in pins]
         for layer, x, y, via in re.findall(r"(?:ROUTED|NEW) (\S+) \d+ [^()]*\( (-?\d+) (-?\d+) [^()]*\) (via\S+)", item):
             design["special_vias"].append((name, int(x) / design["dbu"], int(y) / design["dbu"], via))
         for layer, width, x1, y1, x2, y2 in re.findall(
@@ -182,6 +188,13 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+def pin_centre(component, macros, pin):
+    width, height = macros[component["master"]]["size"]
+    x1, y1, x2, y2 = macros[component["master"]]["pins"][pin]["rects"][0]
+    px, py = ORIENT[component["orient"]]((x1 + x2) / 2, (y1 + y2) / 2, width, height)
+    return component["x"] + px, component["y"] + py
+
+
 def pin_side(component, macros, pin):
     width, height = macros[component["master"]]["size"]
     x1, y1, x2, y2 = macros[component["master"]]["pins"][pin]["rects"][0]
@@ -197,10 +210,98 @@ def flow_setting(flow_dir, file_name, variable):
     return match.group(1) if match else None
 
 
+def read_pad_table(path):
+    with open(path) as handle:
+        return [row for row in csv.DictReader(handle)]
+
+
+def read_bonding_table(path):
+    # the csv-table of the section "Bonding table", up to the next heading
+    with open(path) as handle:
+        text = handle.read()
+    match = re.search(r"^Bonding table\n=+\n(.*?)(?=^\S.*\n[=-]{3,}\n|\Z)", text, re.S | re.M)
+    if not match:
+        return []
+    rows = []
+    for line in match.group(1).splitlines():
+        if not re.match(r"^ {3}\d", line):
+            continue
+        fields = [field.strip().strip("`") for field in line.split(",")]
+        rows.append(dict(zip(["pad", "edge", "instance", "signal", "cell", "bond_pad_x_um", "bond_pad_y_um"], fields)))
+    return rows
+
+
+SUPPLY_CELLS = {"sg13g2_IOPadVdd": "VDD", "sg13g2_IOPadVss": "VSS", "sg13g2_IOPadIOVdd": "IOVDD",
+                "sg13g2_IOPadIOVss": "IOVSS"}
+
+
+def placed_pad_errors(rows, design, macros):
+    # every pad of the layout once, numbered anticlockwise from the north end of the west edge,
+    # with its cell, its signal, its edge and its bond pad's centre as the table gives them
+    components = design["components"]
+    pads = {name for name, component in components.items() if component["master"].startswith("sg13g2_IOPad")}
+    errors = []
+    named = [row.get("instance") for row in rows]
+    if sorted(named) != sorted(pads):
+        errors.append(f"table names {len(named)} pads, layout has {len(pads)}"
+                      f" (missing {sorted(pads - set(named))[:2]}, unknown {sorted(set(named) - pads)[:2]})")
+    pad_ports = {}
+    for pins in [net["pins"] for net in design["nets"].values()] + list(design["special_nets"].values()):
+        ports = [pin for component, pin in pins if component == "PIN"]
+        for component, pin in pins:
+            if component in pads:
+                pad_ports.setdefault(component, set()).update(ports)
+    die = design["die"]
+    placed = []
+    for row in rows:
+        name = row.get("instance")
+        if name not in pads:
+            continue
+        try:
+            want = (float(row["bond_pad_x_um"]), float(row["bond_pad_y_um"]))
+            number = int(row["pad"])
+        except (KeyError, TypeError, ValueError):
+            errors.append(f"row of {name} unreadable")
+            continue
+        component = components[name]
+        if component["master"] != row.get("cell"):
+            errors.append(f"{name} is a {component['master']}, table says {row.get('cell')}")
+        signal = SUPPLY_CELLS.get(component["master"])
+        if signal is None:
+            ports = sorted(pad_ports.get(name, ()))
+            signal = ports[0] if len(ports) == 1 else f"ports {ports}"
+        if signal != row.get("signal"):
+            errors.append(f"{name} carries {signal}, table says {row.get('signal')}")
+        x1, y1, x2, y2 = bbox(component, macros)
+        distance = {"west": x1 - die[0], "east": die[2] - x2, "south": y1 - die[1], "north": die[3] - y2}
+        edge = min(distance, key=distance.get)
+        if edge != row.get("edge"):
+            errors.append(f"{name} on the {edge} edge, table says {row.get('edge')}")
+        bond = components.get(f"IO_BOND_{name}")
+        if bond is None or not bond["placed"]:
+            errors.append(f"{name} has no bond pad")
+            continue
+        bx1, by1, bx2, by2 = bbox(bond, macros)
+        centre = ((bx1 + bx2) / 2, (by1 + by2) / 2)
+        along = (y1 + y2) / 2 if edge in ("west", "east") else (x1 + x2) / 2
+        if (any(abs(a - b) > POSITION_TOLERANCE for a, b in zip(centre, want))
+                or abs(along - (want[1] if edge in ("west", "east") else want[0])) > POSITION_TOLERANCE):
+            errors.append(f"pad {number} {name} at ({centre[0]:.2f}, {centre[1]:.2f}), table says ({want[0]:g}, {want[1]:g})")
+        turn = {"west": (0, -centre[1]), "south": (1, centre[0]), "east": (2, centre[1]), "north": (3, -centre[0])}[edge]
+        placed.append((turn, number, name))
+    numbers = [number for _, number, _ in sorted(placed)]
+    if numbers != list(range(1, len(numbers) + 1)):
+        errors.append(f"pad numbers anticlockwise from the north end of the west edge read {numbers[:6]}...")
+    return errors
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF and the flow's settings to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--flow", default=os.path.dirname(os.path.abspath(__file__)))
+    parser.add_argument("--pads", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "pad_ring.csv"))
+    parser.add_argument("--doc", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "doc",
+                                                      "integration.rst"))
     args = parser.parse_args()
 
     # the views that the layout is made with
@@ -216,9 +317,6 @@ def main():
     report = Report()
 
     # flow settings
-    utilization_setting = flow_setting(args.flow, "floorplan.tcl", "utilization")
-    report.check("floorplan utilization setting", utilization_setting == str(UTILIZATION),
-                 f"{utilization_setting}, specified {UTILIZATION}")
     halo_setting = flow_setting(args.flow, "macros.tcl", "halo")
     report.check("halo setting", halo_setting is not None and float(halo_setting) == HALO,
                  f"{halo_setting} um, specified {HALO} um")
@@ -238,6 +336,13 @@ def main():
     core_width = core[2] - core[0]
     core_height = core[3] - core[1]
 
+    # frozen outline
+    die = design["die"]
+    report.check("die", all(abs(a - b) <= POSITION_TOLERANCE for a, b in zip(die, (0.0, 0.0, DIE_SIDE, DIE_SIDE))),
+                 f"({die[0]:.2f}, {die[1]:.2f}) to ({die[2]:.2f}, {die[3]:.2f}), frozen {DIE_SIDE:.0f} um square")
+    report.check("core box", all(abs(a - b) <= POSITION_TOLERANCE for a, b in zip(core, CORE_BOX)),
+                 "({:.2f}, {:.2f}) to ({:.2f}, {:.2f}), frozen ({:.2f}, {:.2f}) to ({:.2f}, {:.2f})".format(*core, *CORE_BOX))
+
     # utilization: standard cells and SRAMs over the core, fill and decap excluded
     cell_area = 0.0
     sram_area = 0.0
@@ -254,8 +359,17 @@ def main():
                  f"{core_width:.1f} x {core_height:.1f} um), target {100 * UTILIZATION:.0f} +- "
                  f"{100 * UTILIZATION_TOLERANCE:.0f} points before the clock tree")
 
+    # pad positions, against the pad ring table and the bonding table of the integration notes
+    pad_ring = read_pad_table(args.pads)
+    report.check("pad positions", pad_ring and not placed_pad_errors(pad_ring, design, macros),
+                 "; ".join(placed_pad_errors(pad_ring, design, macros)[:4])
+                 or f"{len(pad_ring)} pads and bond pads where the pad ring table puts them")
+    bonding = read_bonding_table(args.doc)
+    report.check("bonding table", bonding and not placed_pad_errors(bonding, design, macros),
+                 "; ".join(placed_pad_errors(bonding, design, macros)[:4])
+                 or f"{len(bonding)} rows match the placed pads")
+
     # pad order and sides
-    die = design["die"]
     sides = {"west": [], "east": [], "south": [], "north": []}
     for name, component in components.items():
         if not component["master"].startswith("sg13g2_IOPad"):
@@ -456,6 +570,34 @@ def main():
                  + (f", missing {sorted(missing)[:3]}" if missing else ""))
     report.check("scan chain ends", not chain_problems,
                  "; ".join(chain_problems) or f"every chain reaches its port mux, {len(falling)} falling-edge flops last")
+
+    # SRAM read paths: each data output drives read registers' D pins and nothing else, antenna diodes aside
+    read_problems = []
+    farthest_read = (0.0, None)
+    read_pins = 0
+    for name in tables + banks:
+        master = macros[components[name]["master"]]
+        for pin in sorted((p for p in master["pins"] if p.startswith("A_DOUT")),
+                          key=lambda p: int(re.sub(r"\D", "", p) or 0)):
+            read_pins += 1
+            net = pin_net.get((name, pin))
+            others = [(c, p) for c, p in design["nets"].get(net, {"pins": []})["pins"] if (c, p) != (name, pin)]
+            registers = [(c, p) for c, p in others if c != "PIN" and p == "D"
+                         and components[c]["master"].startswith(("sg13g2_sdf", "sg13g2_df"))]
+            strays = [f"{c}/{p} ({components[c]['master'] if c in components else 'port'})" for c, p in others
+                      if (c, p) not in registers and not (c in components and components[c]["master"] == "sg13g2_antennanp")]
+            if not registers or strays:
+                read_problems.append(f"{name}/{pin} drives {strays or 'no register'}")
+            px, py = pin_centre(components[name], macros, pin)
+            for register, _ in registers:
+                x1, y1, x2, y2 = bbox(components[register], macros)
+                distance = abs((x1 + x2) / 2 - px) + abs((y1 + y2) / 2 - py)
+                if distance > farthest_read[0]:
+                    farthest_read = (distance, f"{name}/{pin}")
+    report.check("SRAM read paths", read_pins > 0 and not read_problems,
+                 "; ".join(read_problems[:3]) + (f" and {len(read_problems) - 3} more" if len(read_problems) > 3 else "")
+                 or f"{read_pins} data outputs straight to their read registers, the farthest "
+                    f"{farthest_read[0]:.1f} um away ({farthest_read[1]})")
 
     # spare groups near every cell
     groups = {}

@@ -231,3 +231,24 @@ build = "python3 tests/faults/supply_stripes_thinned.py build/flow/final/muslin_
 command = "make check-ir_125"
 says = "CHECK ir_125 FAIL"
 needs = ["build/flow/final/muslin_chip.v", "build/flow/final/muslin_chip.def", "build/flow/12_eco.spef"]
+
+[[fault]]
+name = "core_moved"
+build = "python3 tests/faults/core_moved.py build/flow/final/muslin_chip.def"
+command = "make check-floorplan FLOORPLAN_DEF=build/flow/final/muslin_chip.def"
+says = "FAIL  core box"
+needs = ["build/flow/final/muslin_chip.def"]
+
+[[fault]]
+name = "pads_swapped"
+build = "python3 tests/faults/pads_swapped.py build/flow/final/muslin_chip.def"
+command = "make check-floorplan FLOORPLAN_DEF=build/flow/final/muslin_chip.def"
+says = "FAIL  bonding table"
+needs = ["build/flow/final/muslin_chip.def"]
+
+[[fault]]
+name = "read_path_buffered"
+build = "python3 tests/faults/read_path_buffered.py build/flow/final/muslin_chip.def"
+command = "make check-floorplan FLOORPLAN_DEF=build/flow/final/muslin_chip.def"
+says = "FAIL  SRAM read paths"
+needs = ["build/flow/final/muslin_chip.def"]
