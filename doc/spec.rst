@@ -985,13 +985,20 @@ corner).
 Floorplan
 =========
 
-The flow sizes the core from synthesis. It takes the standard-cell area of the
-synthesized netlist, adds a quarter for scan, the clock tree and repair, adds
-the SRAMs and divides by 53% utilization (Muslin-PRP hand-off sheet, section
-Floorplan). Utilization counts standard cells and SRAMs over the core area,
-without fill and decap. At three tones the chip has eight SRAMs: six range-walk
-tables, three in each column, and two buffer banks. The figures below are those
-that the floorplan step printed for the first synthesis at three tones.
+The outline of the chip is frozen. The floorplan step places the die, the core
+and every pad at the fixed figures below, whatever netlist it is given, so that
+neither a later synthesis nor an ECO can move them. The die area is held to at
+most 5,308,416 um2 (2,304 um square) by the specification's limits.
+
+The floorplan step derived these figures from every synthesis, starting with
+the first at three tones, until they were frozen at RTL freeze from the
+synthesis of the frozen RTL. The derivation takes the
+standard-cell area of the synthesized netlist, adds a quarter for scan, the
+clock tree and repair, adds the SRAMs and divides by 53% utilization
+(Muslin-PRP hand-off sheet, section Floorplan). Utilization counts standard
+cells and SRAMs over the core area, without fill and decap. At three tones the
+chip has eight SRAMs: six range-walk tables, three in each column, and two
+buffer banks.
 
 .. list-table::
    :header-rows: 1
@@ -1001,35 +1008,39 @@ that the floorplan step printed for the first synthesis at three tones.
      - Derivation
      - Value
    * - Standard cells at synthesis
-     - netlist of the first synthesis at three tones
-     - 530,534 um2
+     - netlist of the frozen RTL at three tones
+     - 523,204 um2
    * - Standard cells after scan, clock tree and repair
-     - 1.25 x 530,534 um2
-     - 663,168 um2
+     - 1.25 x 523,204 um2
+     - 654,005 um2
    * - SRAM area
      - 6 x 236.8 x 191.34 + 2 x 784.48 x 191.34 um2
      - 572,061 um2
    * - Core area at 53%
-     - (663,168 + 572,061) / 0.53
-     - 2.331 mm2
+     - (654,005 + 572,061) / 0.53
+     - 2.313 mm2
    * - Core
-     - square root (1,526.6 um), rounded up to whole sites of 0.48 um and
-       rows of 3.78 um
-     - 1,526.88 x 1,527.12 um
+     - square root (1,521.0 um), rounded up to whole sites of 0.48 um (3,169)
+       and rows of 3.78 um (403)
+     - 1,521.12 x 1,523.34 um
    * - Die
-     - 1,527.12 + 2 x (70 core ring + 180 pads + 70 bond pads + 70 seal
+     - 1,523.34 + 2 x (70 core ring + 180 pads + 70 bond pads + 70 seal
        ring), rounded up
-     - 2,308 um square
+     - 2,304 um square
+   * - Core origin
+     - centred on the die, rounded down to the site and row grid
+     - (391.20, 389.34) um
    * - Pad row on each edge
-     - 2,308 - 2 x (70 + 70 + 180) for the seal ring, bond pads and corner
+     - 2,304 - 2 x (70 + 70 + 180) for the seal ring, bond pads and corner
        cells
-     - 1,668 um
+     - 1,664 um
 
-The flow derives these sizes again from every synthesis. The seal ring lies
-on the die's edge, inside the outline of the database, so the die of the
-database, the LEF view and the GDS are the same square. The chip as built has
-a core of 1,521.12 x 1,523.34 um on a die of 2,304 um square (utilization
-check on the final database, run S3 in the run records).
+The seal ring lies on the die's edge, inside the outline of the database, so
+the die of the database, the LEF view and the GDS are the same square. Every
+pad stands at the position given for its bond pad in the integration notes
+(Bonding table), which the floorplan step reads from its pad ring table. The
+floorplan check holds the placed design to the die, the core box and each pad's
+position, and the utilization check measures the built core.
 
 Pad ring
 --------
@@ -1049,7 +1060,7 @@ on the east half of the south edge), and the I/O supply four ``IOVDD`` and four
      - Signal pads
      - Supply pads
      - Total
-     - Row used of 1,668 um
+     - Row used of 1,664 um
    * - West
      - ``adc_hi[11:0]``, ``adc_clk``, ``adc_lo[2:0]``
      - 16
@@ -1077,7 +1088,7 @@ on the east half of the south edge), and the I/O supply four ``IOVDD`` and four
      - 800
 
 The ADC pins follow the receiver board's order around the south-west corner.
-The west half of the south edge (834 um) takes the nine ADC pins, and the east
+The west half of the south edge (832 um) takes the nine ADC pins, and the east
 half the six supply pads. On the east edge the supply pads and the slow pads
 (SPI and ``irq``) stand at the two ends, facing the buffer SRAMs, and the
 eleven port pads stand in the middle, facing the port logic, with ``port_clk``
@@ -1088,9 +1099,8 @@ Placement
 ---------
 
 Data flow from west to east. The flow scales the plan's positions, which were
-set for a core of 1,590 um, to the core it derives. The coordinates below are
-core coordinates in um with the origin at the south-west corner, as placed for
-the first synthesis at three tones.
+set for a core of 1,590 um, to the frozen core. The coordinates below are
+core coordinates in um with the origin at the south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -1106,18 +1116,18 @@ the first synthesis at three tones.
        mixers and the tone generator between them
    * - High-gain range-walk SRAMs
      - column of ``NUM_TONES``, turned 90 degrees (191.34 wide, 236.8 tall),
-       x 384 to 575, y 374 to 1,163, 40 um apart, pins facing east
+       x 383 to 574, y 370 to 1,163, 40 um apart, pins facing east
    * - Low-gain range-walk SRAMs
-     - same column at x 960 to 1,152, pins facing west
+     - same column at x 957 to 1,148, pins facing west
    * - Phase engine
-     - between the columns, x 575 to 960, with ``mem_bist`` below it
+     - between the columns, x 574 to 957, with ``mem_bist`` below it
    * - Buffer SRAMs
      - flat along the south and north core edges, 80 um from the east edge
-       at x 662 to 1,447 (y 0 to 191 and 1,334 to 1,526), pins facing inward
+       at x 656 to 1,441 (y 0 to 191 and 1,331 to 1,522), pins facing inward
    * - Point buffer, port, SPI, registers
-     - east band, x above 1,152, between the buffer SRAMs
+     - east band, x above 1,148, between the buffer SRAMs
    * - ``clk_core`` pad
-     - north edge at about core x 634, between the high-gain column and the
+     - north edge at core x 632, between the high-gain column and the
        north buffer SRAM
 
 A column of three turned SRAMs is 3 x 236.8 + 2 x 40 = 790 um tall, centred near
@@ -1139,13 +1149,13 @@ the wide buses.
      - 236.8 um
      - about 560 Metal5 tracks, less the grid's via stacks
    * - Above and below the high-gain column
-     - 364 and 374 um
+     - 360 and 370 um
      - dump buses and control to the engine
    * - Between the high-gain column and the north buffer SRAM
-     - 87 um
+     - 82 um
      - ``clk_core`` trunk, north-south leg on Metal4
    * - Between the low-gain column and the buffer SRAMs
-     - 171 um (north), 183 um (south)
+     - 168 um (north), 179 um (south)
      - engine to buffer and registers
    * - Inside the east core edge, beside the buffer SRAMs
      - 80 um
