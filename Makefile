@@ -22,7 +22,7 @@ export FLOW_SDC := $(SDC)
 export FLOW_MODE_SDCS := $(MODE_SDCS)
 export NETLIST
 
-.PHONY: all synth floorplan place cts route final picture check check-floorplan bonding-table clean-flow FORCE
+.PHONY: all synth floorplan place cts route final picture check check-floorplan bonding-table spare-map read-paths clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place picture
@@ -122,6 +122,17 @@ endif
 # the bonding table of the integration notes, from the pad ring table that places the pads
 bonding-table:
 	python3 flow/bonding_table.py --pads flow/pad_ring.csv --doc doc/integration.rst
+
+# the spare-cell map of the final layout, committed as doc/spare_cells.csv
+spare-map: $(FINAL_DIR)/muslin_chip.def
+	python3 flow/spare_map.py --def $(FINAL_DIR)/muslin_chip.def --out doc/spare_cells.csv
+
+# the worst setup path from each SRAM kind's data outputs on the final layout, slow corner
+read-paths: $(FINAL_DIR)/muslin_chip.odb
+	@mkdir -p $(FLOW_DIR)/reports
+	READ_PATHS_DB=$(FINAL_DIR)/muslin_chip.odb READ_PATHS_SPEF=$(FLOW_DIR)/12_eco.spef \
+	  $(PNR) flow/read_paths.tcl > $(FLOW_DIR)/reports/read_paths.log 2>&1 || (tail -20 $(FLOW_DIR)/reports/read_paths.log; false)
+	@grep "^read_paths:" $(FLOW_DIR)/reports/read_paths.log
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FINAL_DIR) $(FLOW_DIR)/reports $(FLOW_DIR)/logs $(STAMPS)
