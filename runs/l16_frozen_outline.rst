@@ -112,9 +112,14 @@ the buffers are left as they are.
 
 The first slack run of L16 was started before the fill had written the new
 filled DEF and read the DEF of L15 (its figures equalled S4's). It was thrown
-away and run again. Not run: a whole sign-off (antennas, DRC, LVS, IR, the
-faults and the record), CI's equivalence and early checks, and the hand-off
-views. The three new faults (``core_moved``, ``pads_swapped``,
-``read_path_buffered``) were run by hand in a copy of the project, where the
-check passed on the clean DEF and failed with the listed text on each damaged
-one. The sign-off command's faults check has not run them yet.
+away and run again. The three new faults (``core_moved``, ``pads_swapped``,
+``read_path_buffered``) passed the sign-off command's faults check in run
+``build/signoff_faults``, from a copy of the configuration that held only
+these three faults and was not kept::
+
+   pads_swapped pass the command exited with 2 and printed 'FAIL  bonding table'
+   read_path_buffered pass the command exited with 2 and printed 'FAIL  SRAM read paths'
+   core_moved pass the command exited with 2 and printed 'FAIL  core box'
+
+Not run: a whole sign-off (antennas, DRC, LVS, IR, the other faults and the
+record), CI's equivalence and early checks, and the hand-off views.
