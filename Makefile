@@ -22,7 +22,7 @@ export FLOW_SDC := $(SDC)
 export FLOW_MODE_SDCS := $(MODE_SDCS)
 export NETLIST
 
-.PHONY: all synth floorplan place cts route final picture check check-floorplan clean-flow FORCE
+.PHONY: all synth floorplan place cts route final picture check check-floorplan bonding-table spare-map read-paths clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place picture
@@ -64,10 +64,10 @@ $(FLOW_DIR)/$(3).odb: $(STAMPS)/$(1).sum
 	  && ! grep -q "^Error: " $(FLOW_DIR)/logs/$(1).log \
 	  || { tail -20 $(FLOW_DIR)/logs/$(1).log; rm -f $$@; exit 1; }; \
 	  echo "$(1) $$$$(( $$$$(date +%s) - start )) s" > $(FLOW_DIR)/logs/$(1).time
-	@grep -E "^(floorplan|macros|scan|stitch|spares|timing|cts|route|eco):" $(FLOW_DIR)/logs/$(1).log || true
+	@grep -E "^(floorplan|macros|scan|place|stitch|spares|timing|cts|route|eco):" $(FLOW_DIR)/logs/$(1).log || true
 endef
 
-$(eval $(call stage,floorplan,$(NETLIST),1_floorplan))
+$(eval $(call stage,floorplan,$(NETLIST) flow/pad_ring.csv,1_floorplan))
 $(eval $(call stage,macros,$(FLOW_DIR)/1_floorplan.odb,2_macros))
 $(eval $(call stage,scan_swap,$(FLOW_DIR)/2_macros.odb,3_scan))
 $(eval $(call stage,pdn,$(FLOW_DIR)/3_scan.odb,4_pdn))
@@ -109,9 +109,30 @@ $(FLOW_DIR)/placed.png: flow/picture.tcl $(FLOW_DIR)/8_placed.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/8_placed.def PICTURE_PNG=$@ PICTURE_RESOLUTION=1.0 \
 	  openroad -exit -no_splash flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
 
-# the placed design against the floorplan and scan targets
-check-floorplan: $(FLOW_DIR)/8_placed.def
-	python3 flow/check_floorplan.py --def $(FLOW_DIR)/8_placed.def --flow flow
+# the placed design against the floorplan and scan targets, the frozen outline and pad ring, the
+# bonding table and the SRAM read paths; FLOORPLAN_DEF=... checks another layout as it stands
+ifdef FLOORPLAN_DEF
+check-floorplan:
+else
+FLOORPLAN_DEF := $(FLOW_DIR)/8_placed.def
+check-floorplan: $(FLOORPLAN_DEF)
+endif
+	python3 flow/check_floorplan.py --def $(FLOORPLAN_DEF) --flow flow
+
+# the bonding table of the integration notes, from the pad ring table that places the pads
+bonding-table:
+	python3 flow/bonding_table.py --pads flow/pad_ring.csv --doc doc/integration.rst
+
+# the spare-cell map of the final layout, committed as doc/spare_cells.csv
+spare-map: $(FINAL_DIR)/muslin_chip.def
+	python3 flow/spare_map.py --def $(FINAL_DIR)/muslin_chip.def --out doc/spare_cells.csv
+
+# the worst setup path from each SRAM kind's data outputs on the final layout, slow corner
+read-paths: $(FINAL_DIR)/muslin_chip.odb
+	@mkdir -p $(FLOW_DIR)/reports
+	READ_PATHS_DB=$(FINAL_DIR)/muslin_chip.odb READ_PATHS_SPEF=$(FLOW_DIR)/12_eco.spef \
+	  $(PNR) flow/read_paths.tcl > $(FLOW_DIR)/reports/read_paths.log 2>&1 || (tail -20 $(FLOW_DIR)/reports/read_paths.log; false)
+	@grep "^read_paths:" $(FLOW_DIR)/reports/read_paths.log
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FINAL_DIR) $(FLOW_DIR)/reports $(FLOW_DIR)/logs $(STAMPS)

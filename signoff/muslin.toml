@@ -248,3 +248,24 @@ patch = "tests/faults/fill_beside_wires.patch"
 command = "make check-fill_coupling"
 says = "CHECK fill_coupling FAIL"
 needs = ["build/flow/final/muslin_chip_filled.def", "build/gds/fill.log", "build/gds/fill_metal.gds", "build/gds/fill_feol.gds"]
+
+[[fault]]
+name = "core_moved"
+build = "python3 tests/faults/core_moved.py build/flow/final/muslin_chip.def"
+command = "make check-floorplan FLOORPLAN_DEF=build/flow/final/muslin_chip.def"
+says = "FAIL  core box"
+needs = ["build/flow/final/muslin_chip.def"]
+
+[[fault]]
+name = "pads_swapped"
+build = "python3 tests/faults/pads_swapped.py build/flow/final/muslin_chip.def"
+command = "make check-floorplan FLOORPLAN_DEF=build/flow/final/muslin_chip.def"
+says = "FAIL  bonding table"
+needs = ["build/flow/final/muslin_chip.def"]
+
+[[fault]]
+name = "read_path_buffered"
+build = "python3 tests/faults/read_path_buffered.py build/flow/final/muslin_chip.def"
+command = "make check-floorplan FLOORPLAN_DEF=build/flow/final/muslin_chip.def"
+says = "FAIL  SRAM read paths"
+needs = ["build/flow/final/muslin_chip.def"]
