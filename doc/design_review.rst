@@ -112,8 +112,9 @@ run or the check that covers the fix.
      - moderate
      - Fixed. The flow places the buffer SRAMs 80 um inside the east core
        edge at any core size, with supply and slow pads at the east ends and
-       the port pads in the middle. The die follows from synthesis, 2,304 um
-       at three tones with the bond-pad band and the seal ring.
+       the port pads in the middle. The die, 2,304 um at three tones with
+       the bond-pad band and the seal ring, was derived from the first
+       synthesis and is frozen with the outline.
      - floorplan check in CI (legal macros, pin sides), utilization check
    * - 8
      - At five tones the engine needs about 103 cycles per point against the

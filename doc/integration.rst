@@ -26,8 +26,9 @@ corner cells. A bond pad of 70 by 70 um stands against the outer edge of
 every pad, in a 70 um band outside the pad cells, and the seal ring fills a
 further 70 um band at the die's edge. The die is 2,304 um square, seal ring
 included, and the LEF view and the GDS give the same outline. The order of the pads on each edge is
-fixed (see Bonding table). The exact positions come from the pad-ring step of
-the flow and are written into the LEF view. ``spi_miso`` has no output enable,
+fixed (see Bonding table). The positions are frozen with the outline, in the
+pad-ring table of the floorplan stage, and the floorplan check holds the placed
+pads to the bonding table below. ``spi_miso`` has no output enable,
 so the chip must be the only device on that line.
 
 Clocks
@@ -187,7 +188,7 @@ A top that times the chip from its Liberty view must note three points.
   +0.691 ns). The figure is not a requirement of the chip.
 
 The hand-over also includes the bonding table below, the spare-cell map
-written by the spare-cell script, and the memory BIST simulation on the final
+(``doc/spare_cells.csv``, written by ``make spare-map`` from the final layout), and the memory BIST simulation on the final
 netlist. The test procedures are in the test notes.
 
 Output pads at the board's load

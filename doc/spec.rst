@@ -1215,7 +1215,7 @@ scan flops, with tie cells, about 205 um2 from the kit's cell sizes. Groups
 sit on a square grid of at most 200 um pitch, so every point of the core is
 within 200 / sqrt(2) = 141 um of a group, inside the 150 um limit. The placed
 three-tone core takes 8 x 8 = 64 groups on a 190.9 um grid (every point within
-135 um), 13,122 um2 or 2.0% of the 644,909 um2 of placed standard cells.
+135 um), 13,122 um2, about 2% of the placed standard cells.
 A group that would fall in an SRAM or its halo is moved to the nearest legal
 place, never dropped (18 groups at three tones). Inputs are tied. The spare flops are clocked from
 ``clk_core`` leaves with D, scan input and scan enable tied and reset inactive,
