@@ -11,7 +11,17 @@ module adc_source #(
 );
 
   realtime period = 20.0;
-  realtime data_delay = 4.0;
+
+  // ADC output window: a word is valid from valid_from after one rising edge to hold_for
+  // after the next, and unknown in between
+  realtime valid_from = 9.0;
+  realtime hold_for = 1.0;
+
+  // The flags change flag_lead before the edge that takes them, more than the one core period
+  // that bounds their path to the synchronizers, so they travel with the pair of that edge and
+  // never with the next. At 50 MHz that is 1 ns after the falling edge.
+  realtime flag_lead = 9.0;
+
   bit running = 1'b0;
 
   // lines first..last-1 are captured after cycles of burst_period
@@ -27,9 +37,16 @@ module adc_source #(
   bit started = 1'b0;
   bit [31:0] noise = 32'h1234_5678;
 
+  // word for the next rising edge
+  logic [11:0] next_hi = '0;
+  logic [11:0] next_lo = '0;
+  logic        next_sync = 1'b0;
+  logic        next_ref = 1'b0;
+
   longint edges = 0;
   longint played = 0;
   realtime last_edge;
+  realtime cycle = 20.0;
 
   initial begin
     adc_clk = 1'b0;
@@ -47,11 +64,19 @@ module adc_source #(
 
   // line first is captured at the next rising edge, then one line per cycle
   function automatic void play(input int first, input int count);
+    realtime since;
+
     play_next = first;
     play_end = first + count;
     started = 1'b1;
-    if ($realtime - last_edge >= data_delay)
+    since = $realtime - last_edge;
+    if (since >= hold_for) begin
       next_word();
+      if (since >= valid_from)
+        show_data();
+      if (since >= cycle - flag_lead)
+        show_flags();
+    end
   endfunction
 
   function automatic bit playing();
@@ -71,21 +96,33 @@ module adc_source #(
       word = stimulus[play_next];
       play_next++;
       played++;
-      ref_flag = word[25];
-      point_sync = word[24];
-      adc_hi = word[23:12];
-      adc_lo = word[11:0];
+      next_ref = word[25];
+      next_sync = word[24];
+      next_hi = word[23:12];
+      next_lo = word[11:0];
     end else if (!started) begin
       noise = {noise[30:0], noise[31] ^ noise[21] ^ noise[1] ^ noise[0]};
-      point_sync = 1'b0;
-      ref_flag = 1'b0;
-      adc_hi = {{3{noise[8]}}, noise[8:0]};
-      adc_lo = {{5{noise[24]}}, noise[22:16]};
+      next_sync = 1'b0;
+      next_ref = 1'b0;
+      next_hi = {{3{noise[8]}}, noise[8:0]};
+      next_lo = {{5{noise[24]}}, noise[22:16]};
     end
   endfunction
 
+  function automatic void show_data();
+    adc_hi = next_hi;
+    adc_lo = next_lo;
+  endfunction
+
+  function automatic void show_flags();
+    point_sync = next_sync;
+    ref_flag = next_ref;
+  endfunction
+
+  // overdriven bursts keep valid_from inside the cycle, so they stop at 10 ns
   initial begin
-    realtime cycle;
+    realtime data_at;
+    realtime flags_at;
 
     forever begin
       wait (running);
@@ -97,11 +134,25 @@ module adc_source #(
         cycle = burst_period;
       if (play_next < play_end && stimulus[play_next][26])
         cycle = burst_period;
-      #(data_delay);
-      next_word();
-      #(cycle / 2.0 - data_delay);
-      adc_clk = 1'b0;
-      #(cycle / 2.0);
+      data_at = last_edge + valid_from;
+      flags_at = last_edge + ((cycle - flag_lead > hold_for) ? cycle - flag_lead : hold_for);
+      fork
+        begin
+          #(hold_for);
+          adc_hi = 'x;
+          adc_lo = 'x;
+          next_word();
+          if (flags_at <= data_at) begin
+            #(flags_at - $realtime) show_flags();
+            #(data_at - $realtime) show_data();
+          end else begin
+            #(data_at - $realtime) show_data();
+            #(flags_at - $realtime) show_flags();
+          end
+        end
+        #(cycle / 2.0) adc_clk = 1'b0;
+      join
+      #(last_edge + cycle - $realtime);
     end
   end
 
