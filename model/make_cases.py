@@ -4,7 +4,7 @@ from pathlib import Path
 
 from . import registers
 from .echo import range_unit, synthesize
-from .engine import signed
+from .engine import signed, unwrap
 from .muslin import simulate, words_from_pins
 from .records import ALL_MASK, FLAGS_MASK, FIELDS, unpack
 
@@ -396,6 +396,22 @@ def length_writes():
     return scenario
 
 
+def unwrap_shift_writes():
+    """One line whose points each unwrap with other shifts. UNWRAP_SHIFT is written 20 samples into
+    every point after the first, after the dump of the point before and ahead of its unwrap (about
+    50 samples after the dump), so each point must unwrap with the value taken at its own dump and
+    the unwrap must load a new value at every start. The values include the widest shifts."""
+    values = [0x31, 0xF0, 0x0F, 0x53, 0x00, 0xFF, 0x42]
+    scenario = Scenario("unwrap_shift_writes", point_samples=200, line_points=len(values) + 1, temperature=2100)
+    scenario.add(LEAD, 320.0, 27.0)
+    for point in range(len(values) + 1):
+        start = scenario.add(200, 320.0, 27.0 + 3.1 * point, sync=point == 0)
+        if point:
+            scenario.events.append((start + 20, "UNWRAP_SHIFT", values[point - 1]))
+    scenario.add(TAIL, 320.0, 27.0)
+    return scenario
+
+
 def table_addresses(index):
     """Quarter-wave table addresses that the sine and cosine tables read for one phase index."""
     addresses = set()
@@ -426,6 +442,7 @@ SCENARIOS = [
     overrun,
     overrun_timing,
     unwrap_margin,
+    unwrap_shift_writes,
     length_writes,
     lambda: tones(4),
     lambda: tones(5),
@@ -470,6 +487,11 @@ def check(scenario, results):
                            for point in swept]
                 assert min(value for value in reached if value >= 0) <= 12000, (first, step, reached)
                 assert max(value for value in reached if value < 0) >= -12000, (first, step, reached)
+    if name == "unwrap_shift_writes":
+        shifts = [scenario.config["UNWRAP_SHIFT"]] + [value for _, _, value in scenario.events]
+        for point, word in zip(points, shifts):
+            assert point["range"] == unwrap(point["phases"], registers.unpack_unwrap_shift(word, 3)), word
+        assert len({point["range"] for point in points}) == len(points)
     if name == "reference_across_idle":
         assert all(f["ref_ok"] for f in flags)
     if name == "length_writes":

@@ -653,6 +653,10 @@ module muslin_tb;
     // points next to an unwrap wrap, where the lower tones' phases decide the range interval
     chip_reset(200.0);
     run_scenario("unwrap_margin");
+
+    // UNWRAP_SHIFT written inside every point, each point unwrapped with the value at its dump
+    chip_reset(200.0);
+    run_scenario("unwrap_shift_writes");
   endtask
 
   // stimulus line of the given rising edge of point_sync, counted from 0
