@@ -102,6 +102,40 @@ module tones_tb #(
     fail("watchdog");
   end
 
+  // root gates below the ungated branch, counted while the chip is idle
+  bit counting = 1'b0;
+  int corr_edges = 0;
+  int engine_edges = 0;
+  int buffer_edges = 0;
+
+  always @(posedge dut.clk_corr)
+    if (counting)
+      corr_edges++;
+
+  always @(posedge dut.clk_engine)
+    if (counting)
+      engine_edges++;
+
+  always @(posedge dut.clk_buf)
+    if (counting)
+      buffer_edges++;
+
+  // The unwrap's shift register loads only at a start. Between starts it follows nothing, so
+  // the bank of the next point can never reach an unwrap in progress.
+  logic [4*NUM_TONES-5:0] shifts_before;
+  logic start_before;
+
+  always @(posedge dut.u_phase_engine.u_unwrap.clk) begin
+    shifts_before <= dut.u_phase_engine.u_unwrap.work_shifts;
+    start_before <= dut.u_phase_engine.u_unwrap.start;
+  end
+
+  always @(negedge dut.u_phase_engine.u_unwrap.clk)
+    if (dut.u_phase_engine.u_unwrap.rst_n === 1'b1 && start_before === 1'b0 &&
+        dut.u_phase_engine.u_unwrap.work_shifts !== shifts_before)
+      fail($sformatf("unwrap shift register went from %h to %h at %0t without a start", shifts_before,
+                     dut.u_phase_engine.u_unwrap.work_shifts, $realtime));
+
   bit [39:0] writes [0:255];
   bit [63:0] expected [0:255];
   bit [63:0] masks [0:15];
@@ -135,6 +169,10 @@ module tones_tb #(
     #(200.0);
     rst_n = 1'b1;
     #(100.0);
+
+    // every engine register takes its reset value, the bank pointer included
+    if (dut.u_phase_engine.slot_next !== 1'b0)
+      fail($sformatf("engine bank pointer %b after the chip reset", dut.u_phase_engine.slot_next));
     spi.read(7'h00, data);
     if (data !== {16'h4D50, 8'h01, 8'(NUM_TONES)})
       fail($sformatf("ID read 0x%08h", data));
@@ -184,6 +222,19 @@ module tones_tb #(
       live = next;
     end
     $display("NUM_TONES %0d: %0d records match, open start offsets %04h", NUM_TONES, records, live);
+
+    // Idle: no line, the engine and buffer empty, the serializer done. The ADC runs on and the FIFO
+    // is read, but the correlator, engine and buffer gates must pass no edge.
+    spi.read(7'h10, data);
+    if (data[9:8] !== 2'b10)
+      fail($sformatf("STATUS 0x%08h after the line, IDLE expected", data));
+    counting = 1'b1;
+    #(2000.0);
+    counting = 1'b0;
+    $display("NUM_TONES %0d: idle for 2 us, gate edges %0d correlator, %0d engine, %0d buffer", NUM_TONES,
+             corr_edges, engine_edges, buffer_edges);
+    if (corr_edges != 0 || engine_edges != 0 || buffer_edges != 0)
+      fail("a root clock gate passed edges while the chip was idle");
     $display("BENCH PASS");
     $finish;
   end
