@@ -231,3 +231,23 @@ build = "python3 tests/faults/supply_stripes_thinned.py build/flow/final/muslin_
 command = "make check-ir_125"
 says = "CHECK ir_125 FAIL"
 needs = ["build/flow/final/muslin_chip.v", "build/flow/final/muslin_chip.def", "build/flow/12_eco.spef"]
+
+# the core bench's checks inside the core, each planted as the mutant that the sign-off's
+# flattened mutant run cannot tell apart at the pins
+[[fault]]
+name = "buffer_gate_open"
+patch = "tests/faults/buffer_gate_open.patch"
+command = "make ci-tones"
+says = "BENCH FAIL a root clock gate passed edges while the chip was idle"
+
+[[fault]]
+name = "bank_pointer_unreset"
+patch = "tests/faults/bank_pointer_unreset.patch"
+command = "make ci-tones"
+says = "BENCH FAIL engine bank pointer"
+
+[[fault]]
+name = "unwrap_shift_load"
+patch = "tests/faults/unwrap_shift_load.patch"
+command = "make ci-tones"
+says = "BENCH FAIL unwrap shift register"
