@@ -173,6 +173,7 @@ module tones_tb #(
     // every engine register takes its reset value, the bank pointer included
     if (dut.u_phase_engine.slot_next !== 1'b0)
       fail($sformatf("engine bank pointer %b after the chip reset", dut.u_phase_engine.slot_next));
+
     spi.read(7'h00, data);
     if (data !== {16'h4D50, 8'h01, 8'(NUM_TONES)})
       fail($sformatf("ID read 0x%08h", data));
