@@ -111,9 +111,143 @@ survivor as well::
      - not run
      - not run
 
-The five remaining survivors are the known weaknesses of the testbench, and
-this record is where they are listed. None of them can be caught at the pins
-without a probe inside the design, which the testbench does not use. Two
-points in constant functions, or in code that constants switch off, are not
-counted by sign-off's coverage group. The coverage check runs in CI since
-commit 30c2536.
+Five survivors remained after ``mutants_cov`` and in the whole sign-off run
+S4. The next section takes four of them up again. Two points in constant
+functions, or in code that constants switch off, are not counted by
+sign-off's coverage group. The coverage check runs in CI since commit 30c2536.
+
+Survivors of S4
+---------------
+
+A mutant run on the testbench of S4 (``mutants_base``, commit b4ed0f9, 383 s)
+repeats the five survivors, numbered as in its ``mutants/mutants.csv``::
+
+   all: pass, 93.333 % (at least 85), 28 of 30 caught (4 others proved equivalent)
+   control: pass, 85 % (at least 70), 17 of 20 caught (2 others proved equivalent)
+   survivor 6 (all): rtl/muslin_chip.sv:94: adc_clk inverted at pin pad of u_pad_adc_clk
+   survivor 20 (all): rtl/point_buffer.sv:69: u_core.u_point_buffer.port_busy stuck at 1 in
+     'record_valid || level != 11'd0 || port_busy', in the logic of u_core.u_point_buffer.buf_busy
+   survivor 92 (control): rtl/phase_engine.sv:145: u_core.u_phase_engine.slot_next is never reset
+   survivor 105 (control): rtl/phase_unwrap.sv:52: u_core.u_phase_engine.u_unwrap.start inverted
+     as the condition of 'if (start) begin', in the logic of u_core.u_phase_engine.u_unwrap.work_shifts
+   survivor 111 (control): rtl/mem_bist.sv:135: 'wait_count == 3'd4' stuck at 1 as the condition
+     of 'bist_en <= 1'b0;', in the logic of u_core.u_mem_bist.bist_en
+
+Survivor 111, the hold cycle of ``BIST_EN``, belongs to the ``bist`` run and
+is not treated here.
+
+The ADC source used to change each word 4 ns after a rising edge of
+``adc_clk`` and hold it for the rest of the cycle, and it changed
+``point_sync`` and ``ref_flag`` at the same moment. The falling edge then saw
+the same word and the same flags as the next rising edge, so an inverted
+``adc_clk`` (survivor 6) only moved the whole ADC domain by half a sample. The
+source now drives each word only inside the window that the specification
+gives the ADC, from 9.0 ns after a rising edge to 1.0 ns after the next, and X
+in between. The flags change 9 ns before the edge that takes them, which is
+more than the one core period that bounds their path to the synchronizers, so
+they must travel with that edge's pair, and the record comparison checks that
+every point starts on that sample. With the inverted clock the flags reach the
+FIFO one sample late at 50 MHz, which moves every point boundary, and in the
+stress run (``adc_clk`` at 16.66 ns) the falling edge lies in the unknown
+window. Ten of the eleven runs now fail on it, all but ``idle``.
+
+The new case ``unwrap_shift_writes`` writes ``UNWRAP_SHIFT`` 20 samples into
+every point after the first, between the dump of the point before and that
+point's unwrap, with seven values that include shifts of 0 and 15. Every
+point must unwrap with the value taken at its own dump. A copy of the RTL that
+feeds the unwrap from the register instead of the point's bank fails it at
+record 0. Survivor 105 still passes it. That mutant loads ``work_shifts`` in
+every cycle except the start, from the bank entry of the point in the
+engine. The entry cannot change between the reference cycle and the start, because the next dump comes at least 100 cycles after the last one
+and writes the other bank, so the register holds the right value whenever the
+unwrap reads it.
+
+Survivors 20, 92 and 105 change no pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - What differs
+     - Why no pin shows it
+   * - 20, ``port_busy`` stuck at 1 in ``buf_busy``
+     - ``clk_buf`` runs in idle
+     - With ``buf_busy`` low the registers under the gate (buffer pointers,
+       read flags, serializer) load the values they hold, and the SRAM read
+       registers load a word that is read again before any use. It costs
+       power only.
+   * - 92, ``slot_next`` never reset
+     - the bank pointer after a reset
+     - Both point banks are cleared by the same reset and used alike, so a
+       point kept in bank 1 instead of bank 0 gives the same record.
+   * - 105, ``work_shifts`` loaded except at ``start``
+     - ``work_shifts`` between unwraps
+     - Nothing reads the register between unwraps, and at the start it holds
+       the value that the unwrap needs, as above.
+
+The mutant run simulates a flattened copy of the design in which no internal
+name is left, and its benches may not reach inside ``dut``, so no assertion
+there can see these registers (a bench line on ``dut.u_core.clk_buf`` does not
+compile against that copy). The four-state core bench of the tones step now
+checks them inside the core instead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Expected
+     - With the mutant as a patch
+   * - edges of ``clk_corr``, ``clk_engine`` and ``clk_buf`` in 2 us of idle
+       after the line
+     - 0 for each gate, because the specification closes all three while
+       the chip is idle
+     - 240 edges of ``clk_buf``, one per cycle (``buffer_gate_open``)
+   * - the engine's bank pointer after the chip reset
+     - 0
+     - unknown (``bank_pointer_unreset``)
+   * - ``work_shifts`` changes only at a start
+     - no change without a start
+     - changes from 000 to 642 without a start (``unwrap_shift_load``)
+
+Each patch is a fault in the sign-off configuration, with the tones step as
+its command, and sign-off's faults check passed all 12 faults with them (run
+``faults_core``, 87 s). These checks do not count in sign-off's mutant
+figures, where the three stay survivors. The mutant run on the new testbench
+(``mutants_window``, commit 707d26f, together with ``bench`` and
+``coverage``, 817 s)::
+
+   all: pass, 96.667 % (at least 85), 29 of 30 caught (4 others proved equivalent)
+   control: pass, 85 % (at least 70), 17 of 20 caught (2 others proved equivalent)
+   lines: pass, 100 % (at least 90), 1322 of 1322 covered
+   branches: pass, 100 % (at least 90), 674 of 674 covered
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Testbench
+     - Mutants caught, all
+     - Mutants caught, control
+     - Survivors
+     - Lines, branches
+   * - ``mutants_base``
+     - b4ed0f9
+     - 28 of 30
+     - 17 of 20
+     - 6, 20, 92, 105, 111
+     - not run
+   * - ``mutants_window``
+     - 707d26f
+     - 29 of 30
+     - 17 of 20
+     - 20, 92, 105, 111
+     - 100%, 100%
+
+The bench's figures did not move (``point_cycles`` 120, ``sample_cycles``
+2.00, idle window 30,821 to 90,660 ns), and sign-off's gate-level runs of the
+new testbench on the synthesized and final netlists of S4 passed 22 of 22
+(run ``gatesim_window``, 461 s). The data pins now carry X outside the
+window, which the netlist simulations of the own checks count as no toggle.
+The idle-power check on the final netlist of L15 with the new testbench gave
+11.4% (11.6% in S4), and the IR check at 1.25 times load 0.17% as before.
+Sign-off's own power and IR checks were not rerun.
