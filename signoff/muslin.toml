@@ -269,3 +269,23 @@ build = "python3 tests/faults/read_path_buffered.py build/flow/final/muslin_chip
 command = "make check-floorplan FLOORPLAN_DEF=build/flow/final/muslin_chip.def"
 says = "FAIL  SRAM read paths"
 needs = ["build/flow/final/muslin_chip.def"]
+
+# the core bench's checks inside the core, each planted as the mutant that the sign-off's
+# flattened mutant run cannot tell apart at the pins
+[[fault]]
+name = "buffer_gate_open"
+patch = "tests/faults/buffer_gate_open.patch"
+command = "make ci-tones"
+says = "BENCH FAIL a root clock gate passed edges while the chip was idle"
+
+[[fault]]
+name = "bank_pointer_unreset"
+patch = "tests/faults/bank_pointer_unreset.patch"
+command = "make ci-tones"
+says = "BENCH FAIL engine bank pointer"
+
+[[fault]]
+name = "unwrap_shift_load"
+patch = "tests/faults/unwrap_shift_load.patch"
+command = "make ci-tones"
+says = "BENCH FAIL unwrap shift register"
