@@ -862,6 +862,7 @@ module muslin_tb;
     realtime start;
 
     start_chip();
+    sram_checks::enable_armed = 1'b1;
     srams = ((32'h1 << (2 * num_tones + 2)) - 1) << 16;
     expect_reg(BIST, 32'h7 | srams, 32'h0, "BIST before a run");
     reg_write(BIST, 32'h1);
@@ -896,7 +897,85 @@ module muslin_tb;
     $display("bist: BIST 0x%08h busy at 5110 cycles after the start, done at 5450", data);
     if (data[2:0] !== 3'b110 || (data & srams) !== 0)
       fail($sformatf("BIST read 0x%08h at %0t, expected DONE and PASS with no SRAM failing", data, $realtime));
+    bist_faults();
     run_scenario("ref_flag_fall");
+  endtask
+
+  int irq_rises = 0;
+
+  always @(posedge irq)
+    irq_rises++;
+
+  // one BIST run through SPI, from the start to the first read that finds BUSY low
+  task automatic bist_expect(input bit [31:0] expected, input string what);
+    bit [31:0] data;
+    realtime start;
+    int rises;
+    int changes;
+    int srams;
+
+    srams = 2 * num_tones + 2;
+    rises = irq_rises;
+    changes = sram_checks::enable_changes;
+    reg_write(BIST, 32'h1);
+    data_path_reset = 1'b1;
+    start = spi.last_edge_time;
+    expect_reg(BIST, 32'hFFFF_FFFF, 32'h1, {what, ": BIST just after the start, BUSY alone"});
+    expect_reg(STATUS, 32'hFFFF_FFFF, IDLE, {what, ": STATUS while BIST runs"});
+    reg_read(BIST, data);
+    while (data[0] === 1'b1) begin
+      if ($realtime - start > 6000.0 * core_period)
+        fail($sformatf("%s: BIST read 0x%08h at %0t, still busy 6000 cycles after the start", what, data,
+                       $realtime));
+      cycles(600);
+      reg_read(BIST, data);
+    end
+    data_path_reset = 1'b0;
+    $display("%s: BIST 0x%08h read %0.0f cycles after the start", what, data, (spi.last_edge_time - start) / core_period);
+    if (data !== expected)
+      fail($sformatf("%s: BIST read 0x%08h at %0t, expected 0x%08h", what, data, $realtime, expected));
+    expect_reg(BIST, 32'hFFFF_FFFF, expected, {what, ": BIST read again"});
+    expect_reg(STATUS, 32'hFFFF_FFFF, IDLE, {what, ": STATUS after BIST"});
+    if (irq_rises != rises || irq !== 1'b0)
+      fail($sformatf("%s: irq rose %0d times during BIST and is %b at %0t, with every interrupt enabled and STATUS clear",
+                     what, irq_rises - rises, irq, $realtime));
+    if (sram_checks::enable_changes - changes != 2 * srams || sram_checks::enable_errors != 0)
+      fail($sformatf("%s: A_BIST_EN seen to change %0d times at the SRAMs, twice at each of %0d expected, %0d times next to an access",
+                     what, sram_checks::enable_changes - changes, srams, sram_checks::enable_errors));
+  endtask
+
+  // a stuck cell in one table and one buffer bank must set exactly their FAIL bits and clear PASS,
+  // leave STATUS and irq alone, and a start after the cells are freed must clear the FAIL bits
+  task automatic bist_faults();
+    int table_index;
+    int bank;
+    bit [31:0] failing;
+
+    table_index = 4;
+    bank = 1;
+    failing = 32'(1 << (16 + table_index)) | 32'(1 << (16 + 2 * num_tones + bank));
+    reg_write(IRQ_ENABLE, 32'hF);
+    sram_checks::fault_name[0] = $sformatf("g_table_sram[%0d]", table_index);
+    sram_checks::fault_word[0] = 300;
+    sram_checks::fault_bit[0] = 9;
+    sram_checks::fault_value[0] = 1'b1;
+    sram_checks::fault_name[1] = $sformatf("g_buffer_sram[%0d]", bank);
+    sram_checks::fault_word[1] = 77;
+    sram_checks::fault_bit[1] = 45;
+    sram_checks::fault_value[1] = 1'b0;
+    sram_checks::fault_macros = 0;
+    sram_checks::fault_version++;
+    bist_expect(32'h2 | failing, "bist stuck cells");
+    if (sram_checks::fault_macros != 2)
+      fail($sformatf("stuck cells placed in %0d SRAMs, 2 expected", sram_checks::fault_macros));
+
+    sram_checks::fault_name[0] = "";
+    sram_checks::fault_name[1] = "";
+    sram_checks::fault_macros = 0;
+    sram_checks::fault_version++;
+    bist_expect(32'h6, "bist after the stuck cells");
+    if (sram_checks::fault_macros != 0)
+      fail($sformatf("stuck cells left in %0d SRAMs", sram_checks::fault_macros));
   endtask
 
   // port_ready low until the buffer is full and a record is dropped, then drain
