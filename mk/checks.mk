@@ -39,10 +39,14 @@ check-xreset:
 	@python3 scripts/check_xreset.py --netlist $(CHECK_NETLIST) \
 	  --work $(CHECKS_DIR)/xreset | tee $(CHECKS_DIR)/xreset.log; $(call check_result,xreset)
 
+# memory BIST: a clean run, a run with stuck cells in table 4 and buffer bank 1, and a clean run after it
 check-bist_netlist:
 	@mkdir -p $(CHECKS_DIR)
 	@python3 scripts/check_bist_netlist.py --netlist $(CHECK_NETLIST) \
 	  --work $(CHECKS_DIR)/bist_netlist | tee $(CHECKS_DIR)/bist_netlist.log; $(call check_result,bist_netlist)
+
+.PHONY: bist-netlist
+bist-netlist: check-bist_netlist
 
 # power from the testbench's activity on the netlist, analysed on the layout
 check-idle_power:

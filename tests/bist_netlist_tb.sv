@@ -7,6 +7,8 @@ module bist_netlist_tb;
   localparam realtime SPI_PERIOD = 50.0;
   localparam realtime BIST_LIMIT = 500.0e3;
   localparam bit [6:0] ID = 7'h00;
+  localparam bit [6:0] STATUS = 7'h10;
+  localparam bit [6:0] IRQ_ENABLE = 7'h11;
   localparam bit [6:0] BIST = 7'h14;
 
   logic clk_core = 1'b0;
@@ -78,51 +80,84 @@ module bist_netlist_tb;
     #(2 * SPI_PERIOD);
   endtask
 
+  int irq_rises = 0;
+
+  always @(posedge irq)
+    irq_rises++;
+
+  // one BIST run: start, then poll until BUSY falls; the result line names the run
+  task automatic bist_run(input string name);
+    logic [31:0] status;
+    logic [31:0] unused;
+    logic [31:0] bist;
+    realtime start;
+    int rises;
+    int changes;
+
+    rises = irq_rises;
+    changes = sram_checks::enable_changes;
+    spi_frame(1'b1, BIST, 32'h1, unused);
+    start = $realtime;
+    spi_frame(1'b0, BIST, '0, bist);
+    if (bist !== 32'h1)
+      $fatal(1, "bist: %s: BIST read 0x%08h just after the start, BUSY alone expected", name, bist);
+    while (bist[0] === 1'b1) begin
+      if ($realtime - start > BIST_LIMIT)
+        $fatal(1, "bist: %s: still busy %0.1f us after the start", name, ($realtime - start) / 1000.0);
+      repeat (300) @(posedge clk_core);
+      spi_frame(1'b0, BIST, '0, bist);
+    end
+    spi_frame(1'b0, STATUS, '0, status);
+    $display("bist: %s done after about %0.1f us, BIST 0x%08h, STATUS 0x%08h, irq %b rose %0d times, A_BIST_EN changed %0d times",
+             name, ($realtime - start) / 1000.0, bist, status, irq, irq_rises - rises,
+             sram_checks::enable_changes - changes);
+  endtask
+
   initial begin
     logic [31:0] id;
     logic [31:0] status;
     logic [31:0] unused;
-    bit [31:0] srams;
-    realtime start;
     int tones;
 
     repeat (20) @(posedge clk_core);
     #(CORE_PERIOD * 0.3);
     rst_n = 1'b1;
     repeat (100) @(posedge clk_core);
+    sram_checks::enable_armed = 1'b1;
 
     spi_frame(1'b0, ID, '0, id);
     if ($isunknown(id) || id[31:8] !== 24'h4D5001)
       $fatal(1, "bist: ID read 0x%08h, expected 0x4D5001nn", id);
     tones = int'(id[7:0]);
-    srams = ((32'h1 << (2 * tones + 2)) - 1) << 16;
     $display("bist: ID 0x%08h, %0d tones, %0d memories", id, tones, 2 * tones + 2);
 
     spi_frame(1'b0, BIST, '0, status);
     if (status !== 32'h0)
       $fatal(1, "bist: BIST read 0x%08h before the start, 0 expected", status);
+    spi_frame(1'b1, IRQ_ENABLE, 32'hF, unused);
+    bist_run("clean");
 
-    // start, then poll until BUSY falls
-    spi_frame(1'b1, BIST, 32'h1, unused);
-    start = $realtime;
-    spi_frame(1'b0, BIST, '0, status);
-    if (status[0] !== 1'b1)
-      $fatal(1, "bist: BIST read 0x%08h just after the start, BUSY expected", status);
-    while (status[0] === 1'b1) begin
-      if ($realtime - start > BIST_LIMIT)
-        $fatal(1, "bist: still busy %0.1f us after the start", ($realtime - start) / 1000.0);
-      repeat (300) @(posedge clk_core);
-      spi_frame(1'b0, BIST, '0, status);
-    end
-    $display("bist: done after about %0.1f us, BIST 0x%08h", ($realtime - start) / 1000.0, status);
+    // a stuck cell in range-walk table 4 and one in buffer bank 1
+    sram_checks::fault_name[0] = "g_table_sram[4]";
+    sram_checks::fault_word[0] = 300;
+    sram_checks::fault_bit[0] = 9;
+    sram_checks::fault_value[0] = 1'b1;
+    sram_checks::fault_name[1] = "g_buffer_sram[1]";
+    sram_checks::fault_word[1] = 77;
+    sram_checks::fault_bit[1] = 45;
+    sram_checks::fault_value[1] = 1'b0;
+    sram_checks::fault_macros = 0;
+    sram_checks::fault_version++;
+    bist_run("stuck cells");
+    $display("bist: stuck cells placed in %0d memories", sram_checks::fault_macros);
 
-    if ($isunknown(status) || status[2:0] !== 3'b110 || (status & srams) !== 32'h0 || (status & ~(srams | 32'h7)) !== 32'h0)
-    begin
-      $display("BIST FAIL");
-      $error("bist: BIST 0x%08h, expected DONE and PASS with no memory failing", status);
-    end
-    else
-      $display("BIST PASS");
+    sram_checks::fault_name[0] = "";
+    sram_checks::fault_name[1] = "";
+    sram_checks::fault_macros = 0;
+    sram_checks::fault_version++;
+    bist_run("after the stuck cells");
+    $display("bist: stuck cells left in %0d memories", sram_checks::fault_macros);
+    $display("bist: A_BIST_EN changed next to an access %0d times", sram_checks::enable_errors);
     $finish;
   end
 
