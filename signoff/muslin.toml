@@ -234,3 +234,14 @@ build = "python3 tests/faults/supply_stripes_thinned.py build/flow/final/muslin_
 command = "make check-ir_125"
 says = "CHECK ir_125 FAIL"
 needs = ["build/flow/final/muslin_chip.v", "build/flow/final/muslin_chip.def", "build/flow/12_eco.spef"]
+
+# the SRAM model's rule on the BIST enable, and the stuck cells of the bist run
+[[fault]]
+name = "bist_enable_early"
+patch = "tests/faults/bist_enable_early.patch"
+fails = "bench:run/test=bist,seed=1"
+
+[[fault]]
+name = "bist_fail_bits_lost"
+patch = "tests/faults/bist_fail_bits_lost.patch"
+fails = "bench:run/test=bist,seed=1"
