@@ -293,8 +293,10 @@ reach 100% line and branch coverage of the RTL, with no exclusion.
        writes against a busy engine, and the top range-walk intervals.
    * - ``bist``
      - BIST started while idle, a second start and table accesses while it
-       runs, ``PASS`` with no SRAM failing, then a scenario on the tested
-       memories.
+       runs, ``PASS`` with no SRAM failing, then a run with a stuck cell in
+       range-walk table 4 and in buffer bank 1 (``BIST`` 0x00900002,
+       ``STATUS`` 0x200, ``irq`` low with every interrupt enabled), a clean
+       run after the cells are freed, and a scenario on the tested memories.
    * - ``backpressure``
      - ``port_ready`` held low until the buffer overflows, then the drain.
    * - ``resets``

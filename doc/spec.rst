@@ -1268,7 +1268,15 @@ words. It is started and read through the
 ``BIST`` register, which gives a pass or fail flag for each SRAM. The data path
 is held in reset while BIST runs, and the contents of every table and of the
 buffer are lost. The ``bist`` run checks it on RTL, and the BIST simulation is
-repeated on the final netlist.
+repeated on the final netlist. Both hold one cell stuck in range-walk table 4
+and one in buffer bank 1 for a second run, which must end with exactly those
+two ``FAIL`` bits set and ``PASS`` clear, and then expect a clean run.
+
+The SRAMs are simulated with the kit's behavioural array inside a model of the
+project (``tb/sram_models.sv``), which places the stuck cells and fails the
+simulation when ``A_BIST_EN`` changes with an access at the clock edge before
+or after the change. The kit's datasheet forbids such an access, and the kit's
+own model does not check it.
 
 Verification
 ============
