@@ -110,8 +110,35 @@ survivor as well::
      - 18 of 20
      - not run
      - not run
+   * - S4
+     - 5c0af8b
+     - 28 of 30
+     - 17 of 20
+     - 100%
+     - 100%
+   * - ``mutants_bist``
+     - 4c16eea
+     - 28 of 30
+     - 18 of 20
+     - not run
+     - not run
 
-The five remaining survivors are the known weaknesses of the testbench, and
+In run S4 the ``BIST_EN`` mutant survived again (``'wait_count == 3'd4'``
+stuck at 1, which drops the enable on the first finish cycle, at the edge
+right after the last read). Since commit 4c16eea the SRAMs are simulated with
+the project's model, which fails a run when ``A_BIST_EN`` changes with an
+access at the clock edge before or after the change, as the kit's datasheet
+forbids. The mutant group on that testbench (``mutants_bist``, 365 s,
+``build/signoff_mut/report.json``) caught it in the ``bist`` run, with the
+same draw as S4::
+
+   all: pass, 93.333 % (at least 85), 28 of 30 caught (4 others proved equivalent)
+   control: pass, 90 % (at least 70), 18 of 20 caught (2 others proved equivalent)
+
+The model and the runs with stuck SRAM cells are described in
+``bist_netlist.rst``.
+
+The four remaining survivors are the known weaknesses of the testbench, and
 this record is where they are listed. None of them can be caught at the pins
 without a probe inside the design, which the testbench does not use. Two
 points in constant functions, or in code that constants switch off, are not
