@@ -78,12 +78,15 @@ module sram_macro_model #(
 
   // the datasheet allows no read or write at the clock edge before and the edge after A_BIST_EN
   // changes. Pins are sampled at falling edges of the BIST clock, where they hold what the next
-  // rising edge takes, so the clock must run for a cycle after each change.
+  // rising edge takes, so the clock must run for a cycle after each change. A sample taken before
+  // the bench armed the check is not compared, because the clock may have run on random state
+  // before the chip reset and then stopped.
   logic enable_before = 1'b0;
   logic access_before = 1'b0;
+  logic sampled_armed = 1'b0;
 
   always @(negedge A_BIST_CLK) begin
-    if (sram_checks::enable_armed && A_BIST_EN !== enable_before) begin
+    if (sram_checks::enable_armed && sampled_armed && A_BIST_EN !== enable_before) begin
       sram_checks::enable_changes++;
       if (access_before !== 1'b0 || A_MEN !== 1'b0 || A_BIST_MEN !== 1'b0) begin
         sram_checks::enable_errors++;
@@ -94,6 +97,7 @@ module sram_macro_model #(
     end
     enable_before = A_BIST_EN;
     access_before = A_MEN | A_BIST_MEN;
+    sampled_armed = sram_checks::enable_armed;
   end
 
   // stuck cell, set again at every falling edge so that every read sees the stuck value
