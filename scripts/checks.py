@@ -20,8 +20,9 @@ KIT_MODELS = [
 # layout-only cells in the netlist that have no function
 PHYSICAL_STUBS = "module bondpad_70x70 (inout pad);\nendmodule\n"
 
-BENCH_FILES = ["tb/adc_source.sv", "tb/spi_master.sv", "tb/port_receiver.sv", "tb/port_monitor.sv",
-               "tb/muslin_tb.sv"]
+# the SRAM model goes first, as sign-off reads it, because the testbench uses its package
+BENCH_FILES = ["tb/sram_models.sv", "tb/adc_source.sv", "tb/spi_master.sv", "tb/port_receiver.sv",
+               "tb/port_monitor.sv", "tb/muslin_tb.sv"]
 
 
 class CheckError(Exception):
