@@ -12,7 +12,7 @@ behavioural model does not check it, and nothing changes at the pins.
 
 A fault inside a memory cannot be made from the pins, and sign-off's design
 check refuses a testbench that binds into the design (``bench/inside`` failed
-on a first trial with a bind into the two SRAM cells). The SRAMs are therefore
+on a first trial with a bind into the two SRAM macros). The SRAMs are therefore
 simulated with a model of the project, ``tb/sram_models.sv``, given to
 sign-off as the model of both macros. It holds the kit's behavioural array,
 checks the datasheet's rule on ``A_BIST_EN`` at every BIST clock edge, and
@@ -31,14 +31,28 @@ every ``FAIL`` bit. The run with stuck cells ends at 0x00900002, with
 (``IDLE`` alone) during and after each run, and ``irq`` stays low with every
 interrupt enabled.
 
+The first gate-level run with the model failed the ``bist`` run from the
+all-ones start of both netlists and from one random start of the final
+netlist::
+
+   fail final/test=bist,seed=1: fails from seed3, ones: BENCH FAIL muslin_tb.dut.u_u_core.g_buffer_sram[1].u_sram.u_macro.u_model: A_BIST_EN went to 0 at 7950636 with an access at the edge before the change
+
+From those starts the BIST clock ran on random state before the chip reset
+and then stopped, so the first change after the BIST start was compared with
+a sample taken before the reset. Since commit 4c4d876 the model compares
+only with samples taken after the bench armed the check, and the gate-level
+group passes.
+
 Results
 -------
 
-The RTL testbench ran in sign-off's bench group (``build/signoff_bench``),
-the mutant group on the testbench of commit 4c16eea (``build/signoff_mut``),
-and the netlist check with ``make bist-netlist`` on the final netlist of
-layout L15 (commit 5c0af8b, ``build/flow/final/muslin_chip.v``), with the
-log in ``build/checks/bist_netlist/bist.log``.
+The runs below were made on the testbench and model of commit 4c4d876. The
+RTL testbench ran in sign-off's bench, coverage and gate-level groups
+(``build/signoff_bench``, ``build/signoff_gatesim``), the mutant group in
+``build/signoff_mut``, and the netlist check with ``make bist-netlist`` on
+the final netlist of layout L15 (commit 5c0af8b,
+``build/flow/final/muslin_chip.v``), with the log in
+``build/checks/bist_netlist/bist.log``.
 
 .. list-table::
    :header-rows: 1
@@ -61,6 +75,9 @@ log in ``build/checks/bist_netlist/bist.log``.
    * - Mutants caught, control logic
      - 17 of 20
      - 18 of 20
+   * - Bench, coverage, gate-level groups
+     - pass (11 runs, 100% lines and branches, 22 of 22)
+     - pass (11 runs, 100% lines and branches, 22 of 22)
 
 The ``bist`` run on RTL::
 
@@ -84,13 +101,19 @@ The netlist check::
    CHECK bist_netlist PASS 0 0
 
 The times are those of the polling reads, about 300 cycles and one frame
-apart. Two faults are registered for the ``bist`` run and were seen to fail
-it on a patched copy: ``bist_enable_early`` (the enable dropped next to the
-last read, caught by the model's rule) and ``bist_fail_bits_lost`` (no
-mismatch recorded, which passes every clean run and fails only the run with
-stuck cells, reading 0x00000006 against 0x00900002). The netlist check still
-fails on its fault ``bist_data_stuck``, which now reads 0x00040002 in the
-clean runs and 0x00940002 with the stuck cells.
+apart. The 11 runs of the testbench simulate in 4.3 s on RTL (4.9 s in S4),
+well inside the 40 s that sign-off allows. The idle-power and IR checks,
+which run the testbench on the final netlist, give the same figures with the
+model (11.6% and 0.17%).
+
+Two faults are registered for the ``bist`` run. Each was seen to fail it on
+a patched copy with the model of commit 4c16eea: ``bist_enable_early`` (the
+enable dropped next to the last read, caught by the model's rule, as mutant
+111 is with the model of 4c4d876) and ``bist_fail_bits_lost`` (no mismatch
+recorded, which passes every clean run and fails only the run with stuck
+cells, reading 0x00000006 against 0x00900002). The netlist check still fails
+on its fault ``bist_data_stuck``, which now reads 0x00040002 in the clean
+runs and 0x00940002 with the stuck cells.
 
 Not checked
 -----------
@@ -101,5 +124,7 @@ made, nor is a fault in more than one word of a macro. The model finds the
 faulty macros by the names ``g_table_sram[4]`` and ``g_buffer_sram[1]``,
 which the RTL and both netlists share. The datasheet's rule is checked only at
 edges of the BIST clock, which runs from the start of BIST until two cycles
-after the enable falls. The gate-level group of sign-off, which runs the
-testbench on both netlists with the same model, was not run here.
+after the enable falls, and only in the ``bist`` run and the netlist check,
+which arm it. The own checks of scan shift and reset on the netlist still
+use the kit's SRAM model. The ``faults`` group was not run, and its two new
+entries were tried by hand on patched copies as described above.
