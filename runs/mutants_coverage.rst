@@ -117,7 +117,7 @@ survivor as well::
      - 100%
      - 100%
    * - ``mutants_bist``
-     - 4c16eea
+     - 4c4d876
      - 28 of 30
      - 18 of 20
      - not run
@@ -128,9 +128,9 @@ stuck at 1, which drops the enable on the first finish cycle, at the edge
 right after the last read). Since commit 4c16eea the SRAMs are simulated with
 the project's model, which fails a run when ``A_BIST_EN`` changes with an
 access at the clock edge before or after the change, as the kit's datasheet
-forbids. The mutant group on that testbench (``mutants_bist``, 365 s,
-``build/signoff_mut/report.json``) caught it in the ``bist`` run, with the
-same draw as S4::
+forbids. The mutant group on the testbench and model of commit 4c4d876
+(``mutants_bist``, 432 s, ``build/signoff_mut/report.json``) caught it in the
+``bist`` run, with the same draw as S4::
 
    all: pass, 93.333 % (at least 85), 28 of 30 caught (4 others proved equivalent)
    control: pass, 90 % (at least 70), 18 of 20 caught (2 others proved equivalent)
