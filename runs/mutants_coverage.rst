@@ -110,6 +110,18 @@ survivor as well::
      - 18 of 20
      - not run
      - not run
+   * - S4
+     - 5c0af8b
+     - 28 of 30
+     - 17 of 20
+     - 100%
+     - 100%
+   * - ``mutants_bist``
+     - 4c4d876
+     - 28 of 30
+     - 18 of 20
+     - not run
+     - not run
 
 Five survivors remained after ``mutants_cov`` and in the whole sign-off run
 S4. The next section takes four of them up again. Two points in constant
@@ -251,3 +263,21 @@ window, which the netlist simulations of the own checks count as no toggle.
 The idle-power check on the final netlist of L15 with the new testbench gave
 11.4% (11.6% in S4), and the IR check at 1.25 times load 0.17% as before.
 Sign-off's own power and IR checks were not rerun.
+
+The BIST enable
+---------------
+
+In run S4 the ``BIST_EN`` mutant survived again (``'wait_count == 3'd4'``
+stuck at 1, which drops the enable on the first finish cycle, at the edge
+right after the last read). Since commit 4c16eea the SRAMs are simulated with
+the project's model, which fails a run when ``A_BIST_EN`` changes with an
+access at the clock edge before or after the change, as the kit's datasheet
+forbids. The mutant group on the testbench and model of commit 4c4d876
+(``mutants_bist``, 432 s, ``build/signoff_mut/report.json``) caught it in the
+``bist`` run, with the same draw as S4::
+
+   all: pass, 93.333 % (at least 85), 28 of 30 caught (4 others proved equivalent)
+   control: pass, 90 % (at least 70), 18 of 20 caught (2 others proved equivalent)
+
+The model and the runs with stuck SRAM cells are described in
+``bist_netlist.rst``.

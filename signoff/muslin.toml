@@ -32,11 +32,14 @@ sdc = ["constraints/shift.sdc"]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
 
+# the kit's behavioural array, with the datasheet's rule on A_BIST_EN and stuck cells for the BIST run
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+model = ["tb/sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 # the specification's port budgets beyond the locked limits
 [[timing.port]]
@@ -289,3 +292,14 @@ name = "unwrap_shift_load"
 patch = "tests/faults/unwrap_shift_load.patch"
 command = "make ci-tones"
 says = "BENCH FAIL unwrap shift register"
+
+# the SRAM model's rule on the BIST enable, and the stuck cells of the bist run
+[[fault]]
+name = "bist_enable_early"
+patch = "tests/faults/bist_enable_early.patch"
+fails = "bench:run/test=bist,seed=1"
+
+[[fault]]
+name = "bist_fail_bits_lost"
+patch = "tests/faults/bist_fail_bits_lost.patch"
+fails = "bench:run/test=bist,seed=1"
