@@ -188,8 +188,10 @@ run or the check that covers the fix.
      - ``overrun`` (FIFO overrun in the last point of a reference line:
        ``REF_VALID`` cleared, ``FIFO_OVERRUN`` and ``irq`` set, the point
        flagged and not stored, the measurement line after it without
-       ``ref_ok``). A point still in the engine is covered by the model's
-       overrun-window test only.
+       ``ref_ok``), then one pair lost 1, 2, 3, 4, 26, 53 and 54 pairs after
+       the last sample of a reference point, before its dump, inside its
+       window, in its reference cycle and two cycles later, every record
+       against the model)
    * - 14
      - The 48th edge of a table write flips the request toggle, and
        ``spi_cs_n`` may rise 25 ns later. If ``spi_cs_n`` resets the SPI
@@ -307,7 +309,10 @@ reach 100% line and branch coverage of the RTL, with no exclusion.
    * - ``overrun``
      - four lines of four 200-sample points with ``adc_clk`` overdriven in
        the last point of the second reference line, and the port receiver
-       taking bytes at random.
+       taking bytes at random. Then ``overrun_window``, with ``adc_clk``
+       locked to two ``clk_core`` periods a pair and single pairs lost at
+       set distances after reference points, on both sides of each end of
+       the poisoning window.
    * - tone-count test
      - one line of a reference point and three measurement points at
        ``NUM_TONES`` 4 and 5, records against the model and no two records

@@ -489,9 +489,9 @@ Collisions
      - The sample pair is dropped and the next word written carries
        ``gap``, and also ``sync_edge`` if a dropped pair carried the rising
        edge of ``point_sync``. Reading that word sets ``FIFO_OVERRUN``, clears every
-       ``VALID`` bit and poisons the point being integrated and every point
-       that has not reached its reference cycle in the engine. A poisoned
-       point stores no reference and has ``overrun`` set.
+       ``VALID`` bit and poisons every point that has not passed its
+       reference cycle, as the Muslin-PRP specification gives under Phase
+       engine. A poisoned point stores no reference and has ``overrun`` set.
    * - FIFO empty
      - The read side waits. The phase accumulators and the correlator step
        only on pairs read, so results are unaffected.

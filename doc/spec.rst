@@ -93,6 +93,9 @@ and packs the previous point.
    * - Engine interval
      - ``NUM_TONES`` x 18 CORDIC cycles plus loading
      - 54, 72, 90 cycles plus loading at 3, 4, 5 tones, never above 100
+   * - Last sample of a point read to its dump
+     - correlator control pipeline
+     - 7 cycles
    * - Dump to reference cycle
      - 18 x ``NUM_TONES`` + 45 cycles
      - 99 cycles at 3 tones
@@ -376,7 +379,8 @@ The accumulators hold, while the phase accumulators still step.
    * - ``line_start``
      - the point is point 0 of its line
    * - ``gap_in_point``
-     - a word with ``gap`` = 1 was read inside the point
+     - a word with ``gap`` = 1 was read inside the point, or after its last
+       sample up to the cycle before its dump
    * - ``point_index``
      - 16 bits, the point's number within its line, from 0
    * - ``line_index``
@@ -484,19 +488,28 @@ never stored, since its phase mixes two optical paths.
    reference point:    m[k] = c[g_keep][k]
    ref_ok = AND over k of VALID[g_keep][k], after this point's store
 
-**Overrun.** An ``overrun`` pulse clears every ``VALID`` bit. It also poisons
-the point being integrated (the one with ``gap_in_point``) and every point that
-has been dumped but has not reached its reference cycle, the cycle in which the
-engine stores references and fixes the record flags. That cycle comes
-18 x ``NUM_TONES`` + 45 cycles after the dump. A poisoned point never stores a
-reference, and an overrun in the reference cycle itself poisons the point. The
-reference model counts a point as in the engine for 50 sample pairs after its
-dump, so the test cases place their overruns where the two rules agree.
+**Overrun.** The ``overrun`` pulse comes in the cycle in which a word with
+``gap`` = 1 enters the core, and clears every ``VALID`` bit. It also poisons
+every point that has not yet passed its reference cycle, the cycle in which the
+engine stores references and fixes the record flags. These are the point being
+integrated, a point whose last sample has been read but which has not been
+dumped (both through ``gap_in_point``), and every dumped point up to and
+including its reference cycle. The reference cycle comes 18 x ``NUM_TONES`` + 45
+cycles after the dump, which is 18 x ``NUM_TONES`` + 52 cycles (106 at three
+tones) after the point's last sample was read. A gap word read up to that many
+cycles after a point's last sample therefore poisons the point, and one read
+later does not, because the point has then stored its reference before the
+pulse clears it. While the FIFO does not run empty, pairs are read every second
+cycle and the window is 9 x ``NUM_TONES`` + 26 pairs (53 at three tones). A
+poisoned point never stores a reference and has ``overrun`` set in its record.
+
 A reference point still in the engine when samples are lost belongs to the
 phase relation before the loss, and storing it would give every later
 measurement a wrong reference flagged as valid. A ten-megahertz tone at 50 MS/s
-turns 72 degrees per lost sample. The data-path reset clears every ``VALID``
-bit too.
+turns 72 degrees per lost sample. A point that stored its reference before the
+pulse is left as it is, because its samples and its record precede the loss and
+the pulse clears the stored reference anyway. The data-path reset clears every
+``VALID`` bit too.
 
 **Unwrap.** Tones are ordered from k = 0, the lowest frequency, upward.
 ``UNWRAP_SHIFT`` holds s_k for k = 1 to ``NUM_TONES`` - 1, where tone k runs

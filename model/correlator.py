@@ -1,5 +1,5 @@
 from dataclasses import dataclass, field
-from typing import NamedTuple
+from typing import NamedTuple, Optional
 
 from .registers import clamp_point_samples
 from .tones import COSINE, SINE, PHASE_MASK
@@ -14,6 +14,7 @@ class Word(NamedTuple):
     sync_edge: int = 0
     ref: int = 0
     gap: int = 0
+    cycle: Optional[int] = None
 
 
 def wrap(value, bits):

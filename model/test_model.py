@@ -3,7 +3,7 @@ import random
 import sys
 import unittest
 
-from . import engine, registers
+from . import engine, fifo, muslin, registers
 from .echo import range_unit, synthesize
 from .muslin import simulate, words_from_pins
 from .records import PointBuffer, pack, unpack
@@ -120,17 +120,19 @@ def reference_residue(measurement_distance):
     return point["phases"], point["range"], point["ref_ok"]
 
 
-def overrun_flags(gap_after_dump, finish_pairs=50):
-    """Two reference points of 200 samples with one gap word read `gap_after_dump` pairs after the first dump."""
+def overrun_flags(gap_after_dump, cycles=True):
+    """Two reference points of 200 samples with one gap word read `gap_after_dump` pairs after the
+    last sample of the first, with pairs read every second cycle, or with no read cycles given."""
     config = registers.default_config(4)
     config.update(TONE_FREQ=STEPS, LINE_POINTS=2, POINT_SAMPLES=200, POINT_RECIP=registers.point_recip(200))
     length = 16 + 400 + 8
     hi = synthesize(STEPS, [300.0] * length, [1.0] * length)
-    words = words_from_pins(hi, [0] * length, [0] * 16 + [1] * (length - 16), [1] * length)
+    reads = {index: 2 * index for index in range(length)} if cycles else None
+    words = words_from_pins(hi, [0] * length, [0] * 16 + [1] * (length - 16), [1] * length, reads=reads)
     dump = 16 + 199
     gap = dump + gap_after_dump
     words[gap] = words[gap]._replace(gap=1)
-    result = simulate(words, config, zero_tables(), finish_pairs=finish_pairs)
+    result = simulate(words, config, zero_tables())
     return [(point["overrun"], point["reference"], point["ref_ok"]) for point in result["points"]], result["ref_valid"]
 
 
@@ -182,17 +184,50 @@ class ModelTest(unittest.TestCase):
         self.assertNotEqual(distance, 0)
 
     def test_overrun_window(self):
-        flags, ref_valid = overrun_flags(50)
-        self.assertEqual(flags, [(1, 0, 0), (1, 0, 0)])
-        self.assertEqual(ref_valid, 0)
-        flags, ref_valid = overrun_flags(51)
+        # 7 + 18 x 4 + 45 = 124 cycles at four tones, 62 pairs read every second cycle
+        self.assertEqual(muslin.poison_window(4), 124)
+        for pairs in (1, 3, 4, 31, 62):
+            flags, ref_valid = overrun_flags(pairs)
+            self.assertEqual(flags, [(1, 0, 0), (1, 0, 0)], pairs)
+            self.assertEqual(ref_valid, 0)
+        flags, ref_valid = overrun_flags(63)
         self.assertEqual(flags, [(0, 1, 1), (1, 0, 0)])
         self.assertEqual(ref_valid, 0)
         flags, _ = overrun_flags(-100)
         self.assertEqual(flags, [(1, 0, 0), (0, 1, 1)])
 
-        flags, _ = overrun_flags(50, finish_pairs=49)
-        self.assertNotEqual(flags, [(1, 0, 0), (1, 0, 0)])
+        # without read cycles only the pairs that every spacing puts on one side are decided
+        flags, _ = overrun_flags(41, cycles=False)
+        self.assertEqual(flags, [(1, 0, 0), (1, 0, 0)])
+        flags, _ = overrun_flags(63, cycles=False)
+        self.assertEqual(flags, [(0, 1, 1), (1, 0, 0)])
+        with self.assertRaises(ValueError):
+            overrun_flags(42, cycles=False)
+
+        saved = muslin.DUMP_CYCLES
+        muslin.DUMP_CYCLES -= 1
+        try:
+            self.assertNotEqual(overrun_flags(62)[0], [(1, 0, 0), (1, 0, 0)])
+        finally:
+            muslin.DUMP_CYCLES = saved
+
+    def test_sample_fifo(self):
+        # locked at two cycles a pair the FIFO is read every second cycle, and a burst of
+        # four edges in one cycle pair fills it until it drops
+        fast = [0] * 120
+        reads, dropped = fifo.locked_reads(fast, 0, 120)
+        cycles = [reads[line] for line in range(-2, 118)]
+        self.assertEqual({b - a for a, b in zip(cycles, cycles[1:])}, {2})
+        self.assertEqual(dropped, [])
+
+        fast[60:72] = [1] * 12
+        reads, dropped = fifo.locked_reads(fast, 0, 120)
+        self.assertTrue(dropped)
+        self.assertEqual(len(reads) + len(dropped), 120)
+        written = sorted(reads, key=reads.get)
+        self.assertEqual(written, sorted(written))
+        cycles = sorted(reads.values())
+        self.assertEqual({b - a for a, b in zip(cycles, cycles[1:])}, {2})
 
     def test_record_and_buffer(self):
         fields = {name: 0 for name in ("range", "amplitude", "gain_low", "sat_hi", "sat_lo", "reference",

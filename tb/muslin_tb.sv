@@ -1098,9 +1098,14 @@ module muslin_tb;
     end
   endtask
 
-  // a FIFO overrun inside a point clears every VALID bit and poisons the point, then overruns on
-  // either side of a reference cycle
+  // a FIFO overrun inside a point clears every VALID bit and poisons the point, then single lost
+  // pairs at set distances after a reference point, before its dump, inside its poisoning window,
+  // on the window's last cycle and after it
   task automatic run_overrun();
+    realtime period;
+    realtime burst_period;
+    realtime data_delay;
+
     start_chip();
     receiver.ready_mode = receiver.RANDOM;
     load_scenario("overrun");
@@ -1118,41 +1123,52 @@ module muslin_tb;
     finish_scenario();
 
     chip_reset(200.0);
-    load_scenario("overrun_timing");
+    load_scenario("overrun_window");
     reg_write(IRQ_ENABLE, 32'hF);
     adc.burst_first = 0;
     adc.burst_last = 0;
+    period = adc.period;
+    burst_period = adc.burst_period;
+    data_delay = adc.data_delay;
+    adc.data_delay = 1.0;
     start_scenario(0, lines);
+    lock_adc(info[12]);
     finish_scenario();
-    check_timed_points();
+    adc.period = period;
+    adc.burst_period = burst_period;
+    adc.data_delay = data_delay;
   endtask
 
-  // each of these reference points meets an overrun a little later than the one before. An overrun
-  // up to the point's reference cycle poisons it, a later one leaves the record as stored, and the
-  // series must show both, so that one overrun falls just after the reference cycle.
-  task automatic check_timed_points();
-    bit [63:0] record;
-    string pattern;
-    bit poisoned;
+  // From the given ADC line on, adc_clk runs at two clk_core periods, its edges a quarter period
+  // after clk_core edges, and a fast line comes half a clk_core period after the line before.
+  // A pause before that line empties the FIFO, so that the model knows when every later pair is
+  // read and which pairs the fast lines lose.
+  task automatic lock_adc(input int line);
+    realtime core_edge;
+    realtime cycle;
+    realtime next_edge;
+    realtime pause;
 
-    pattern = "";
-    poisoned = 1'b0;
-    for (int i = info[12]; i < info[12] + info[13]; i++) begin
-      record = receiver.records[i];
-      case ({record[20], record[24], record[23]})
-        3'b100: poisoned = 1'b1;
-        3'b011: poisoned = 1'b0;
-        default:
-          fail($sformatf("%s: record %0d has overrun %b reference %b ref_ok %b, neither a poisoned point nor a stored reference",
-                         scenario, i, record[20], record[24], record[23]));
-      endcase
-      pattern = {pattern, poisoned ? "p" : "-"};
-      if (i == info[12] && !poisoned)
-        fail($sformatf("%s: the earliest overrun did not poison its point (%s)", scenario, pattern));
-    end
-    $display("%s: points poisoned by the overruns, from the earliest: %s", scenario, pattern);
-    if (poisoned)
-      fail($sformatf("%s: the latest overrun still poisoned its point (%s)", scenario, pattern));
+    @(posedge clk_core);
+    core_edge = $realtime;
+    @(posedge clk_core);
+    cycle = $realtime - core_edge;
+    core_edge = $realtime;
+    if (adc.play_next >= line - 1)
+      fail($sformatf("%s: ADC line %0d passed before adc_clk could be locked", scenario, line));
+
+    // at the edge that captures line - 2 the cycle to the next edge is already set
+    while (adc.play_next != line - 1)
+      @(posedge adc_clk);
+    next_edge = adc.last_edge + adc.period;
+    pause = core_edge + cycle / 4.0 - next_edge - 60.0;
+    pause = 60.0 + pause - cycle * $floor(pause / cycle);
+    adc.period = pause;
+    @(posedge adc_clk);
+    adc.period = 2.0 * cycle;
+    adc.burst_period = cycle / 2.0;
+    $display("%s: adc_clk locked at %0.3f ns from ADC line %0d after a pause of %0.3f ns", scenario, adc.period,
+             line, pause);
   endtask
 
 endmodule
