@@ -183,8 +183,9 @@ run or the check that covers the fix.
      - serious
      - Fixed. The first FIFO word after a drop carries ``gap``. Reading it
        clears every ``VALID`` bit and poisons the point being integrated and
-       every point that has not reached its reference cycle, and a poisoned
-       point never stores a reference.
+       every point that has not passed its reference cycle, a point between
+       its last sample and its dump included, and a poisoned point never
+       stores a reference.
      - ``overrun`` (FIFO overrun in the last point of a reference line:
        ``REF_VALID`` cleared, ``FIFO_OVERRUN`` and ``irq`` set, the point
        flagged and not stored, the measurement line after it without

@@ -67,6 +67,7 @@ module correlator #(
   logic        hold_ref_all;
   logic        hold_ref_any;
   logic        hold_gap;
+  logic        late_gap;
   logic        hold_last_point;
   logic [15:0] hold_point_index;
   logic [3:0]  hold_line_index;
@@ -222,6 +223,17 @@ module correlator #(
     end
   end
 
+  // A gap word read after the last sample of a point and before its dump still poisons
+  // that point. The engine takes the point's flags only at the dump, so an overrun pulse in
+  // between would clear VALID ahead of the point's own store and leave the point unpoisoned.
+  always_ff @(posedge clk_stage or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      late_gap <= 1'b0;
+    end else begin
+      late_gap <= (|last_stage[5:1]) & (late_gap | (sample_valid & sample_gap));
+    end
+  end
+
   // the gate passes the edge that ends a cycle in which corr_busy is high, so it opens in
   // the cycle after a sample is taken and stays open up to the dump edge
   always_ff @(posedge clk_free or negedge dp_rst_n) begin
@@ -326,7 +338,7 @@ module correlator #(
       sat_lo <= hold_sat_lo;
       ref_all <= hold_ref_all;
       ref_any <= hold_ref_any;
-      gap_in_point <= hold_gap;
+      gap_in_point <= hold_gap | late_gap | (sample_valid & sample_gap);
       line_start <= hold_point_index == 16'd0;
       point_index <= hold_point_index;
       line_index <= hold_line_index;
