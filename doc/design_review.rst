@@ -203,9 +203,12 @@ run or the check that covers the fix.
      - Fixed. Command and data go into a holding register at the 48th edge,
        with the request toggle. Both are reset by ``rst_n`` only and hold
        until the core acknowledges.
-     - ``spi_tables`` (four writes to table 0 while the engine reads the
-       tables in ``range_walk_top``, ``spi_cs_n`` rising 55 ns after each
-       48th edge, the last value read back)
+     - ``spi_tables`` (three writes to an entry of table 0 in
+       ``range_walk_top``, each request meeting the engine's corner reads of
+       table 0 for a point that weighs the entry, ``spi_cs_n`` rising 25 ns
+       after each 48th edge and falling 25 ns before each first edge while
+       records leave the port, every record against the model and the entry
+       read back)
    * - 15
      - A line of 2,000 points at 1 Mpt/s meets ``port_ready`` held low for
        1.1 ms. After 1.024 ms the buffer is full and the next record has no
@@ -293,7 +296,9 @@ reach 100% line and branch coverage of the RTL, with no exclusion.
      - reset values, widths and the ``POINT_SAMPLES`` clamp of every
        register, read-only and unused addresses, frames of 47 and 52 edges,
        table access and entry wrap, a table number without a memory, table
-       writes against a busy engine, and the top range-walk intervals.
+       writes that meet the engine's reads of the same table with
+       ``spi_cs_n`` at its minimum times in mid-traffic, and the top
+       range-walk intervals.
    * - ``bist``
      - BIST started while idle, a second start and table accesses while it
        runs, ``PASS`` with no SRAM failing, then a scenario on the tested

@@ -450,10 +450,12 @@ Collisions
    * - Case
      - Outcome
    * - SPI table write while the engine reads the tables
-     - The write waits until the engine has finished that point's table
-       reads, at most 100 cycles, whichever table it reads. That point uses the
-       old entry, and the first point whose reads begin after the write uses
-       the new one.
+     - The write waits while the engine reads the four corners of one
+       interpolation (at most four cycles), so that every interpolation uses
+       one table content. A point whose reads of that table come before the
+       write uses the old entry, and one whose reads come after it uses the
+       new one. A point in the engine can therefore use the new entry of a
+       table that it reads after the write lands.
    * - Table read (``TABLE_ADDR`` write) against an engine read
      - Waits in the same way, then sets ``RDATA_VALID``.
    * - ``TABLE_DATA`` read before the table read has completed

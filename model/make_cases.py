@@ -21,6 +21,7 @@ STEPS = {
     5: [1 << 22, 1 << 24, 1 << 26, 1 << 28, 1 << 30],
 }
 INSTRUMENT_OFFSETS = [0.3, 1.1, 2.0, 4.0, 5.2]
+TABLE_WRITE_DELAY = 25
 UNWRAP_MARGINS = [2000, 6000, 10000, 16000, 24000, 36000, 54000, 80000]
 
 
@@ -87,18 +88,38 @@ class Scenario:
         return start
 
 
+def run_words(scenario, tables, start, events):
+    words = words_from_pins(scenario.hi, scenario.lo, scenario.sync, scenario.ref, start, scenario.drops,
+                            scenario.reads)
+    return simulate(words, scenario.config, tables, events)
+
+
 def run(scenario, tables):
     results = []
     for start in range(CANDIDATES):
-        words = words_from_pins(scenario.hi, scenario.lo, scenario.sync, scenario.ref, start, scenario.drops,
-                                scenario.reads)
-        events = [(line - start, name, value) for line, name, value in scenario.events]
-        results.append(simulate(words, scenario.config, tables, events))
+        events = [(line - start, name, value) for line, name, value in model_events(scenario.events)]
+        results.append(run_words(scenario, tables, start, events))
     counts = {len(result["records"]) for result in results}
     assert len(counts) == 1, (scenario.name, counts)
     assert len({result["status"] for result in results}) == 1, scenario.name
     assert len({result["ref_valid"] for result in results}) == 1, scenario.name
     return results
+
+
+def model_events(events):
+    """Register writes for the model, with each TABLE_DATA write given the table and entry that
+    the TABLE_ADDR writes before it select, the entry moving on after each."""
+    address = 0
+    converted = []
+    for line, name, value in events:
+        if name == "TABLE_ADDR":
+            address = value & 0x1FFF
+        elif name == "TABLE_DATA":
+            converted.append((line, name, (address >> 9, address & 0x1FF, value)))
+            address = (address & ~0x1FF) | ((address + 1) & 0x1FF)
+            continue
+        converted.append((line, name, value))
+    return converted
 
 
 def write_lines(path, lines):
@@ -241,13 +262,32 @@ def ref_flag_fall():
     return scenario
 
 
-def range_walk(name, temperature):
+def range_walk(name, temperature, table_writes=()):
+    """One line of eight points in the top amplitude intervals. table_writes gives the points whose
+    table reads meet a TABLE_DATA write of table 0, with a new value for the entry that the point
+    and the ones after it weigh most."""
     scenario = Scenario(name, point_samples=256, line_points=8, temperature=temperature)
     levels = [1900.0, 1960.0, 1985.0, 1995.0, 2005.0, 2015.0, 2025.0, 2030.0]
     scenario.add(LEAD, [0.0, 2.0, 2.0, 2.0], 60.0, noise=1.0)
     for point, level in enumerate(levels):
         scenario.add(256, [level, 2.0, 2.0, 2.0], 60.0 + 0.3 * point, sync=point == 0, noise=1.0)
     scenario.add(TAIL, [0.0, 2.0, 2.0, 2.0], 60.0, noise=1.0)
+
+    # With adc_clk locked the data frame's last edge comes at a fixed clk_core phase, and
+    # TABLE_WRITE_DELAY lines after the point's last sample its request meets the engine's reads
+    # of table 0 for that point. The entry address goes out one frame earlier.
+    scenario.table_writes = []
+    if table_writes:
+        scenario.lock = 24
+        scenario.reads, dropped = fifo.locked_reads(scenario.fast, scenario.lock, len(scenario.hi))
+        assert not dropped
+    for index, point in enumerate(table_writes):
+        end = LEAD + 256 * point + 255
+        entry = 15 * 32 + 31
+        value = (table_surface(scenario.num_tones)[0][entry] + 0x4000 * (index + 1)) & 0xFFFF
+        scenario.events += [(end + TABLE_WRITE_DELAY - 160, "TABLE_ADDR", entry),
+                            (end + TABLE_WRITE_DELAY, "TABLE_DATA", value)]
+        scenario.table_writes.append((point, entry, value))
     return scenario
 
 
@@ -437,7 +477,7 @@ SCENARIOS = [
     saturation,
     reference_across_idle,
     ref_flag_fall,
-    lambda: range_walk("range_walk_top", 4000),
+    lambda: range_walk("range_walk_top", 4000, table_writes=(2, 4, 6)),
     lambda: range_walk("range_walk_interval", 3700),
     overrun,
     overrun_window,
@@ -466,6 +506,22 @@ def check(scenario, results):
         amplitudes = [point["amplitudes"][0][0] for point in points]
         assert min(amplitudes) < 63488 <= max(amplitudes), amplitudes
         assert not any(f["sat_hi"] for f in flags)
+
+        # each write changes the record of the point after its own, and would change its own
+        # point's record had it landed before that point's reads
+        tables = table_surface(scenario.num_tones)
+        for start, result in enumerate(results):
+            for point, entry, value in scenario.table_writes:
+                events = [(line - start, name, data) for line, name, data in model_events(scenario.events)
+                          if not (name == "TABLE_DATA" and data[2] == value)]
+                without = run_words(scenario, tables, start, events)
+                assert without["records"][point] == result["records"][point], (start, point)
+                assert without["records"][point + 1] != result["records"][point + 1], (start, point)
+                early = [(line - TABLE_WRITE_DELAY - 50 if name == "TABLE_DATA" and data[2] == value else line,
+                          name, data)
+                         for line, name, data in model_events(scenario.events)]
+                early = [(line - start, name, data) for line, name, data in early]
+                assert run_words(scenario, tables, start, early)["records"][point] != result["records"][point]
     if name == "overrun":
         assert [f["overrun"] for f in flags] == [0] * 11 + [1] + [0] * 4
         assert [f["reference"] for f in flags[8:12]] == [1, 1, 1, 0]

@@ -323,8 +323,11 @@ module muslin_tb;
       if (adc.play_next > due - lead)
         fail($sformatf("%s: write %0d due at ADC line %0d could not start in time (line %0d)", scenario, i, due,
                        adc.play_next));
-      while (adc.play_next < due - lead)
+      // adc_clk may be locked to another period meanwhile
+      while (adc.play_next < due - lead) begin
         @(posedge adc_clk);
+        lead = $rtoi((spi.select_setup + 47.0 * 2.0 * spi.half_period) / adc.period + 0.5);
+      end
       fork
         begin
           @(spi.last_edge);
@@ -728,6 +731,9 @@ module muslin_tb;
   task automatic run_spi_tables();
     bit [31:0] data;
     bit [31:0] pattern [5];
+    realtime deselect_hold;
+    realtime period;
+    int ready_percent;
 
     start_chip();
 
@@ -822,20 +828,75 @@ module muslin_tb;
     table_expect(2 * num_tones, 5, 16'h0000);
     table_expect(0, 5, 16'hC3C3);
 
-    // the last amplitude and temperature intervals of the grid, with a write to the table that the engine reads
+    // the last amplitude and temperature intervals of the grid, with writes to a table entry while the
+    // engine reads the tables of a point that uses it, every frame at the minimum spi_cs_n times while
+    // records leave the port
     chip_reset(200.0);
     load_scenario("range_walk_top");
     reg_write(IRQ_ENABLE, 32'hF);
+    receiver.ready_mode = receiver.RANDOM;
+    ready_percent = receiver.ready_percent;
+    receiver.ready_percent = 1;
+    deselect_hold = spi.deselect_hold;
+    spi.deselect_hold = 25.0;
+    period = adc.period;
     start_scenario(0, lines);
-    while (receiver.records.size() < 2)
-      cycles(16);
-    for (int i = 0; i < 4; i++)
-      table_write(0, 0, 16'h2468 + 16'(i));
+    fork
+      check_event_frames();
+    join_none
+    lock_adc(info[12]);
     finish_scenario();
-    table_expect(0, 0, 16'h246B);
+    adc.period = period;
+    spi.deselect_hold = deselect_hold;
+    receiver.ready_percent = ready_percent;
+    expect_event_tables();
 
     chip_reset(200.0);
     run_scenario("range_walk_interval");
+  endtask
+
+  // every frame of the scenario's writes starts and ends at the specification's minimum spi_cs_n
+  // times, in a line and with a record byte on the port
+  task automatic check_event_frames();
+    realtime selected;
+    int frames;
+
+    frames = 0;
+    while (frames < event_count) begin
+      @(negedge spi_cs_n);
+      selected = $realtime;
+      @(posedge spi_sclk);
+      if ($realtime - selected > 25.001 || $realtime - selected < 24.999)
+        fail($sformatf("%s: first spi_sclk edge %0.3f ns after spi_cs_n fell", scenario, $realtime - selected));
+      if (port_valid !== 1'b1 || !adc.playing())
+        fail($sformatf("%s: frame %0d started at %0t with port_valid %b and ADC line %0d, not in mid-traffic",
+                       scenario, frames, selected, port_valid, adc.play_next));
+      @(posedge spi_cs_n);
+      if ($realtime - spi.last_edge_time > 25.001 || $realtime - spi.last_edge_time < 24.999)
+        fail($sformatf("%s: spi_cs_n rose %0.3f ns after the last spi_sclk edge", scenario,
+                       $realtime - spi.last_edge_time));
+      frames++;
+    end
+    $display("%s: %0d frames with spi_cs_n 25 ns before the first and after the last edge, records leaving",
+             scenario, frames);
+  endtask
+
+  // the last value that the scenario's writes left in each table entry
+  task automatic expect_event_tables();
+    bit [12:0] address;
+    bit [15:0] written [bit [12:0]];
+
+    address = 0;
+    for (int i = 0; i < event_count; i++) begin
+      if (events[i][38:32] == TABLE_ADDR)
+        address = events[i][12:0];
+      if (events[i][38:32] == TABLE_DATA) begin
+        written[address] = events[i][15:0];
+        address[8:0] = address[8:0] + 9'd1;
+      end
+    end
+    foreach (written[entry])
+      table_expect(int'(entry[12:9]), int'(entry[8:0]), written[entry]);
   endtask
 
   task automatic table_write(input int table_index, input int entry, input bit [15:0] value);

@@ -9,7 +9,7 @@ module spi_master (
 
   realtime half_period = 25.0;
   realtime select_setup = 25.0;
-  realtime deselect_delay = 5.0;
+  realtime deselect_hold = 55.0;
   realtime deselect_time = 100.0;
 
   int frames = 0;
@@ -56,10 +56,13 @@ module spi_master (
       #(half_period);
       spi_sclk = 1'b0;
       spi_mosi = (edge_number < 48) ? shift[47 - edge_number] : 1'b0;
-      #(half_period);
+      if (edge_number < edges)
+        #(half_period);
     end
 
-    #(deselect_delay);
+    // the hold from the last rising edge is at least the half period, so the specification's
+    // minimum of 25 ns raises spi_cs_n with the last falling edge
+    #(deselect_hold - half_period);
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
     frames++;
