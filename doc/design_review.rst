@@ -315,10 +315,11 @@ reach 100% line and branch coverage of the RTL, with no exclusion.
    * - ``overrun``
      - four lines of four 200-sample points with ``adc_clk`` overdriven in
        the last point of the second reference line, and the port receiver
-       taking bytes at random. Then ``overrun_window``, with ``adc_clk``
-       locked to two ``clk_core`` periods a pair and single pairs lost at
-       set distances after reference points, on both sides of each end of
-       the poisoning window.
+       taking bytes at random. Then ``overrun_window``, with single pairs
+       lost at set distances after reference points, on both sides of each
+       end of the poisoning window. ``adc_clk`` is locked to two
+       ``clk_core`` periods a pair in both, so that every record is compared
+       exactly.
    * - tone-count test
      - one line of a reference point and three measurement points at
        ``NUM_TONES`` 4 and 5, records against the model and no two records

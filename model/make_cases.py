@@ -306,9 +306,13 @@ def overrun():
             # later reference can mend the cleared store before the measurement line
             if line == 2 and point == 3:
                 scenario.burst = (start + 80, start + 120)
-                scenario.drops = [(start + 100, 4)]
+                scenario.fast[start + 80:start + 120] = [1] * 40
     scenario.add(TAIL, 300.0, 40.0)
-    scenario.masked_from = 11
+
+    # adc_clk locked, so that the model knows which pairs the early edges lose
+    scenario.lock = 24
+    scenario.reads, dropped = fifo.locked_reads(scenario.fast, scenario.lock, len(scenario.hi))
+    scenario.drops = fifo.drop_runs(dropped)
     return scenario
 
 

@@ -1168,13 +1168,15 @@ module muslin_tb;
     realtime data_delay;
 
     start_chip();
+    period = adc.period;
+    burst_period = adc.burst_period;
+    data_delay = adc.data_delay;
+    adc.data_delay = 1.0;
     receiver.ready_mode = receiver.RANDOM;
     load_scenario("overrun");
     reg_write(IRQ_ENABLE, 32'hF);
-    adc.burst_first = info[7];
-    adc.burst_last = info[8];
-    adc.burst_period = 10.0;
     start_scenario(0, lines);
+    lock_adc(info[12]);
     while (adc.play_next < info[8] + 2 * info[9] / 3)
       @(posedge adc_clk);
     expect_reg(REF_VALID, 32'hFFFF, 32'h0, "overrun: REF_VALID after the overrun");
@@ -1182,16 +1184,11 @@ module muslin_tb;
     if (irq !== 1'b1)
       fail($sformatf("overrun: irq %b at %0t with FIFO_OVERRUN", irq, $realtime));
     finish_scenario();
+    adc.period = period;
 
     chip_reset(200.0);
     load_scenario("overrun_window");
     reg_write(IRQ_ENABLE, 32'hF);
-    adc.burst_first = 0;
-    adc.burst_last = 0;
-    period = adc.period;
-    burst_period = adc.burst_period;
-    data_delay = adc.data_delay;
-    adc.data_delay = 1.0;
     start_scenario(0, lines);
     lock_adc(info[12]);
     finish_scenario();
