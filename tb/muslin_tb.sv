@@ -733,6 +733,7 @@ module muslin_tb;
     bit [31:0] pattern [5];
     realtime deselect_hold;
     realtime period;
+    realtime burst_period;
     int ready_percent;
 
     start_chip();
@@ -840,6 +841,7 @@ module muslin_tb;
     deselect_hold = spi.deselect_hold;
     spi.deselect_hold = 25.0;
     period = adc.period;
+    burst_period = adc.burst_period;
     start_scenario(0, lines);
     fork
       check_event_frames();
@@ -847,6 +849,7 @@ module muslin_tb;
     lock_adc(info[12]);
     finish_scenario();
     adc.period = period;
+    adc.burst_period = burst_period;
     spi.deselect_hold = deselect_hold;
     receiver.ready_percent = ready_percent;
     expect_event_tables();
