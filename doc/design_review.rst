@@ -184,13 +184,16 @@ run or the check that covers the fix.
      - serious
      - Fixed. The first FIFO word after a drop carries ``gap``. Reading it
        clears every ``VALID`` bit and poisons the point being integrated and
-       every point that has not reached its reference cycle, and a poisoned
-       point never stores a reference.
+       every point that has not passed its reference cycle, a point between
+       its last sample and its dump included, and a poisoned point never
+       stores a reference.
      - ``overrun`` (FIFO overrun in the last point of a reference line:
        ``REF_VALID`` cleared, ``FIFO_OVERRUN`` and ``irq`` set, the point
        flagged and not stored, the measurement line after it without
-       ``ref_ok``). A point still in the engine is covered by the model's
-       overrun-window test only.
+       ``ref_ok``), then one pair lost 1, 2, 3, 4, 26, 53 and 54 pairs after
+       the last sample of a reference point, before its dump, inside its
+       window, in its reference cycle and two cycles later, every record
+       against the model)
    * - 14
      - The 48th edge of a table write flips the request toggle, and
        ``spi_cs_n`` may rise 25 ns later. If ``spi_cs_n`` resets the SPI
@@ -201,9 +204,12 @@ run or the check that covers the fix.
      - Fixed. Command and data go into a holding register at the 48th edge,
        with the request toggle. Both are reset by ``rst_n`` only and hold
        until the core acknowledges.
-     - ``spi_tables`` (four writes to table 0 while the engine reads the
-       tables in ``range_walk_top``, ``spi_cs_n`` rising 55 ns after each
-       48th edge, the last value read back)
+     - ``spi_tables`` (three writes to an entry of table 0 in
+       ``range_walk_top``, each request meeting the engine's corner reads of
+       table 0 for a point that weighs the entry, ``spi_cs_n`` rising 25 ns
+       after each 48th edge and falling 25 ns before each first edge while
+       records leave the port, every record against the model and the entry
+       read back)
    * - 15
      - A line of 2,000 points at 1 Mpt/s meets ``port_ready`` held low for
        1.1 ms. After 1.024 ms the buffer is full and the next record has no
@@ -291,7 +297,9 @@ reach 100% line and branch coverage of the RTL, with no exclusion.
      - reset values, widths and the ``POINT_SAMPLES`` clamp of every
        register, read-only and unused addresses, frames of 47 and 52 edges,
        table access and entry wrap, a table number without a memory, table
-       writes against a busy engine, and the top range-walk intervals.
+       writes that meet the engine's reads of the same table with
+       ``spi_cs_n`` at its minimum times in mid-traffic, and the top
+       range-walk intervals.
    * - ``bist``
      - BIST started while idle, a second start and table accesses while it
        runs, ``PASS`` with no SRAM failing, then a run with a stuck cell in
@@ -310,7 +318,11 @@ reach 100% line and branch coverage of the RTL, with no exclusion.
    * - ``overrun``
      - four lines of four 200-sample points with ``adc_clk`` overdriven in
        the last point of the second reference line, and the port receiver
-       taking bytes at random.
+       taking bytes at random. Then ``overrun_window``, with single pairs
+       lost at set distances after reference points, on both sides of each
+       end of the poisoning window. ``adc_clk`` is locked to two
+       ``clk_core`` periods a pair in both, so that every record is compared
+       exactly.
    * - tone-count test
      - one line of a reference point and three measurement points at
        ``NUM_TONES`` 4 and 5, records against the model and no two records

@@ -450,10 +450,12 @@ Collisions
    * - Case
      - Outcome
    * - SPI table write while the engine reads the tables
-     - The write waits until the engine has finished that point's table
-       reads, at most 100 cycles, whichever table it reads. That point uses the
-       old entry, and the first point whose reads begin after the write uses
-       the new one.
+     - The write waits while the engine reads the four corners of one
+       interpolation (at most four cycles), so that every interpolation uses
+       one table content. A point whose reads of that table come before the
+       write uses the old entry, and one whose reads come after it uses the
+       new one. A point in the engine can therefore use the new entry of a
+       table that it reads after the write lands.
    * - Table read (``TABLE_ADDR`` write) against an engine read
      - Waits in the same way, then sets ``RDATA_VALID``.
    * - ``TABLE_DATA`` read before the table read has completed
@@ -489,9 +491,9 @@ Collisions
      - The sample pair is dropped and the next word written carries
        ``gap``, and also ``sync_edge`` if a dropped pair carried the rising
        edge of ``point_sync``. Reading that word sets ``FIFO_OVERRUN``, clears every
-       ``VALID`` bit and poisons the point being integrated and every point
-       that has not reached its reference cycle in the engine. A poisoned
-       point stores no reference and has ``overrun`` set.
+       ``VALID`` bit and poisons every point that has not passed its
+       reference cycle, as the Muslin-PRP specification gives under Phase
+       engine. A poisoned point stores no reference and has ``overrun`` set.
    * - FIFO empty
      - The read side waits. The phase accumulators and the correlator step
        only on pairs read, so results are unaffected.

@@ -5,7 +5,8 @@ from pathlib import Path
 from . import registers
 from .echo import range_unit, synthesize
 from .engine import signed, unwrap
-from .muslin import simulate, words_from_pins
+from . import fifo
+from .muslin import poison_window, simulate, words_from_pins
 from .records import ALL_MASK, FLAGS_MASK, FIELDS, unpack
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -20,9 +21,8 @@ STEPS = {
     5: [1 << 22, 1 << 24, 1 << 26, 1 << 28, 1 << 30],
 }
 INSTRUMENT_OFFSETS = [0.3, 1.1, 2.0, 4.0, 5.2]
+TABLE_WRITE_DELAY = 25
 UNWRAP_MARGINS = [2000, 6000, 10000, 16000, 24000, 36000, 54000, 80000]
-# the testbench checks these flags of a timing-decided point by rule, not against the model
-POISON_FLAGS = sum(1 << low for name, low, width in FIELDS if name in ("reference", "ref_ok", "overrun"))
 
 
 def table_surface(num_tones):
@@ -58,7 +58,8 @@ class Scenario:
         self.drops = []
         self.burst = (0, 0)
         self.masked_from = None
-        self.timed_points = (0, 0)
+        self.lock = 0
+        self.reads = None
         self.events = []
         self.lines = 0
         self.seed = sum(map(ord, name))
@@ -87,17 +88,38 @@ class Scenario:
         return start
 
 
+def run_words(scenario, tables, start, events):
+    words = words_from_pins(scenario.hi, scenario.lo, scenario.sync, scenario.ref, start, scenario.drops,
+                            scenario.reads)
+    return simulate(words, scenario.config, tables, events)
+
+
 def run(scenario, tables):
     results = []
     for start in range(CANDIDATES):
-        words = words_from_pins(scenario.hi, scenario.lo, scenario.sync, scenario.ref, start, scenario.drops)
-        events = [(line - start, name, value) for line, name, value in scenario.events]
-        results.append(simulate(words, scenario.config, tables, events))
+        events = [(line - start, name, value) for line, name, value in model_events(scenario.events)]
+        results.append(run_words(scenario, tables, start, events))
     counts = {len(result["records"]) for result in results}
     assert len(counts) == 1, (scenario.name, counts)
     assert len({result["status"] for result in results}) == 1, scenario.name
     assert len({result["ref_valid"] for result in results}) == 1, scenario.name
     return results
+
+
+def model_events(events):
+    """Register writes for the model, with each TABLE_DATA write given the table and entry that
+    the TABLE_ADDR writes before it select, the entry moving on after each."""
+    address = 0
+    converted = []
+    for line, name, value in events:
+        if name == "TABLE_ADDR":
+            address = value & 0x1FFF
+        elif name == "TABLE_DATA":
+            converted.append((line, name, (address >> 9, address & 0x1FF, value)))
+            address = (address & ~0x1FF) | ((address + 1) & 0x1FF)
+            continue
+        converted.append((line, name, value))
+    return converted
 
 
 def write_lines(path, lines):
@@ -129,13 +151,9 @@ def write_case(scenario, tables, results):
     expected = ["%016x" % record for result in results for record in result["records"]]
     write_lines(base.with_name(scenario.name + "_expect.hex"), expected or ["0" * 16])
     masks = []
-    first_timed, timed_count = scenario.timed_points
     for index in range(count):
         masked = scenario.masked_from is not None and index >= scenario.masked_from
-        mask = FLAGS_MASK if masked else ALL_MASK
-        if first_timed <= index < first_timed + timed_count:
-            mask &= ~POISON_FLAGS
-        masks.append("%016x" % mask)
+        masks.append("%016x" % (FLAGS_MASK if masked else ALL_MASK))
     write_lines(base.with_name(scenario.name + "_mask.hex"), masks or ["0" * 16])
     if scenario.events:
         events = ["%04x%02x%08x" % (line, getattr(registers, name), value) for line, name, value in scenario.events]
@@ -154,8 +172,8 @@ def write_case(scenario, tables, results):
         scenario.config["POINT_SAMPLES"],
         scenario.config["LINE_POINTS"],
         scenario.lines,
-        first_timed,
-        timed_count,
+        scenario.lock,
+        0,
         len(scenario.events),
     ]
     write_lines(base.with_name(scenario.name + "_info.hex"), ["%08x" % value for value in info])
@@ -244,13 +262,32 @@ def ref_flag_fall():
     return scenario
 
 
-def range_walk(name, temperature):
+def range_walk(name, temperature, table_writes=()):
+    """One line of eight points in the top amplitude intervals. table_writes gives the points whose
+    table reads meet a TABLE_DATA write of table 0, with a new value for the entry that the point
+    and the ones after it weigh most."""
     scenario = Scenario(name, point_samples=256, line_points=8, temperature=temperature)
     levels = [1900.0, 1960.0, 1985.0, 1995.0, 2005.0, 2015.0, 2025.0, 2030.0]
     scenario.add(LEAD, [0.0, 2.0, 2.0, 2.0], 60.0, noise=1.0)
     for point, level in enumerate(levels):
         scenario.add(256, [level, 2.0, 2.0, 2.0], 60.0 + 0.3 * point, sync=point == 0, noise=1.0)
     scenario.add(TAIL, [0.0, 2.0, 2.0, 2.0], 60.0, noise=1.0)
+
+    # With adc_clk locked the data frame's last edge comes at a fixed clk_core phase, and
+    # TABLE_WRITE_DELAY lines after the point's last sample its request meets the engine's reads
+    # of table 0 for that point. The entry address goes out one frame earlier.
+    scenario.table_writes = []
+    if table_writes:
+        scenario.lock = 24
+        scenario.reads, dropped = fifo.locked_reads(scenario.fast, scenario.lock, len(scenario.hi))
+        assert not dropped
+    for index, point in enumerate(table_writes):
+        end = LEAD + 256 * point + 255
+        entry = 15 * 32 + 31
+        value = (table_surface(scenario.num_tones)[0][entry] + 0x4000 * (index + 1)) & 0xFFFF
+        scenario.events += [(end + TABLE_WRITE_DELAY - 160, "TABLE_ADDR", entry),
+                            (end + TABLE_WRITE_DELAY, "TABLE_DATA", value)]
+        scenario.table_writes.append((point, entry, value))
     return scenario
 
 
@@ -269,32 +306,55 @@ def overrun():
             # later reference can mend the cleared store before the measurement line
             if line == 2 and point == 3:
                 scenario.burst = (start + 80, start + 120)
-                scenario.drops = [(start + 100, 4)]
+                scenario.fast[start + 80:start + 120] = [1] * 40
     scenario.add(TAIL, 300.0, 40.0)
-    scenario.masked_from = 11
+
+    # adc_clk locked, so that the model knows which pairs the early edges lose
+    scenario.lock = 24
+    scenario.reads, dropped = fifo.locked_reads(scenario.fast, scenario.lock, len(scenario.hi))
+    scenario.drops = fifo.drop_runs(dropped)
     return scenario
 
 
-def overrun_timing(trials=10, first_lead=30, burst=22, fill=16, lost=2):
-    """One-point reference lines, each followed by an overdriven burst that overruns the FIFO a
-    little later than the one before, so that the gap words fall on both sides of the
-    reference cycle of that point. The lost pairs are a guess, so records after the first
-    compare by their flags."""
-    scenario = Scenario("overrun_timing", line_points=1, temperature=2200)
+def overrun_window(distances=(1, 2, 3, 4, 26, 53, 54), lock=24, fill=12, idle=30):
+    """Lines of a reference point and a measurement point, each with one sample pair lost at a
+    chosen distance after the reference point's last sample. adc_clk is locked to two clk_core
+    cycles a pair from ADC line `lock` on, and a first burst fills the FIFO, so that every pair
+    is read two cycles after the one before and one early adc_clk edge loses exactly one pair.
+    The distances put the gap word before the dump, on it, inside the poisoning window, on its
+    last cycle and on the cycle pair after it."""
+    scenario = Scenario("overrun_window", point_samples=100, line_points=2, temperature=2200)
+    scenario.lock = lock
     scenario.add(LEAD, 300.0, 45.0)
-    for trial in range(trials):
-        scenario.add(50, 380.0, REFERENCE_DISTANCE, sync=True, ref=True)
-        scenario.add(first_lead + trial, 300.0, 45.0)
-        start = scenario.add(burst, 300.0, 45.0)
-        scenario.fast[start:start + burst] = [1] * burst
-        scenario.drops.append((start + fill, lost))
-        scenario.add(40, 300.0, 45.0)
-    for point in range(2):
-        scenario.add(50, 300.0, 45.0 + 0.5 * point, sync=True)
-        scenario.add(20, 300.0, 45.0)
+    scenario.fast[lock + 4:lock + 4 + fill] = [1] * fill
+
+    def lost_after(end):
+        reads, dropped = fifo.locked_reads(scenario.fast, lock, len(scenario.hi))
+        return reads, [line for line in dropped if line > end]
+
+    scenario.probes = []
+    for distance in distances + (None,):
+        scenario.add(idle, 300.0, 45.0)
+        start = scenario.add(100, 380.0, REFERENCE_DISTANCE, sync=True, ref=True)
+        end = start + 99
+        scenario.add(100, 300.0, 45.0 + 0.01 * distance if distance else 45.5)
+        if distance is None:
+            continue
+        for early, count in [(line, count) for count in (1, 2, 3) for line in range(end + distance - 8, end + distance + 8)]:
+            scenario.fast[early:early + count] = [1] * count
+            reads, lost = lost_after(end)
+            written = sorted(line for line in reads if line > end)
+            if len(lost) == 1 and written.index(lost[0] + 1) + 1 == distance:
+                break
+            scenario.fast[early:early + count] = [0] * count
+        else:
+            raise AssertionError("no early adc_clk edge loses one pair %d pairs after the point" % distance)
+        scenario.probes.append((distance, end, reads[lost[0] + 1] - reads[end]))
     scenario.add(TAIL, 300.0, 45.0)
-    scenario.masked_from = 1
-    scenario.timed_points = (0, trials)
+
+    reads, dropped = fifo.locked_reads(scenario.fast, lock, len(scenario.hi))
+    scenario.drops = fifo.drop_runs(dropped)
+    scenario.reads = reads
     return scenario
 
 
@@ -437,10 +497,10 @@ SCENARIOS = [
     saturation,
     reference_across_idle,
     ref_flag_fall,
-    lambda: range_walk("range_walk_top", 4000),
+    lambda: range_walk("range_walk_top", 4000, table_writes=(2, 4, 6)),
     lambda: range_walk("range_walk_interval", 3700),
     overrun,
-    overrun_timing,
+    overrun_window,
     unwrap_margin,
     unwrap_shift_writes,
     length_writes,
@@ -467,16 +527,39 @@ def check(scenario, results):
         amplitudes = [point["amplitudes"][0][0] for point in points]
         assert min(amplitudes) < 63488 <= max(amplitudes), amplitudes
         assert not any(f["sat_hi"] for f in flags)
+
+        # each write changes the record of the point after its own, and would change its own
+        # point's record had it landed before that point's reads
+        tables = table_surface(scenario.num_tones)
+        for start, result in enumerate(results):
+            for point, entry, value in scenario.table_writes:
+                events = [(line - start, name, data) for line, name, data in model_events(scenario.events)
+                          if not (name == "TABLE_DATA" and data[2] == value)]
+                without = run_words(scenario, tables, start, events)
+                assert without["records"][point] == result["records"][point], (start, point)
+                assert without["records"][point + 1] != result["records"][point + 1], (start, point)
+                early = [(line - TABLE_WRITE_DELAY - 50 if name == "TABLE_DATA" and data[2] == value else line,
+                          name, data)
+                         for line, name, data in model_events(scenario.events)]
+                early = [(line - start, name, data) for line, name, data in early]
+                assert run_words(scenario, tables, start, early)["records"][point] != result["records"][point]
     if name == "overrun":
         assert [f["overrun"] for f in flags] == [0] * 11 + [1] + [0] * 4
         assert [f["reference"] for f in flags[8:12]] == [1, 1, 1, 0]
         assert all(f["ref_ok"] for f in flags[4:8])
         assert not any(f["ref_ok"] for f in flags[11:])
-    if name == "overrun_timing":
-        first, count = scenario.timed_points
-        assert not any(f["sat_hi"] or f["sat_lo"] or f["ref_changed"] for f in flags[first:first + count])
-        assert not any(f["ref_ok"] or f["overrun"] or f["reference"] for f in flags[first + count:])
-        assert results[0]["status"] & registers.STATUS_FIFO_OVERRUN and results[0]["ref_valid"] == 0
+    if name == "overrun_window":
+        window = poison_window(scenario.num_tones)
+        for index, (distance, _, cycles) in enumerate(scenario.probes):
+            reference, measurement = flags[2 * index], flags[2 * index + 1]
+            assert cycles == 2 * distance, (distance, cycles)
+            assert measurement["overrun"] and not measurement["ref_ok"]
+            if cycles <= window:
+                assert (reference["overrun"], reference["reference"], reference["ref_ok"]) == (1, 0, 0), distance
+            else:
+                assert (reference["overrun"], reference["reference"], reference["ref_ok"]) == (0, 1, 1), distance
+        assert [f["overrun"] for f in flags[-2:]] == [0, 0] and all(f["ref_ok"] for f in flags[-2:])
+        assert [cycles <= window for _, _, cycles in scenario.probes].count(False) == 1
     if name == "unwrap_margin":
         half = len(flags) // 2
         assert not any(f["gain_low"] for f in flags[:half]) and all(f["gain_low"] for f in flags[half:])

@@ -323,8 +323,11 @@ module muslin_tb;
       if (adc.play_next > due - lead)
         fail($sformatf("%s: write %0d due at ADC line %0d could not start in time (line %0d)", scenario, i, due,
                        adc.play_next));
-      while (adc.play_next < due - lead)
+      // adc_clk may be locked to another period meanwhile
+      while (adc.play_next < due - lead) begin
         @(posedge adc_clk);
+        lead = $rtoi((spi.select_setup + 47.0 * 2.0 * spi.half_period) / adc.period + 0.5);
+      end
       fork
         begin
           @(spi.last_edge);
@@ -732,6 +735,10 @@ module muslin_tb;
   task automatic run_spi_tables();
     bit [31:0] data;
     bit [31:0] pattern [5];
+    realtime deselect_hold;
+    realtime period;
+    realtime burst_period;
+    int ready_percent;
 
     start_chip();
 
@@ -826,20 +833,77 @@ module muslin_tb;
     table_expect(2 * num_tones, 5, 16'h0000);
     table_expect(0, 5, 16'hC3C3);
 
-    // the last amplitude and temperature intervals of the grid, with a write to the table that the engine reads
+    // the last amplitude and temperature intervals of the grid, with writes to a table entry while the
+    // engine reads the tables of a point that uses it, every frame at the minimum spi_cs_n times while
+    // records leave the port
     chip_reset(200.0);
     load_scenario("range_walk_top");
     reg_write(IRQ_ENABLE, 32'hF);
+    receiver.ready_mode = receiver.RANDOM;
+    ready_percent = receiver.ready_percent;
+    receiver.ready_percent = 1;
+    deselect_hold = spi.deselect_hold;
+    spi.deselect_hold = 25.0;
+    period = adc.period;
+    burst_period = adc.burst_period;
     start_scenario(0, lines);
-    while (receiver.records.size() < 2)
-      cycles(16);
-    for (int i = 0; i < 4; i++)
-      table_write(0, 0, 16'h2468 + 16'(i));
+    fork
+      check_event_frames();
+    join_none
+    lock_adc(info[12]);
     finish_scenario();
-    table_expect(0, 0, 16'h246B);
+    adc.period = period;
+    adc.burst_period = burst_period;
+    spi.deselect_hold = deselect_hold;
+    receiver.ready_percent = ready_percent;
+    expect_event_tables();
 
     chip_reset(200.0);
     run_scenario("range_walk_interval");
+  endtask
+
+  // every frame of the scenario's writes starts and ends at the specification's minimum spi_cs_n
+  // times, in a line and with a record byte on the port
+  task automatic check_event_frames();
+    realtime selected;
+    int frames;
+
+    frames = 0;
+    while (frames < event_count) begin
+      @(negedge spi_cs_n);
+      selected = $realtime;
+      @(posedge spi_sclk);
+      if ($realtime - selected > 25.001 || $realtime - selected < 24.999)
+        fail($sformatf("%s: first spi_sclk edge %0.3f ns after spi_cs_n fell", scenario, $realtime - selected));
+      if (port_valid !== 1'b1 || !adc.playing())
+        fail($sformatf("%s: frame %0d started at %0t with port_valid %b and ADC line %0d, not in mid-traffic",
+                       scenario, frames, selected, port_valid, adc.play_next));
+      @(posedge spi_cs_n);
+      if ($realtime - spi.last_edge_time > 25.001 || $realtime - spi.last_edge_time < 24.999)
+        fail($sformatf("%s: spi_cs_n rose %0.3f ns after the last spi_sclk edge", scenario,
+                       $realtime - spi.last_edge_time));
+      frames++;
+    end
+    $display("%s: %0d frames with spi_cs_n 25 ns before the first and after the last edge, records leaving",
+             scenario, frames);
+  endtask
+
+  // the last value that the scenario's writes left in each table entry
+  task automatic expect_event_tables();
+    bit [12:0] address;
+    bit [15:0] written [bit [12:0]];
+
+    address = 0;
+    for (int i = 0; i < event_count; i++) begin
+      if (events[i][38:32] == TABLE_ADDR)
+        address = events[i][12:0];
+      if (events[i][38:32] == TABLE_DATA) begin
+        written[address] = events[i][15:0];
+        address[8:0] = address[8:0] + 9'd1;
+      end
+    end
+    foreach (written[entry])
+      table_expect(int'(entry[12:9]), int'(entry[8:0]), written[entry]);
   endtask
 
   task automatic table_write(input int table_index, input int entry, input bit [15:0] value);
@@ -1181,17 +1245,24 @@ module muslin_tb;
     end
   endtask
 
-  // a FIFO overrun inside a point clears every VALID bit and poisons the point, then overruns on
-  // either side of a reference cycle
+  // a FIFO overrun inside a point clears every VALID bit and poisons the point, then single lost
+  // pairs at set distances after a reference point, before its dump, inside its poisoning window,
+  // on the window's last cycle and after it
   task automatic run_overrun();
+    realtime period;
+    realtime burst_period;
+    realtime valid_from;
+
     start_chip();
+    period = adc.period;
+    burst_period = adc.burst_period;
+    valid_from = adc.valid_from;
+    adc.valid_from = 1.0;
     receiver.ready_mode = receiver.RANDOM;
     load_scenario("overrun");
     reg_write(IRQ_ENABLE, 32'hF);
-    adc.burst_first = info[7];
-    adc.burst_last = info[8];
-    adc.burst_period = 10.0;
     start_scenario(0, lines);
+    lock_adc(info[12]);
     while (adc.play_next < info[8] + 2 * info[9] / 3)
       @(posedge adc_clk);
     expect_reg(REF_VALID, 32'hFFFF, 32'h0, "overrun: REF_VALID after the overrun");
@@ -1199,43 +1270,49 @@ module muslin_tb;
     if (irq !== 1'b1)
       fail($sformatf("overrun: irq %b at %0t with FIFO_OVERRUN", irq, $realtime));
     finish_scenario();
+    adc.period = period;
 
     chip_reset(200.0);
-    load_scenario("overrun_timing");
+    load_scenario("overrun_window");
     reg_write(IRQ_ENABLE, 32'hF);
-    adc.burst_first = 0;
-    adc.burst_last = 0;
     start_scenario(0, lines);
+    lock_adc(info[12]);
     finish_scenario();
-    check_timed_points();
+    adc.period = period;
+    adc.burst_period = burst_period;
+    adc.valid_from = valid_from;
   endtask
 
-  // each of these reference points meets an overrun a little later than the one before. An overrun
-  // up to the point's reference cycle poisons it, a later one leaves the record as stored, and the
-  // series must show both, so that one overrun falls just after the reference cycle.
-  task automatic check_timed_points();
-    bit [63:0] record;
-    string pattern;
-    bit poisoned;
+  // From the given ADC line on, adc_clk runs at two clk_core periods, its edges a quarter period
+  // after clk_core edges, and a fast line comes half a clk_core period after the line before.
+  // A pause before that line empties the FIFO, so that the model knows when every later pair is
+  // read and which pairs the fast lines lose.
+  task automatic lock_adc(input int line);
+    realtime core_edge;
+    realtime cycle;
+    realtime next_edge;
+    realtime pause;
 
-    pattern = "";
-    poisoned = 1'b0;
-    for (int i = info[12]; i < info[12] + info[13]; i++) begin
-      record = receiver.records[i];
-      case ({record[20], record[24], record[23]})
-        3'b100: poisoned = 1'b1;
-        3'b011: poisoned = 1'b0;
-        default:
-          fail($sformatf("%s: record %0d has overrun %b reference %b ref_ok %b, neither a poisoned point nor a stored reference",
-                         scenario, i, record[20], record[24], record[23]));
-      endcase
-      pattern = {pattern, poisoned ? "p" : "-"};
-      if (i == info[12] && !poisoned)
-        fail($sformatf("%s: the earliest overrun did not poison its point (%s)", scenario, pattern));
-    end
-    $display("%s: points poisoned by the overruns, from the earliest: %s", scenario, pattern);
-    if (poisoned)
-      fail($sformatf("%s: the latest overrun still poisoned its point (%s)", scenario, pattern));
+    @(posedge clk_core);
+    core_edge = $realtime;
+    @(posedge clk_core);
+    cycle = $realtime - core_edge;
+    core_edge = $realtime;
+    if (adc.play_next >= line - 1)
+      fail($sformatf("%s: ADC line %0d passed before adc_clk could be locked", scenario, line));
+
+    // at the edge that captures line - 2 the cycle to the next edge is already set
+    while (adc.play_next != line - 1)
+      @(posedge adc_clk);
+    next_edge = adc.last_edge + adc.period;
+    pause = core_edge + cycle / 4.0 - next_edge - 60.0;
+    pause = 60.0 + pause - cycle * $floor(pause / cycle);
+    adc.period = pause;
+    @(posedge adc_clk);
+    adc.period = 2.0 * cycle;
+    adc.burst_period = cycle / 2.0;
+    $display("%s: adc_clk locked at %0.3f ns from ADC line %0d after a pause of %0.3f ns", scenario, adc.period,
+             line, pause);
   endtask
 
 endmodule
