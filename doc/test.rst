@@ -5,7 +5,7 @@ Test notes
 Muslin-PRP is tested through eight scan chains, which the tester shifts on
 the chip's functional pins, and through a memory BIST that runs March C- on
 all eight SRAMs and is started and read over SPI. These notes give the tester
-what it needs for both, on the final layout L15. Pin names, registers and SPI
+what it needs for both, on the final layout L17. Pin names, registers and SPI
 frames are those of the interface specification.
 
 Reset
@@ -74,8 +74,8 @@ Scan chains
 Chain k enters on ``adc_hi[k]`` and leaves on ``port_data[k]`` (k = 0 to 7),
 through a multiplexer in front of the output pad that selects the chain while
 ``test_mode`` is 1. The chains below are the ones that the stitch step wrote
-for L15 (``build/flow/scan_chains.txt`` of the final layout, from
-``flow/stitch.tcl``). They hold 5,269 flops in all, every functional flop of
+for L17 (``build/flow/scan_chains.txt`` of the final layout, from
+``flow/stitch.tcl``). They hold 5,270 flops in all, every functional flop of
 the netlist. Spare flops are not in any chain.
 
 .. list-table::
@@ -98,8 +98,8 @@ the netlist. Spare flops are not in any chain.
      - ``adc_hi[1]``
      - ``port_data[1]``
      - 659
-     - 659
-     -
+     - 658
+     - the falling-edge ``port_clk`` flop
    * - 2
      - ``adc_hi[2]``
      - ``port_data[2]``
@@ -121,15 +121,15 @@ the netlist. Spare flops are not in any chain.
    * - 5
      - ``adc_hi[5]``
      - ``port_data[5]``
-     - 658
-     - 658
+     - 659
+     - 659
      -
    * - 6
      - ``adc_hi[6]``
      - ``port_data[6]``
      - 658
-     - 657
-     - the falling-edge ``port_clk`` flop
+     - 658
+     -
    * - 7
      - ``adc_hi[7]``
      - ``port_data[7]``
@@ -139,9 +139,9 @@ the netlist. Spare flops are not in any chain.
 
 A bit applied before rising edge n of ``clk_core`` appears on the chain's
 output before rising edge n + c, where c is the number of shift cycles in the
-table. Chain 6 ends on the falling-edge flop that makes ``port_clk``, which
+table. Chain 1 ends on the falling-edge flop that makes ``port_clk``, which
 takes its bit at the falling edge, so that chain is one cycle shorter than its
-flop count. During shift ``port_clk`` shows the same bit as ``port_data[6]``.
+flop count. During shift ``port_clk`` shows the same bit as ``port_data[1]``.
 
 Shift runs at 20 MHz at most (``scan_clk``, a period of 50 ns on the
 ``clk_core`` pin, high and low for 25 ns each), as the ``shift`` constraints
