@@ -1,5 +1,5 @@
-Hand-off views of L15
-=====================
+Hand-off views
+==============
 
 The hand-off views were rebuilt from the signed-off database of layout L15
 (the final and filled databases that the whole sign-off run S4 passed) with
@@ -339,3 +339,115 @@ Not compared
   Metal5 squares of the signal pins, so a tool that honours obstructions over
   pins cannot reach them there. The supply pins, on TopMetal2, lie under that
   layer's obstruction of the whole die in the same way.
+
+Comparison on L17
+-----------------
+
+L17, the final layout, is the flow of L16 on the RTL with the correlator fix
+(commit 884b7c9). Its views were built by ``make handoff`` from the final and
+filled databases of L17 and compared by ``make handoff-compare-views``, which
+reads the views as they stand and remakes nothing. Method, constraints and
+tolerance are those above, and every corner passed::
+
+   handoff-compare slow_1p08V_125C: PASS, 0 of the rows fail or are unmatched, tolerance 0.050 ns, worst view minus flat +0.0123 ns (signed-off, min spi_cs_n from spi_sclk to spi_sclk)
+   handoff-compare typ_1p20V_25C: PASS, 0 of the rows fail or are unmatched, tolerance 0.050 ns, worst view minus flat +0.0122 ns (signed-off, max spi_cs_n from spi_sclk to spi_sclk)
+   handoff-compare fast_1p32V_m40C: PASS, 0 of the rows fail or are unmatched, tolerance 0.050 ns, worst view minus flat +0.0047 ns (signed-off, min spi_cs_n from spi_sclk to spi_sclk)
+
+.. list-table:: Worst view minus flat (ns)
+   :header-rows: 1
+
+   * - Corner
+     - Rows compared
+     - L15
+     - L17
+     - Tolerance
+     - Result on L17
+   * - slow
+     - 157
+     - +0.042
+     - +0.012, removal of ``spi_cs_n`` to ``spi_sclk``
+     - 0.050
+     - pass
+   * - typical
+     - 157
+     - +0.031
+     - +0.012, recovery of ``spi_cs_n`` to ``spi_sclk``
+     - 0.050
+     - pass
+   * - fast
+     - 157
+     - +0.015
+     - +0.005, removal of ``spi_cs_n`` to ``spi_sclk``
+     - 0.050
+     - pass
+
+The views are again 0.035 to 0.103 ns harder than flat timing at every port
+timed against ``port_clk``, and at most 0.012 ns easier anywhere (0.009 ns at
+``adc_hi`` and ``adc_lo``, typical). The unexcepted rows of the signed-off
+ports have the same differences as the signed-off rows. Ten port paths at
+each corner stand under bounds without clock latency and are not compared,
+one more than on L15, because ``ref_flag`` now also has a path without launch
+or capture clock, as ``point_sync`` had.
+
+The flat run gives the port figures below (``flat_signed_off.tsv``, worst
+slack in ns at slow, typical and fast). The ``irq`` figure is the slack of
+its signed-off bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - L15
+     - L17
+   * - ``port_data``, ``port_valid``, setup
+     - +3.485, +3.976, +4.229
+     - +3.915, +4.207, +4.353
+   * - ``port_data``, ``port_valid``, hold
+     - +2.444, +2.502, +2.577
+     - +2.029, +2.280, +2.448
+   * - ``spi_miso``, setup
+     - +22.276, +25.150, +26.620
+     - +22.179, +25.116, +26.618
+   * - ``spi_miso``, hold
+     - +6.119, +3.562, +2.341
+     - +6.193, +3.582, +2.337
+   * - ``irq``, bound of 16.666 ns
+     - +6.554, +10.352, +12.332
+     - +6.056, +10.073, +12.174
+   * - least period of ``clk_core`` in the views
+     - 9.47, 7.33, 6.06
+     - 10.20, 7.86, 6.43
+
+The least period of ``clk_core`` rose by 0.735 ns at slow. A timing session
+in OpenROAD read the same files as the flat run (netlist, corner SPEF, cell,
+pad and SRAM Liberty) with ``constraints/func.sdc`` or
+``constraints/shift.sdc`` and reported the worst paths with
+``report_checks`` (``build/scratch/shift/``, the script was not kept). On the
+views of L15 it gave exactly the figures of S4 at slow: setup +0.691 ns and
+hold +0.328 ns in ``func``, setup +0.591 ns in ``shift``. On L17 the worst
+``func`` path at slow is the half-cycle path from the falling-edge
+``port_clk`` flop, now to ``u_port_tx.hold[33]`` through four delay cells of
+the hold repair (1.76 ns)::
+
+   Startpoint: u_core.u_clock_reset.port_clk_q$_DFF_NN0_
+   Endpoint: u_core.u_port_tx.hold[33]$_DFFE_PN0P_
+      0.0075    0.0597    0.3600    7.3774 v hold9551/X (sg13g2_dlygate4sd2_1)
+      0.0042    0.0644    0.6407    8.0180 v hold9334/X (sg13g2_dlygate4sd3_1)
+      0.0032    0.0408    0.4151    9.2345 v hold9476/X (sg13g2_dlygate4sd2_1)
+      0.0052    0.0493    0.3403    9.5747 v hold9691/X (sg13g2_dlygate4sd2_1)
+                                    0.4337   slack (MET)
+
+On L15 the same path ended at ``u_port_tx.port_valid`` with +0.801 ns, so it
+lost 0.367 ns, and the least period of the views, which doubles the path,
+rose by twice that. In ``shift`` the session gives on L17 a worst setup slack
+of +0.293 ns at slow (``port_ready`` to ``u_port_tx.hold[11]``, through eight
+delay cells of the hold repair), against +0.591 ns on L15, a worst output
+setup slack of +6.813 ns at slow (``port_data[1]``, whose chain now ends on
+the falling-edge flop) and a worst hold slack of +0.101 ns at fast (to the
+scan input of ``u_mem_bist.fail[0]``, +0.104 ns in S4).
+
+Not repeated on L17: the fault of the comparison, the trial with the bounds
+without clock latency in the wrapper, and the trial views of the least
+period. The session timed ``func`` at slow only and ``shift`` at every
+corner, and it did not time ``bist``. Sign-off's own figures of L17 (run S5) were not yet at hand, so the
+session's figures have not been compared with them.
