@@ -109,13 +109,13 @@ are cleared and the phase accumulators restart together.
 Hand-off views
 ==============
 
-``make handoff`` builds the views below in ``build/handoff/`` from the
-signed-off database of layout L15, which sign-off run S4 passed, without
-remaking it. Every timing view and extraction is written at one corner in a
-session of its own, with the cell, pad and SRAM Liberty that sign-off reads:
-the flow platform's standard cells and the kit's ``sg13g2_io`` and SRAM views
-of that corner. The SRAMs are timed with the kit's view of each corner, so no
-figure of these notes rests on a typical-only or abstract SRAM model.
+``make handoff`` builds the views below in ``build/handoff/`` from the final
+database of layout L17 without remaking it. Every timing view and extraction
+is written at one corner in a session of its own, with the cell, pad and SRAM
+Liberty that sign-off reads: the flow platform's standard cells and the kit's
+``sg13g2_io`` and SRAM views of that corner. The SRAMs are timed with the
+kit's view of each corner, so no figure of these notes rests on a
+typical-only or abstract SRAM model.
 
 .. list-table::
    :header-rows: 1
@@ -161,12 +161,13 @@ figure of these notes rests on a typical-only or abstract SRAM model.
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
 ``fast_1p32V_m40C``. The netlist with the SPEF and the mode's SDC reproduces
 sign-off's port timing exactly. ``make handoff-compare`` times each Liberty
-view in a wrapper against that flat timing. Every view is within 0.05 ns of it
-or harder: up to 0.042 ns easier at the recovery of the SPI frame logic, and
-0.035 to 0.103 ns harder at the ports timed against ``port_clk``, because a
-model cannot take back the common path of ``clk_core`` that the port
+view in a wrapper against that flat timing. In the hand-off comparison on L17
+every view is within 0.05 ns of it or harder. The views are up to 0.012 ns
+easier at the recovery and removal of the SPI frame logic from ``spi_cs_n``,
+and 0.035 to 0.103 ns harder at the ports timed against ``port_clk``, because
+a model cannot take back the common path of ``clk_core`` that the port
 registers and ``port_clk`` share. The comparison and what it leaves out are
-in the run records (Hand-off views of L15).
+in the run records (Hand-off views, Comparison on L17).
 
 A top that times the chip from its Liberty view must note three points.
 
@@ -180,12 +181,12 @@ A top that times the chip from its Liberty view must note three points.
   signed off. A view folds the chip's clock latency into its arcs, so the same
   bounds on a view read up to 1.5 ns easier at the inputs and 2.0 ns harder at
   ``irq``. At the top these paths take no bound.
-* The views' least period of ``clk_core`` is 9.47 ns at slow (7.33 at
-  typical, 6.06 at fast), above the 8.333 ns period. It is twice the
+* The views' least period of ``clk_core`` is 10.20 ns at slow (7.86 at
+  typical, 6.43 at fast), above the 8.333 ns period. It is twice the
   requirement of the half-cycle path from the falling-edge ``port_clk`` flop
-  to the port registers, which sign-off meets in its half period with
-  +0.80 ns of slack at slow (the worst ``clk_core`` path of the chip has
-  +0.691 ns). The figure is not a requirement of the chip.
+  to the port registers, which the flat timing of L17 meets in its half
+  period with +0.434 ns of slack at slow. That path is the worst ``clk_core``
+  path of the chip. The figure is not a requirement of the chip.
 
 The hand-over also includes the bonding table below, the spare-cell map
 (``doc/spare_cells.csv``, written by ``make spare-map`` from the final layout), and the memory BIST simulation on the final
@@ -231,7 +232,7 @@ at every corner.
 The delay from the pad's core input to the pad and the transition at the pad
 at 10 pF are given below, as the timer reads them from the kit's tables at the
 input slew of each pad in the layout, before the 5% derate of timing (the
-flat run of ``make handoff-compare`` on L15, ``pads.tsv``). Transitions are
+flat run of the hand-off comparison on L17, ``pads.tsv``). Transitions are
 from 10% to 90%, as the pad library measures them. All but the rise of the 30 mA pads at fast exceed
 the library's default limit of 1.2 ns.
 
@@ -244,15 +245,15 @@ the library's default limit of 1.2 ns.
      - Transition
    * - ``sg13g2_IOPadOut30mA``, ``port_data``, ``port_valid``
      - slow
-     - 4.16 to 4.27 / 3.91 to 3.93
+     - 4.16 to 4.24 / 3.91 to 3.92
      - 2.44 / 2.54
    * -
      - typical
-     - 2.56 to 2.63 / 2.19 to 2.21
+     - 2.56 to 2.61 / 2.19 to 2.20
      - 1.62 / 1.67
    * -
      - fast
-     - 1.83 to 1.87 / 1.46
+     - 1.83 to 1.86 / 1.46
      - 1.18 / 1.22
    * - ``sg13g2_IOPadOut30mA``, ``port_clk``
      - slow
@@ -268,7 +269,7 @@ the library's default limit of 1.2 ns.
      - 1.18 / 1.22
    * - ``sg13g2_IOPadOut16mA``, ``spi_miso``
      - slow
-     - 4.49 / 4.07
+     - 4.50 / 4.08
      - 3.75 / 3.55
    * -
      - typical
@@ -280,18 +281,20 @@ the library's default limit of 1.2 ns.
      - 1.73 / 1.61
    * - ``sg13g2_IOPadOut4mA``, ``irq``
      - slow
-     - 8.90 / 8.63
+     - 8.79 / 8.61
      - 14.17 / 13.33
    * -
      - typical
-     - 5.56 / 5.22
+     - 5.49 / 5.21
      - 9.19 / 8.48
    * -
      - fast
-     - 3.83 / 3.61
+     - 3.79 / 3.60
      - 6.43 / 6.01
 
-With these loads the port timing of sign-off run S4 holds at every corner.
+With these loads the port timing holds at every corner, as the flat run of
+the hand-off comparison on L17 gives it. That run reproduces sign-off's port
+paths.
 Because ``port_clk`` and the port data leave through the same cell at the
 same load, most of the pad delay cancels at the receiver.
 
@@ -305,24 +308,24 @@ same load, most of the pad delay cancels at the receiver.
      - Fast
    * - ``port_data``, ``port_valid``, setup
      - 7.5 ns before a ``port_clk`` rise
-     - +3.485
-     - +3.976
-     - +4.229
+     - +3.915
+     - +4.207
+     - +4.353
    * - ``port_data``, ``port_valid``, hold
      - 1.0 ns after a ``port_clk`` rise
-     - +2.444
-     - +2.502
-     - +2.577
+     - +2.029
+     - +2.280
+     - +2.448
    * - ``spi_miso``, setup / hold
      - 20 ns before and 0 ns after a ``spi_sclk`` rise
-     - +22.276 / +6.119
-     - +25.150 / +3.562
-     - +26.620 / +2.341
+     - +22.179 / +6.193
+     - +25.116 / +3.582
+     - +26.618 / +2.337
    * - ``irq``
      - at most 16.666 ns from its register
-     - +6.554
-     - +10.352
-     - +12.332
+     - +6.056
+     - +10.073
+     - +12.174
 
 The receiver must accept these transitions, which at slow reach 2.5 ns on the
 port and 3.7 ns on ``spi_miso``. ``irq`` is a level and has no edge
