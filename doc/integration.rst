@@ -185,8 +185,9 @@ A top that times the chip from its Liberty view must note three points.
   typical, 6.43 at fast), above the 8.333 ns period. It is twice the
   requirement of the half-cycle path from the falling-edge ``port_clk`` flop
   to the port registers, which the flat timing of L17 meets in its half
-  period with +0.434 ns of slack at slow. That path is the worst ``clk_core``
-  path of the chip. The figure is not a requirement of the chip.
+  period with +0.434 ns of slack at slow (run records, Hand-off views,
+  Comparison on L17). That path is the worst ``clk_core`` path of the chip.
+  The figure is not a requirement of the chip.
 
 The hand-over also includes the bonding table below, the spare-cell map
 (``doc/spare_cells.csv``, written by ``make spare-map`` from the final layout), and the memory BIST simulation on the final

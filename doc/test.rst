@@ -162,12 +162,14 @@ set it.
    * - ``adc_clk``, ``spi_sclk``
      - low, unused
 
-Only ``adc_hi[7:0]`` and ``port_data[7:0]`` carry chain data. Sign-off run S4
-timed this mode at every corner, with a worst setup slack of +0.591 ns and a
-worst output setup slack of +7.012 ns at slow, and a worst hold slack of
-+0.104 ns at fast. The shift simulation of the final netlist
-(``make check-scan``, ``build/checks/scan.log`` of the own checks on L15)
-passed 134 pattern bits through all eight chains in 793 cycles at 50 ns.
+Only ``adc_hi[7:0]`` and ``port_data[7:0]`` carry chain data. Sign-off times
+this mode at every corner. A timing session on L17 that reads the files and
+constraints of sign-off gives a worst setup slack of +0.293 ns and a worst
+output setup slack of +6.813 ns at slow, and a worst hold slack of +0.101 ns
+at fast (run records, Hand-off views, Comparison on L17). The shift
+simulation of the final netlist (``make check-scan``,
+``build/checks/scan.log`` of the own checks on L15) passed 134 pattern bits
+through all eight chains in 793 cycles at 50 ns.
 
 Capture, and with it any ATPG pattern set, is not part of this hand-off. No
 pattern other than the shift check was made, and the capture state is not
