@@ -5,17 +5,17 @@ muslin,bench_point_cycles,120
 muslin,bench_sample_cycles,2
 muslin,bench_workload_from_ns,235910
 muslin,bench_workload_to_ns,306916
-muslin,cell_area_um2,675013
+muslin,cell_area_um2,673260
 muslin,core_area_um2,2.31718e+06
 muslin,die_area_um2,5.30842e+06
-muslin,excepted_endpoints,11702
+muslin,excepted_endpoints,11614
 muslin,exceptions,19
-muslin,hold_slack_ns,0.103832
+muslin,hold_slack_ns,0.101441
 muslin,max_delays_ns,103.332
 muslin,multicycles,6
 muslin,period_ns,8.333
-muslin,power_mw,21.9285
-muslin,setup_slack_ns,0.591022
-muslin,synth_cells,33745
-muslin,timed_endpoints,48777
-muslin,wire_length_um,2.05176e+06
+muslin,power_mw,21.9426
+muslin,setup_slack_ns,0.292939
+muslin,synth_cells,33743
+muslin,timed_endpoints,48789
+muslin,wire_length_um,2.04032e+06
