@@ -4,8 +4,9 @@ Runs
 Muslin-PRP was taken from its first synthesis to the final routed layout in the
 runs below, listed in the order in which they were made. T3, T4 and T5 are the
 synthesis trials at three, four and five tones, P0 is the first placement, L1
-to L15 are the layout runs at three tones, and S1 to S4 are whole sign-off
-runs of the final layout.
+to L17 are the layout runs at three tones, S1 to S5 are whole sign-off runs of
+the final layout of their time, F1 and F2 are the fill coupling estimates, and
+R1 is the release run on a clean rebuild.
 
 Slacks are in ns, the worst over the three modes, setup at the slow corner and
 hold at slow and fast. Where two figures are given, the first is the flow's own
@@ -290,6 +291,62 @@ stage reached does not give or that was not recorded.
      - 675,013
      - 53.8%
      - 5c0af8b
+   * - 22
+     - L16
+     - final, frozen outline, SRAM read nets kept from repair
+     - +0.896 flow, +0.876
+     - 0
+     - +0.070 flow (with the 0.1 ns memory margin), +0.095
+     - 0
+     - 0
+     - 674,982
+     - 53.8%
+     - bf1d28d (record 1fa5574)
+   * - 23
+     - F1
+     - fill coupling estimate on L15 (own check, 71.2 pF of fill load
+       derived, 25.7 pF extracted as grounded wires)
+     - +0.464 (+0.517 grounded)
+     -
+     - +0.065 (+0.083 grounded)
+     -
+     -
+     -
+     -
+     - 6ecfc1f
+   * - 24
+     - L17
+     - final, L16's flow on the correlator's overrun fix (ebeff60)
+     - +0.255 flow, +0.293
+     - 0
+     - +0.034 flow (with the 0.1 ns memory margin), +0.101
+     - 0
+     - 0
+     - 673,260
+     - 53.7%
+     - 884b7c9
+   * - 25
+     - S5
+     - whole sign-off of L17, record renewed
+     - +0.293
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 673,260
+     - 53.7%
+     - 884b7c9 (record e593c56)
+   * - 26
+     - F2
+     - fill coupling estimate on L17 (own check)
+     - +0.136
+     -
+     - +0.078
+     -
+     -
+     -
+     -
+     - 884b7c9
 
 The three synthesis trials were one comparison, so they share a place in the
 order. The layout scripts were committed only with L12, so no commit is given
@@ -314,8 +371,22 @@ Records
   layout picture
 - ``idle_power.rst``: idle power from 19.5% to 11.9% and 10.6%
 - ``testbench_faults.rst``: the two register-bank faults that the testbench found
-- ``mutants_coverage.rst``: mutant survivors and line and branch coverage
-- ``timing_paths.rst``: worst paths of the final layout by mode and corner
+- ``mutants_coverage.rst``: mutant survivors, the ADC output window, the core
+  bench's internal checks, and line and branch coverage
+- ``timing_paths.rst``: worst paths of L15 by mode and corner (those of L17 are
+  in ``s5_l17_signoff.rst``)
 - ``s1_s2_signoff.rst``: the whole sign-off runs, the crossing fault of S1 and
   its fix, the router marker of L13, the seal-ring band of L14 and the antenna
   ECO of L15
+- ``l16_frozen_outline.rst``: the frozen outline and pad ring, and the SRAM
+  read nets kept from repair (L16)
+- ``fill_coupling.rst``: the fill's load on the extracted parasitics, timed in
+  every mode at slow and fast (F1, F2)
+- ``overrun_window.rst``: the overrun poisoning window in cycles, the gap before
+  the dump that the correlator missed, and its fix (ebeff60)
+- ``bist_netlist.rst``: memory BIST with stuck SRAM cells on RTL and on the
+  final netlist, the project's SRAM model, its gate-level fault and the BIST
+  enable mutant
+- ``handoff_views.rst``: the hand-off views, their port timing against flat
+  timing on L15 and on L17
+- ``s5_l17_signoff.rst``: the final layout L17 and its whole sign-off run S5

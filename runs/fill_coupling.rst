@@ -254,8 +254,27 @@ path to the supply grid, and the static drop changes only through the
 switching power of the added capacitance. S4 gives 9.92 mW of switching power
 in 21.93 mW at the typical corner. Even if all of it rose by the derived 25%,
 the power would rise by 11%, and the drops in proportion: 0.061% to 0.068% in
-sign-off against its 5%, and 0.17% to 0.19% at 1.25 times load against the
+sign-off against its 1.6%, and 0.17% to 0.19% at 1.25 times load against the
 specification's 2%. No IR run was made with the fill's load.
+
+L17 (F2)
+--------
+
+The same check on the final layout L17 (``make own-checks`` on the database of
+commit 884b7c9, ``build/checks/fill_coupling.log``) derived 70.2 pF of fill
+load on 39,781 nets and passed with less margin than on L15, since the worst
+setup paths of L17 carry hold delay cells and more wire::
+
+   fill_coupling: func   slow  setup   0.434   0.174   0.374  hold   0.329   0.266   0.305
+   fill_coupling: func   fast  setup   2.520   2.495   2.510  hold   0.101   0.078   0.092
+   fill_coupling: shift  slow  setup   0.293   0.136   0.274  hold   0.329   0.266   0.305
+   fill_coupling: shift  fast  setup   3.013   2.995   3.012  hold   0.101   0.078   0.092
+   fill_coupling: bist   slow  setup   0.434   0.174   0.374  hold   0.329   0.266   0.305
+   fill_coupling: bist   fast  setup   2.520   2.495   2.510  hold   0.101   0.078   0.092
+   CHECK fill_coupling PASS setup+0.136ns/hold+0.078ns slack>=0ns
+
+The columns are the slack without fill, with the derived load and with the
+fill extracted as grounded wires.
 
 Not covered
 -----------

@@ -73,8 +73,8 @@ unchanged::
 
 The same run showed that a failing layout stage did not stop make, because
 each recipe went on after the failure; the L13 marker had stopped the router
-stage without stopping make. The recipes now exit on a failure. L15 is the
-final layout, and S4 its whole run.
+stage without stopping make. The recipes now exit on a failure. L15 was the
+final layout until L16, and S4 its whole run.
 
 .. list-table::
    :header-rows: 1

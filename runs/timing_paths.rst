@@ -1,7 +1,8 @@
-Worst paths of the final layout
-===============================
+Worst paths of L15
+==================
 
-These are the worst setup and hold paths of L15 in the whole sign-off run S4,
+These are the worst setup and hold paths of L15 in the whole sign-off run S4
+(the final layout L17 and its run S5 are in ``s5_l17_signoff.rst``),
 with parasitics extracted by sign-off, a 5% derate and the constraints of each
 mode. The reports are
 ``build/signoff/muslin/timing/<mode>/<corner>/setup.rpt`` and ``hold.rpt``
