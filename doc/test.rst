@@ -168,7 +168,7 @@ constraints of sign-off gives a worst setup slack of +0.293 ns and a worst
 output setup slack of +6.813 ns at slow, and a worst hold slack of +0.101 ns
 at fast (run records, Hand-off views, Comparison on L17). The shift
 simulation of the final netlist (``make check-scan``,
-``build/checks/scan.log`` of the own checks on L15) passed 134 pattern bits
+``build/checks/scan.log`` of the own checks on L17) passed 134 pattern bits
 through all eight chains in 793 cycles at 50 ns.
 
 Capture, and with it any ATPG pattern set, is not part of this hand-off. No
@@ -216,8 +216,12 @@ at a ``spi_sclk`` of 20 MHz at most.
      - ``u_core.g_buffer_sram[0]`` and ``[1]``, ``.u_sram.u_macro``
      - point buffer banks 0 and 1
 
-The BIST simulation of the final netlist (``make check-bist_netlist``,
-``build/checks/bist_netlist.log`` of the own checks on L15) read
-``ID`` 0x4D500103 and ``BIST`` 0x00000006 about 48.4 us after the start, when
-it polled every 300 cycles. A failing SRAM cannot be made from the pins, so
-the ``FAIL`` bits have been seen only clear.
+The BIST simulation of the final netlist (``make bist-netlist``,
+``build/checks/bist_netlist.log`` of the own checks on L17) read ``ID``
+0x4D500103 and ``BIST`` 0x00000006 about 51 us after the start. With a stuck
+bit forced into word 300 of table 4 and word 77 of buffer bank 1 in the
+simulation model, the same procedure read ``BIST`` 0x00900002 (``DONE`` with
+the ``FAIL`` bits of memories 4 and 7), and a clean run after it read
+0x00000006 again. ``STATUS`` read 0x200 and ``irq`` stayed low in all three
+runs. A failing SRAM cannot be made from the pins of a good chip, so on the
+tester the ``FAIL`` bits are expected clear.
