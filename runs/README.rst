@@ -347,6 +347,17 @@ stage reached does not give or that was not recorded.
      -
      -
      - 884b7c9
+   * - 27
+     - R1
+     - release run on a clean rebuild of L17 (``make signoff``), 31 passed
+     - +0.293
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 673,260
+     - 53.7%
+     - e593c56
 
 The three synthesis trials were one comparison, so they share a place in the
 order. The layout scripts were committed only with L12, so no commit is given
@@ -390,3 +401,4 @@ Records
 - ``handoff_views.rst``: the hand-off views, their port timing against flat
   timing on L15 and on L17
 - ``s5_l17_signoff.rst``: the final layout L17 and its whole sign-off run S5
+- ``r1_release.rst``: the release run R1 on a clean rebuild

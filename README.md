@@ -18,38 +18,48 @@ die of 2,304 um square.
 
 ## Status
 
-The design is signed off: the whole sign-off run S4 on the final layout (commit 5c0af8b)
-ended in `SIGNOFF PASS muslin: 30 passed; not applicable: frozen, rebuilt, levels, record`,
-and every own check of the targets that sign-off does not measure passed on the same
-database (`make own-checks`). `signoff/pending` is empty. The weaknesses that no check
-fails on are listed under Open items below.
+Release 1.0 (tag `v1.0`) is signed off. The release run R1 rebuilt the chip from a clean
+checkout of commit e593c56 with an empty build folder (`make signoff`) and ended in
+`SIGNOFF PASS muslin: 31 passed; not applicable: frozen, rebuilt, levels`, with the release
+bars. The own checks and the hand-off comparison on the rebuilt database passed. Every
+recorded figure equals the record of the whole sign-off run S5 on the final layout L17
+(`runs/signoff.csv`), and the rebuilt DEF and netlist are those of S5 byte for byte
+([runs/r1_release.rst](runs/r1_release.rst)). The release notes are in
+[doc/release.rst](doc/release.rst). One item stands open in `signoff/pending`: sign-off's
+extraction reads no database fill, and the own fill coupling check stands in for it.
 
-RTL freeze: commit 38d2fb0. Later RTL changes need a reason from a report, a review or a
-failing test.
+RTL freeze: commit 38d2fb0. Commit ebeff60 changed the correlator after the freeze, after a
+failing test: a gap word read between a point's last sample and its dump now poisons the point
+([runs/overrun_window.rst](runs/overrun_window.rst)). L17 and S5 contain this change.
 
 ## Targets and results
 
-Figures come from the whole sign-off run S4 (`signoff run signoff/muslin.toml --record`,
-figures in `runs/signoff.csv`) and from `make own-checks` on the same final database, both
-on layout L15 of commit 5c0af8b. The runs are listed in [runs/README.rst](runs/README.rst).
+Figures come from the whole sign-off run S5 (`make signoff-record`, figures in
+`runs/signoff.csv`) and from `make own-checks` on the same final database, layout L17 of commit
+884b7c9. The release run R1 repeated both on a clean rebuild. The runs are listed in
+[runs/README.rst](runs/README.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 120 MHz (8.333 ns) at slow 1.08 V, 125 C, hold at slow and fast, every mode | worst setup slack +0.591 ns, worst hold slack +0.104 ns | S4 |
-| Point rate | one point per 120 cycles at 1 Mpt/s | 120 cycles (`FIGURE point_cycles`) | S4 bench |
-| Sample rate | one pair per 2 cycles | 2.0 cycles (`FIGURE sample_cycles`) | S4 bench |
-| Cells | about 32,000 (limit 64,000) | 31,911 logic cells, 33,745 cells at synthesis | S4 |
-| clk_core insertion | 3.5 ns or less from the pad | 2.459 ns at slow (own check); pad fall edge 3.35 ns (flow report) | own checks, L15 |
-| Idle power | 15% or less of the 1 Mpt/s load | 11.6% (standard cells, typical corner) | own checks |
-| Static IR drop | 2% at 1.25 times load (1.6% at load) | 0.061% at load (sign-off), 0.17% at 1.25 times load (own check) | S4, own checks |
-| Decap | half of the filler area after routing | 82.4% | own checks |
-| Spare cells | within 150 um of every instance, about 2% of cell area | 134.4 um, 1.94% | own checks |
-| Utilization | 53% | 53.8% (core 1,521.12 x 1,523.34 um, die 2,304 um square) | S4 |
-| Antennas | none | 0 violations | S4 |
-| DRC and LVS | clean with seal ring and fill | DRC clean, LVS clean | S4 |
-| Scan | eight chains through every functional flop | 8 of 8 chains shift (own check) | own checks |
-| Memory BIST on the final netlist | passes | passes (own check) | own checks |
-| Coverage and mutants | 90% of lines and branches; mutant bars | 100% and 100%; 93% overall, 85% in control logic | S4 |
+| Clock | 120 MHz (8.333 ns) at slow 1.08 V, 125 C, hold at slow and fast, every mode | worst setup slack +0.293 ns (shift), +0.434 ns (func); worst hold slack +0.101 ns | S5 |
+| Timing with the metal fill | closed on the filled layout | setup +0.136 ns, hold +0.078 ns with the fill's derived load (own estimate, sign-off's extraction reads no fill) | own checks (F2) |
+| Point rate | one point per 120 cycles at 1 Mpt/s | 120 cycles (`FIGURE point_cycles`) | S5 bench |
+| Sample rate | one pair per 2 cycles | 2.0 cycles (`FIGURE sample_cycles`) | S5 bench |
+| Cells | about 32,000 (limit 64,000) | 31,810 logic cells, 33,743 cells at synthesis | S5 |
+| Die | 2,304 um square at most (5,308,416 um2) | 2,304 x 2,304 um, core 1,521.12 x 1,523.34 um at (391.20, 389.34) | S5 |
+| clk_core insertion | 3.5 ns or less from the pad | 2.349 ns at slow (own check); pad fall edge 3.23 ns (flow report) | own checks |
+| Idle power | 15% or less of the 1 Mpt/s load | 10.2% (standard cells, typical corner) | own checks |
+| Static IR drop | 2% at 1.25 times load (1.6% at load) | 0.063% at load (sign-off), 0.17% at 1.25 times load (own check) | S5, own checks |
+| Decap | half of the filler area after routing | 82.3% | own checks |
+| Spare cells | within 150 um of every instance, about 2% of cell area | 134.1 um, 1.95% | own checks |
+| Utilization | 53% | 53.7% | S5, own checks |
+| SRAM read paths | no logic between an SRAM output and its read register | 0 of 224 data outputs with a cell (floorplan check) | L17 |
+| Antennas | none | 0 violations | S5 |
+| DRC and LVS | clean with seal ring and fill | DRC clean, LVS clean | S5 |
+| Scan | eight chains through every functional flop | 8 of 8 chains of 658 and 659 flops shift (own check) | own checks |
+| Memory BIST | passes, and flags a faulty SRAM | clean runs pass; stuck cells in table 4 and buffer bank 1 read `BIST` 0x00900002 on RTL (`bist` run) and on the final netlist (own check) | S5 bench, own checks |
+| Coverage and mutants | 90% of lines and branches; mutant bars | 100% and 100%; 96.7% overall, 90% in control logic | S5 |
+| Hand-off views | port timing of the Liberty views no easier than sign-off's | at most 0.012 ns easier, tolerance 0.05 ns, at slow, typical and fast | hand-off comparison on L17 |
 
 The SRAMs are timed with the kit's Liberty views at every corner. Power and IR figures use
 the typical corner and the testbench's workload run, without glitches.
@@ -64,58 +74,95 @@ are listed in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command: sign-off checks lock, design, bench, coverage and mutants; the flow through placement with its constraint, supply and macro checks in every mode; the equivalence of the placed netlist with the RTL; the early sign-off on the placed DEF; the floorplan and scan check; the model's self-test; the testbench at 4 and 5 tones |
+| `make check` | the test command: sign-off checks lock, design, bench, coverage and mutants; the flow through placement with its constraint, supply and macro checks in every mode; the equivalence of the placed netlist with the RTL; the early sign-off on the placed DEF; the floorplan, pad ring, bonding table, SRAM read path and scan check; the model's self-test; the core bench at 4 and 5 tones with its checks inside the core |
 | `make final` | synthesis, floorplan, placement, clock tree, routing and ECO to `build/flow/final/` |
 | `make gds` | fill, seal ring and the merged GDS |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/handoff/` |
-| `make own-checks` | the targets that sign-off does not measure (scan shift, four-state reset, insertion delay, idle power, IR at 1.25 times load, decap, spare cells, utilization, BIST on the final netlist) |
-| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off run and the own checks |
+| `make handoff` | GDS, LEF, netlist with and without supply pins, Liberty and SPEF for each corner (each written in a session of its own, extracted as sign-off extracts), and SDC for each mode, in `build/handoff/` |
+| `make handoff-compare` | port timing of each corner's Liberty view against flat timing of the netlist with SPEF and SDC; fails if a view is more than 0.05 ns easier |
+| `make own-checks` | the targets that sign-off does not measure (scan shift, four-state reset, insertion delay, idle power, IR at 1.25 times load, decap, spare cells, utilization, BIST on the final netlist, timing with the fill's load) |
+| `make bist-netlist` | memory BIST on the final netlist: a clean run, a run with stuck SRAM cells, and a clean run again |
+| `make bonding-table`, `make spare-map` | the bonding table of the integration notes from the pad ring table, and the spare-cell map `doc/spare_cells.csv` from the final layout |
+| `make read-paths` | the worst path from each SRAM kind's data output to its read register |
+| `make signoff` | everything from a clean checkout to GDS and the hand-off views, then the whole sign-off run with the release bars, the own checks and the hand-off comparison |
+| `make signoff-record` | the whole sign-off run that renews `runs/signoff.csv` |
 
 ## Layout of the repository
 
-`rtl/` the RTL (one module per file), `tb/` the testbench, `model/` the bit-exact reference
-model and the generator of `tests/cases/`, `constraints/` the SDC for the modes `func`,
-`shift` and `bist`, `flow/` the layout stages, `scripts/` the own checks, `mk/` the make
-targets by area, `signoff/` the sign-off configuration and its locked limits, `doc/` the
-specification (`spec.rst`), interface specification (`interface.rst`), review table
-(`design_review.rst`) and integration notes (`integration.rst`), `runs/` the run table and
-records.
+`rtl/` the RTL (one module per file), `tb/` the testbench and the SRAM simulation model,
+`model/` the bit-exact reference model and the generator of `tests/cases/`, `tests/` the
+core bench and the netlist benches of the own checks, `constraints/` the SDC for the modes
+`func`, `shift` and `bist`, `flow/` the layout stages and the pad ring table, `scripts/` the
+own checks, `mk/` the make targets by area, `signoff/` the sign-off configuration, its
+locked limits and the open items, `doc/` the specification (`spec.rst`), interface
+specification (`interface.rst`), review table (`design_review.rst`), integration notes
+(`integration.rst`), test notes (`test.rst`), spare-cell map (`spare_cells.rst`,
+`spare_cells.csv`) and release notes (`release.rst`), `runs/` the run table and records.
 
 ## Open items and known weaknesses
 
 These are written down plainly; none is hidden by a waiver.
 
-- The chip has three tones, not the four of the first plan: flat synthesis gave 34,608
-  cells at three tones, 37,772 at four and 45,403 at five, and three comes nearest the
-  planned 32,000 ([runs/synthesis.rst](runs/synthesis.rst)). It therefore holds eight
-  SRAMs, not ten. The five-tone floorplan of the plan (a flat fifth pair) is not built; the
-  macro stage stacks every table pair in the two columns.
-- Five mutants of run S4 survive the testbench without changing anything visible at the pins
-  within the specification: the ADC capture edge (a half-sample move of the whole ADC
-  domain), the buffer's clock-gate enable (power only), the reset of the engine's bank
-  pointer, one unwrap register load, and the BIST enable's hold cycle. They are discussed in
-  [runs/mutants_coverage.rst](runs/mutants_coverage.rst).
-- The BIST fail bits are seen only clear: a memory fault cannot be made from the pins.
+- Sign-off's extraction reads no database fill: the filled DEF's 1,282,505 fill squares give
+  the same parasitics as the unfilled DEF, so its timing of the filled layout leaves the
+  fill out. This stands in `signoff/pending` as `fill_coupling`. The own check
+  `fill_coupling` stands in. It adds the fill's load, derived from the fill shapes as
+  grounded metal (70.2 pF on L17) and also extracted as grounded wires, and every mode keeps
+  at least +0.136 ns of setup slack and +0.078 ns of hold slack at slow and fast
+  ([runs/fill_coupling.rst](runs/fill_coupling.rst)). Crosstalk through floating fill is
+  not analysed, no IR run was made with the fill's load, and the check takes the slow and
+  fast capacitance scales (1.12, 0.88) as fixed numbers.
+- The board's 10 pF lies above every output pad's Liberty limit (2.63, 4.53 and 9.69 pF for
+  `sg13g2_IOPadOut30mA`, 2.10, 4.21 and 6.50 pF for the 16 mA pad and 0.66, 1.11 and 1.69 pF
+  for the 4 mA pad at slow, typical and fast), and inside their delay tables. At 10 pF the
+  port data pads take 4.16 to 4.24 ns (rise) and 3.91 to 3.92 ns (fall) at slow with
+  transitions of 2.44 and 2.54 ns, `spi_miso` 4.50 and 4.08 ns and `irq` 8.79 and 8.61 ns
+  (transition 14.2 ns). Port timing holds at every corner: `port_data` and `port_valid`
+  setup +3.915 ns and hold +2.029 ns at slow, `spi_miso` +22.18 and +6.19 ns. Sign-off
+  lists the pad pins under `[[timing.macro_pin]]` and does not judge their slew
+  ([doc/integration.rst](doc/integration.rst), Output pads at the board's load).
+- The hand-off Liberty views cannot carry the chip's `-ignore_clock_latency` bounds on
+  `rst_n`, `point_sync`, `ref_flag`, `irq` and `spi_cs_n`, which a top must not apply to
+  them. They give `clk_core` a least period of 10.20 ns at slow, from the half-cycle path
+  of the falling-edge `port_clk` flop doubled, which is not a requirement of the chip, and
+  they flag every output pad over its capacitance limit. The LEF view's Metal5 and
+  TopMetal2 obstructions cover the pin squares ([runs/handoff_views.rst](runs/handoff_views.rst)).
+- Three mutants survive sign-off's mutant run without changing anything at the pins: the
+  buffer's clock-gate enable (power only), the reset of the engine's bank pointer and one
+  unwrap register load. Sign-off's mutant run simulates a flattened copy that no bench can
+  probe inside. The core bench of the CI tones step checks each of the three inside the
+  core, and each is planted there as a fault. The ADC capture edge is caught since the ADC
+  source drives data only inside the ADC's output window, and the BIST enable's hold cycle
+  since the SRAM model checks the datasheet's rule on `A_BIST_EN`
+  ([runs/mutants_coverage.rst](runs/mutants_coverage.rst)).
+- The SRAMs are simulated with the project's model `tb/sram_models.sv` around the kit's
+  behavioural array, which adds the datasheet's rule on `A_BIST_EN` and stuck cells. The
+  faults made are single stuck-at bits in one word of two SRAMs (no coupling, transition or
+  decoder faults), and the rule is checked only at BIST clock edges in the runs that arm it
+  ([runs/bist_netlist.rst](runs/bist_netlist.rst)).
+- An overrun pulse exactly in a point's dump cycle is in no case, since pairs read every
+  second cycle give only even distances. The collision rule for SPI table writes follows
+  the RTL (a write waits out one interpolation's four corner reads), and only a write to
+  the table that a point reads first is tested exactly
+  ([runs/overrun_window.rst](runs/overrun_window.rst)).
 - In RTL simulation with random initial values the SPI frame logic keeps its start value
   until its first frame, because the simulator applies an asynchronous reset only on its
   edge; the RTL testbench runs from zero initial values, and every run begins with a short
   reset pulse so that the chip reset gives each asynchronous reset a falling edge. The
   netlist simulations start from random values and pass.
-- The reference model poisons a point for 50 sample pairs after its dump on an overrun; the
-  RTL poisons it up to its reference cycle, 99 cycles after the dump. The test cases keep
-  overruns away from that window, and one run checks only that each point there is either
-  poisoned or stored.
-- A SPI write is tested with `spi_cs_n` rising 55 ns after the 48th edge, not at the 25 ns
-  minimum of the specification.
-- Extraction ignores floating fill, so timing is closed on the filled layout without the
-  fill's coupling capacitance.
+- Sign-off's RTL equivalence proved 16,794 of its 16,924 compare points; the other 130, in
+  the correlator's mixers, rest on 20,000 random cycles (S5).
 - The own insertion check times the active edge of every register; the pad's falling edge
-  at the rising-edge registers (3.35 ns at slow in the flow's report of L14) is covered only by
-  the flow's report.
-- Timing repair put an inverter pair between one buffer-bank output (`A_DOUT[6]` of bank 0)
-  and its read register; the plan asks for no logic there. It is a buffer in function, and
-  the path has +0.69 ns of slack at slow.
-- The hand-off Liberty views leave out exceptions with `-through` or `-to`, so they may be
-  pessimistic at the chip's ports.
+  at the rising-edge registers (3.23 ns at slow in the flow's report of L17) is covered only
+  by the flow's report.
+- On L17, 29 spare groups reach the tie-low of their flops' inputs through a repair buffer
+  (`doc/spare_cells.csv`). A metal-only fix that uses such an input cuts the buffer's output,
+  not the tie.
+- Capture mode is not timed and no ATPG patterns exist; the order of entering and leaving
+  test mode in the test notes is reasoned from the design, not simulated.
+- The chip has three tones, not the four of the first plan: flat synthesis gave 34,608
+  cells at three tones, 37,772 at four and 45,403 at five, and three comes nearest the
+  planned 32,000 ([runs/synthesis.rst](runs/synthesis.rst)). It therefore holds eight
+  SRAMs, not ten. The five-tone floorplan of the plan (a flat fifth pair) is not built; the
+  macro stage stacks every table pair in the two columns.
 - The sign-off IR figure leaves out the pads' own current, and the power figures leave out
   glitch power (the activity comes from a simulation without cell delays).
