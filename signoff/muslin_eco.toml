@@ -1,0 +1,356 @@
+include = "signoff/muslin.limits.toml"
+design = "eco/design.json"
+
+# the patched RTL synthesized, and the ECO's filled layout
+[files]
+synth = "build/eco/synth/muslin_chip.v"
+def = "build/eco/final/muslin_chip_filled.def"
+gds = "build/eco/final/muslin_chip.gds"
+
+# the kit's corners, with the pads' views at the same core supply
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+# the kit's behavioural array, with the datasheet's rule on A_BIST_EN and stuck cells for the BIST run
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+model = ["build/eco/src/tb/sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["build/eco/src/tb/sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
+
+# the specification's port budgets beyond the locked limits
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = ["port_ready"]
+modes = ["func", "bist"]
+input_ns = [1.0, 7.5]
+
+[[timing.port]]
+name = ["spi_miso", "irq"]
+load_ff = 10000.0
+
+[[timing.port]]
+name = ["port_clk"]
+modes = ["shift"]
+load_ff = 10000.0
+
+[[timing.port]]
+name = ["adc_hi*", "adc_lo*", "spi_cs_n", "spi_mosi", "port_ready"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["port_data*", "port_valid", "spi_miso", "irq"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+load_ff = 10000.0
+
+# the board's 10 pF lies beyond the output pads' own capacitance limit but inside their delay tables
+[[timing.macro_pin]]
+name = ["u_pad_port_data_*/pad", "u_pad_port_valid/pad", "u_pad_port_clk/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
+reason = "the controller board loads every output with 10 pF, which the pads' delay tables cover"
+
+# scan flops and chains are inserted after the floorplan; scan enters and leaves on functional pins
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = []
+stage = "layout"
+reason = "scan chains are stitched after placement, in on adc_hi[7:0] and out on port_data[7:0] behind the test_mode mux"
+
+# sample FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_adc_capture.write_gray"]
+reason = "Gray-coded write pointer into clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_sample_fifo_read.read_gray"]
+reason = "Gray-coded read pointer into adc_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_adc_capture.store"]
+reason = "FIFO words are read only behind the synchronized write pointer, and held until the read pointer passes them"
+
+# line and reference inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["point_sync", "ref_flag"]
+reason = "asynchronous pins, synchronized in adc_clk so that they align with the samples"
+
+# spi handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_slave.request_toggle"]
+reason = "request toggle into clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.hold_command", "u_core.u_spi_slave.hold_data"]
+reason = "command and write data, held from the request toggle until the acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_core_side.ack_toggle"]
+reason = "acknowledge toggle into spi_sclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_core_side.read_data"]
+reason = "read data, held from the acknowledge until the next request and taken only once the acknowledge is seen"
+
+# spi_cs_n
+[[crossing]]
+scheme = "other"
+from = ["spi_cs_n"]
+to = ["u_core.u_spi_slave.*"]
+reason = "spi_cs_n resets the frame logic asynchronously and releases it at least 25 ns before the first spi_sclk rise"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n"]
+reason = "the core waits for spi_cs_n high after reset before it performs requests"
+
+# resets
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers are bypassed, so scan controls the reset from the pin"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi_slave.*"]
+reason = "spi_sclk runs only inside frames, so the SPI logic takes rst_n directly and leaves reset while spi_sclk is low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_core.u_clock_reset.dp_hold"]
+modes = ["func", "bist"]
+reason = "asynchronous assertion, release through the reset synchronizers of clk_core and adc_clk"
+
+# test controls
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "scan_en"]
+reason = "held by the tester, and at 0 in functional use"
+
+[power]
+mode = "func"
+
+# the layout is made on the flow platform's views, with the pads' and bond pads' LEFs,
+# so the checks read the same ones
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
+# a metal-only change: every cell, pin and port of release 1.0 in its place, and the supply grid,
+# its vias and the fill on TopMetal1 and TopMetal2 as they were; Metal1 to Metal5 and Via1 to Via4 may change
+[frozen]
+start = "build/flow/final/muslin_chip_filled.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.1 is made from the spare cells of release 1.0 in metal and vias up to Metal5"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# each own check, with release 1.1's expectations, is seen to fail on a damaged copy of the file that it reads
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/scan_chain_cut.py build/eco/final/muslin_chip.v build/flow/scan_chains.txt"
+command = "make eco-check-scan"
+says = "CHECK scan FAIL"
+needs = ["build/eco/final/muslin_chip.v", "build/flow/scan_chains.txt"]
+
+[[fault]]
+name = "port_valid_floating"
+build = "python3 tests/faults/port_valid_floating.py build/eco/final/muslin_chip.v"
+command = "make eco-check-xreset"
+says = "CHECK xreset FAIL"
+needs = ["build/eco/final/muslin_chip.v"]
+
+[[fault]]
+name = "bist_data_stuck"
+build = "python3 tests/faults/bist_data_stuck.py build/eco/final/muslin_chip.v"
+command = "make eco-check-bist_netlist"
+says = "CHECK bist_netlist FAIL"
+needs = ["build/eco/final/muslin_chip.v"]
+
+[[fault]]
+name = "clock_tree_delay_cells"
+build = "python3 tests/faults/clock_tree_delay_cells.py build/eco/final/muslin_chip.def"
+command = "make eco-check-insertion"
+says = "CHECK insertion FAIL"
+needs = ["build/eco/final/muslin_chip.def", "build/eco/flow/14_eco.spef"]
+
+[[fault]]
+name = "decap_as_fill"
+build = "python3 tests/faults/decap_as_fill.py build/eco/final/muslin_chip.def"
+command = "make eco-check-decap"
+says = "CHECK decap FAIL"
+needs = ["build/eco/final/muslin_chip.def"]
+
+[[fault]]
+name = "spare_group_moved"
+build = "python3 tests/faults/spare_group_moved.py build/eco/final/muslin_chip.def"
+command = "make eco-check-spares"
+says = "CHECK spares FAIL"
+needs = ["build/eco/final/muslin_chip.def"]
+
+[[fault]]
+name = "core_row_added"
+build = "python3 tests/faults/core_row_added.py build/eco/final/muslin_chip.def"
+command = "make eco-check-utilization"
+says = "CHECK utilization FAIL"
+needs = ["build/eco/final/muslin_chip.def"]
+
+[[fault]]
+name = "clock_gates_open"
+build = "python3 tests/faults/clock_gates_open.py build/eco/final/muslin_chip.v"
+command = "make eco-check-idle_power"
+says = "CHECK idle_power FAIL"
+needs = ["build/eco/final/muslin_chip.v", "build/eco/final/muslin_chip.def", "build/eco/flow/14_eco.spef"]
+
+[[fault]]
+name = "supply_stripes_thinned"
+build = "python3 tests/faults/supply_stripes_thinned.py build/eco/final/muslin_chip.def"
+command = "make eco-check-ir_125"
+says = "CHECK ir_125 FAIL"
+needs = ["build/eco/final/muslin_chip.v", "build/eco/final/muslin_chip.def", "build/eco/flow/14_eco.spef"]
+
+[[fault]]
+name = "handoff_view_early"
+build = "python3 tests/faults/handoff_view_early.py build/eco/handoff/muslin_chip_slow_1p08V_125C.lib"
+command = "make eco-handoff-compare-views"
+says = "handoff-compare slow_1p08V_125C: FAIL"
+needs = ["build/eco/handoff/muslin_chip_slow_1p08V_125C.lib", "build/eco/handoff/muslin_chip_typ_1p20V_25C.lib",
+  "build/eco/handoff/muslin_chip_fast_1p32V_m40C.lib", "build/eco/handoff/muslin_chip_slow_1p08V_125C.spef",
+  "build/eco/handoff/muslin_chip_typ_1p20V_25C.spef", "build/eco/handoff/muslin_chip_fast_1p32V_m40C.spef",
+  "build/eco/handoff/muslin_chip.lef", "build/eco/handoff/muslin_chip.v", "build/eco/handoff/muslin_chip_func.sdc"]
+
+[[fault]]
+name = "fill_beside_wires"
+build = "patch -p1 -d build/eco/src < tests/faults/fill_beside_wires.patch"
+command = "make eco-check-fill_coupling"
+says = "CHECK fill_coupling FAIL"
+needs = ["build/eco/final/muslin_chip_filled.def", "build/eco/gds/fill.log", "build/eco/gds/fill_metal.gds",
+  "build/eco/gds/fill_feol.gds"]
+
+[[fault]]
+name = "core_moved"
+build = "python3 tests/faults/core_moved.py build/eco/final/muslin_chip.def"
+command = "make check-floorplan FLOORPLAN_DEF=build/eco/final/muslin_chip.def"
+says = "FAIL  core box"
+needs = ["build/eco/final/muslin_chip.def"]
+
+[[fault]]
+name = "pads_swapped"
+build = "python3 tests/faults/pads_swapped.py build/eco/final/muslin_chip.def"
+command = "make check-floorplan FLOORPLAN_DEF=build/eco/final/muslin_chip.def"
+says = "FAIL  bonding table"
+needs = ["build/eco/final/muslin_chip.def"]
+
+[[fault]]
+name = "read_path_buffered"
+build = "python3 tests/faults/read_path_buffered.py build/eco/final/muslin_chip.def"
+command = "make check-floorplan FLOORPLAN_DEF=build/eco/final/muslin_chip.def"
+says = "FAIL  SRAM read paths"
+needs = ["build/eco/final/muslin_chip.def"]
+
+# the core bench's checks inside the core, on the patched RTL
+[[fault]]
+name = "buffer_gate_open"
+build = "patch -p1 -d build/eco/src < tests/faults/buffer_gate_open.patch"
+command = "make eco-tones"
+says = "BENCH FAIL a root clock gate passed edges while the chip was idle"
+
+[[fault]]
+name = "bank_pointer_unreset"
+build = "patch -p1 -d build/eco/src < tests/faults/bank_pointer_unreset.patch"
+command = "make eco-tones"
+says = "BENCH FAIL engine bank pointer"
+
+[[fault]]
+name = "unwrap_shift_load"
+build = "patch -p1 -d build/eco/src < tests/faults/unwrap_shift_load.patch"
+command = "make eco-tones"
+says = "BENCH FAIL unwrap shift register"
+
+# the SRAM model's rule on the BIST enable, and the stuck cells of the bist run
+[[fault]]
+name = "bist_enable_early"
+build = "patch -p1 -d build/eco/src < tests/faults/bist_enable_early.patch"
+fails = "bench:run/test=bist,seed=1"
+
+[[fault]]
+name = "bist_fail_bits_lost"
+build = "patch -p1 -d build/eco/src < tests/faults/bist_fail_bits_lost.patch"
+fails = "bench:run/test=bist,seed=1"
+
+# the testbench and the checks with release 1.0's expectations fail on release 1.1
+[[fault]]
+name = "bench_revision_1"
+build = "cp tb/muslin_tb.sv build/eco/src/tb/muslin_tb.sv"
+fails = "bench"
+
+[[fault]]
+name = "bist_netlist_revision_1"
+build = "cp tests/bist_netlist_tb.sv build/eco/src/tests/bist_netlist_tb.sv && cp scripts/check_bist_netlist.py build/eco/src/scripts/check_bist_netlist.py"
+command = "make eco-check-bist_netlist"
+says = "CHECK bist_netlist FAIL"
+needs = ["build/eco/final/muslin_chip.v"]
+
+[[fault]]
+name = "xreset_revision_1"
+build = "cp tests/reset_x_tb.sv build/eco/src/tests/reset_x_tb.sv && cp scripts/check_xreset.py build/eco/src/scripts/check_xreset.py"
+command = "make eco-check-xreset"
+says = "CHECK xreset FAIL"
+needs = ["build/eco/final/muslin_chip.v"]
+
+[[fault]]
+name = "spares_revision_1"
+build = "cp scripts/check_spares.tcl build/eco/src/scripts/check_spares.tcl"
+command = "make eco-check-spares"
+says = "CHECK spares FAIL"
+needs = ["build/eco/final/muslin_chip.def"]
