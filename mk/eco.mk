@@ -14,7 +14,7 @@ ECO_SIGNOFF_CONFIG := signoff/muslin_eco.toml
 ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 .PHONY: eco-src eco-synth eco-plan eco-route eco-gds eco-handoff eco-own-checks eco-handoff-compare \
-  eco-handoff-compare-views eco-tones eco-xor release-hashes signoff-eco signoff-eco-record ci-eco
+  eco-handoff-compare-views eco-tones eco-equiv eco-xor release-hashes signoff-eco signoff-eco-record ci-eco
 
 # the project as committed, with the patches applied
 ECO_COPIED := Makefile design.json $(wildcard mk/*.mk tools/* flow/* scripts/* constraints/* signoff/* \
@@ -72,6 +72,10 @@ $(ECO_FINAL)/muslin_chip.odb $(ECO_FINAL)/muslin_chip.def $(ECO_FINAL)/muslin_ch
 
 eco-route: $(ECO_FINAL)/muslin_chip.def
 
+# the ECO netlist against the patched RTL, as the continuous integration proves the placed one
+eco-equiv: $(ECO_FINAL)/muslin_chip.v
+	$(PYTHON) tools/equiv.py --netlist $(ECO_FINAL)/muslin_chip.v --out $(ECO_DIR)/equiv $(ECO_RTL)
+
 # Release 1.0's fill, seal ring, GDS and hand-off steps, pointed at the ECO's folders. Make is
 # told not to remake release 1.0's last stage, whose files the ECO's final views stand in for.
 ECO_VIEWS = $(MAKE) --no-print-directory -o $(FLOW_DIR)/12_eco.odb FINAL_DIR=$(ECO_FINAL) GDS_DIR=$(ECO_DIR)/gds \
@@ -112,24 +116,24 @@ eco-tones:
 	$(ECO_CHECKS) ci-tones
 
 # layers of the two releases' GDS that differ, which only metal and vias up to Metal5 may do
-eco-xor: $(ECO_FINAL)/muslin_chip.gds $(FINAL_GDS)
-	$(GDS_PYTHON) flow/gds_xor.py --before $(FINAL_GDS) --after $(ECO_FINAL)/muslin_chip.gds \
+eco-xor: eco-gds
+	$(GDS_PYTHON) flow/gds_xor.py --before $(FINAL_DIR)/muslin_chip.gds --after $(ECO_FINAL)/muslin_chip.gds \
 	  --map $(PLATFORM_DIR)/sg13g2.map --threads $(GDS_THREADS) --out $(ECO_DIR)/gds_xor.csv \
 	  > $(ECO_DIR)/gds_xor.log 2>&1; status=$$?; cat $(ECO_DIR)/gds_xor.log; exit $$status
 
-$(ECO_FINAL)/muslin_chip.gds: eco-gds
-
-# release 1.0's final, filled and GDS files, hashed before and after release 1.1 is built
-RELEASE_FILES := $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_ODB) $(FILLED_DEF) $(FILLED_ODB) $(FINAL_GDS)
+# release 1.0's final, filled and GDS files, its fill and its stamps, hashed before and after
+# release 1.1 is built
+RELEASE_FILES = $(addprefix $(FLOW_DIR)/final/muslin_chip,.def .v .odb _filled.def _filled.odb .gds) \
+  $(addprefix $(BUILD)/gds/,design.gds seal.gds fill_metal.gds fill_feol.gds fill_metal.tcl) $(sort $(wildcard $(BUILD)/stamps/*.sum))
 release-hashes:
 	@sha256sum $(RELEASE_FILES)
 
 # release 1.1 from the committed files: release 1.0's layout and GDS, the ECO, its fill, GDS and
 # hand-off views, the sign-off run with the release bars, the own checks and the hand-off
 # comparison, and the layer comparison of the two GDS
-ECO_SIGNOFF_BUILD = gds && sha256sum $(RELEASE_FILES) > $(ECO_DIR)/release_before.sha256 \
+ECO_SIGNOFF_BUILD = gds && $(MAKE) --no-print-directory release-hashes > $(ECO_DIR)/release_before.sha256 \
   && $(MAKE) --no-print-directory eco-synth eco-handoff \
-  && sha256sum $(RELEASE_FILES) > $(ECO_DIR)/release_after.sha256 \
+  && $(MAKE) --no-print-directory release-hashes > $(ECO_DIR)/release_after.sha256 \
   && diff $(ECO_DIR)/release_before.sha256 $(ECO_DIR)/release_after.sha256 \
   && echo "release 1.0's final, filled and GDS files are unchanged by the 1.1 build"
 
@@ -139,6 +143,7 @@ signoff-eco:
 	signoff run $(ECO_SIGNOFF_CONFIG) --release
 	$(MAKE) --no-print-directory eco-own-checks
 	$(MAKE) --no-print-directory eco-handoff-compare
+	$(MAKE) --no-print-directory eco-equiv
 	$(MAKE) --no-print-directory eco-xor
 
 # a run that renews release 1.1's rows of runs/signoff.csv
