@@ -290,6 +290,30 @@ Registers
 Registers are 32 bits wide. Unused bits read 0, and other addresses read 0 and
 ignore writes.
 
+The register bank exists in two revisions, which differ only in the
+interrupt at the end of a BIST run. Revision 0x02 adds ``STATUS[4]``
+(``BIST_DONE``) and its enable ``IRQ_ENABLE[4]``. In revision 0x01 both bits
+are unused, so they read 0 and ignore writes. Everything else at the pins and
+registers is the same in both. Software that must run on both reads the
+revision field of ``ID`` first.
+
+.. list-table:: Revisions
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Release
+     - Revision
+     - ``ID``
+     - Interrupt sources
+   * - 1.0
+     - 0x01
+     - 0x4D500103
+     - ``STATUS[3:0]``
+   * - 1.1
+     - 0x02
+     - 0x4D500203
+     - ``STATUS[4:0]``
+
 .. list-table::
    :header-rows: 1
    :widths: 8 16 9 17 50
@@ -302,8 +326,8 @@ ignore writes.
    * - 0x00
      - ``ID``
      - RO
-     - 0x4D500103
-     - [31:16] 0x4D50, [15:8] revision 0x01, [7:0] ``NUM_TONES`` (3)
+     - 0x4D500103 (revision 0x01), 0x4D500203 (revision 0x02)
+     - [31:16] 0x4D50, [15:8] revision, [7:0] ``NUM_TONES`` (3)
    * - 0x01
      - ``CONTROL``
      - RW
@@ -346,13 +370,15 @@ ignore writes.
      - W1C, RO
      - 0x200
      - sticky, write 1 to clear: [0] ``FIFO_OVERRUN``, [1]
-       ``BUFFER_OVERFLOW``, [2] ``SYNC_IGNORED``, [3] ``LINE_DONE``.
-       Read-only: [8] ``LINE_ACTIVE``, [9] ``IDLE``
+       ``BUFFER_OVERFLOW``, [2] ``SYNC_IGNORED``, [3] ``LINE_DONE``, and in
+       revision 0x02 [4] ``BIST_DONE``. Read-only: [8] ``LINE_ACTIVE``, [9]
+       ``IDLE``
    * - 0x11
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - [3:0] enables for ``STATUS[3:0]``
+     - [3:0] enables for ``STATUS[3:0]``, and in revision 0x02 [4] enable
+       for ``STATUS[4]``
    * - 0x12
      - ``BUFFER_LEVEL``
      - RO
@@ -389,8 +415,9 @@ ignore writes.
      - 0
      - [31:0] no function
 
-``irq`` is registered from the OR of the four bits of ``STATUS[3:0]``, each
-masked by its bit of ``IRQ_ENABLE[3:0]``, and follows them one cycle later.
+``irq`` is registered from the OR of the sticky bits of ``STATUS``
+(``STATUS[3:0]`` in revision 0x01, ``STATUS[4:0]`` in revision 0x02), each
+masked by its bit of ``IRQ_ENABLE``, and follows them one cycle later.
 ``LINE_DONE`` is set when the engine delivers the last record of a line to
 the buffer, whether the buffer stores or drops it. ``IDLE`` is 1
 when no line is active, no dump waits or is in the engine, the buffer is empty
@@ -403,6 +430,17 @@ complete run takes about 5,134 cycles (43 us). A start clears ``DONE``,
 ``PASS`` and every ``FAIL`` bit and sets ``BUSY``. At the end ``BUSY`` falls,
 ``DONE`` rises and ``PASS`` is 1 if no ``FAIL`` bit is set. A start while
 ``BUSY`` is 1 is ignored.
+
+In revision 0x02 every rise of ``BIST.DONE`` sets ``STATUS.BIST_DONE``, so the
+bit is set at the end of every run, passed or failed. The bit is set at the
+``clk_core`` edge that ends the cycle in which ``DONE`` rises, and with
+``IRQ_ENABLE[4]`` at 1, ``irq`` rises one cycle after it. The bit stays set
+until a ``STATUS`` write with bit 4 at 1 or the chip reset clears it. The
+data-path reset (``CONTROL.DP_RESET``, or the one that BIST holds while it
+runs) and a BIST start leave it unchanged, and so does a write with bit 4 at
+0. The reset value of ``STATUS`` is 0x200 in both revisions. A read after a
+run and before the clear returns 0x210 when the chip is idle and no other
+sticky bit is set.
 
 A table read is started by a write to ``TABLE_ADDR``, which clears
 ``TABLE_DATA`` and ``RDATA_VALID``. When the entry has been read, its value appears in
@@ -483,7 +521,12 @@ Collisions
        ``point_index`` still advances, so the gap shows in the stream. The
        engine never stalls.
    * - ``STATUS`` write 1 to clear against a hardware set of the same bit
+       (``STATUS[4]`` against the rise of ``BIST.DONE`` in revision 0x02)
      - The set wins and the bit stays 1.
+   * - BIST start while ``STATUS.BIST_DONE`` is set (revision 0x02)
+     - The bit stays set through the run, and the end of the run sets it
+       again. To tell the end of the new run from an earlier one, software
+       clears the bit before the start.
    * - Register read against a hardware update
      - The read returns the value before or after the update. The order is
        free, because the SPI request is asynchronous to the core.
