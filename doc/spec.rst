@@ -22,6 +22,10 @@ are taken from the Muslin-PRP hand-off sheet. Pins, registers, the record
 format and every collision between requests are specified in the Muslin-PRP
 interface specification, which is part of this specification.
 
+Release 1.0 carries revision 0x01 of the register bank. Release 1.1 is a
+metal-only ECO of the same layout and carries revision 0x02, which adds an
+interrupt at the end of a BIST run. Both are described here.
+
 Names
 =====
 
@@ -625,8 +629,9 @@ would give the raw reset a path into every gate.
    * - ungated
      - ``port_clk`` toggle flop and launch phase, reset synchronizers, gate
        enables and busy flags, sample strobes, slot flags and dump pulses,
-       SPI request synchronizers and handshake, table request, and the
-       register-level gates listed below
+       SPI request synchronizers and handshake, table request, the
+       register-level gates listed below, and in revision 0x02 the three
+       registers of the BIST-end interrupt
      - always
    * - ``clk_corr``
      - tone output registers, sample registers at the mixers, mixers,
@@ -678,7 +683,7 @@ root gates.
      - a new request is seen
    * - SPI read data, core side
      - a read is performed
-   * - ``STATUS`` bits and ``irq``
+   * - ``STATUS[3:0]`` and ``irq``
      - a bit is set or cleared, or ``irq`` changes
    * - ``TABLE_DATA`` read value
      - ``TABLE_ADDR`` is written or a table read completes
@@ -686,6 +691,20 @@ root gates.
      - an overrun pulse or a reference cycle
    * - each FIFO word (``adc_clk``)
      - that word is written
+
+Revision 0x02 adds three registers to the register bank: a copy of
+``BIST.DONE`` one cycle late, ``STATUS[4]`` and ``IRQ_ENABLE[4]``. They are
+spare flops reconnected by the ECO of release 1.1. Spare flops are clocked from
+leaves of the ungated branch, so the three hold their value through their D
+inputs and never stand behind the ``STATUS`` or register gates. ``STATUS[4]``
+is set where ``BIST.DONE`` is 1 and its late copy is 0, and otherwise keeps its
+value unless a ``STATUS`` write has bit 4 at 1, so a set wins over a clear.
+``IRQ_ENABLE[4]`` takes bit 4 of the write data through a multiplexer on its
+write strobe. The core domain's reset clears all three. Bit 4 of the read data
+takes ``STATUS[4]`` behind the read decode of 0x10 and ``IRQ_ENABLE[4]``
+behind that of 0x11. The two new bits enter the next value of ``irq``, and the
+``STATUS`` gate opens whenever that value differs from ``irq``, so a change of
+the new bits alone still reaches ``irq`` one cycle later.
 
 The chip is idle when no line is active, no dump waits or is in the engine, the
 buffer is empty and the serializer has sent its last byte. The correlator,
@@ -993,7 +1012,8 @@ Interrupt
 ``irq`` is a registered level with no clock relation to the controller. It is
 timed with a bound of two ``clk_core`` periods (16.7 ns) from its register to
 the pin at 10 pF, which covers the ``IOPadOut4mA`` pad (8.6 ns at the slow
-corner).
+corner). Revision 0x02 changes the register's next value, not its path to the
+pin.
 
 Floorplan
 =========
@@ -1240,6 +1260,16 @@ antennas once more with the check that sign-off runs, which counts the gates
 of the SRAMs' input pins on every layer, and gives each net that still breaks
 a rule a diode beside the halo.
 
+Release 1.1 builds revision 0x02 from spares on the routed database of release
+1.0, with every base layer kept. Its three registers are spare flops, whose D
+and reset are reconnected while scan input and scan enable stay tied low. The
+gate budget of the change holds two MUX2 and three AOI21 among other cells,
+and every group holds one of each, so the change takes cells from three groups
+at least. The spare-cell check of release 1.1 counts the spares left by kind.
+For each kind it measures the distance from every logic instance, used spares
+included, to the nearest group that still holds one, and holds it to the
+150 um limit.
+
 Test
 ====
 
@@ -1273,7 +1303,10 @@ chain ends on the first stage of a synchronizer. Flops are swapped for scan
 flops after the floorplan and stitched by location after global placement.
 The chain lengths follow from the flop count of synthesis and are reported by
 the stitch step, 655 flops in each chain (5,240 in all) for the first
-synthesis at three tones.
+synthesis at three tones. In release 1.1 the three registers of the BIST-end
+interrupt are spare flops and stay outside the chains. They take functional
+data during shift and are undefined after test mode until the chip reset
+(test notes, Release 1.1).
 
 Shift runs at 20 MHz. The tester changes inputs 0 to 20 ns after a falling
 edge of ``scan_clk`` and strobes outputs 10 ns before the next rising edge.
@@ -1293,7 +1326,9 @@ is held in reset while BIST runs, and the contents of every table and of the
 buffer are lost. The ``bist`` run checks it on RTL, and the BIST simulation is
 repeated on the final netlist. Both hold one cell stuck in range-walk table 4
 and one in buffer bank 1 for a second run, which must end with exactly those
-two ``FAIL`` bits set and ``PASS`` clear, and then expect a clean run.
+two ``FAIL`` bits set and ``PASS`` clear, and then expect a clean run. In
+revision 0x02 the rise of ``BIST.DONE`` at the end of every run also sets
+``STATUS[4]``, which raises ``irq`` where ``IRQ_ENABLE[4]`` is 1.
 
 The SRAMs are simulated with the kit's behavioural array inside a model of the
 project (``tb/sram_models.sv``), which places the stuck cells and fails the
