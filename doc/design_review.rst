@@ -327,3 +327,91 @@ reach 100% line and branch coverage of the RTL, with no exclusion.
      - one line of a reference point and three measurement points at
        ``NUM_TONES`` 4 and 5, records against the model and no two records
        more than 100 cycles apart.
+
+Release 1.1
+===========
+
+Release 1.1 adds revision 0x02 of the register bank as a metal-only ECO on
+the routed database of L17, which gives layout L18. Its plan was reviewed in
+the same way, by working cases through the register bank, the BIST
+controller, the spare-cell map, the own checks and the build steps, and
+findings E1 to E5 came from that review. Each fix is part of the ECO.
+Severity follows the rule above, and a finding that would leave release 1.1
+without sign-off or break the build of release 1.0 also counts as serious.
+The runs named are L18, the whole sign-off run S6 of L18 with the sign-off
+configuration of release 1.1, and the release run R2, which builds release
+1.1 from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The netlist benches and own checks hold the values of release 1.0.
+       The BIST netlist bench and the four-state reset bench stop on an
+       ``ID`` of 0x4D500203, and the BIST check expects ``STATUS`` 0x200
+       where revision 0x02 reads 0x210 after a run. The spare-cell check
+       fails on every reconnected spare input. With the used groups dropped
+       whole, its reach would rise from 134.1 um (own checks on L17) to
+       about the grid pitch of 190.9 um.
+     - serious
+     - Fixed. The expectations of release 1.1 stand in patches in ``eco/``
+       that make applies to a copy: revision 0x02, ``STATUS`` 0x210 after a
+       run and 0x200 after the clear, and a spare-cell check that counts the
+       spares left by kind and measures the reach of each kind to the groups
+       that still hold it.
+     - own checks of release 1.1 on L18 in S6 and R2, each seen to fail
+       once on the expectation of release 1.0
+   * - E2
+     - After ``IRQ_ENABLE`` = 0x10 and a BIST run, ``irq`` rises but
+       ``STATUS`` reads 0x200 and ``IRQ_ENABLE`` reads 0. Nothing drives bit
+       4 of the read data, and the write strobes cannot decode a read
+       because they carry the write command. Equivalence with the patched
+       RTL fails on the read data.
+     - serious
+     - Fixed. Bit 4 of the read data takes ``STATUS[4]`` behind the read
+       decode of 0x10 and ``IRQ_ENABLE[4]`` behind that of 0x11. With these
+       gates counted, the change takes cells from three spare groups at
+       least.
+     - ``bist`` run of the testbench of release 1.1 (both bits read back
+       after a run), on the patched RTL and on the netlist of L18, and the
+       equivalence of that netlist with the patched RTL in S6
+   * - E3
+     - The frozen check started from the unfilled database of release 1.0,
+       while the layout that sign-off reads carries database fill on
+       TopMetal1 and TopMetal2. The check therefore fails on layers outside
+       the allowed list although nothing on them moved.
+     - serious
+     - Fixed. The start is the filled DEF of release 1.0, and its TopMetal1
+       and TopMetal2 fill must come back unchanged.
+     - frozen check of S6 and R2
+   * - E4
+     - The fill, seal-ring and GDS steps write fixed folders under
+       ``build/`` that do not follow the final folder. A build of the ECO
+       overwrites the fill and stamps of release 1.0, and the next build of
+       release 1.0 fills around the ECO's wires and can short its own
+       routes.
+     - serious
+     - Fixed. Every step of the ECO builds in folders of its own, so a
+       build of release 1.1 leaves that of release 1.0 as it was.
+     - hashes of the final DEF, filled DEF, netlist and GDS of release 1.0
+       before and after a build of release 1.1, and ``make signoff`` of
+       release 1.0 after that build
+   * - E5
+     - No delay cell can be added, and the spare flops sit on long clock
+       leaves that serve spares alone. A new short path, such as write data
+       into a spare flop, can miss hold at the fast corner with nothing but
+       spares or detours to mend it. The three new flops stand outside the
+       chains and take functional data during shift, so ``STATUS[4]`` can
+       read 1 after test mode until a chip reset.
+     - moderate
+     - Fixed. Hold is checked at the ECO's placement, before detailed
+       routing, and the test notes of release 1.1 give the state of the
+       flops after test mode.
+     - timing of the ECO at the fast corner on the placement estimate and
+       on L18 in S6, and the test notes (Release 1.1)
