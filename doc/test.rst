@@ -5,8 +5,9 @@ Test notes
 Muslin-PRP is tested through eight scan chains, which the tester shifts on
 the chip's functional pins, and through a memory BIST that runs March C- on
 all eight SRAMs and is started and read over SPI. These notes give the tester
-what it needs for both, on the final layout L17. Pin names, registers and SPI
-frames are those of the interface specification.
+what it needs for both, on the final layout L17 of release 1.0. Release 1.1
+changes only what its own section gives. Pin names, registers and SPI frames
+are those of the interface specification.
 
 Reset
 =====
@@ -190,7 +191,8 @@ at a ``spi_sclk`` of 20 MHz at most.
 
 1. Apply the chip reset with ``test_mode`` and ``scan_en`` at 0 and
    ``clk_core`` at 120 MHz.
-2. Read ``ID`` (0x00). It reads 0x4D500103.
+2. Read ``ID`` (0x00). It reads 0x4D500103 on release 1.0 and 0x4D500203 on
+   release 1.1.
 3. Read ``BIST``. It reads 0x00000000.
 4. Write 0x00000001 to ``BIST`` to start.
 5. Read ``BIST`` until bit 0 (``BUSY``) is 0. It reads 0x00000001 while the
@@ -225,3 +227,27 @@ the ``FAIL`` bits of memories 4 and 7), and a clean run after it read
 0x00000006 again. ``STATUS`` read 0x200 and ``irq`` stayed low in all three
 runs. A failing SRAM cannot be made from the pins of a good chip, so on the
 tester the ``FAIL`` bits are expected clear.
+
+Release 1.1
+===========
+
+Release 1.1 is layout L18, a metal-only ECO on L17 that adds revision 0x02 of
+the register bank, with an interrupt at the end of a BIST run (interface
+specification, Registers). The ECO adds no cell, so the scan chains and
+their lengths are those of L17 given above, and the shift check is unchanged.
+
+The three registers of the new interrupt are the copy of ``BIST.DONE`` that
+marks its rise, ``STATUS[4]`` and ``IRQ_ENABLE[4]``. They are spare flops and
+stand outside the scan chains. Their scan enable and scan input stay tied low,
+so during shift they go on taking functional data at every ``clk_core`` edge.
+Their values after test mode are therefore undefined. ``STATUS[4]`` and
+``IRQ_ENABLE[4]`` can read 1, and ``irq`` can rise where both do. The chip
+reset clears all three, and leaving test mode already ends with the chip
+reset (Modes, step 5), so the procedure stays as it is.
+
+The BIST procedure is unchanged apart from the values read. ``ID`` reads
+0x4D500203. After the run, passed or failed, ``STATUS`` reads 0x210
+(``BIST_DONE`` and ``IDLE``) until 0x10 is written to ``STATUS``, after which
+it reads 0x200. With 0x10 written to ``IRQ_ENABLE`` before the start, ``irq``
+rises at the end of the run, and the tester can wait for it instead of
+reading ``BIST`` until ``BUSY`` falls.
