@@ -76,10 +76,14 @@ defined content after power-up and must be loaded before the first line.
 Programming sequence
 ====================
 
-1. Read ``ID`` (0x4D500103) and check ``NUM_TONES`` in bits 7:0.
+1. Read ``ID`` and check the revision in bits 15:8 (0x4D500103 on release
+   1.0, 0x4D500203 on release 1.1) and ``NUM_TONES`` in bits 7:0.
 2. Run the memory BIST if wanted. Write 1 to ``BIST``, read ``BIST`` until
    ``DONE`` is set (about 43 us), and check ``PASS`` and the ``FAIL`` bits. BIST overwrites
-   every table and the buffer, so it comes before the tables are loaded.
+   every table and the buffer, so it comes before the tables are loaded. On
+   release 1.1 the controller can write 0x10 to ``IRQ_ENABLE`` before the
+   start and wait for ``irq`` instead of reading ``BIST``, then write 0x10 to
+   ``STATUS`` to clear ``BIST_DONE``.
 3. Load each range-walk table t = 3 g + k (g = 0 for high gain, t = 0 to 5).
    Write t x 512 to ``TABLE_ADDR`` and then 512 values to ``TABLE_DATA``,
    entry t_point x 32 + a_point in order, since the entry increments after
@@ -98,7 +102,7 @@ Programming sequence
 6. Set ``TEMPERATURE`` from the scanner's sensor (one range-walk grid point
    every 256 codes) and keep it current during operation.
 7. Write 1 and then 0 to ``CONTROL``, then write 0xF to ``STATUS`` to clear
-   it and set ``IRQ_ENABLE``.
+   it (0x1F on release 1.1) and set ``IRQ_ENABLE``.
 
 The first point with ``ref_flag`` high throughout gives the references, and
 ``ref_ok`` in the records shows when every tone has one. Stored references
