@@ -132,6 +132,68 @@ foreach {function kind pins} $functions {
     $function $kind [$best getName] [expr {$best_distance / $dbu}] [expr {$x / $dbu}] [expr {$y / $dbu}]]
 }
 
+# Each new flop takes the chip reset from the nearest net of the core reset's buffer tree that
+# has room for one more load under sign-off's fanout limit.
+set max_fanout 8
+proc buffer_input {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      return [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  return NULL
+}
+set reset_root [eco_find_net [dict get $eco_nets reset_n]]
+while {[buffer_input $reset_root] ne "NULL"} {
+  set reset_root [buffer_input $reset_root]
+}
+set reset_nets {}
+set todo [list $reset_root]
+while {[llength $todo]} {
+  set todo [lassign $todo net]
+  lappend reset_nets $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend todo [[[$iterm getInst] findITerm X] getNet]
+    }
+  }
+}
+puts "eco: the core reset [$reset_root getName] reaches [llength $reset_nets] nets through buffers"
+set reset_loads [dict create]
+foreach net $reset_nets {
+  dict set reset_loads [$net getName] [expr {[llength [$net getITerms]] - 1}]
+}
+set reset_choice [dict create]
+foreach {function inst pins} $chosen {
+  if {"reset_n" ni $pins} {
+    continue
+  }
+  lassign [centre $inst] x y
+  set best ""
+  foreach net $reset_nets {
+    if {[dict get $reset_loads [$net getName]] >= $max_fanout} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [centre [$iterm getInst]] driver_x driver_y
+        set distance [expr {hypot($driver_x - $x, $driver_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best [$net getName]
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no net of the core reset has room for [$inst getName]"
+  }
+  dict incr reset_loads $best
+  dict set reset_choice [$inst getName] $best
+  puts [format "eco: %-22s reset from %s, driver %.1f um away, %d loads" [$inst getName] $best \
+    [expr {$best_distance / $dbu}] [dict get $reset_loads $best]]
+}
+
 # the plan as plain commands, which the routing stage applies again
 set plan_file $eco_dir/eco_plan.tcl
 set plan [open $plan_file w]
@@ -151,7 +213,13 @@ dict for {from to} $moved_loads {
 foreach {function inst pins} $chosen {
   regexp {^spare_(\d+_\d+)_} [$inst getName] -> group
   foreach {pin role} $pins {
-    set net [expr {$role eq "tie_high" ? "spare_${group}_high" : [net_of_role $role]}]
+    if {$role eq "tie_high"} {
+      set net spare_${group}_high
+    } elseif {$role eq "reset_n"} {
+      set net [dict get $reset_choice [$inst getName]]
+    } else {
+      set net [net_of_role $role]
+    }
     puts $plan [list eco_connect [$inst getName] $pin $net]
   }
 }
