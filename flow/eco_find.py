@@ -169,6 +169,7 @@ def main():
     nets = {
         "bist_done": netlist.register_pin("u_core.u_mem_bist.done", "Q"),
         "reset_n": netlist.register_pin("u_core.u_reg_bank.irq", "RESET_B"),
+        "clock_free": netlist.register_pin("u_core.u_reg_bank.bist_start", "CLK"),
         "irq_next": netlist.register_pin("u_core.u_reg_bank.irq", "D"),
         "wdata_4": netlist.register_pin("u_core.u_spi_core_side.reg_wdata[4]", "Q"),
         "rdata_4": netlist.register_pin("u_core.u_spi_core_side.read_data[4]", "D"),

@@ -14,7 +14,7 @@ ECO_SIGNOFF_CONFIG := signoff/muslin_eco.toml
 ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 .PHONY: eco-src eco-synth eco-plan eco-route eco-gds eco-handoff eco-own-checks eco-handoff-compare \
-  eco-handoff-compare-views eco-tones eco-equiv eco-xor release-hashes signoff-eco signoff-eco-record ci-eco
+  eco-handoff-compare-views eco-tones eco-equiv eco-resynth eco-xor release-hashes signoff-eco signoff-eco-record ci-eco
 
 # the project as committed, with the patches applied
 ECO_COPIED := Makefile design.json $(wildcard mk/*.mk tools/* flow/* scripts/* constraints/* signoff/* \
@@ -38,13 +38,28 @@ eco-src: $(ECO_SRC)/applied
 
 ECO_RTL = $(patsubst %,$(ECO_SRC)/%,$(RTL))
 
-# the patched RTL synthesized, as the reference of the equivalence checks
-$(ECO_DIR)/synth/muslin_chip.v: $(ECO_SRC)/applied
+# Release 1.0's synthesized netlist with the ECO's functions as new cells, on nets found by function
+# as in the final netlist. Sign-off proves the layout against it, and the equivalence checker
+# proves it against the patched RTL. A new synthesis of the patched RTL differs from release 1.0's
+# across the whole chip, so that sign-off's netlist proof left mixer registers undecided.
+$(ECO_DIR)/synth/eco_nets.tcl: flow/eco_find.py $(SYNTH_NETLIST)
+	@mkdir -p $(@D)
+	python3 flow/eco_find.py --netlist $(SYNTH_NETLIST) --liberty $(ECO_LIBERTY) --out $@ \
+	  > $(@D)/find.log 2>&1 || { cat $(@D)/find.log; exit 1; }
+
+$(ECO_DIR)/synth/muslin_chip.v: flow/eco_netlist.py flow/eco_functions.tcl $(ECO_DIR)/synth/eco_nets.tcl $(SYNTH_NETLIST)
+	python3 flow/eco_netlist.py --netlist $(SYNTH_NETLIST) --functions flow/eco_functions.tcl \
+	  --nets $(ECO_DIR)/synth/eco_nets.tcl --out $@ > $(@D)/patch.log 2>&1 || { cat $(@D)/patch.log; exit 1; }
+
+eco-synth: $(ECO_DIR)/synth/muslin_chip.v
+
+# a new synthesis of the patched RTL, kept for comparison
+$(ECO_DIR)/resynth/muslin_chip.v: $(ECO_SRC)/applied
 	@mkdir -p $(@D)
 	$(SYNTH) $(@D) $(ECO_SRC)/$(SDC) $(ECO_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -E "^(cells|registers|area|worst slack)" $(@D)/synth.log
 
-eco-synth: $(ECO_DIR)/synth/muslin_chip.v
+eco-resynth: $(ECO_DIR)/resynth/muslin_chip.v
 
 # the ECO stages: the nets to join, found by function in release 1.0's final netlist; the spares
 # chosen by distance and timed at placement; the plan applied and routed
@@ -55,7 +70,7 @@ $(ECO_FLOW)/eco_nets.tcl: flow/eco_find.py $(ECO_BASE)/muslin_chip.v
 	python3 flow/eco_find.py --netlist $(ECO_BASE)/muslin_chip.v --liberty $(ECO_LIBERTY) --out $@ \
 	  > $(ECO_FLOW)/find.log 2>&1 || { cat $(ECO_FLOW)/find.log; exit 1; }
 
-$(ECO_FLOW)/eco_plan.tcl $(ECO_FLOW)/13_eco_plan.odb &: flow/eco_plan.tcl flow/eco_apply.tcl flow/settings.tcl \
+$(ECO_FLOW)/eco_plan.tcl $(ECO_FLOW)/13_eco_plan.odb &: flow/eco_plan.tcl flow/eco_apply.tcl flow/eco_functions.tcl flow/settings.tcl \
     $(ECO_FLOW)/eco_nets.tcl $(ECO_BASE)/muslin_chip.odb $(MODE_SDCS)
 	$(ECO_ENV) $(PNR) flow/eco_plan.tcl > $(ECO_FLOW)/plan.log 2>&1 && ! grep -q "^Error: " $(ECO_FLOW)/plan.log \
 	  || { tail -20 $(ECO_FLOW)/plan.log; rm -f $(ECO_FLOW)/13_eco_plan.odb; exit 1; }
@@ -72,9 +87,12 @@ $(ECO_FINAL)/muslin_chip.odb $(ECO_FINAL)/muslin_chip.def $(ECO_FINAL)/muslin_ch
 
 eco-route: $(ECO_FINAL)/muslin_chip.def
 
-# the ECO netlist against the patched RTL, as the continuous integration proves the placed one
-eco-equiv: $(ECO_FINAL)/muslin_chip.v
-	$(PYTHON) tools/equiv.py --netlist $(ECO_FINAL)/muslin_chip.v --out $(ECO_DIR)/equiv $(ECO_RTL)
+# the patched synthesized netlist and the ECO netlist against the patched RTL, as the continuous
+# integration proves the placed netlist of release 1.0
+eco-equiv: $(ECO_DIR)/synth/muslin_chip.v $(ECO_FINAL)/muslin_chip.v
+	@$(ECO_SRC_READY)
+	$(PYTHON) tools/equiv.py --netlist $(ECO_DIR)/synth/muslin_chip.v --out $(ECO_DIR)/equiv_synth $(ECO_RTL)
+	$(PYTHON) tools/equiv.py --netlist $(ECO_FINAL)/muslin_chip.v --out $(ECO_DIR)/equiv_final $(ECO_RTL)
 
 # Release 1.0's fill, seal ring, GDS and hand-off steps, pointed at the ECO's folders. Make is
 # told not to remake release 1.0's last stage, whose files the ECO's final views stand in for.
@@ -132,7 +150,7 @@ release-hashes:
 # hand-off views, the sign-off run with the release bars, the own checks and the hand-off
 # comparison, and the layer comparison of the two GDS
 ECO_SIGNOFF_BUILD = gds && $(MAKE) --no-print-directory release-hashes > $(ECO_DIR)/release_before.sha256 \
-  && $(MAKE) --no-print-directory eco-synth eco-handoff \
+  && $(MAKE) --no-print-directory eco-src eco-synth eco-handoff \
   && $(MAKE) --no-print-directory release-hashes > $(ECO_DIR)/release_after.sha256 \
   && diff $(ECO_DIR)/release_before.sha256 $(ECO_DIR)/release_after.sha256 \
   && echo "release 1.0's final, filled and GDS files are unchanged by the 1.1 build"
