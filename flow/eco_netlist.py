@@ -112,7 +112,7 @@ def main():
             name = escaped(next(role for pin, role in zip(pins[::2], pins[1::2]) if pin == "Q") + "$_DFF_PN0_")
             connections.append(f".CLK({escaped(nets['clock_free'])})")
         else:
-            name = escaped(f"eco_{function}")
+            name = escaped(f"u_eco_{function}")
         lines.append(f"  {CELLS[kind]} {name} ({', '.join(connections)});")
         print(f"eco_netlist: {CELLS[kind]} {name}")
 
