@@ -52,7 +52,121 @@ dict for {from to} $moved_loads {
   }
 }
 
+# The spares left must still reach every cell within 150 um for each kind, as the spare-cell check
+# of release 1.1 measures it: from each cell's centre, or an SRAM's outline, to the centre of the
+# nearest group that still holds a cell of that kind. Each cell keeps its nearest group and that
+# distance for each kind, so that taking a group's last cell of a kind only looks again at the
+# cells that it served.
+set spare_reach 150.0
+set group_boxes [dict create]
+foreach kind [dict keys $free] {
+  foreach inst [dict get $free $kind] {
+    regexp {^spare_(\d+_\d+)_} [$inst getName] -> group
+    dict lappend group_boxes $group [$inst getBBox]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(\d+_\d+)_(tielo|tiehi)$} [$inst getName] -> group]} {
+    dict lappend group_boxes $group [$inst getBBox]
+  }
+}
+set groups [lsort [dict keys $group_boxes]]
+set group_x {}
+set group_y {}
+foreach group $groups {
+  set boxes [dict get $group_boxes $group]
+  set x1 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set x2 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set y1 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set y2 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  lappend group_x [expr {($x1 + $x2) / 2.0 / $dbu}]
+  lappend group_y [expr {($y1 + $y2) / 2.0 / $dbu}]
+}
+
+set cell_boxes {}
+foreach inst [$block getInsts] {
+  set type [[$inst getMaster] getType]
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set xl [expr {[$box xMin] / double($dbu)}]
+  set yl [expr {[$box yMin] / double($dbu)}]
+  set xh [expr {[$box xMax] / double($dbu)}]
+  set yh [expr {[$box yMax] / double($dbu)}]
+  if {[string match CORE* $type] && $type ne "CORE_SPACER"} {
+    set xl [set xh [expr {($xl + $xh) / 2.0}]]
+    set yl [set yh [expr {($yl + $yh) / 2.0}]]
+  } elseif {![string match BLOCK* $type]} {
+    continue
+  }
+  lappend cell_boxes [list $xl $yl $xh $yh]
+}
+
+proc box_distance {box x y} {
+  lassign $box xl yl xh yh
+  set dx [expr {$x < $xl ? $xl - $x : ($x > $xh ? $x - $xh : 0.0)}]
+  set dy [expr {$y < $yl ? $yl - $y : ($y > $yh ? $y - $yh : 0.0)}]
+  return [expr {hypot($dx, $dy)}]
+}
+
+proc nearest_group {box holders} {
+  set best -1
+  set best_distance Inf
+  foreach index $holders {
+    set distance [box_distance $box [lindex $::group_x $index] [lindex $::group_y $index]]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
+set every_group [lsearch -all $groups *]
+set nearest {}
+foreach box $cell_boxes {
+  lappend nearest [nearest_group $box $every_group]
+}
+foreach kind [dict keys $free] {
+  dict set served $kind $nearest
+}
+puts "eco: [llength $cell_boxes] cells and SRAMs held to $spare_reach um from [llength $groups] spare groups"
+
+proc holders {kind} {
+  set indices {}
+  foreach inst [dict get $::free $kind] {
+    regexp {^spare_(\d+_\d+)_} [$inst getName] -> group
+    lappend indices [lsearch -exact $::groups $group]
+  }
+  return [lsort -integer -unique $indices]
+}
+
+# the farthest cell from the groups that hold a kind once one group gives up its last cell of it;
+# with keep set, the cells that it served take their new nearest group
+proc reach_without {kind group_index {keep 0}} {
+  set remaining [lsearch -all -inline -not -exact [holders $kind] $group_index]
+  set farthest 0.0
+  set index 0
+  set served [dict get $::served $kind]
+  foreach box $::cell_boxes entry $served {
+    if {[lindex $entry 0] == $group_index} {
+      set entry [nearest_group $box $remaining]
+      if {$keep} {
+        lset served $index $entry
+      }
+    }
+    set farthest [expr {max($farthest, [lindex $entry 1])}]
+    incr index
+  }
+  if {$keep} {
+    dict set ::served $kind $served
+  }
+  return $farthest
+}
+
 # each function takes the nearest free spare of its kind to the centre of the pins it joins
+# whose use keeps the reach of that kind
 set chosen {}
 foreach {function kind pins} $functions {
   set sum_x 0.0
@@ -75,17 +189,30 @@ foreach {function kind pins} $functions {
   set x [expr {$sum_x / $count}]
   set y [expr {$sum_y / $count}]
 
-  set best ""
+  set candidates {}
   foreach inst [dict get $free $kind] {
     lassign [centre $inst] spare_x spare_y
-    set distance [expr {hypot($spare_x - $x, $spare_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
+    lappend candidates [list $inst [expr {hypot($spare_x - $x, $spare_y - $y)}]]
+  }
+  set best ""
+  foreach candidate [lsort -real -index 1 $candidates] {
+    lassign $candidate inst distance
+    regexp {^spare_(\d+_\d+)_} [$inst getName] -> group
+    set last [expr {[llength [lsearch -all -regexp [lmap one [dict get $free $kind] {$one getName}] "^spare_${group}_"]] == 1}]
+    if {$last && [reach_without $kind [lsearch -exact $groups $group]] > $spare_reach} {
+      continue
     }
+    if {$last} {
+      set kind_reach [reach_without $kind [lsearch -exact $groups $group] 1]
+      puts [format "eco: %-22s takes the last %s of group %s, whose cells now reach %.1f um" $function $kind \
+        $group $kind_reach]
+    }
+    set best $inst
+    set best_distance $distance
+    break
   }
   if {$best eq ""} {
-    error "eco: no free $kind left for $function"
+    error "eco: no free $kind left for $function within the spares' reach"
   }
   dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
   foreach {pin role} $pins {
