@@ -14,7 +14,7 @@ ECO_SIGNOFF_CONFIG := signoff/muslin_eco.toml
 ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 .PHONY: eco-src eco-synth eco-plan eco-route eco-gds eco-handoff eco-own-checks eco-handoff-compare \
-  eco-handoff-compare-views eco-tones eco-equiv eco-resynth eco-xor release-hashes signoff-eco signoff-eco-record ci-eco
+  eco-handoff-compare-views eco-tones eco-equiv eco-resynth eco-xor eco-xor-views eco-spare-map release-hashes signoff-eco signoff-eco-record ci-eco
 
 # the project as committed, with the patches applied
 ECO_COPIED := Makefile design.json $(wildcard mk/*.mk tools/* flow/* scripts/* constraints/* signoff/* \
@@ -133,11 +133,20 @@ eco-tones:
 	@$(ECO_SRC_READY)
 	$(ECO_CHECKS) ci-tones
 
-# layers of the two releases' GDS that differ, which only metal and vias up to Metal5 may do
+# layers of the two releases' GDS that differ, which only metal and vias up to Metal5 may do; the
+# comparison reads the GDS as they stand, so that a damaged one is judged and not rebuilt
 eco-xor: eco-gds
-	$(GDS_PYTHON) flow/gds_xor.py --before $(FINAL_DIR)/muslin_chip.gds --after $(ECO_FINAL)/muslin_chip.gds \
-	  --map $(PLATFORM_DIR)/sg13g2.map --threads $(GDS_THREADS) --out $(ECO_DIR)/gds_xor.csv \
+	$(MAKE) --no-print-directory eco-xor-views
+
+eco-xor-views:
+	$(GDS_PYTHON) flow/gds_xor.py $(FINAL_DIR)/muslin_chip.gds $(ECO_FINAL)/muslin_chip.gds \
+	  --layers $(PLATFORM_DIR)/sg13g2.lyp --threads $(GDS_THREADS) --table $(ECO_DIR)/gds_xor.csv \
 	  > $(ECO_DIR)/gds_xor.log 2>&1; status=$$?; cat $(ECO_DIR)/gds_xor.log; exit $$status
+
+# the spare-cell map of release 1.1, with the spares that the ECO used
+eco-spare-map: $(ECO_FINAL)/muslin_chip.def
+	python3 flow/spare_map.py --def $(ECO_FINAL)/muslin_chip.def --out doc/spare_cells_1.1.csv --mark-used \
+	  --target "make eco-spare-map"
 
 # release 1.0's final, filled and GDS files, its fill and its stamps, hashed before and after
 # release 1.1 is built

@@ -354,3 +354,26 @@ build = "cp scripts/check_spares.tcl build/eco/src/scripts/check_spares.tcl"
 command = "make eco-check-spares"
 says = "CHECK spares FAIL"
 needs = ["build/eco/final/muslin_chip.def"]
+
+# the spare-cell check of release 1.1 on a used spare that is no longer whole
+[[fault]]
+name = "spare_input_floating"
+build = "python3 tests/faults/spare_input_floating.py build/eco/final/muslin_chip.def"
+command = "make eco-check-spares"
+says = "CHECK spares FAIL"
+needs = ["build/eco/final/muslin_chip.def"]
+
+[[fault]]
+name = "spare_clock_off_tree"
+build = "python3 tests/faults/spare_clock_off_tree.py build/eco/final/muslin_chip.def"
+command = "make eco-check-spares"
+says = "CHECK spares FAIL"
+needs = ["build/eco/final/muslin_chip.def"]
+
+# the layer comparison of the two releases' GDS on a change of a base layer
+[[fault]]
+name = "gds_shape_added"
+build = "python3 tests/faults/gds_shape_added.py build/eco/final/muslin_chip.gds"
+command = "make eco-xor-views"
+says = "CHECK gds_xor FAIL"
+needs = ["build/flow/final/muslin_chip.gds", "build/eco/final/muslin_chip.gds"]
