@@ -83,7 +83,7 @@ $(ECO_FINAL)/muslin_chip.odb $(ECO_FINAL)/muslin_chip.def $(ECO_FINAL)/muslin_ch
 	@mkdir -p $(ECO_FINAL)
 	$(ECO_ENV) $(PNR) flow/eco_route.tcl > $(ECO_FLOW)/route.log 2>&1 && ! grep -q "^Error: " $(ECO_FLOW)/route.log \
 	  || { tail -20 $(ECO_FLOW)/route.log; rm -f $(ECO_FINAL)/muslin_chip.odb; exit 1; }
-	@grep -E "^eco: ([0-9]+ nets|detailed routing|eco +func|[0-9]+ standard)" $(ECO_FLOW)/route.log
+	@grep -E "^eco: ([0-9]+ nets|detailed routing|(func|shift|bist)_(slow|fast) |[0-9]+ standard)" $(ECO_FLOW)/route.log
 
 eco-route: $(ECO_FINAL)/muslin_chip.def
 
