@@ -19,3 +19,23 @@ muslin,setup_slack_ns,0.292939
 muslin,synth_cells,33743
 muslin,timed_endpoints,48789
 muslin,wire_length_um,2.04032e+06
+muslin_eco,bench_idle_from_ns,30821
+muslin_eco,bench_idle_to_ns,90660
+muslin_eco,bench_point_cycles,120
+muslin_eco,bench_sample_cycles,2
+muslin_eco,bench_workload_from_ns,235910
+muslin_eco,bench_workload_to_ns,306916
+muslin_eco,cell_area_um2,673260
+muslin_eco,core_area_um2,2.31718e+06
+muslin_eco,die_area_um2,5.30842e+06
+muslin_eco,excepted_endpoints,11620
+muslin_eco,exceptions,19
+muslin_eco,hold_slack_ns,0.101648
+muslin_eco,max_delays_ns,103.332
+muslin_eco,multicycles,6
+muslin_eco,period_ns,8.333
+muslin_eco,power_mw,21.9432
+muslin_eco,setup_slack_ns,0.295678
+muslin_eco,synth_cells,33761
+muslin_eco,timed_endpoints,48807
+muslin_eco,wire_length_um,2.04543e+06
