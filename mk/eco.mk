@@ -14,7 +14,7 @@ ECO_SIGNOFF_CONFIG := signoff/muslin_eco.toml
 ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 .PHONY: eco-src eco-synth eco-plan eco-route eco-gds eco-handoff eco-own-checks eco-handoff-compare \
-  eco-handoff-compare-views eco-tones eco-equiv eco-resynth eco-xor eco-xor-views eco-spare-map release-hashes signoff-eco signoff-eco-record ci-eco
+  eco-handoff-compare-views eco-tones eco-equiv eco-resynth eco-xor eco-xor-views eco-picture eco-spare-map release-hashes signoff-eco signoff-eco-record ci-eco
 
 # the project as committed, with the patches applied
 ECO_COPIED := Makefile design.json $(wildcard mk/*.mk tools/* flow/* scripts/* constraints/* signoff/* \
@@ -141,7 +141,11 @@ eco-xor: eco-gds
 eco-xor-views:
 	$(GDS_PYTHON) flow/gds_xor.py $(FINAL_DIR)/muslin_chip.gds $(ECO_FINAL)/muslin_chip.gds \
 	  --layers $(PLATFORM_DIR)/sg13g2.lyp --threads $(GDS_THREADS) --table $(ECO_DIR)/gds_xor.csv \
-	  > $(ECO_DIR)/gds_xor.log 2>&1; status=$$?; cat $(ECO_DIR)/gds_xor.log; exit $$status
+	  --markers $(ECO_DIR)/gds_xor.gds > $(ECO_DIR)/gds_xor.log 2>&1; status=$$?; cat $(ECO_DIR)/gds_xor.log; exit $$status
+
+# the wires that the ECO changed, over the TopMetal1 grid of the region that holds them
+eco-picture: $(ECO_DIR)/gds_xor.gds
+	$(GDS_PYTHON) flow/eco_picture.py --gds $(ECO_FINAL)/muslin_chip.gds --changes $< --out $(ECO_DIR)/eco_wires.png
 
 # the spare-cell map of release 1.1, with the spares that the ECO used
 eco-spare-map: $(ECO_FINAL)/muslin_chip.def

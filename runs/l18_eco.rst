@@ -245,6 +245,14 @@ equal::
 The fault ``gds_shape_added`` draws a 10 um square on Activ in L18's GDS, and
 the comparison then fails.
 
+.. image:: l18_changes.png
+
+The picture (``make eco-picture`` after ``make eco-xor``) shows the drawn
+wires that differ, coloured by layer over L18's TopMetal1 grid, in the 630 x
+519 um region that holds them: the register bank's groups at the left, the
+rise of ``BIST.DONE`` at the right beside the BIST controller, and the long
+wires to groups 5_2 and 4_3 that the spares' reach asked for.
+
 Own checks with release 1.0's expectations
 ------------------------------------------
 
