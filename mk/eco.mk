@@ -141,11 +141,15 @@ eco-xor: eco-gds
 eco-xor-views:
 	$(GDS_PYTHON) flow/gds_xor.py $(FINAL_DIR)/muslin_chip.gds $(ECO_FINAL)/muslin_chip.gds \
 	  --layers $(PLATFORM_DIR)/sg13g2.lyp --threads $(GDS_THREADS) --table $(ECO_DIR)/gds_xor.csv \
-	  --markers $(ECO_DIR)/gds_xor.gds > $(ECO_DIR)/gds_xor.log 2>&1; status=$$?; cat $(ECO_DIR)/gds_xor.log; exit $$status
+	  > $(ECO_DIR)/gds_xor.log 2>&1; status=$$?; cat $(ECO_DIR)/gds_xor.log; exit $$status
 
 # the wires that the ECO changed, over the TopMetal1 grid of the region that holds them
-eco-picture: $(ECO_DIR)/gds_xor.gds
-	$(GDS_PYTHON) flow/eco_picture.py --gds $(ECO_FINAL)/muslin_chip.gds --changes $< --out $(ECO_DIR)/eco_wires.png
+eco-picture: eco-gds
+	@mkdir -p $(ECO_DIR)/picture
+	$(GDS_PYTHON) flow/gds_xor.py $(FINAL_DIR)/muslin_chip.gds $(ECO_FINAL)/muslin_chip.gds --threads $(GDS_THREADS) \
+	  --table $(ECO_DIR)/picture/gds_xor.csv --markers $(ECO_DIR)/picture/changes.gds > $(ECO_DIR)/picture/gds_xor.log 2>&1
+	$(GDS_PYTHON) flow/eco_picture.py --gds $(ECO_FINAL)/muslin_chip.gds --changes $(ECO_DIR)/picture/changes.gds \
+	  --out $(ECO_DIR)/picture/eco_wires.png
 
 # the spare-cell map of release 1.1, with the spares that the ECO used
 eco-spare-map: $(ECO_FINAL)/muslin_chip.def

@@ -6,7 +6,9 @@ runs below, listed in the order in which they were made. T3, T4 and T5 are the
 synthesis trials at three, four and five tones, P0 is the first placement, L1
 to L17 are the layout runs at three tones, S1 to S5 are whole sign-off runs of
 the final layout of their time, F1 and F2 are the fill coupling estimates, and
-R1 is the release run on a clean rebuild.
+R1 is the release run on a clean rebuild. Release 1.1 adds L18, the metal-only
+ECO on L17, its whole sign-off run S6, its fill coupling estimate F3 and its
+release run R2.
 
 Slacks are in ns, the worst over the three modes, setup at the slow corner and
 hold at slow and fast. Where two figures are given, the first is the flow's own
@@ -359,6 +361,40 @@ stage reached does not give or that was not recorded.
      - 53.7%
      - e593c56
 
+   * - 28
+     - L18
+     - release 1.1, metal-only ECO on L17: 18 spares, 41 nets routed again
+     - +0.257 flow, +0.296
+     - 0
+     - +0.085 flow, +0.102
+     - 0
+     - 0
+     - 673,260
+     - 53.7%
+     - f14ff2c
+   * - 29
+     - S6
+     - whole sign-off of L18 on the 1.1 configuration, record of ``muslin_eco``
+     - +0.296
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 673,260
+     - 53.7%
+     - f14ff2c (record 2b0064d)
+   * - 30
+     - F3
+     - fill coupling estimate on L18 (own check)
+     - +0.139
+     -
+     - +0.078
+     -
+     -
+     -
+     -
+     - f14ff2c
+
 The three synthesis trials were one comparison, so they share a place in the
 order. The layout scripts were committed only with L12, so no commit is given
 for L1 to L10, and L11 names only its RTL. S1 and S2 give sign-off's own
@@ -402,3 +438,7 @@ Records
   timing on L15 and on L17
 - ``s5_l17_signoff.rst``: the final layout L17 and its whole sign-off run S5
 - ``r1_release.rst``: the release run R1 on a clean rebuild
+- ``l18_eco.rst``: release 1.1's ECO (L18): the spares, their reach, the reset
+  fanout, timing at placement and routed, the equivalence reference, the mask
+  layers that change, release 1.0's hashes and the own checks (F3)
+- ``s6_l18_signoff.rst``: the whole sign-off run S6 of L18, against S5

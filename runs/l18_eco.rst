@@ -247,7 +247,7 @@ the comparison then fails.
 
 .. image:: l18_changes.png
 
-The picture (``make eco-picture`` after ``make eco-xor``) shows the drawn
+The picture (``make eco-picture``) shows the drawn
 wires that differ, coloured by layer over L18's TopMetal1 grid, in the 630 x
 519 um region that holds them: the register bank's groups at the left, the
 rise of ``BIST.DONE`` at the right beside the BIST controller, and the long

@@ -12,54 +12,73 @@ range-walk tables and runs the memory BIST.
 
 The chip is one flat level in IHP SG13G2 at 120 MHz: about 32,000 logic cells at synthesis,
 six range-walk SRAMs and two buffer SRAMs, 65 pads with bond pads, seal ring and fill, on a
-die of 2,304 um square.
+die of 2,304 um square. Release 1.1 adds an interrupt at the end of a memory BIST run and
+revision 0x02 of the register bank, as a metal-only ECO on release 1.0.
 
 ![Final layout](runs/layout.png)
 
 ## Status
 
-Release 1.0 (tag `v1.0`) is signed off. The release run R1 rebuilt the chip from a clean
-checkout of commit e593c56 with an empty build folder (`make signoff`) and ended in
-`SIGNOFF PASS muslin: 31 passed; not applicable: frozen, rebuilt, levels`, with the release
-bars. The own checks and the hand-off comparison on the rebuilt database passed. Every
-recorded figure equals the record of the whole sign-off run S5 on the final layout L17
-(`runs/signoff.csv`), and the rebuilt DEF and netlist are those of S5 byte for byte
-([runs/r1_release.rst](runs/r1_release.rst)). The release notes are in
-[doc/release.rst](doc/release.rst). One item stands open in `signoff/pending`: sign-off's
-extraction reads no database fill, and the own fill coupling check stands in for it.
+| Release | Tag | Commit | Layout | Runs | Sign-off |
+|---|---|---|---|---|---|
+| 1.0 | `v1.0` | 74f94e9 (record e593c56) | L17 | S5, R1 | `SIGNOFF PASS muslin: 31 passed` on `signoff/muslin.toml` |
+| 1.1 | `v1.1` | COMMIT_R2 (record COMMIT_S6REC) | L18, metal-only ECO on L17 | S6, R2 | RESULT_R2_SHORT |
 
-RTL freeze: commit 38d2fb0. Commit ebeff60 changed the correlator after the freeze, after a
-failing test: a gap word read between a point's last sample and its dump now poisons the point
-([runs/overrun_window.rst](runs/overrun_window.rst)). L17 and S5 contain this change.
+Release 1.0 is signed off. The release run R1 rebuilt the chip from a clean checkout of
+commit e593c56 with an empty build folder (`make signoff`) and ended in
+`SIGNOFF PASS muslin: 31 passed; not applicable: frozen, rebuilt, levels`, with the release
+bars, the own checks and the hand-off comparison passing, every recorded figure equal to
+S5's and the rebuilt DEF and netlist equal to S5's byte for byte
+([runs/r1_release.rst](runs/r1_release.rst), [doc/release.rst](doc/release.rst)).
+Its RTL, flow, constraints and sign-off configuration are unchanged since, and `make signoff`
+rebuilds it as R1 did.
+
+Release 1.1 carries revision 0x02: `ID` reads 0x4D500203, `STATUS[4]` (`BIST_DONE`) is set
+at the end of every BIST run and `IRQ_ENABLE[4]` enables it into `irq`. It is built from 18
+spare cells of release 1.0's routed database; no cell is added, removed, moved or resized,
+and only metal and vias up to Metal5 and Via4 and their fill differ from release 1.0's GDS
+([runs/l18_eco.rst](runs/l18_eco.rst)). The RTL, testbench and own-check changes are patches
+in `eco/`. RESULT_R2_LONG The release notes are in [doc/release_1.1.rst](doc/release_1.1.rst).
+
+One item stands open in `signoff/pending` for each release: sign-off's extraction reads no
+database fill, and the own check `fill_coupling` stands in for it.
+
+RTL freeze of release 1.0: commit 38d2fb0. Commit ebeff60 changed the correlator after the
+freeze, after a failing test: a gap word read between a point's last sample and its dump now
+poisons the point ([runs/overrun_window.rst](runs/overrun_window.rst)). L17 and S5 contain
+this change.
 
 ## Targets and results
 
-Figures come from the whole sign-off run S5 (`make signoff-record`, figures in
+Release 1.0's figures come from the whole sign-off run S5 (`make signoff-record`, figures in
 `runs/signoff.csv`) and from `make own-checks` on the same final database, layout L17 of commit
-884b7c9. The release run R1 repeated both on a clean rebuild. The runs are listed in
-[runs/README.rst](runs/README.rst).
+884b7c9; the release run R1 repeated both on a clean rebuild. Release 1.1's come from the whole
+sign-off run S6 of `signoff/muslin_eco.toml` (`make signoff-eco-record`, commit f14ff2c) and
+from `make eco-own-checks` on the same database, layout L18; the release run R2 repeated them on
+a clean rebuild. The runs are listed in [runs/README.rst](runs/README.rst).
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Clock | 120 MHz (8.333 ns) at slow 1.08 V, 125 C, hold at slow and fast, every mode | worst setup slack +0.293 ns (shift), +0.434 ns (func); worst hold slack +0.101 ns | S5 |
-| Timing with the metal fill | closed on the filled layout | setup +0.136 ns, hold +0.078 ns with the fill's derived load (own estimate, sign-off's extraction reads no fill) | own checks (F2) |
-| Point rate | one point per 120 cycles at 1 Mpt/s | 120 cycles (`FIGURE point_cycles`) | S5 bench |
-| Sample rate | one pair per 2 cycles | 2.0 cycles (`FIGURE sample_cycles`) | S5 bench |
-| Cells | about 32,000 (limit 64,000) | 31,810 logic cells, 33,743 cells at synthesis | S5 |
-| Die | 2,304 um square at most (5,308,416 um2) | 2,304 x 2,304 um, core 1,521.12 x 1,523.34 um at (391.20, 389.34) | S5 |
-| clk_core insertion | 3.5 ns or less from the pad | 2.349 ns at slow (own check); pad fall edge 3.23 ns (flow report) | own checks |
-| Idle power | 15% or less of the 1 Mpt/s load | 10.2% (standard cells, typical corner) | own checks |
-| Static IR drop | 2% at 1.25 times load (1.6% at load) | 0.063% at load (sign-off), 0.17% at 1.25 times load (own check) | S5, own checks |
-| Decap | half of the filler area after routing | 82.3% | own checks |
-| Spare cells | within 150 um of every instance, about 2% of cell area | 134.1 um, 1.95% | own checks |
-| Utilization | 53% | 53.7% | S5, own checks |
-| SRAM read paths | no logic between an SRAM output and its read register | 0 of 224 data outputs with a cell (floorplan check) | L17 |
-| Antennas | none | 0 violations | S5 |
-| DRC and LVS | clean with seal ring and fill | DRC clean, LVS clean | S5 |
-| Scan | eight chains through every functional flop | 8 of 8 chains of 658 and 659 flops shift (own check) | own checks |
-| Memory BIST | passes, and flags a faulty SRAM | clean runs pass; stuck cells in table 4 and buffer bank 1 read `BIST` 0x00900002 on RTL (`bist` run) and on the final netlist (own check) | S5 bench, own checks |
-| Coverage and mutants | 90% of lines and branches; mutant bars | 100% and 100%; 96.7% overall, 90% in control logic | S5 |
-| Hand-off views | port timing of the Liberty views no easier than sign-off's | at most 0.012 ns easier, tolerance 0.05 ns, at slow, typical and fast | hand-off comparison on L17 |
+| Target | Specification | Release 1.0 (L17) | Release 1.1 (L18) | Runs |
+|---|---|---|---|---|
+| Clock | 120 MHz (8.333 ns) at slow 1.08 V, 125 C, hold at slow and fast, every mode | worst setup slack +0.293 ns (shift), +0.434 ns (func); worst hold slack +0.101 ns | +0.296 ns (shift), +0.435 ns (func); +0.102 ns | S5, S6 |
+| Timing with the metal fill | closed on the filled layout | setup +0.136 ns, hold +0.078 ns with the fill's derived load | setup +0.139 ns, hold +0.078 ns | own checks (F2, F3) |
+| Point rate | one point per 120 cycles at 1 Mpt/s | 120 cycles (`FIGURE point_cycles`) | 120 cycles | S5, S6 bench |
+| Sample rate | one pair per 2 cycles | 2.0 cycles (`FIGURE sample_cycles`) | 2.0 cycles | S5, S6 bench |
+| Cells | about 32,000 (limit 64,000) | 31,810 logic cells, 33,743 cells at synthesis | 31,828 and 33,761 (18 spares used, none added) | S5, S6 |
+| Die | 2,304 um square at most (5,308,416 um2) | 2,304 x 2,304 um, core 1,521.12 x 1,523.34 um at (391.20, 389.34) | unchanged | S5, S6 |
+| Metal-only change | no cell added, removed, moved or resized; only Metal1 to Metal5 and Via1 to Via4 change | | 0, 0, 0, 0 cells; 51 nets routed again; 13 of 57 GDS layers differ, all metal, via and metal fill up to Metal5 | S6, `make eco-xor` |
+| clk_core insertion | 3.5 ns or less from the pad | 2.349 ns at slow (own check); pad fall edge 3.23 ns (flow report) | 2.351 ns at slow | own checks |
+| Idle power | 15% or less of the 1 Mpt/s load | 10.2% (standard cells, typical corner) | 10.2% | own checks |
+| Static IR drop | 2% at 1.25 times load (1.6% at load) | 0.063% at load (sign-off), 0.17% at 1.25 times load (own check) | 0.063%, 0.17% | S5, S6, own checks |
+| Decap | half of the filler area after routing | 82.3% | 82.3% | own checks |
+| Spare cells | within 150 um of every instance, about 2% of cell area | 134.1 um, 1.95% | 141.9 um for the kinds left (by kind in `doc/spare_cells.rst`), 1.90% | own checks |
+| Utilization | 53% | 53.7% | 53.7% | S5, S6, own checks |
+| SRAM read paths | no logic between an SRAM output and its read register | 0 of 224 data outputs with a cell (floorplan check) | unchanged | L17, L18 |
+| Antennas | none | 0 violations | 0 violations | S5, S6 |
+| DRC and LVS | clean with seal ring and fill | DRC clean, LVS clean | DRC clean, LVS clean | S5, S6 |
+| Scan | eight chains through every functional flop | 8 of 8 chains of 658 and 659 flops shift (own check) | 8 of 8 (the three new flops are spares outside the chains) | own checks |
+| Memory BIST | passes, and flags a faulty SRAM | clean runs pass; stuck cells in table 4 and buffer bank 1 read `BIST` 0x00900002 on RTL (`bist` run) and on the final netlist (own check) | the same, with `STATUS` 0x210 after each run and 0x200 after the clear | S5, S6 bench, own checks |
+| Coverage and mutants | 90% of lines and branches; mutant bars | 100% and 100%; 96.7% overall, 90% in control logic | 100% and 100%; 96.7%, 90% | S5, S6 |
+| Hand-off views | port timing of the Liberty views no easier than sign-off's | at most 0.012 ns easier, tolerance 0.05 ns, at slow, typical and fast | at most 0.012 ns easier at slow, typical and fast | hand-off comparison |
 
 The SRAMs are timed with the kit's Liberty views at every corner. Power and IR figures use
 the typical corner and the testbench's workload run, without glitches.
@@ -74,7 +93,7 @@ are listed in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command: sign-off checks lock, design, bench, coverage and mutants; the flow through placement with its constraint, supply and macro checks in every mode; the equivalence of the placed netlist with the RTL; the early sign-off on the placed DEF; the floorplan, pad ring, bonding table, SRAM read path and scan check; the model's self-test; the core bench at 4 and 5 tones with its checks inside the core |
+| `make check` | the test command: sign-off checks lock, design, bench, coverage and mutants; the flow through placement with its constraint, supply and macro checks in every mode; the equivalence of the placed netlist with the RTL; the early sign-off on the placed DEF; the floorplan, pad ring, bonding table, SRAM read path and scan check; the model's self-test; the core bench at 4 and 5 tones with its checks inside the core; the patches of release 1.1 applied to a copy, and sign-off's lock, design, bench, coverage and mutants on the patched RTL and testbench |
 | `make final` | synthesis, floorplan, placement, clock tree, routing and ECO to `build/flow/final/` |
 | `make gds` | fill, seal ring and the merged GDS |
 | `make handoff` | GDS, LEF, netlist with and without supply pins, Liberty and SPEF for each corner (each written in a session of its own, extracted as sign-off extracts), and SDC for each mode, in `build/handoff/` |
@@ -85,22 +104,54 @@ are listed in [tools/README.rst](tools/README.rst).
 | `make read-paths` | the worst path from each SRAM kind's data output to its read register |
 | `make signoff` | everything from a clean checkout to GDS and the hand-off views, then the whole sign-off run with the release bars, the own checks and the hand-off comparison |
 | `make signoff-record` | the whole sign-off run that renews `runs/signoff.csv` |
+| `make signoff-eco` | release 1.1 from a clean checkout: release 1.0's layout and GDS, the patched copy, the ECO, its fill, GDS and hand-off views, with release 1.0's files hashed before and after; then the whole sign-off run of `signoff/muslin_eco.toml` with the release bars, the own checks with release 1.1's expectations, the hand-off comparison, the equivalence of the patched netlists to the patched RTL, and the layer comparison of the two GDS |
+| `make signoff-eco-record` | the same build and the whole sign-off run of release 1.1 that renews its rows of `runs/signoff.csv` |
+| `make eco-src`, `make eco-route`, `make eco-gds`, `make eco-handoff` | the steps of release 1.1: the patched copy in `build/eco/src`, the ECO stage into `build/eco/flow` and `build/eco/final`, fill, seal ring and GDS into `build/eco/gds` and `build/eco/final`, hand-off views into `build/eco/handoff` |
+| `make eco-own-checks`, `make eco-check-NAME` | the own checks of release 1.1 (the patched scripts, run on the ECO's files) |
+| `make eco-xor`, `make eco-spare-map`, `make eco-equiv`, `make release-hashes` | the layer comparison of the two GDS, the spare-cell map `doc/spare_cells_1.1.csv`, the equivalence proofs of release 1.1, and the hashes of release 1.0's built files |
+
+Every step of release 1.1 takes release 1.0's routed database as its start and writes only
+under `build/eco`, so that building it leaves release 1.0's build as it was.
 
 ## Layout of the repository
 
-`rtl/` the RTL (one module per file), `tb/` the testbench and the SRAM simulation model,
+`eco/` the patches of release 1.1 (RTL, testbench, netlist benches, own checks) and its design
+file, `rtl/` the RTL (one module per file), `tb/` the testbench and the SRAM simulation model,
 `model/` the bit-exact reference model and the generator of `tests/cases/`, `tests/` the
 core bench and the netlist benches of the own checks, `constraints/` the SDC for the modes
 `func`, `shift` and `bist`, `flow/` the layout stages and the pad ring table, `scripts/` the
-own checks, `mk/` the make targets by area, `signoff/` the sign-off configuration, its
-locked limits and the open items, `doc/` the specification (`spec.rst`), interface
+own checks, `mk/` the make targets by area, `signoff/` the sign-off configurations of both releases
+(`muslin.toml`, `muslin_eco.toml`), the locked limits and the open items, `doc/` the specification (`spec.rst`), interface
 specification (`interface.rst`), review table (`design_review.rst`), integration notes
-(`integration.rst`), test notes (`test.rst`), spare-cell map (`spare_cells.rst`,
-`spare_cells.csv`) and release notes (`release.rst`), `runs/` the run table and records.
+(`integration.rst`), test notes (`test.rst`), spare-cell maps (`spare_cells.rst`,
+`spare_cells.csv`, `spare_cells_1.1.csv`) and release notes (`release.rst`,
+`release_1.1.rst`), `runs/` the run table and records.
 
 ## Open items and known weaknesses
 
-These are written down plainly; none is hidden by a waiver.
+These are written down plainly; none is hidden by a waiver. The first group is release 1.1's
+own; the rest hold for both releases.
+
+- Release 1.1's `files.synth` is release 1.0's synthesized netlist with the ECO's 18 functions
+  added as new cells (`flow/eco_netlist.py`), not a new synthesis of the patched RTL. A new
+  synthesis (35,046 cells) built the correlator's multipliers otherwise, and sign-off's netlist
+  proof left 151 of their registers undecided. The equivalence checker proves both the
+  patched synthesized netlist and the ECO's final netlist equal to the patched RTL
+  (`make eco-equiv`), and sign-off's `rtl` check compares the final netlist with the patched
+  RTL ([runs/l18_eco.rst](runs/l18_eco.rst)).
+- The ECO took 18 spares from five groups. The spares left reach every cell within 141.9 um for
+  NAND2, NOR2, AOI21 and inverters, 137.3 um for MUX2 and 134.1 um for flops (134.1 um for all
+  kinds in release 1.0), and take 1.90% of the cell area (1.95%).
+- The three new flops stand outside the scan chains and take functional data during shift, so
+  `STATUS[4]` and `IRQ_ENABLE[4]` are undefined after test mode until the chip reset; this is
+  reasoned in the test notes and not simulated.
+- The testbench sees `STATUS[4]` only through reads and `irq`: it places a clear in the very
+  cycle of the set and sees the bit stay, but a clear lost on its way to the core in that cycle
+  would pass as well. The set cycle is judged against `irq`'s rise, not against the bit.
+- The reference model gives revision 0x01 only. Its scenario checks read `STATUS[3:0]`, and the
+  testbench checks the new bits against the interface specification.
+- Release 1.1's ECO was timed at placement with estimated wires and after routing with
+  extracted wires, without crosstalk, as release 1.0.
 
 - Sign-off's extraction reads no database fill: the filled DEF's 1,282,505 fill squares give
   the same parasitics as the unfilled DEF, so its timing of the filled layout leaves the
