@@ -22,7 +22,7 @@ revision 0x02 of the register bank, as a metal-only ECO on release 1.0.
 | Release | Tag | Commit | Layout | Runs | Sign-off |
 |---|---|---|---|---|---|
 | 1.0 | `v1.0` | 74f94e9 (record e593c56) | L17 | S5, R1 | `SIGNOFF PASS muslin: 31 passed` on `signoff/muslin.toml` |
-| 1.1 | `v1.1` | COMMIT_R2 (record COMMIT_S6REC) | L18, metal-only ECO on L17 | S6, R2 | RESULT_R2_SHORT |
+| 1.1 | `v1.1` | 2b0064d (record and release run) | L18, metal-only ECO on L17 | S6, R2 | `SIGNOFF PASS muslin_eco: 32 passed` on `signoff/muslin_eco.toml` |
 
 Release 1.0 is signed off. The release run R1 rebuilt the chip from a clean checkout of
 commit e593c56 with an empty build folder (`make signoff`) and ended in
@@ -38,7 +38,15 @@ at the end of every BIST run and `IRQ_ENABLE[4]` enables it into `irq`. It is bu
 spare cells of release 1.0's routed database; no cell is added, removed, moved or resized,
 and only metal and vias up to Metal5 and Via4 and their fill differ from release 1.0's GDS
 ([runs/l18_eco.rst](runs/l18_eco.rst)). The RTL, testbench and own-check changes are patches
-in `eco/`. RESULT_R2_LONG The release notes are in [doc/release_1.1.rst](doc/release_1.1.rst).
+in `eco/`. The release run R2 rebuilt release 1.0's layout and release 1.1 from a clean
+checkout of commit 2b0064d with an empty build folder (`make signoff-eco`) and ended in
+`SIGNOFF PASS muslin_eco: 32 passed; not applicable: rebuilt, levels` with the release bars.
+The own checks, the hand-off comparison, the equivalence proofs and the layer comparison
+passed, every recorded figure equals S6's, and release 1.0's 25 built files hashed the same
+before and after the 1.1 build ([runs/r2_release.rst](runs/r2_release.rst)). The tag `v1.1`
+is on a later commit, whose changes after 2b0064d are documents, run records and the picture
+of the ECO's wires (`make eco-picture`). The release notes are in
+[doc/release_1.1.rst](doc/release_1.1.rst).
 
 One item stands open in `signoff/pending` for each release: sign-off's extraction reads no
 database fill, and the own check `fill_coupling` stands in for it.
