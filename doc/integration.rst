@@ -114,7 +114,11 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the views below in ``build/handoff/`` from the final
-database of layout L17 without remaking it. Every timing view and extraction
+database of layout L17 without remaking it. ``make eco-handoff`` builds the
+same views of release 1.1 (layout L18) in ``build/eco/handoff/`` by the same
+steps. The two releases have the same pins, outline and abstract, and their
+port timing agrees with flat timing within the same margins (runs R1 and
+R2). Every timing view and extraction
 is written at one corner in a session of its own, with the cell, pad and SRAM
 Liberty that sign-off reads: the flow platform's standard cells and the kit's
 ``sg13g2_io`` and SRAM views of that corner. The SRAMs are timed with the

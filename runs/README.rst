@@ -395,6 +395,18 @@ stage reached does not give or that was not recorded.
      -
      - f14ff2c
 
+   * - 31
+     - R2
+     - release run of 1.1 on a clean rebuild of L17 and L18 (``make signoff-eco``), 32 passed
+     - +0.296
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 673,260
+     - 53.7%
+     - 2b0064d
+
 The three synthesis trials were one comparison, so they share a place in the
 order. The layout scripts were committed only with L12, so no commit is given
 for L1 to L10, and L11 names only its RTL. S1 and S2 give sign-off's own
@@ -442,3 +454,5 @@ Records
   fanout, timing at placement and routed, the equivalence reference, the mask
   layers that change, release 1.0's hashes and the own checks (F3)
 - ``s6_l18_signoff.rst``: the whole sign-off run S6 of L18, against S5
+- ``r2_release.rst``: the release run R2 of 1.1 on a clean rebuild, against S5,
+  and release 1.0's sign-off after it (R3)
