@@ -400,8 +400,8 @@ configuration of release 1.1, and the release run R2, which builds release
      - Fixed. Every step of the ECO builds in folders of its own, so a
        build of release 1.1 leaves that of release 1.0 as it was.
      - hashes of the final DEF, filled DEF, netlist and GDS of release 1.0
-       before and after a build of release 1.1, and ``make signoff`` of
-       release 1.0 after that build
+       before and after a build of release 1.1 (S6, R2), and ``make
+       signoff`` of release 1.0 after that build (R3)
    * - E5
      - No delay cell can be added, and the spare flops sit on long clock
        leaves that serve spares alone. A new short path, such as write data

@@ -8,7 +8,7 @@ to L17 are the layout runs at three tones, S1 to S5 are whole sign-off runs of
 the final layout of their time, F1 and F2 are the fill coupling estimates, and
 R1 is the release run on a clean rebuild. Release 1.1 adds L18, the metal-only
 ECO on L17, its whole sign-off run S6, its fill coupling estimate F3 and its
-release run R2.
+release run R2, and R3, release 1.0's sign-off on the same build after R2.
 
 Slacks are in ns, the worst over the three modes, setup at the slow corner and
 hold at slow and fast. Where two figures are given, the first is the flow's own
@@ -401,6 +401,17 @@ stage reached does not give or that was not recorded.
      - +0.296
      - 0
      - +0.102
+     - 0
+     - 0
+     - 673,260
+     - 53.7%
+     - 2b0064d
+   * - 32
+     - R3
+     - release 1.0's ``make signoff`` on R2's build after the 1.1 build, 31 passed
+     - +0.293
+     - 0
+     - +0.101
      - 0
      - 0
      - 673,260

@@ -43,7 +43,9 @@ checkout of commit 2b0064d with an empty build folder (`make signoff-eco`) and e
 `SIGNOFF PASS muslin_eco: 32 passed; not applicable: rebuilt, levels` with the release bars.
 The own checks, the hand-off comparison, the equivalence proofs and the layer comparison
 passed, every recorded figure equals S6's, and release 1.0's 25 built files hashed the same
-before and after the 1.1 build ([runs/r2_release.rst](runs/r2_release.rst)). The tag `v1.1`
+before and after the 1.1 build ([runs/r2_release.rst](runs/r2_release.rst)). Run R3 then ran
+release 1.0's `make signoff` on the same build and gave `SIGNOFF PASS muslin: 31 passed` with
+every recorded figure equal to S5's and R1's own-check figures. The tag `v1.1`
 is on a later commit, whose changes after 2b0064d are documents, run records and the picture
 of the ECO's wires (`make eco-picture`). The release notes are in
 [doc/release_1.1.rst](doc/release_1.1.rst).
