@@ -17,7 +17,13 @@ MODE_SDCS := $(wildcard constraints/func.sdc constraints/shift.sdc constraints/b
 SYNTH_NETLIST := $(SYNTH_DIR)/muslin_chip.v
 NETLIST := $(SYNTH_NETLIST)
 
+# the chip's outline and pad ring, held for each chip from its first synthesis
+OUTLINE ?= flow/outline_muslin.tcl
+PAD_RING ?= flow/pad_ring.csv
+
 export FLOW_DIR
+export FLOW_OUTLINE := $(OUTLINE)
+export FLOW_PAD_RING := $(PAD_RING)
 export FLOW_SDC := $(SDC)
 export FLOW_MODE_SDCS := $(MODE_SDCS)
 export NETLIST
@@ -67,7 +73,7 @@ $(FLOW_DIR)/$(3).odb: $(STAMPS)/$(1).sum
 	@grep -E "^(floorplan|macros|scan|place|stitch|spares|timing|cts|route|eco):" $(FLOW_DIR)/logs/$(1).log || true
 endef
 
-$(eval $(call stage,floorplan,$(NETLIST) flow/pad_ring.csv,1_floorplan))
+$(eval $(call stage,floorplan,$(NETLIST) $(OUTLINE) $(PAD_RING),1_floorplan))
 $(eval $(call stage,macros,$(FLOW_DIR)/1_floorplan.odb,2_macros))
 $(eval $(call stage,scan_swap,$(FLOW_DIR)/2_macros.odb,3_scan))
 $(eval $(call stage,pdn,$(FLOW_DIR)/3_scan.odb,4_pdn))

@@ -10,10 +10,9 @@ read_sdc $sdc_file
 
 set block [ord::get_db_block]
 
-# The outline was frozen at RTL freeze from the first synthesis at three tones, so that no later
-# netlist or ECO moves the die, the core or a pad.
-set die_side 2304.0
-set core_box {391.20 389.34 1912.32 1912.68}
+# each chip's outline is held in a file of its own from its first synthesis, so that no later
+# netlist or ECO moves the die, the core or a pad
+source $::env(FLOW_OUTLINE)
 
 # bond pads take a 70 um band outside the pad cells, and the seal ring 70 um more at the die's edge
 set pad_depth 180.0
@@ -48,7 +47,7 @@ make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite \
 # every pad at its bond pad's centre from the pad ring table; place_pad takes the pad's lower end along its row
 set pad_width 80.0
 set rows {west IO_WEST south IO_SOUTH east IO_EAST north IO_NORTH}
-set file [open [file dirname [info script]]/pad_ring.csv]
+set file [open $::env(FLOW_PAD_RING)]
 gets $file
 while {[gets $file line] >= 0} {
   lassign [split $line ,] number edge instance signal cell x y
