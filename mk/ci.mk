@@ -14,11 +14,19 @@ CELL_MODELS := $(addprefix -v $(KIT_VERILOG)/,sg13g2_stdcell/verilog/sg13g2_udp.
   sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 CI_STEPS := ci-bench ci-layout ci-equiv ci-early ci-floorplan ci-model ci-tones
 
-.PHONY: check $(CI_STEPS)
+CI_JOBS ?= 4
 
-check: $(CI_STEPS)
+.PHONY: check ci-steps $(CI_STEPS)
+
+# the steps side by side, each chip's in its own build folder
+check:
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/times.txt
+	@$(MAKE) --no-print-directory -j$(CI_JOBS) ci-steps
 	@echo "ci: all steps passed"
 	@cat $(CI_DIR)/times.txt
+
+ci-steps: $(CI_STEPS)
 
 # each step writes build/ci/STEP.log and prints its time, and a failure stops make
 define ci_step
@@ -42,7 +50,6 @@ endef
 signoff_passed = tail -n 1 $(1) | grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)'
 
 ci-bench:
-	@rm -f $(CI_DIR)/times.txt
 	$(call ci_step,bench,sign-off checks $(SIGNOFF_CI_CHECKS))
 
 CI_COMMAND_bench = signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out $(CI_DIR)/signoff \

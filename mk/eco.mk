@@ -189,7 +189,7 @@ signoff-eco-record:
 
 # continuous integration: the patches still apply, and the patched testbench passes on the
 # patched RTL
-check: ci-eco
+ci-steps: ci-eco
 
 ci-eco:
 	$(call ci_step,eco,patches of release 1.1 and the patched testbench)

@@ -110,3 +110,47 @@ signoff-muslin4: muslin4-handoff
 	signoff run $(M4_SIGNOFF_CONFIG)
 	$(MAKE) --no-print-directory muslin4-own-checks
 	$(MAKE) --no-print-directory muslin4-handoff-compare-views
+
+# continuous integration: the patched copy once, then the bench, the flow through placement with
+# its checks in every mode, the equivalence of the placed netlist, the early sign-off and the
+# floorplan check, beside release 1.x's steps
+M4_CI_STEPS := ci-m4-src ci-m4-bench ci-m4-layout ci-m4-equiv ci-m4-early ci-m4-floorplan
+.PHONY: $(M4_CI_STEPS)
+ci-steps: $(M4_CI_STEPS)
+
+ci-m4-src:
+	$(call ci_step,m4-src,Muslin-PRP4's patched copy)
+
+CI_COMMAND_m4-src = $(MAKE) --no-print-directory muslin4-src $(M4_PAD_RING)
+
+ci-m4-bench: ci-m4-src
+	$(call ci_step,m4-bench,Muslin-PRP4 sign-off checks $(SIGNOFF_CI_CHECKS))
+
+CI_COMMAND_m4-bench = signoff run $(M4_SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out $(CI_DIR)/m4_signoff \
+  | tee $(CI_DIR)/m4_bench.out && $(call signoff_passed,$(CI_DIR)/m4_bench.out)
+
+ci-m4-layout: ci-m4-src
+	$(call ci_step,m4-layout,Muslin-PRP4's flow through placement and its checks in every mode)
+
+CI_COMMAND_m4-layout = $(MAKE) --no-print-directory muslin4-place \
+  && for sdc in $(MODE_SDCS); do \
+       FLOW_DIR=$(M4_FLOW_DIR) FLOW_SDC=$$sdc $(PNR) flow/ci_checks.tcl > $(CI_DIR)/m4_layout_$$(basename $$sdc .sdc).log 2>&1; \
+       status=$$?; grep '^check:' $(CI_DIR)/m4_layout_$$(basename $$sdc .sdc).log; \
+       [ $$status -eq 0 ] || exit 1; \
+     done
+
+ci-m4-equiv: ci-m4-layout
+	$(call ci_step,m4-equiv,equivalence of Muslin-PRP4's placed netlist to its RTL)
+
+CI_COMMAND_m4-equiv = $(PYTHON) tools/equiv.py --netlist $(M4_FLOW_DIR)/8_placed.v --out $(CI_DIR)/m4_equiv $(M4_RTL)
+
+ci-m4-early: ci-m4-layout
+	$(call ci_step,m4-early,sign-off constraints and taps on Muslin-PRP4's placed DEF)
+
+CI_COMMAND_m4-early = signoff run $(M4_SIGNOFF_CONFIG) --early $(M4_FLOW_DIR)/8_placed.def --out $(CI_DIR)/m4_early \
+  | tee $(CI_DIR)/m4_early.out && $(call signoff_passed,$(CI_DIR)/m4_early.out)
+
+ci-m4-floorplan: ci-m4-layout
+	$(call ci_step,m4-floorplan,Muslin-PRP4's placed design against its floorplan and scan targets)
+
+CI_COMMAND_m4-floorplan = $(MAKE) --no-print-directory muslin4-check-floorplan
