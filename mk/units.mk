@@ -8,7 +8,7 @@ UNITS_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdce
 UNITS_BASE ?=
 UNITS_NAME ?= this
 
-.PHONY: synth-units muslin4-synth-units
+.PHONY: synth-units muslin4-synth-units eco-synth-units
 
 $(STAMPS)/synth_units.sum: tools/synth_units.tcl tools/units.mk $(RTL) $(SDC) $(SDC_FILES)
 $(UNITS_DIR)/cells.rpt: $(STAMPS)/synth_units.sum
@@ -30,3 +30,8 @@ synth-units: $(UNITS_DIR)/units.txt
 # the four-tone chip, with its growth by unit over release 1.0
 muslin4-synth-units: $(M4_SRC)/applied $(UNITS_DIR)/units.txt
 	$(M4_MAKE) synth-units UNITS_NAME=4t UNITS_BASE=$(UNITS_DIR)/units.csv UNITS_BASE_NAME=3t
+
+# release 1.1's RTL at three tones, which parts revision 0x02's cells from the tone count's
+eco-synth-units: $(ECO_SRC)/applied $(UNITS_DIR)/units.txt
+	$(MAKE) --no-print-directory BUILD=$(ECO_DIR)/units RTL="$(ECO_RTL)" synth-units \
+	  UNITS_NAME=1.1 UNITS_BASE=$(UNITS_DIR)/units.csv UNITS_BASE_NAME=1.0
