@@ -8,8 +8,6 @@ import re
 import sys
 
 PLAN_SIDE = 1590.0
-DIE_SIDE = 2304.0
-CORE_BOX = (391.20, 389.34, 1912.32, 1912.68)
 POSITION_TOLERANCE = 0.005
 UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.04
@@ -210,16 +208,26 @@ def flow_setting(flow_dir, file_name, variable):
     return match.group(1) if match else None
 
 
+def read_outline(path):
+    with open(path) as handle:
+        text = handle.read()
+    die_side = re.search(r"^set die_side ([0-9.]+)", text, re.M)
+    core_box = re.search(r"^set core_box \{([0-9. ]+)\}", text, re.M)
+    if not die_side or not core_box or len(core_box.group(1).split()) != 4:
+        return None
+    return float(die_side.group(1)), tuple(float(v) for v in core_box.group(1).split())
+
+
 def read_pad_table(path):
     with open(path) as handle:
         return [row for row in csv.DictReader(handle)]
 
 
-def read_bonding_table(path):
-    # the csv-table of the section "Bonding table", up to the next heading
+def read_bonding_table(path, section):
+    # the csv-table of the section, up to the next heading
     with open(path) as handle:
         text = handle.read()
-    match = re.search(r"^Bonding table\n=+\n(.*?)(?=^\S.*\n[=-]{3,}\n|\Z)", text, re.S | re.M)
+    match = re.search(rf"^{re.escape(section)}\n=+\n(.*?)(?=^\S[^\n]*\n[=-]{{3,}}\n|\Z)", text, re.S | re.M)
     if not match:
         return []
     rows = []
@@ -299,9 +307,12 @@ def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF and the flow's settings to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--flow", default=os.path.dirname(os.path.abspath(__file__)))
+    parser.add_argument("--outline", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "outline_muslin.tcl"))
     parser.add_argument("--pads", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "pad_ring.csv"))
+    parser.add_argument("--tones", type=int, default=3)
     parser.add_argument("--doc", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "doc",
                                                       "integration.rst"))
+    parser.add_argument("--bonding-section", default="Bonding table")
     args = parser.parse_args()
 
     # the views that the layout is made with
@@ -336,12 +347,17 @@ def main():
     core_width = core[2] - core[0]
     core_height = core[3] - core[1]
 
-    # frozen outline
+    # frozen outline, from the chip's outline file
     die = design["die"]
-    report.check("die", all(abs(a - b) <= POSITION_TOLERANCE for a, b in zip(die, (0.0, 0.0, DIE_SIDE, DIE_SIDE))),
-                 f"({die[0]:.2f}, {die[1]:.2f}) to ({die[2]:.2f}, {die[3]:.2f}), frozen {DIE_SIDE:.0f} um square")
-    report.check("core box", all(abs(a - b) <= POSITION_TOLERANCE for a, b in zip(core, CORE_BOX)),
-                 "({:.2f}, {:.2f}) to ({:.2f}, {:.2f}), frozen ({:.2f}, {:.2f}) to ({:.2f}, {:.2f})".format(*core, *CORE_BOX))
+    outline = read_outline(args.outline)
+    if outline is None:
+        report.check("outline", False, f"no die_side and core_box in {args.outline}")
+        return 1
+    die_side, core_box = outline
+    report.check("die", all(abs(a - b) <= POSITION_TOLERANCE for a, b in zip(die, (0.0, 0.0, die_side, die_side))),
+                 f"({die[0]:.2f}, {die[1]:.2f}) to ({die[2]:.2f}, {die[3]:.2f}), frozen {die_side:.0f} um square")
+    report.check("core box", all(abs(a - b) <= POSITION_TOLERANCE for a, b in zip(core, core_box)),
+                 "({:.2f}, {:.2f}) to ({:.2f}, {:.2f}), frozen ({:.2f}, {:.2f}) to ({:.2f}, {:.2f})".format(*core, *core_box))
 
     # utilization: standard cells and SRAMs over the core, fill and decap excluded
     cell_area = 0.0
@@ -364,7 +380,7 @@ def main():
     report.check("pad positions", pad_ring and not placed_pad_errors(pad_ring, design, macros),
                  "; ".join(placed_pad_errors(pad_ring, design, macros)[:4])
                  or f"{len(pad_ring)} pads and bond pads where the pad ring table puts them")
-    bonding = read_bonding_table(args.doc)
+    bonding = read_bonding_table(args.doc, args.bonding_section)
     report.check("bonding table", bonding and not placed_pad_errors(bonding, design, macros),
                  "; ".join(placed_pad_errors(bonding, design, macros)[:4])
                  or f"{len(bonding)} rows match the placed pads")
@@ -400,8 +416,8 @@ def main():
                     key=lambda n: [int(t) if t.isdigit() else t for t in re.split(r"(\d+)", n)])
     banks = sorted((n for n, c in components.items() if c["master"] == BANK),
                    key=lambda n: [int(t) if t.isdigit() else t for t in re.split(r"(\d+)", n)])
-    report.check("SRAM count", len(tables) % 2 == 0 and len(tables) >= 6 and len(banks) == 2,
-                 f"{len(tables)} range-walk tables, {len(banks)} buffer banks")
+    report.check("SRAM count", len(tables) == 2 * args.tones and len(banks) == 2,
+                 f"{len(tables)} range-walk tables, {len(banks)} buffer banks, planned {2 * args.tones} and 2")
     per_column = len(tables) // 2
     table_length = macros[TABLE]["size"][0]
     column_height = per_column * table_length + (per_column - 1) * 40.0
@@ -433,6 +449,46 @@ def main():
         report.check(f"bank {name}", good,
                      f"{component['orient']} pins {pin_side(component, macros, 'A_ADDR[0]')} on the {edge} edge, "
                      f"core x {x:.1f} to {x + bank_width:.1f}, {right_edge:.1f} um from the east edge")
+
+    # ADC pins on the west edge and the west half of the south edge
+    middle = (die[0] + die[2]) / 2
+    adc_pads = {f"u_pad_{name}" for name in WEST + SOUTH if name.startswith("adc_")}
+    misplaced = [f"{name} missing" for name in sorted(adc_pads - set(components))]
+    edges = {"west": 0, "south": 0}
+    south_end = None
+    for name in sorted(adc_pads & set(components)):
+        x1, y1, x2, y2 = bbox(components[name], macros)
+        distance = {"west": x1 - die[0], "east": die[2] - x2, "south": y1 - die[1], "north": die[3] - y2}
+        edge = min(distance, key=distance.get)
+        edges[edge] = edges.get(edge, 0) + 1
+        if edge == "south" and (south_end is None or x2 > south_end[0]):
+            south_end = (x2, name)
+        if edge != "west" and not (edge == "south" and x2 <= middle):
+            misplaced.append(f"{name} on the {edge} edge at x {x1:.1f} to {x2:.1f}")
+    if misplaced:
+        detail = "; ".join(misplaced[:4]) + (f" and {len(misplaced) - 4} more" if len(misplaced) > 4 else "")
+    elif south_end:
+        detail = (f"{edges['west']} on the west edge, {edges['south']} on the south edge, the easternmost "
+                  f"({south_end[1]}) ending at x {south_end[0]:.1f}, {middle - south_end[0]:.1f} um west of the middle")
+    else:
+        detail = f"{edges['west']} on the west edge"
+    report.check("ADC pads", not misplaced, detail)
+
+    # clk_core pad between the high-gain column and the north bank, so that its trunk crosses no SRAM
+    clock = components.get("u_pad_clk_core")
+    if clock is None or not tables or not banks:
+        report.check("clk_core pad", False, "no clk_core pad, table or bank in the layout")
+    else:
+        x1, y1, x2, y2 = bbox(clock, macros)
+        distance = {"west": x1 - die[0], "east": die[2] - x2, "south": y1 - die[1], "north": die[3] - y2}
+        edge = min(distance, key=distance.get)
+        x, _ = pin_centre(clock, macros, "p2c")
+        column_east = max(bbox(components[n], macros)[2] for n in tables[:per_column])
+        north_bank = max(banks, key=lambda n: bbox(components[n], macros)[3])
+        bank_west = bbox(components[north_bank], macros)[0]
+        report.check("clk_core pad", edge == "north" and column_east < x < bank_west,
+                     f"{edge} edge, core input at core x {x - core[0]:.1f}, gap from the high-gain column to the "
+                     f"north bank at core x {column_east - core[0]:.1f} to {bank_west - core[0]:.1f}")
 
     off_grid = [n for n in tables + banks
                 if any(abs(v / GRID - round(v / GRID)) > 1e-6 for v in (components[n]["x"], components[n]["y"]))]

@@ -70,10 +70,13 @@ muslin4-handoff: $(M4_SRC)/applied $(M4_PAD_RING)
 muslin4-handoff-compare-views:
 	$(M4_MAKE) handoff-compare-views
 
-# the placed design against the floorplan and scan targets, with the chip's outline and pad ring
+# the placed design against the floorplan and scan targets, with the chip's outline, pad ring,
+# ten SRAMs and bonding table
 M4_FLOORPLAN_DEF ?= $(M4_FLOW_DIR)/8_placed.def
+M4_BONDING_SECTION := Muslin-PRP4 bonding table
 muslin4-check-floorplan: $(M4_PAD_RING)
-	python3 flow/check_floorplan.py --def $(M4_FLOORPLAN_DEF) --flow flow --outline $(M4_OUTLINE) --pads $(M4_PAD_RING)
+	python3 flow/check_floorplan.py --def $(M4_FLOORPLAN_DEF) --flow flow --outline $(M4_OUTLINE) --pads $(M4_PAD_RING) \
+	  --tones 4 --bonding-section "$(M4_BONDING_SECTION)"
 
 # the placed netlist against the four-tone RTL
 muslin4-equiv:
