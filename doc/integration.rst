@@ -424,3 +424,100 @@ signal, edge, number and position) and fails on any difference.
    63, north, ``u_pad_vdd_n``, VDD, ``sg13g2_IOPadVdd``, 839, 2199
    64, north, ``u_pad_scan_en``, ``scan_en``, ``sg13g2_IOPadIn``, 631, 2199
    65, north, ``u_pad_test_mode``, ``test_mode``, ``sg13g2_IOPadIn``, 424, 2199
+
+Muslin-PRP4 bonding table
+=========================
+
+Muslin-PRP4, the four-tone chip, has the same 65 pads as releases 1.0 and 1.1,
+with the same cells, signals and numbers in the same order on each edge, on a
+die of 2,406 um square, seal ring included. Supplies, clocks and bonding are
+as described above for release 1.0.
+
+Each pad keeps its place along its row. The centre of its bond pad is scaled
+from release 1.0's row of 1,664 um between the corner cells to the chip's row
+of 1,766 um, and every bond pad centre stays 105 um from the die's edge.
+Release 1.0's rows are not evenly spaced, and one pitch along each row would
+put ``adc_lo[11]`` in the east half of the south edge and the ``clk_core`` pad
+over the high-gain range-walk SRAMs. The floorplan check therefore holds every
+ADC pad (``adc_hi``, ``adc_lo`` and ``adc_clk``) to the west edge and the west
+half of the south edge, and the core input of the ``clk_core`` pad to the gap
+between the high-gain SRAM column and the north buffer SRAM. Both chips are
+checked against these two rules.
+
+The rows are written by ``make muslin4-bonding-table`` (``flow/bonding_table.py``)
+from the chip's pad ring table, ``build/muslin4/pad_ring.csv``. Make scales
+that table from release 1.0's with ``flow/pad_ring_scale.py``, and the
+floorplan step places the pads from it. Numbers and bond pad positions are
+given as in the bonding table above, with the origin at the south-west corner
+of the 2,406 um die. ``make muslin4-check-floorplan`` compares every row with
+the placed pads and bond pads.
+
+.. csv-table::
+   :header: Pad, Edge, Instance, Signal, Cell, Bond pad x (um), Bond pad y (um)
+   :widths: 6, 8, 26, 16, 22, 11, 11
+
+   1, west, ``u_pad_adc_hi_11``, ``adc_hi[11]``, ``sg13g2_IOPadIn``, 105, 2041
+   2, west, ``u_pad_adc_hi_10``, ``adc_hi[10]``, ``sg13g2_IOPadIn``, 105, 1953
+   3, west, ``u_pad_adc_hi_9``, ``adc_hi[9]``, ``sg13g2_IOPadIn``, 105, 1865
+   4, west, ``u_pad_adc_hi_8``, ``adc_hi[8]``, ``sg13g2_IOPadIn``, 105, 1777
+   5, west, ``u_pad_adc_hi_7``, ``adc_hi[7]``, ``sg13g2_IOPadIn``, 105, 1689
+   6, west, ``u_pad_adc_hi_6``, ``adc_hi[6]``, ``sg13g2_IOPadIn``, 105, 1600
+   7, west, ``u_pad_adc_hi_5``, ``adc_hi[5]``, ``sg13g2_IOPadIn``, 105, 1512
+   8, west, ``u_pad_adc_hi_4``, ``adc_hi[4]``, ``sg13g2_IOPadIn``, 105, 1424
+   9, west, ``u_pad_adc_hi_3``, ``adc_hi[3]``, ``sg13g2_IOPadIn``, 105, 1336
+   10, west, ``u_pad_adc_hi_2``, ``adc_hi[2]``, ``sg13g2_IOPadIn``, 105, 1248
+   11, west, ``u_pad_adc_hi_1``, ``adc_hi[1]``, ``sg13g2_IOPadIn``, 105, 1158
+   12, west, ``u_pad_adc_hi_0``, ``adc_hi[0]``, ``sg13g2_IOPadIn``, 105, 1070
+   13, west, ``u_pad_vdd_w``, VDD, ``sg13g2_IOPadVdd``, 105, 982
+   14, west, ``u_pad_vss_w``, VSS, ``sg13g2_IOPadVss``, 105, 894
+   15, west, ``u_pad_adc_clk``, ``adc_clk``, ``sg13g2_IOPadIn``, 105, 806
+   16, west, ``u_pad_iovdd_w``, IOVDD, ``sg13g2_IOPadIOVdd``, 105, 717
+   17, west, ``u_pad_iovss_w``, IOVSS, ``sg13g2_IOPadIOVss``, 105, 629
+   18, west, ``u_pad_adc_lo_0``, ``adc_lo[0]``, ``sg13g2_IOPadIn``, 105, 541
+   19, west, ``u_pad_adc_lo_1``, ``adc_lo[1]``, ``sg13g2_IOPadIn``, 105, 453
+   20, west, ``u_pad_adc_lo_2``, ``adc_lo[2]``, ``sg13g2_IOPadIn``, 105, 365
+   21, south, ``u_pad_adc_lo_3``, ``adc_lo[3]``, ``sg13g2_IOPadIn``, 369, 105
+   22, south, ``u_pad_adc_lo_4``, ``adc_lo[4]``, ``sg13g2_IOPadIn``, 468, 105
+   23, south, ``u_pad_adc_lo_5``, ``adc_lo[5]``, ``sg13g2_IOPadIn``, 565, 105
+   24, south, ``u_pad_adc_lo_6``, ``adc_lo[6]``, ``sg13g2_IOPadIn``, 664, 105
+   25, south, ``u_pad_adc_lo_7``, ``adc_lo[7]``, ``sg13g2_IOPadIn``, 762, 105
+   26, south, ``u_pad_adc_lo_8``, ``adc_lo[8]``, ``sg13g2_IOPadIn``, 859, 105
+   27, south, ``u_pad_adc_lo_9``, ``adc_lo[9]``, ``sg13g2_IOPadIn``, 958, 105
+   28, south, ``u_pad_adc_lo_10``, ``adc_lo[10]``, ``sg13g2_IOPadIn``, 1055, 105
+   29, south, ``u_pad_adc_lo_11``, ``adc_lo[11]``, ``sg13g2_IOPadIn``, 1154, 105
+   30, south, ``u_pad_iovdd_s``, IOVDD, ``sg13g2_IOPadIOVdd``, 1276, 105
+   31, south, ``u_pad_vdd_s``, VDD, ``sg13g2_IOPadVdd``, 1424, 105
+   32, south, ``u_pad_vss_s``, VSS, ``sg13g2_IOPadVss``, 1571, 105
+   33, south, ``u_pad_iovss_s``, IOVSS, ``sg13g2_IOPadIOVss``, 1718, 105
+   34, south, ``u_pad_vdd_s2``, VDD, ``sg13g2_IOPadVdd``, 1865, 105
+   35, south, ``u_pad_vss_s2``, VSS, ``sg13g2_IOPadVss``, 2013, 105
+   36, east, ``u_pad_vdd_e``, VDD, ``sg13g2_IOPadVdd``, 2301, 365
+   37, east, ``u_pad_vss_e``, VSS, ``sg13g2_IOPadVss``, 2301, 453
+   38, east, ``u_pad_spi_sclk``, ``spi_sclk``, ``sg13g2_IOPadIn``, 2301, 541
+   39, east, ``u_pad_spi_cs_n``, ``spi_cs_n``, ``sg13g2_IOPadIn``, 2301, 629
+   40, east, ``u_pad_spi_mosi``, ``spi_mosi``, ``sg13g2_IOPadIn``, 2301, 717
+   41, east, ``u_pad_port_ready``, ``port_ready``, ``sg13g2_IOPadIn``, 2301, 806
+   42, east, ``u_pad_port_valid``, ``port_valid``, ``sg13g2_IOPadOut30mA``, 2301, 894
+   43, east, ``u_pad_port_data_0``, ``port_data[0]``, ``sg13g2_IOPadOut30mA``, 2301, 982
+   44, east, ``u_pad_port_data_1``, ``port_data[1]``, ``sg13g2_IOPadOut30mA``, 2301, 1070
+   45, east, ``u_pad_port_data_2``, ``port_data[2]``, ``sg13g2_IOPadOut30mA``, 2301, 1158
+   46, east, ``u_pad_port_data_3``, ``port_data[3]``, ``sg13g2_IOPadOut30mA``, 2301, 1248
+   47, east, ``u_pad_port_clk``, ``port_clk``, ``sg13g2_IOPadOut30mA``, 2301, 1336
+   48, east, ``u_pad_port_data_4``, ``port_data[4]``, ``sg13g2_IOPadOut30mA``, 2301, 1424
+   49, east, ``u_pad_port_data_5``, ``port_data[5]``, ``sg13g2_IOPadOut30mA``, 2301, 1512
+   50, east, ``u_pad_port_data_6``, ``port_data[6]``, ``sg13g2_IOPadOut30mA``, 2301, 1600
+   51, east, ``u_pad_port_data_7``, ``port_data[7]``, ``sg13g2_IOPadOut30mA``, 2301, 1689
+   52, east, ``u_pad_spi_miso``, ``spi_miso``, ``sg13g2_IOPadOut16mA``, 2301, 1777
+   53, east, ``u_pad_irq``, ``irq``, ``sg13g2_IOPadOut4mA``, 2301, 1865
+   54, east, ``u_pad_iovdd_e``, IOVDD, ``sg13g2_IOPadIOVdd``, 2301, 1953
+   55, east, ``u_pad_iovss_e``, IOVSS, ``sg13g2_IOPadIOVss``, 2301, 2041
+   56, north, ``u_pad_iovss_n``, IOVSS, ``sg13g2_IOPadIOVss``, 2009, 2301
+   57, north, ``u_pad_iovdd_n``, IOVDD, ``sg13g2_IOPadIOVdd``, 1853, 2301
+   58, north, ``u_pad_ref_flag``, ``ref_flag``, ``sg13g2_IOPadIn``, 1697, 2301
+   59, north, ``u_pad_point_sync``, ``point_sync``, ``sg13g2_IOPadIn``, 1540, 2301
+   60, north, ``u_pad_rst_n``, ``rst_n``, ``sg13g2_IOPadIn``, 1384, 2301
+   61, north, ``u_pad_vss_n``, VSS, ``sg13g2_IOPadVss``, 1228, 2301
+   62, north, ``u_pad_clk_core``, ``clk_core``, ``sg13g2_IOPadIn``, 1066, 2301
+   63, north, ``u_pad_vdd_n``, VDD, ``sg13g2_IOPadVdd``, 871, 2301
+   64, north, ``u_pad_scan_en``, ``scan_en``, ``sg13g2_IOPadIn``, 650, 2301
+   65, north, ``u_pad_test_mode``, ``test_mode``, ``sg13g2_IOPadIn``, 430, 2301

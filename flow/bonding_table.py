@@ -8,6 +8,7 @@ import sys
 parser = argparse.ArgumentParser(description="Write the pad ring table into the bonding table of the integration notes.")
 parser.add_argument("--pads", default="flow/pad_ring.csv")
 parser.add_argument("--doc", default="doc/integration.rst")
+parser.add_argument("--section", default="Bonding table")
 args = parser.parse_args()
 
 with open(args.pads) as handle:
@@ -22,12 +23,12 @@ for row in rows:
 # only the rows of the section's table change; the rest of the document stays as it is
 with open(args.doc) as handle:
     text = handle.read()
-section = re.search(r"^Bonding table\n=+\n.*?(?=^\S.*\n[=-]{3,}\n|\Z)", text, re.S | re.M)
+section = re.search(rf"^{re.escape(args.section)}\n=+\n.*?(?=^\S[^\n]*\n[=-]{{3,}}\n|\Z)", text, re.S | re.M)
 table = section and re.search(r"(?:^ {3}\d.*\n)+", section.group(0), re.M)
 if not table:
-    sys.exit(f"{args.doc}: no table rows in the section Bonding table")
+    sys.exit(f"{args.doc}: no table rows in the section {args.section}")
 start = section.start() + table.start()
 end = section.start() + table.end()
 with open(args.doc, "w") as handle:
     handle.write(text[:start] + "\n".join(lines) + "\n" + text[end:])
-print(f"bonding table: {len(rows)} pads from {args.pads} into {args.doc}")
+print(f"bonding table: {len(rows)} pads from {args.pads} into {args.section} of {args.doc}")

@@ -78,6 +78,10 @@ muslin4-check-floorplan: $(M4_PAD_RING)
 	python3 flow/check_floorplan.py --def $(M4_FLOORPLAN_DEF) --flow flow --outline $(M4_OUTLINE) --pads $(M4_PAD_RING) \
 	  --tones 4 --bonding-section "$(M4_BONDING_SECTION)"
 
+# the chip's bonding table in the integration notes, from its pad ring table
+muslin4-bonding-table: $(M4_PAD_RING)
+	python3 flow/bonding_table.py --pads $(M4_PAD_RING) --doc doc/integration.rst --section "$(M4_BONDING_SECTION)"
+
 # the placed netlist against the four-tone RTL
 muslin4-equiv:
 	$(PYTHON) tools/equiv.py --netlist $(M4_FLOW_DIR)/8_placed.v --out $(M4_DIR)/equiv_placed $(M4_RTL)
