@@ -170,3 +170,40 @@ mode = "func"
 # so the checks read the same ones
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
+# the floorplan check on the final layout, with the chip's outline, pad ring and bonding table;
+# a row of pads at one pitch breaks the ADC edge rule (south) and the clk_core gap rule (north)
+[[fault]]
+name = "core_moved"
+build = "python3 tests/faults/core_moved.py build/muslin4/flow/final/muslin_chip.def"
+command = "make muslin4-check-floorplan M4_FLOORPLAN_DEF=build/muslin4/flow/final/muslin_chip.def"
+says = "FAIL  core box"
+needs = ["build/muslin4/flow/final/muslin_chip.def"]
+
+[[fault]]
+name = "pads_swapped"
+build = "python3 tests/faults/pads_swapped.py build/muslin4/flow/final/muslin_chip.def"
+command = "make muslin4-check-floorplan M4_FLOORPLAN_DEF=build/muslin4/flow/final/muslin_chip.def"
+says = "FAIL  bonding table"
+needs = ["build/muslin4/flow/final/muslin_chip.def"]
+
+[[fault]]
+name = "read_path_buffered"
+build = "python3 tests/faults/read_path_buffered.py build/muslin4/flow/final/muslin_chip.def"
+command = "make muslin4-check-floorplan M4_FLOORPLAN_DEF=build/muslin4/flow/final/muslin_chip.def"
+says = "FAIL  SRAM read paths"
+needs = ["build/muslin4/flow/final/muslin_chip.def"]
+
+[[fault]]
+name = "south_row_one_pitch"
+build = "python3 tests/faults/row_one_pitch.py build/muslin4/flow/final/muslin_chip.def south"
+command = "make muslin4-check-floorplan M4_FLOORPLAN_DEF=build/muslin4/flow/final/muslin_chip.def"
+says = "FAIL  ADC pads"
+needs = ["build/muslin4/flow/final/muslin_chip.def"]
+
+[[fault]]
+name = "north_row_one_pitch"
+build = "python3 tests/faults/row_one_pitch.py build/muslin4/flow/final/muslin_chip.def north"
+command = "make muslin4-check-floorplan M4_FLOORPLAN_DEF=build/muslin4/flow/final/muslin_chip.def"
+says = "FAIL  clk_core pad"
+needs = ["build/muslin4/flow/final/muslin_chip.def"]
