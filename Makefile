@@ -74,7 +74,7 @@ $(FLOW_DIR)/$(3).odb: $(STAMPS)/$(1).sum
 endef
 
 $(eval $(call stage,floorplan,$(NETLIST) $(OUTLINE) $(PAD_RING),1_floorplan))
-$(eval $(call stage,macros,$(FLOW_DIR)/1_floorplan.odb,2_macros))
+$(eval $(call stage,macros,$(FLOW_DIR)/1_floorplan.odb $(OUTLINE),2_macros))
 $(eval $(call stage,scan_swap,$(FLOW_DIR)/2_macros.odb,3_scan))
 $(eval $(call stage,pdn,$(FLOW_DIR)/3_scan.odb,4_pdn))
 $(eval $(call stage,place,$(FLOW_DIR)/4_pdn.odb,5_place))

@@ -47,7 +47,9 @@ set per_column [expr {[llength $tables] / 2}]
 set table_height [expr {[[[$block findInst [lindex $tables 0]] getMaster] getWidth] / double($dbu)}]
 set gap 40.0
 set column_height [expr {$per_column * $table_height + ($per_column - 1) * $gap}]
-set column_y [expr {(266.0 + 1333.0) / 2 * $scale_y - $column_height / 2}]
+# each column's middle at the height that the chip's outline file gives
+source $::env(FLOW_OUTLINE)
+set column_y [expr {$column_centre_y - $column_height / 2}]
 set columns [list \
   [list [lrange $tables 0 [expr {$per_column - 1}]] [expr {400.0 * $scale_x}] R90] \
   [list [lrange $tables $per_column end] [expr {1000.0 * $scale_x}] R270]]
