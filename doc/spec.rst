@@ -26,6 +26,14 @@ Release 1.0 carries revision 0x01 of the register bank. Release 1.1 is a
 metal-only ECO of the same layout and carries revision 0x02, which adds an
 interrupt at the end of a BIST run. Both are described here.
 
+Muslin-PRP4 is a second chip made from the same design at ``NUM_TONES`` 4,
+with ten SRAMs and revision 0x02 of the register bank, on a larger die. Its
+pins, modes, clocks, budgets and targets are those of releases 1.0 and 1.1.
+The chapter Muslin-PRP4 gives every figure in which it differs, and each
+section below that gives a three-tone figure points to it. All other figures
+of this specification are those of the three-tone chip, which stays in
+production.
+
 Names
 =====
 
@@ -38,7 +46,7 @@ The sign-off limits and the testbench use the following names, which are fixed.
    * - Item
      - Name
    * - Sign-off level
-     - ``muslin``
+     - ``muslin`` (``muslin4`` for Muslin-PRP4)
    * - Top module, core module
      - ``muslin_chip`` (pads and core), ``muslin_core``
    * - Modes
@@ -50,8 +58,8 @@ The sign-off limits and the testbench use the following names, which are fixed.
      - ``adc_``, ``port_``, ``spi_``, and ``clk_core``, ``rst_n``,
        ``point_sync``, ``ref_flag``, ``test_mode``, ``scan_en``, ``irq``
    * - Sizing parameter
-     - ``NUM_TONES`` (3 to 5, default 3), with ``NUM_MIXERS`` =
-       (``NUM_TONES`` + 1) / 2 complex mixers per channel
+     - ``NUM_TONES`` (3 to 5, default 3, set to 4 in Muslin-PRP4), with
+       ``NUM_MIXERS`` = (``NUM_TONES`` + 1) / 2 complex mixers per channel
    * - Throughput figures printed by the testbench
      - ``FIGURE point_cycles`` (workload run), ``FIGURE sample_cycles``
        (stress run)
@@ -125,6 +133,9 @@ not do that, because it gives the activity for power and no clock may run
 above its constrained rate there. The stress run therefore overdrives
 ``adc_clk`` and prints ``FIGURE sample_cycles`` as the mean number of core cycles
 per pair consumed.
+
+The latencies in the table are given at three tones. Muslin-PRP4's are
+derived in its chapter (Rates at four tones).
 
 .. list-table:: Units
    :header-rows: 1
@@ -205,10 +216,13 @@ Its copy of the dump alone is 2 x ``NUM_TONES`` x 2 x 36 flops (576 at four
 tones), and the flags and configuration of each point are held in two banks,
 because the next dump arrives before the record of the last one leaves.
 
-``NUM_TONES`` is 3. The flat synthesis at the slow corner gave the counts
-below, pads and SRAMs included. Three tones come nearest the planned 32,000
-cells, and every count stays within the specification's 64,000. The RTL keeps
-the parameter, and the tone-count test builds the core at four and five tones.
+``NUM_TONES`` is 3 in releases 1.0 and 1.1. The flat synthesis at the slow
+corner gave the counts below, pads and SRAMs included. Three tones come
+nearest the planned 32,000 cells, and every count stays within the
+specification's 64,000. The RTL keeps the parameter, and the tone-count test
+builds the core at four and five tones.
+Muslin-PRP4 has a synthesis of its own at four tones, from the RTL of revision
+0x02 (chapter Muslin-PRP4, Outline).
 
 .. list-table:: Cells of the flat synthesis
    :header-rows: 1
@@ -506,6 +520,7 @@ later does not, because the point has then stored its reference before the
 pulse clears it. While the FIFO does not run empty, pairs are read every second
 cycle and the window is 9 x ``NUM_TONES`` + 26 pairs (53 at three tones). A
 poisoned point never stores a reference and has ``overrun`` set in its record.
+The window of Muslin-PRP4 is given in its chapter (Rates at four tones).
 
 A reference point still in the engine when samples are lost belongs to the
 phase relation before the loss, and storing it would give every later
@@ -552,7 +567,7 @@ Memories
      - Macro (wrapper)
      - Use
      - Access
-   * - 2 x ``NUM_TONES`` (6)
+   * - 2 x ``NUM_TONES`` (6, and 8 in Muslin-PRP4)
      - ``RM_IHPSG13_1P_512x16_c2_bm_bist`` (``sram_512x16``), 236.8 x 191.34 um
      - range-walk table of one tone and gain, address t * 32 + a
      - engine reads, SPI reads and writes
@@ -1075,6 +1090,10 @@ pad stands at the position given for its bond pad in the integration notes
 floorplan check holds the placed design to the die, the core box and each pad's
 position, and the utilization check measures the built core.
 
+Muslin-PRP4 has an outline of its own, derived in the same way from its first
+synthesis and held in a file of its own, while release 1.x's outline stays as
+given above (chapter Muslin-PRP4, Outline).
+
 Pad ring
 --------
 
@@ -1126,7 +1145,8 @@ half the six supply pads. On the east edge the supply pads and the slow pads
 (SPI and ``irq``) stand at the two ends, facing the buffer SRAMs, and the
 eleven port pads stand in the middle, facing the port logic, with ``port_clk``
 between ``port_data[3]`` and ``port_data[4]``. The pad order is given in the
-integration notes (Bonding table).
+integration notes (Bonding table). Muslin-PRP4 keeps this order and moves each
+pad along its row to its larger die (chapter Muslin-PRP4, Pad ring).
 
 Placement
 ---------
@@ -1200,10 +1220,11 @@ bits, 432 at three tones. The two gaps and Metal5 over the high-gain column
 give about 1,870 horizontal tracks on their own, and the channels above and
 below the column take the rest of the control and table wiring.
 
-Only the three-tone chip is laid out. The flow's macro step stacks
-``NUM_TONES`` SRAMs in each column at any tone count, and the flat placement of
-a fifth pair between the columns, which the plan gave for five tones, is not
-built.
+The three-tone chip and Muslin-PRP4 are laid out. The flow's macro step stacks
+``NUM_TONES`` SRAMs in each column at any tone count, so Muslin-PRP4 has
+columns of four, with its own places and channels (chapter Muslin-PRP4,
+Floorplan). The flat placement of a fifth pair between the columns, which the
+plan gave for five tones, is not built.
 
 Power
 =====
@@ -1217,7 +1238,8 @@ their vertical Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``). On the
 turned SRAMs those pins run east-west, so TopMetal1 stripes cross them and
 reach them through via stacks. Every net must cross every turned SRAM at least
 twice, so the stripes of each net are no more than 95 um apart (half the
-SRAM's 191 um width).
+SRAM's 191 um width). Muslin-PRP4 takes the same grid, stretched to its core
+(chapter Muslin-PRP4, Power grid and spare cells).
 
 Static IR drop may reach 2% per rail at 1.25 times the sustained 1 Mpt/s
 power (Muslin-PRP hand-off sheet, section Targets). Static drop scales with current, so at the
@@ -1253,7 +1275,8 @@ A group that would fall in an SRAM or its halo is moved to the nearest legal
 place, never dropped (18 groups at three tones). Inputs are tied. The spare flops are clocked from
 ``clk_core`` leaves with D, scan input and scan enable tied and reset inactive,
 and are left out of the scan chains by name. The spare-cell script checks the
-distance, the share and the ties on the routed design. Antenna violations are
+distance, the share and the ties on the routed design. Muslin-PRP4's grid is
+given in its chapter (Power grid and spare cells). Antenna violations are
 repaired after global routing, with diodes where needed, and by the router's
 bridges where the SRAM halos leave no room for a diode. The ECO stage counts
 antennas once more with the check that sign-off runs, which counts the gates
@@ -1306,7 +1329,8 @@ the stitch step, 655 flops in each chain (5,240 in all) for the first
 synthesis at three tones. In release 1.1 the three registers of the BIST-end
 interrupt are spare flops and stay outside the chains. They take functional
 data during shift and are undefined after test mode until the chip reset
-(test notes, Release 1.1).
+(test notes, Release 1.1). Muslin-PRP4's chains and its three registers of
+revision 0x02 are given in its chapter (Test).
 
 Shift runs at 20 MHz. The tester changes inputs 0 to 20 ns after a falling
 edge of ``scan_clk`` and strobes outputs 10 ns before the next rising edge.
@@ -1328,7 +1352,9 @@ repeated on the final netlist. Both hold one cell stuck in range-walk table 4
 and one in buffer bank 1 for a second run, which must end with exactly those
 two ``FAIL`` bits set and ``PASS`` clear, and then expect a clean run. In
 revision 0x02 the rise of ``BIST.DONE`` at the end of every run also sets
-``STATUS[4]``, which raises ``irq`` where ``IRQ_ENABLE[4]`` is 1.
+``STATUS[4]``, which raises ``irq`` where ``IRQ_ENABLE[4]`` is 1. In
+Muslin-PRP4 the same two stuck cells set other ``FAIL`` bits, because it
+numbers ten SRAMs (chapter Muslin-PRP4, Test).
 
 The SRAMs are simulated with the kit's behavioural array inside a model of the
 project (``tb/sram_models.sv``), which places the stuck cells and fails the
@@ -1393,3 +1419,405 @@ Targets
    * - Antennas, DRC, LVS
      - no violation on the filled GDS with seal ring
      - sign-off
+
+Muslin-PRP4 is held to the same targets (chapter Muslin-PRP4, Targets).
+
+Muslin-PRP4
+===========
+
+Muslin-PRP4 is the four-tone chip that the Muslin-PRP hand-off sheet first
+planned (section Function). It is made from the design of release 1.1 at
+``NUM_TONES`` 4, so it carries revision 0x02 of the register bank and holds ten
+SRAMs, eight range-walk tables and the two buffer banks. It is a full-mask chip
+with its own outline, floorplan, timing closure and sign-off, planned as
+release 2.0.
+
+Every pin, pad cell, pad order and edge, every clock, mode and port budget and
+every target of the chapters above holds for Muslin-PRP4. So do the
+data-path arithmetic, the record, the clock gates, the test structure and the
+register map, apart from the register fields whose width follows the tone
+count (interface specification, Muslin-PRP4). The throughput targets hold at
+four tones as well.
+
+.. list-table:: Muslin-PRP4 against release 1.1
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.1
+     - Muslin-PRP4
+   * - ``NUM_TONES``, complex mixers per channel
+     - 3, two (the second serves one tone)
+     - 4, two (each serves two tones)
+   * - SRAMs
+     - six range-walk tables, two buffer banks
+     - eight range-walk tables, two buffer banks
+   * - ``ID``
+     - 0x4D500203
+     - 0x4D500204
+   * - Dump bus, correlator to engine
+     - 432 bits
+     - 576 bits
+   * - Engine interval
+     - 54 cycles plus loading
+     - 72 cycles plus loading
+   * - Dump to record
+     - 106 cycles
+     - 126 cycles
+   * - Overrun poisoning window
+     - 53 pairs
+     - 62 pairs
+   * - Standard cells at synthesis
+     - 523,204 um2
+     - 588,270 um2
+   * - Die
+     - 2,304 um square
+     - 2,406 um square
+   * - Core
+     - 1,521.12 x 1,523.34 um at (391.20, 389.34)
+     - 1,624.32 x 1,625.40 um at (390.72, 389.34)
+   * - Pad row on each edge
+     - 1,664 um
+     - 1,766 um
+   * - Range-walk columns
+     - three tables each
+     - four tables each
+   * - Spare groups
+     - 64 on a 190.9 um grid
+     - 81 on a 180.5 x 180.6 um grid
+   * - Scan chains
+     - eight of 658 and 659 flops (L17)
+     - eight of 738 and 739 flops (L19)
+
+Build
+-----
+
+The RTL of Muslin-PRP4 is that of release 1.1, the RTL of release 1.0 with
+release 1.1's patch, with one further patch that sets ``NUM_TONES`` to 4 at
+the top. Make applies the patches to a copy under ``build/muslin4/src``,
+together with release 1.1's testbench and own checks, and builds the chip in
+folders of its own under ``build/muslin4``. A timing or function fix that
+Muslin-PRP4 needs goes into a patch of its own. The RTL of release 1.0 stays
+frozen, so that releases 1.0 and 1.1 rebuild from the same checkout as their
+release runs built them. The floorplan step reads the outline and the pad ring
+table of each chip from files of its own. The sign-off level is ``muslin4``,
+with its own configuration and locked limits.
+
+Run R4 rebuilds releases 1.0 and 1.1 from a checkout that holds
+Muslin-PRP4's changes. Their
+synthesized and final netlists, final DEFs and filled DEFs are compared by
+hash with those of R1 and R2. The GDS writer stamps the date into every GDS,
+so each GDS is compared layer by layer with a GDS built from the release
+commit instead, and no layer may differ.
+
+Rates at four tones
+-------------------
+
+Each of the two complex mixers of a channel serves two tones, one in each
+cycle of a sample slot, so a sample pair still takes two cycles and no mixer
+is added. The dump registers, the bus from the correlator to the engine and
+the engine's copy of the dump grow with the tone count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Quantity
+     - Derivation
+     - Value at four tones
+   * - Dump bus
+     - 2 x ``NUM_TONES`` x 2 x 36 bits
+     - 576 bits
+   * - Engine interval
+     - ``NUM_TONES`` x 18 CORDIC cycles plus loading
+     - 72 cycles plus loading
+   * - Dump to reference cycle
+     - 18 x ``NUM_TONES`` + 45 cycles
+     - 117 cycles
+   * - Dump to record
+     - 18 x ``NUM_TONES`` + 48 + 2 x (``NUM_TONES`` - 1) cycles
+     - 126 cycles
+   * - Last sample read to reference cycle
+     - 18 x ``NUM_TONES`` + 52 cycles
+     - 124 cycles
+   * - Overrun poisoning window, pairs read every second cycle
+     - 9 x ``NUM_TONES`` + 26 pairs
+     - 62 pairs
+
+The unwrap takes two cycles for each tone after the first. A record therefore
+leaves 126 cycles after its dump, more than one point interval (120 cycles at
+1 Mpt/s, 100 when the FIFO never runs empty), so two points are in the engine
+at once, one being vectored and the other corrected. The two banks of flags
+and configuration hold them as at three tones, because 126 cycles stays below
+two intervals of 100. A gap word read 62 pairs after a point's last sample
+poisons the point, and one read 63 pairs after it does not.
+
+Outline
+-------
+
+The outline was derived from T6, the first synthesis of the four-tone RTL, by
+release 1.0's rule (section Floorplan). T6 gave 38,083 cells, of which 65 are
+pads and 10 SRAMs, so 38,008 standard cells with 5,905 registers. Its area is
+2,186,949 um2, of which 936,000 um2 are pads, 662,679 um2 SRAMs and
+588,270 um2 standard cells. The standard-cell area is 12.4% above release
+1.0's 523,204 um2 at three tones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Standard cells at synthesis
+     - netlist of T6
+     - 588,270 um2
+   * - Standard cells after scan, clock tree and repair
+     - 1.25 x 588,270 um2
+     - 735,337 um2
+   * - SRAM area
+     - 8 x 236.8 x 191.34 + 2 x 784.48 x 191.34 um2
+     - 662,679 um2
+   * - Core area at 53%
+     - (735,337 + 662,679) / 0.53
+     - 2.638 mm2
+   * - Core
+     - square root (1,624.1 um), rounded up to whole sites of 0.48 um (3,384)
+       and rows of 3.78 um (430)
+     - 1,624.32 x 1,625.40 um
+   * - Die
+     - 1,625.40 + 2 x 390 for the core ring, pads, bond pads and seal ring,
+       as in release 1.0, rounded up
+     - 2,406 um square (5,788,836 um2)
+   * - Core box
+     - centred on the die, rounded down to the site and row grid
+     - (390.72, 389.34) to (2,015.04, 2,014.74) um
+   * - Pad row on each edge
+     - 2,406 - 2 x (70 + 70 + 180) for the seal ring, bond pads and corner
+       cells
+     - 1,766 um
+
+The floorplan step holds this outline whatever netlist it is given. It reads
+it from ``flow/outline_muslin4.tcl``, while release 1.x's stays in
+``flow/outline_muslin.tcl``. The die area joins Muslin-PRP4's locked limits as
+a goal at the chip's RTL freeze, which follows its first full pass, because
+the larger core may still call for an RTL fix in the chip's patch. The first
+full pass, L19, holds 46,653 standard cells of 768,202 um2 after routing, a
+utilization of 54.2% (53.7% in L17).
+
+Pad ring
+--------
+
+Release 1.0's north and south pad rows are not evenly spaced. One pitch along
+a longer row would put ``adc_lo[11]`` in the east half of the south edge and
+the ``clk_core`` pad over the high-gain column (design review, finding D2).
+Each pad therefore keeps its place along its row. Make writes Muslin-PRP4's
+pad ring table from release 1.0's with ``flow/pad_ring_scale.py``, which
+scales every bond pad's centre along its row from 1,664 um to 1,766 um, a
+factor of 1.0613, and keeps its depth from the die's edge. Pads, pad cells and
+their order are release 1.0's.
+
+The floorplan check in CI holds two rules on the pad ring, and each is seen
+to fail once on a fault. The ADC pins must stand in the west half of the
+south edge, and the ``clk_core`` pad between the high-gain column and the
+north buffer bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - Pad
+     - Rule
+     - Release 1.x
+     - Muslin-PRP4
+   * - ``adc_lo[11]``, the last ADC pad of the south edge
+     - west of the die's middle
+     - die x 1,106, middle 1,152
+     - die x 1,154, middle 1,203
+   * - ``clk_core``
+     - between the high-gain column's east edge and the north bank's west
+       end
+     - core x 632, between 574 and 656
+     - core x 675, between 599.82 and 759.84
+
+Floorplan
+---------
+
+The arrangement is release 1.x's, scaled to the larger core, with four tables
+in each column. The places below are those of L19, in core coordinates in um
+with the origin at the south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Block
+     - Place
+   * - Capture registers, FIFO write side
+     - one fence at the south-west corner beside ``adc_clk``, 219.2 um square
+       (296 cells of 14,399 um2)
+   * - Tone generator, correlator
+     - west part (x below 408), high-gain mixers north of the low-gain
+       mixers and the tone generator between them
+   * - High-gain tables 0 to 3
+     - column of four, turned (R90), x 408.48 to 599.82, y 283.50 to
+       1,351.90, pins facing east
+   * - Low-gain tables 4 to 7
+     - the same rows, turned (R270), x 1,021.44 to 1,212.78, pins facing west
+   * - Phase engine
+     - between the columns, x 599.82 to 1,021.44, with ``mem_bist`` below it
+   * - Buffer banks
+     - flat, 80 um from the east edge at x 759.84 to 1,544.32, bank 0
+       mirrored (MX) at y 0 to 191.34 and bank 1 (R0) at y 1,432.62 to
+       1,623.96, pins facing inward
+   * - Point buffer, port, SPI, registers
+     - east band, x above 1,213, between the buffer banks
+   * - ``clk_core`` pad and trunk
+     - pad at core x 675 on the north edge, trunk from die (1,066.0, 2,006.7)
+       to the middle of the core at die (1,202.9, 1,202.0), where the ungated
+       branch and the five root gates begin
+
+A column of four tables is 4 x 236.8 + 3 x 40 = 1,067 um tall and stands near
+the middle of the core's height. On the row grid the gaps between its tables
+are 39.1 to 42.9 um.
+
+.. list-table:: Channels of Muslin-PRP4
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Channel
+     - Width
+     - Use
+   * - Gaps inside each column
+     - 3 x about 40 um
+     - about 95 Metal3 tracks each, plus Metal5
+   * - Over each turned table
+     - 236.8 um
+     - about 560 Metal5 tracks, less the grid's via stacks
+   * - Above and below the high-gain column
+     - 273.5 um (north), 283.5 um (south)
+     - dump buses and control to the engine
+   * - Between the high-gain column and the north bank
+     - 160.0 um
+     - ``clk_core`` trunk, north-south leg on Metal4
+   * - Between the low-gain column's ends and the banks
+     - 80.7 um (north), 92.2 um (south), macro to macro
+     - engine to buffer and registers, routing only (about 190 and 220
+       Metal3 tracks)
+   * - Inside the east core edge, beside the banks
+     - 80 um
+     - the pads at the east ends
+
+The 576-bit dump bus has about 2,500 horizontal tracks in the three gaps and
+over the high-gain column (3 x 95 + 4 x 560), and the channels above and below
+the column take the rest of the control and table wiring.
+
+In a core of this size the low-gain column lies within the banks' span, so its
+end tables face the banks across the two narrow channels. The 40 um halos of
+the two macros leave 0.7 um of the north channel and 12.2 um of the south one
+to cells, so both are routing channels and no placement area. Had global route
+overflowed there, or the engine's cells not found room beside their tables,
+the fallback was the arrangement that the plan gave for a fifth pair: columns
+of three, and the fourth pair flat between the columns at the engine's ends
+with pins facing the engine. A flat table has its supply pins as vertical
+Metal4 stripes, so it would take Metal5 straps as the banks do (design review,
+finding D3).
+
+The choice was made on L19 at placement and global route. Placed timing
+before the clock tree left setup slack of +0.897 ns in ``func`` and +0.452 ns
+in ``shift``. The first iterations of global route overflowed 8,035 tracks on
+2,738 gcell edges, and four further iterations cleared them, so global route
+ended without overflow. The tightest gcell, 94% full, lies in the west band at
+die (417.6, 835.2), away from the channels, and the congestion map shows every
+channel under 100% on every layer. The columns of four therefore stand, and
+the fallback was not built.
+
+Power grid and spare cells
+--------------------------
+
+Release 1.0's grid script runs unchanged and stretches to the larger core.
+TopMetal1 and TopMetal2 stripes cross the core at a pitch of 60 um, TopMetal1
+stripes at a pitch of 30 um lie over each turned table, and Metal5 straps
+cross the two flat banks. Over a table the stripes of each net are thus at
+most 60 um apart, within the 95 um that two crossings of every net need
+(section Power).
+The unconnected-supply check in CI and sign-off's grid and IR checks in S7
+judge the grid.
+
+The spare grid stays no coarser than 200 um. On Muslin-PRP4's core it gives
+9 x 9 = 81 groups on a 180.5 x 180.6 um grid, which puts every point of the
+core within 128 um of a grid point. L19 moved 38 groups out of the SRAMs and
+their halos. The groups take 16,607 um2, 2.31% of the 717,925 um2 of standard
+cells at the spare stage. The spare-cell script measures the reach and the
+share on the routed design in S7.
+
+Test
+----
+
+In L19 the 5,905 flops of T6 form eight chains, one of 739 flops and seven of
+738. The three registers of revision 0x02 (the late copy of ``BIST.DONE``,
+``STATUS[4]`` and ``IRQ_ENABLE[4]``) are synthesized with the rest of the
+register bank, not made from spares as in release 1.1, so they are scan
+flops in the chains like every functional flop.
+
+The ``BIST`` register numbers ten SRAMs (interface specification,
+Muslin-PRP4). The stuck cells of the ``bist`` run and of the BIST simulation on
+the final netlist, in range-walk table 4 (low gain, tone 0 at four tones) and
+buffer bank 1, set ``FAIL`` bits 4 and 9, so the run with them must end with
+``BIST`` reading 0x02100002. A run takes the same 5,134 cycles as at three
+tones, because all SRAMs are tested at once.
+
+Targets
+-------
+
+Muslin-PRP4 is held to the targets of the chapter Targets by the same checks,
+run on its own database with its own expectations. Its sign-off configuration
+carries release 1.0's modes, corners, crossings and port budgets. The flow
+figures of L19 below come from its ECO stage, the last before fill. Sign-off
+figures come from S7, the whole sign-off run of L19 in every mode, and the
+throughput figures from the bench at four tones (``runs/m4_bench.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Target
+     - L19, flow
+     - Judged by
+   * - Synthesized cells
+     - 38,083 at synthesis (T6)
+     - sign-off in S7
+   * - Point rate, sample rate
+     -
+     - workload and stress runs of the bench at four tones
+   * - Engine interval
+     -
+     - stress run of the bench at four tones
+   * - Timing in every mode
+     - setup +0.774 ns (``func``) and +0.705 ns (``shift``) at slow, hold
+       +0.023 ns at fast
+     - sign-off in S7
+   * - ``clk_core`` insertion delay
+     - 2.097 to 2.670 ns at slow, rising edge
+     - insertion-delay script in S7
+   * - Idle power, static IR drop
+     -
+     - idle-power script and sign-off in S7
+   * - Decap
+     - 83.9% of the filler area
+     - decap script in S7
+   * - Spare cells
+     - 81 groups, 2.31% of the cell area at the spare stage
+     - spare-cell script in S7
+   * - Utilization
+     - 54.2%
+     - utilization script in S7
+   * - Antennas, DRC, LVS
+     - no marker left by the router, no antenna net
+     - sign-off in S7
+   * - Floorplan and pad ring
+     - as given above
+     - floorplan check in CI
+   * - Releases 1.0 and 1.1 unchanged
+     -
+     - R4
