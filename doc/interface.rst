@@ -10,6 +10,11 @@ specification (Data-path arithmetic), and the derivations of the timing budgets
 in its section Interface timing. Times are at the pins unless stated, and a
 cycle is a ``clk_core`` cycle of 8.333 ns.
 
+The document gives the three-tone chip of releases 1.0 and 1.1. Muslin-PRP4,
+the four-tone chip, has the same pins, timing, frames, record and register
+map, with the register fields that follow the tone count given in section
+Muslin-PRP4.
+
 Pins
 ====
 
@@ -295,7 +300,8 @@ interrupt at the end of a BIST run. Revision 0x02 adds ``STATUS[4]``
 (``BIST_DONE``) and its enable ``IRQ_ENABLE[4]``. In revision 0x01 both bits
 are unused, so they read 0 and ignore writes. Everything else at the pins and
 registers is the same in both. Software that must run on both reads the
-revision field of ``ID`` first.
+revision field of ``ID`` first. Muslin-PRP4 carries revision 0x02, and the
+tone field of its ``ID`` reads 4.
 
 .. list-table:: Revisions
    :header-rows: 1
@@ -313,6 +319,10 @@ revision field of ``ID`` first.
      - 0x02
      - 0x4D500203
      - ``STATUS[4:0]``
+   * - Muslin-PRP4
+     - 0x02
+     - 0x4D500204
+     - ``STATUS[4:0]``
 
 .. list-table::
    :header-rows: 1
@@ -326,8 +336,10 @@ revision field of ``ID`` first.
    * - 0x00
      - ``ID``
      - RO
-     - 0x4D500103 (revision 0x01), 0x4D500203 (revision 0x02)
-     - [31:16] 0x4D50, [15:8] revision, [7:0] ``NUM_TONES`` (3)
+     - 0x4D500103 (revision 0x01), 0x4D500203 (revision 0x02), 0x4D500204
+       (Muslin-PRP4)
+     - [31:16] 0x4D50, [15:8] revision, [7:0] ``NUM_TONES`` (3, and 4 in
+       Muslin-PRP4)
    * - 0x01
      - ``CONTROL``
      - RW
@@ -359,12 +371,14 @@ revision field of ``ID`` first.
      - ``UNWRAP_SHIFT``
      - RW
      - 0
-     - [3:0] s_1, [7:4] s_2, tone k at 2^s_k times the frequency of tone 0
+     - [3:0] s_1, [7:4] s_2, tone k at 2^s_k times the frequency of tone 0.
+       Muslin-PRP4 adds s_3
    * - 0x08 to 0x0A
      - ``TONE_FREQ[k]``
      - RW
      - 0
-     - [31:0] phase step of tone k per sample, at address 0x08 + k
+     - [31:0] phase step of tone k per sample, at address 0x08 + k (0x0B is
+       ``TONE_FREQ[3]`` in Muslin-PRP4)
    * - 0x10
      - ``STATUS``
      - W1C, RO
@@ -389,19 +403,19 @@ revision field of ``ID`` first.
      - RO
      - 0
      - [2:0] ``VALID`` of tones 0 to 2, high gain. [10:8] ``VALID`` of tones 0
-       to 2, low gain
+       to 2, low gain (four tones in Muslin-PRP4)
    * - 0x14
      - ``BIST``
      - W, RO
      - 0
      - write [0] = 1 starts BIST. Read [0] ``BUSY``, [1] ``DONE``, [2]
-       ``PASS``, [23:16] ``FAIL`` of SRAMs 0 to 7
+       ``PASS``, [23:16] ``FAIL`` of SRAMs 0 to 7 (0 to 9 in Muslin-PRP4)
    * - 0x18
      - ``TABLE_ADDR``
      - RW
      - 0
-     - [8:0] entry, [12:9] table 0 to 5 (3 g + k). A write also starts a read
-       of that entry
+     - [8:0] entry, [12:9] table 0 to 5 (3 g + k, 0 to 7 in Muslin-PRP4). A
+       write also starts a read of that entry
    * - 0x19
      - ``TABLE_DATA``
      - RW
@@ -425,7 +439,8 @@ and the serializer has sent its last byte. ``REF_VALID`` and ``BUFFER_LEVEL``
 show the data path and read 0 while it is in reset.
 
 SRAM i in the ``BIST`` register is the range-walk table of gain g and tone k
-for i = 3 g + k (0 to 5), and the buffer banks 0 and 1 for i = 6 and 7. A
+for i = 3 g + k (0 to 5), and the buffer banks 0 and 1 for i = 6 and 7
+(Muslin-PRP4 numbers ten SRAMs, section Muslin-PRP4). A
 complete run takes about 5,134 cycles (43 us). A start clears ``DONE``,
 ``PASS`` and every ``FAIL`` bit and sets ``BUSY``. At the end ``BUSY`` falls,
 ``DONE`` rises and ``PASS`` is 1 if no ``FAIL`` bit is set. A start while
@@ -499,7 +514,7 @@ Collisions
    * - ``TABLE_DATA`` read before the table read has completed
      - Returns ``RDATA_VALID`` = 0 and [15:0] = 0. Software reads again
        until ``RDATA_VALID`` is 1.
-   * - Table number 6 or above
+   * - Table number 6 or above (8 or above in Muslin-PRP4)
      - The register bank answers without a memory access. A ``TABLE_DATA``
        write is dropped, though the entry still increments. A read completes
        at once with 0 and sets ``RDATA_VALID``.
@@ -637,3 +652,58 @@ In the first cycle after a reset ends, every interface works normally. The
 FIFO can take the first sample, a ``point_sync`` edge on that sample starts a
 line, the first launch edge can carry a byte once a record exists, and a SPI
 frame that meets the timing above is served.
+
+Muslin-PRP4
+===========
+
+Muslin-PRP4 is the chip at ``NUM_TONES`` 4 (Muslin-PRP specification,
+chapter Muslin-PRP4). It carries revision 0x02 of the register bank, and its
+pins, pad cells, edges and timing, its SPI frames, record format, resets and
+collisions are those given above. The fields below follow the tone count and
+differ from releases 1.0 and 1.1. Unused bits read 0 and ignore writes, as
+above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 38 38
+
+   * - Addr
+     - Name
+     - Releases 1.0 and 1.1, three tones
+     - Muslin-PRP4, four tones
+   * - 0x00
+     - ``ID``
+     - 0x4D500103 (revision 0x01) or 0x4D500203 (revision 0x02), [7:0] = 3
+     - 0x4D500204, [7:0] = 4
+   * - 0x06
+     - ``UNWRAP_SHIFT``
+     - [3:0] s_1, [7:4] s_2
+     - [3:0] s_1, [7:4] s_2, [11:8] s_3
+   * - 0x08 to 0x0B
+     - ``TONE_FREQ[k]``
+     - tones 0 to 2 at 0x08 to 0x0A, 0x0B unused
+     - tones 0 to 3 at 0x08 to 0x0B
+   * - 0x13
+     - ``REF_VALID``
+     - [2:0] tones 0 to 2 of the high gain, [10:8] of the low gain
+     - [3:0] tones 0 to 3 of the high gain, [11:8] of the low gain
+   * - 0x14
+     - ``BIST``
+     - [23:16] ``FAIL`` of SRAMs 0 to 7
+     - [25:16] ``FAIL`` of SRAMs 0 to 9
+   * - 0x18
+     - ``TABLE_ADDR``
+     - [12:9] table 0 to 5 (3 g + k)
+     - [12:9] table 0 to 7 (4 g + k)
+
+SRAM i in the ``BIST`` register is the range-walk table of gain g and tone k
+for i = 4 g + k (0 to 7), and the buffer banks 0 and 1 for i = 8 and 9. A
+table number of 8 or above has no memory and is answered as the Collisions
+table gives for a table number without a memory. The unwrap takes s_3 for
+tone 3 after tones 1 and 2. A BIST run takes the same 5,134 cycles as at three
+tones, because all SRAMs are tested at once.
+
+The time from a point's dump to its record and the overrun poisoning window
+are longer than at three tones, as the Muslin-PRP specification gives in
+chapter Muslin-PRP4 (Rates at four tones). They change when a record appears
+and which points a FIFO overrun poisons, and not the rules of the port.
