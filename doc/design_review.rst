@@ -125,7 +125,8 @@ run or the check that covers the fix.
        overlaps CORDIC with the previous point's correction (90 cycles at
        five tones), and ``mem_bist`` is sized by ``NUM_TONES``. The chip is
        built at three tones, so only columns of three SRAMs are laid out, and
-       the five-tone placement is not built.
+       the five-tone placement is not built. Muslin-PRP4 is laid out with
+       columns of four (section Muslin-PRP4).
      - tone-count test at ``NUM_TONES`` 4 and 5 (records 100 cycles apart),
        ``stress`` at 3, flat synthesis at 3, 4 and 5
    * - 9
@@ -415,3 +416,98 @@ configuration of release 1.1, and the release run R2, which builds release
        flops after test mode.
      - timing of the ECO at the fast corner on the placement estimate and
        on L18 in S6, and the test notes (Release 1.1)
+
+Muslin-PRP4
+===========
+
+Muslin-PRP4 is the four-tone chip, built from the design of release 1.1 at
+``NUM_TONES`` 4 with an outline, floorplan and sign-off of its own. Its plan
+was reviewed in the same way, by working cases through the outline, the
+floorplan, the pad ring, the power grid, the case generator and the build
+steps, and findings D1 to D5 came from that review. Severity follows the rule
+above. A finding that would break the rebuild of release 1.0 or 1.1 also
+counts as serious, and one that corrects a figure alone counts as minor.
+
+The runs named are T6, the first synthesis of the four-tone RTL, and L19,
+the first layout of Muslin-PRP4 (floorplan, placement and global route, then
+the first full pass through routing, the ECO stage, fill, seal ring and GDS).
+S7 is the whole sign-off run of L19 in every mode, and R4 the rebuild of
+releases 1.0 and 1.1 from the main branch after Muslin-PRP4's changes. The bench at four
+tones is recorded in ``runs/m4_bench.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Releases 1.0 and 1.1 were to be shown unchanged by rebuilding their
+       GDS with the hashes of R1 and R2. The GDS writer stamps the date into
+       the library and cell headers, and R1's own record shows its GDS
+       differing from S5's in the dates of 328 header records alone, so the
+       comparison fails with nothing changed.
+     - serious
+     - The synthesized and final netlists, final DEFs and filled DEFs of both
+       releases must equal those of R1 and R2 byte for byte. Each GDS is
+       compared layer by layer with a GDS built from its release commit, and
+       no layer may differ.
+     - R4 (hashes of both releases' netlists and DEFs, and the layer
+       comparison of each GDS)
+   * - D2
+     - One pitch along each row of a 2,402 um die puts ``adc_lo[11]``, the
+       last of the 15 south pads, at die x 1,318.5, in the east half of the
+       south edge. One pitch along the 10 north pads puts the ``clk_core``
+       pad at core x 547, over the high-gain column (about 408 to 599).
+       Release 1.0's north and south rows were never evenly spaced.
+     - serious
+     - Fixed. Each pad keeps its place along its row, scaled from release
+       1.0's row of 1,664 um to the new one, at the same depth from the
+       die's edge. On the 2,406 um die ``adc_lo[11]`` stands at die x 1,154,
+       west of the middle at 1,203, and ``clk_core`` at core x 675, between
+       the high-gain column (east edge 599.82) and the north bank (west end
+       759.84). The floorplan check holds both rules.
+     - floorplan check in CI with both rules, each seen to fail once on a
+       fault, on the placed design of L19
+   * - D3
+     - In the fallback floorplan, columns of three with the fourth pair flat
+       between them, the flat tables have their supply pins as vertical
+       Metal4 stripes, parallel to the TopMetal1 stripes. The grid script
+       matches only turned tables and the 512x64 banks, so the flat tables
+       get no supply, and CI's supply check and LVS fail.
+     - serious, if the fallback is taken
+     - Metal5 straps across a flat table's Metal4 pins, as on the banks. The
+       fallback was not built, because global route of L19 ended without
+       overflow and the channels beside the low-gain column stayed under
+       100% on every layer, so the columns of four stand.
+     - global route and congestion map of L19. Were the fallback built, the
+       unconnected-supply check in CI and the grid and LVS checks of sign-off
+   * - D4
+     - The case generator probes the overrun window at fixed pair counts, up
+       to 54, and asserts that exactly one lies beyond the poisoning window.
+       At four tones the window is 124 cycles and every probe lies inside
+       it, so the assertion stops the generator and no four-tone case set is
+       written. The scenarios default to three tones.
+     - moderate
+     - Every scenario takes the tone count, and the probes are taken from the
+       poisoning window, so that losses 62 and 63 pairs after a point's last
+       sample are probed at four tones.
+     - the model's self-test, and the ``overrun`` run of the bench at four
+       tones
+   * - D5
+     - Three figures were wrong. Dump to record takes 126 cycles at four
+       tones (18 x ``NUM_TONES`` + 48 + 2 x (``NUM_TONES`` - 1)), not 124.
+       The spare grid gives 81 groups at about 180 um (2.3% of the cell
+       area), not 74 at 190 um. The outline was to be fixed only after a
+       routed pass, although it follows from the first synthesis.
+     - minor
+     - Fixed in the specification (chapter Muslin-PRP4). The outline is
+       derived from T6 and held by the floorplan step from then on. The die
+       area joins the locked limits at the chip's RTL freeze after its first
+       full pass, because the larger core may still call for an RTL fix in
+       the chip's own patch.
+     - bench at four tones (point rate), spare-cell script in S7 (81 groups
+       on L19), floorplan check in CI (the outline of T6)
