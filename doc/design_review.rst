@@ -432,8 +432,8 @@ The runs named are T6, the first synthesis of the four-tone RTL, and L19,
 the first layout of Muslin-PRP4 (floorplan, placement and global route, then
 the first full pass through routing, the ECO stage, fill, seal ring and GDS).
 S7 is the whole sign-off run of L19 in every mode, and R4 the rebuild of
-releases 1.0 and 1.1 from the main branch after Muslin-PRP4's changes. The bench at four
-tones is recorded in ``runs/m4_bench.rst``.
+releases 1.0 and 1.1 from the main branch after Muslin-PRP4's changes. The
+bench at four tones is recorded in ``runs/m4_bench.rst``.
 
 .. list-table::
    :header-rows: 1

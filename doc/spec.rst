@@ -1428,12 +1428,12 @@ Muslin-PRP4
 Muslin-PRP4 is the four-tone chip that the Muslin-PRP hand-off sheet first
 planned (section Function). It is made from the design of release 1.1 at
 ``NUM_TONES`` 4, so it carries revision 0x02 of the register bank and holds ten
-SRAMs, eight range-walk tables and the two buffer banks. It is a full-mask chip
+SRAMs (eight range-walk tables and the two buffer banks). It is a full-mask chip
 with its own outline, floorplan, timing closure and sign-off, planned as
 release 2.0.
 
-Every pin, pad cell, pad order and edge, every clock, mode and port budget and
-every target of the chapters above holds for Muslin-PRP4. So do the
+The pins, pad cells, pad order and edges, the clocks, modes and port budgets
+and the targets of the chapters above all hold for Muslin-PRP4. So do the
 data-path arithmetic, the record, the clock gates, the test structure and the
 register map, apart from the register fields whose width follows the tone
 count (interface specification, Muslin-PRP4). The throughput targets hold at
@@ -1492,9 +1492,9 @@ four tones as well.
 Build
 -----
 
-The RTL of Muslin-PRP4 is that of release 1.1, the RTL of release 1.0 with
-release 1.1's patch, with one further patch that sets ``NUM_TONES`` to 4 at
-the top. Make applies the patches to a copy under ``build/muslin4/src``,
+The RTL of Muslin-PRP4 is release 1.1's (the RTL of release 1.0 with release
+1.1's RTL patch) with one further patch that sets ``NUM_TONES`` to 4 at the
+top. Make applies the patches to a copy under ``build/muslin4/src``,
 together with release 1.1's testbench and own checks, and builds the chip in
 folders of its own under ``build/muslin4``. A timing or function fix that
 Muslin-PRP4 needs goes into a patch of its own. The RTL of release 1.0 stays
@@ -1504,9 +1504,8 @@ table of each chip from files of its own. The sign-off level is ``muslin4``,
 with its own configuration and locked limits.
 
 Run R4 rebuilds releases 1.0 and 1.1 from a checkout that holds
-Muslin-PRP4's changes. Their
-synthesized and final netlists, final DEFs and filled DEFs are compared by
-hash with those of R1 and R2. The GDS writer stamps the date into every GDS,
+Muslin-PRP4's changes. Their synthesized and final netlists, final DEFs and
+filled DEFs are compared by hash with those of R1 and R2. The GDS writer stamps the date into every GDS,
 so each GDS is compared layer by layer with a GDS built from the release
 commit instead, and no layer may differ.
 
@@ -1740,9 +1739,8 @@ TopMetal1 and TopMetal2 stripes cross the core at a pitch of 60 um, TopMetal1
 stripes at a pitch of 30 um lie over each turned table, and Metal5 straps
 cross the two flat banks. Over a table the stripes of each net are thus at
 most 60 um apart, within the 95 um that two crossings of every net need
-(section Power).
-The unconnected-supply check in CI and sign-off's grid and IR checks in S7
-judge the grid.
+(section Power). The unconnected-supply check in CI and sign-off's grid and
+IR checks in S7 judge the grid.
 
 The spare grid stays no coarser than 200 um. On Muslin-PRP4's core it gives
 9 x 9 = 81 groups on a 180.5 x 180.6 um grid, which puts every point of the
