@@ -213,9 +213,11 @@ def read_outline(path):
         text = handle.read()
     die_side = re.search(r"^set die_side ([0-9.]+)", text, re.M)
     core_box = re.search(r"^set core_box \{([0-9. ]+)\}", text, re.M)
-    if not die_side or not core_box or len(core_box.group(1).split()) != 4:
+    column_centre = re.search(r"^set column_centre_y ([0-9.]+)", text, re.M)
+    if not die_side or not core_box or not column_centre or len(core_box.group(1).split()) != 4:
         return None
-    return float(die_side.group(1)), tuple(float(v) for v in core_box.group(1).split())
+    return (float(die_side.group(1)), tuple(float(v) for v in core_box.group(1).split()),
+            float(column_centre.group(1)))
 
 
 def read_pad_table(path):
@@ -351,9 +353,9 @@ def main():
     die = design["die"]
     outline = read_outline(args.outline)
     if outline is None:
-        report.check("outline", False, f"no die_side and core_box in {args.outline}")
+        report.check("outline", False, f"no die_side, core_box and column_centre_y in {args.outline}")
         return 1
-    die_side, core_box = outline
+    die_side, core_box, column_centre = outline
     report.check("die", all(abs(a - b) <= POSITION_TOLERANCE for a, b in zip(die, (0.0, 0.0, die_side, die_side))),
                  f"({die[0]:.2f}, {die[1]:.2f}) to ({die[2]:.2f}, {die[3]:.2f}), frozen {die_side:.0f} um square")
     report.check("core box", all(abs(a - b) <= POSITION_TOLERANCE for a, b in zip(core, core_box)),
@@ -421,7 +423,7 @@ def main():
     per_column = len(tables) // 2
     table_length = macros[TABLE]["size"][0]
     column_height = per_column * table_length + (per_column - 1) * 40.0
-    column_bottom = (266.0 + 1333.0) / 2 * scale_y - column_height / 2
+    column_bottom = column_centre - column_height / 2
     for column, (names, plan_x, facing) in enumerate(((tables[:per_column], 400.0, "east"),
                                                       (tables[per_column:], 1000.0, "west"))):
         for index, name in enumerate(names):
