@@ -166,6 +166,94 @@ reason = "held by the tester, and at 0 in functional use"
 [power]
 mode = "func"
 
+# each own check, with Muslin-PRP4's expectations, is seen to fail on a damaged copy of the file that it reads
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/scan_chain_cut.py build/muslin4/flow/final/muslin_chip.v build/muslin4/flow/scan_chains.txt"
+command = "make muslin4-check-scan"
+says = "CHECK scan FAIL"
+needs = ["build/muslin4/flow/final/muslin_chip.v", "build/muslin4/flow/scan_chains.txt"]
+
+[[fault]]
+name = "port_valid_floating"
+build = "python3 tests/faults/port_valid_floating.py build/muslin4/flow/final/muslin_chip.v"
+command = "make muslin4-check-xreset"
+says = "CHECK xreset FAIL"
+needs = ["build/muslin4/flow/final/muslin_chip.v"]
+
+[[fault]]
+name = "bist_data_stuck"
+build = "python3 tests/faults/bist_data_stuck.py build/muslin4/flow/final/muslin_chip.v"
+command = "make muslin4-check-bist_netlist"
+says = "CHECK bist_netlist FAIL"
+needs = ["build/muslin4/flow/final/muslin_chip.v"]
+
+[[fault]]
+name = "clock_tree_delay_cells"
+build = "python3 tests/faults/clock_tree_delay_cells.py build/muslin4/flow/final/muslin_chip.def"
+command = "make muslin4-check-insertion"
+says = "CHECK insertion FAIL"
+needs = ["build/muslin4/flow/final/muslin_chip.def", "build/muslin4/flow/12_eco.spef"]
+
+[[fault]]
+name = "decap_as_fill"
+build = "python3 tests/faults/decap_as_fill.py build/muslin4/flow/final/muslin_chip.def"
+command = "make muslin4-check-decap"
+says = "CHECK decap FAIL"
+needs = ["build/muslin4/flow/final/muslin_chip.def"]
+
+[[fault]]
+name = "spare_group_moved"
+build = "python3 tests/faults/spare_group_moved.py build/muslin4/flow/final/muslin_chip.def"
+command = "make muslin4-check-spares"
+says = "CHECK spares FAIL"
+needs = ["build/muslin4/flow/final/muslin_chip.def"]
+
+[[fault]]
+name = "spare_group_removed"
+build = "python3 tests/faults/spare_group_removed.py build/muslin4/flow/final/muslin_chip.def"
+command = "make muslin4-check-spares"
+says = "spares: group 4_4 missing from the 9 x 9 grid"
+needs = ["build/muslin4/flow/final/muslin_chip.def"]
+
+[[fault]]
+name = "core_row_added"
+build = "python3 tests/faults/core_row_added.py build/muslin4/flow/final/muslin_chip.def"
+command = "make muslin4-check-utilization"
+says = "CHECK utilization FAIL"
+needs = ["build/muslin4/flow/final/muslin_chip.def"]
+
+[[fault]]
+name = "clock_gates_open"
+build = "python3 tests/faults/clock_gates_open.py build/muslin4/flow/final/muslin_chip.v"
+command = "make muslin4-check-idle_power"
+says = "CHECK idle_power FAIL"
+needs = ["build/muslin4/flow/final/muslin_chip.v", "build/muslin4/flow/final/muslin_chip.def", "build/muslin4/flow/12_eco.spef"]
+
+[[fault]]
+name = "supply_stripes_thinned"
+build = "python3 tests/faults/supply_stripes_thinned.py build/muslin4/flow/final/muslin_chip.def"
+command = "make muslin4-check-ir_125"
+says = "CHECK ir_125 FAIL"
+needs = ["build/muslin4/flow/final/muslin_chip.v", "build/muslin4/flow/final/muslin_chip.def", "build/muslin4/flow/12_eco.spef"]
+
+[[fault]]
+name = "fill_beside_wires"
+build = "patch -p1 -d build/muslin4/src < tests/faults/fill_beside_wires.patch"
+command = "make muslin4-check-fill_coupling"
+says = "CHECK fill_coupling FAIL"
+needs = ["build/muslin4/flow/final/muslin_chip_filled.def", "build/muslin4/gds/fill.log",
+  "build/muslin4/gds/fill_metal.gds", "build/muslin4/gds/fill_feol.gds"]
+
+# release 1.1's BIST check reads the tone count from the ID, so that its own bench passes on the
+# chip; its expected word names table 4, where this chip's bench puts no stuck cell
+[[fault]]
+name = "bist_netlist_release_1_1"
+build = "make eco-src && cp build/eco/src/scripts/check_bist_netlist.py build/muslin4/src/scripts/check_bist_netlist.py"
+command = "make muslin4-check-bist_netlist"
+says = "CHECK bist_netlist FAIL"
+needs = ["build/muslin4/flow/final/muslin_chip.v"]
+
 # the layout is made on the flow platform's views, with the pads' and bond pads' LEFs,
 # so the checks read the same ones
 [platform]
