@@ -14,9 +14,15 @@ M4_OUTLINE := flow/outline_muslin4.tcl
 M4_PAD_RING := $(M4_DIR)/pad_ring.csv
 M4_SIGNOFF_CONFIG := signoff/muslin4.toml
 
-.PHONY: muslin4-src muslin4-synth muslin4-floorplan muslin4-place muslin4-picture muslin4-final muslin4-gds \
+.PHONY: muslin4-cases muslin4-src muslin4-synth muslin4-floorplan muslin4-place muslin4-picture muslin4-final muslin4-gds \
   muslin4-handoff muslin4-check-floorplan muslin4-equiv muslin4-early muslin4-own-checks muslin4-check-% \
   muslin4-handoff-compare-views muslin4-tones muslin4-bonding-table signoff-muslin4 ci-muslin4
+
+# the test cases at four tones, from the reference model, committed with it
+M4_CASES := tests/cases/muslin4
+
+muslin4-cases:
+	python3 -m model.make_cases --tones 4 --out $(M4_CASES) --target muslin4-cases
 
 # the project as committed, with release 1.1's patches and the chip's own
 $(M4_STAMPS)/src.sum: $(ECO_COPIED) $(M4_PATCHES)

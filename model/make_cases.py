@@ -1,3 +1,4 @@
+import argparse
 import math
 import random
 from pathlib import Path
@@ -21,8 +22,25 @@ STEPS = {
     5: [1 << 22, 1 << 24, 1 << 26, 1 << 28, 1 << 30],
 }
 INSTRUMENT_OFFSETS = [0.3, 1.1, 2.0, 4.0, 5.2]
+# Tone 0's echo in length_writes, which clamps the amplitude in points of 100 samples and more
+# but not in those of 50. At four tones tone 0 makes a fifth of a turn in 50 samples, which reads
+# up to 1.46 times the echo, so it is lower there.
+CLAMP_ECHO = {3: 1400.0, 4: 1100.0}
+UNWRAP_SHIFT_VALUES = {
+    3: [0x31, 0xF0, 0x0F, 0x53, 0x00, 0xFF, 0x42],
+    4: [0x531, 0xF0F, 0x0F0, 0x253, 0x000, 0xFFF, 0x642],
+    5: [0x7531, 0xF0F0, 0x0F0F, 0x1253, 0x0000, 0xFFFF, 0x8642],
+}
+# The engine reads table 0 right after tone 0's CORDIC, which comes first at every tone count.
 TABLE_WRITE_DELAY = 25
 UNWRAP_MARGINS = [2000, 6000, 10000, 16000, 24000, 36000, 54000, 80000]
+
+
+def overrun_distances(num_tones):
+    """Pairs from a reference point's last sample to the lost one: before the dump, just after it,
+    inside the poisoning window, on its last pair and on the pair after it."""
+    window = poison_window(num_tones) // 2
+    return (1, 2, 3, 4, window // 2, window, window + 1)
 
 
 def table_surface(num_tones):
@@ -122,16 +140,18 @@ def model_events(events):
     return converted
 
 
-def write_lines(path, lines):
-    path.write_text(HEADER + "".join(line + "\n" for line in lines))
+def write_lines(path, lines, header=HEADER):
+    path.write_text(header + "".join(line + "\n" for line in lines))
 
 
-def write_case(scenario, tables, results):
-    base = CASES / scenario.name
+def write_case(scenario, tables, results, folder=CASES, header=HEADER):
+    def write_file(suffix, lines):
+        write_lines(folder / (scenario.name + suffix), lines, header)
+
     adc = []
     for hi, lo, sync, ref, fast in zip(scenario.hi, scenario.lo, scenario.sync, scenario.ref, scenario.fast):
         adc.append("%07x" % ((fast << 26) | (ref << 25) | (sync << 24) | ((hi & 0xFFF) << 12) | (lo & 0xFFF)))
-    write_lines(base.with_name(scenario.name + "_adc.hex"), adc)
+    write_file("_adc.hex", adc)
 
     reads = {}
     for result in results:
@@ -145,19 +165,19 @@ def write_case(scenario, tables, results):
                        if (entry + step) // 32 == entry // 32}
         writes += registers.table_writes(table, entries, tables[table])
     writes += [(registers.CONTROL, 1), (registers.CONTROL, 0)]
-    write_lines(base.with_name(scenario.name + "_spi.hex"), ["%02x%08x" % write for write in writes])
+    write_file("_spi.hex", ["%02x%08x" % write for write in writes])
 
     count = len(results[0]["records"])
     expected = ["%016x" % record for result in results for record in result["records"]]
-    write_lines(base.with_name(scenario.name + "_expect.hex"), expected or ["0" * 16])
+    write_file("_expect.hex", expected or ["0" * 16])
     masks = []
     for index in range(count):
         masked = scenario.masked_from is not None and index >= scenario.masked_from
         masks.append("%016x" % (FLAGS_MASK if masked else ALL_MASK))
-    write_lines(base.with_name(scenario.name + "_mask.hex"), masks or ["0" * 16])
+    write_file("_mask.hex", masks or ["0" * 16])
     if scenario.events:
         events = ["%04x%02x%08x" % (line, getattr(registers, name), value) for line, name, value in scenario.events]
-        write_lines(base.with_name(scenario.name + "_events.hex"), events)
+        write_file("_events.hex", events)
 
     info = [
         len(scenario.hi),
@@ -176,7 +196,7 @@ def write_case(scenario, tables, results):
         0,
         len(scenario.events),
     ]
-    write_lines(base.with_name(scenario.name + "_info.hex"), ["%08x" % value for value in info])
+    write_file("_info.hex", ["%08x" % value for value in info])
     return count
 
 
@@ -188,8 +208,8 @@ def measurement_amplitude(point):
     return 160.0 + 140.0 * (1 + math.sin(point / 4.0))
 
 
-def workload():
-    scenario = Scenario("workload", line_points=24)
+def workload(num_tones):
+    scenario = Scenario("workload", num_tones, line_points=24)
     scenario.add(LEAD, 300.0, 30.0)
     for line in range(3):
         for point in range(24):
@@ -201,22 +221,22 @@ def workload():
     return scenario
 
 
-def idle():
-    scenario = Scenario("idle")
+def idle(num_tones):
+    scenario = Scenario("idle", num_tones)
     scenario.add(3000, 300.0, 30.0)
     return scenario
 
 
-def long_point():
-    scenario = Scenario("long_point", point_samples=4096, line_points=1, temperature=2000)
+def long_point(num_tones):
+    scenario = Scenario("long_point", num_tones, point_samples=4096, line_points=1, temperature=2000)
     scenario.add(LEAD, 300.0, 123.4)
     scenario.add(4096, 300.0, 123.4, sync=True)
     scenario.add(TAIL, 300.0, 123.4)
     return scenario
 
 
-def saturation():
-    scenario = Scenario("saturation", line_points=8, temperature=800)
+def saturation(num_tones):
+    scenario = Scenario("saturation", num_tones, line_points=8, temperature=800)
     scenario.add(LEAD, 300.0, 20.0)
     for point in range(8):
         scenario.add(50, 380.0, REFERENCE_DISTANCE, sync=point == 0, ref=True, hi_gain=3.0)
@@ -234,8 +254,8 @@ def saturation():
     return scenario
 
 
-def reference_across_idle():
-    scenario = Scenario("reference_across_idle", line_points=8, temperature=2600)
+def reference_across_idle(num_tones):
+    scenario = Scenario("reference_across_idle", num_tones, line_points=8, temperature=2600)
     idle_samples = random.Random(5).randint(400, 1600)
     scenario.add(LEAD, 300.0, 50.0)
     for point in range(8):
@@ -247,8 +267,8 @@ def reference_across_idle():
     return scenario
 
 
-def ref_flag_fall():
-    scenario = Scenario("ref_flag_fall", line_points=10, temperature=1200)
+def ref_flag_fall(num_tones):
+    scenario = Scenario("ref_flag_fall", num_tones, line_points=10, temperature=1200)
     scenario.add(LEAD, 380.0, REFERENCE_DISTANCE, ref=True)
     for point in range(10):
         reference = point < 4 or point == 9
@@ -262,19 +282,20 @@ def ref_flag_fall():
     return scenario
 
 
-def range_walk(name, temperature, table_writes=()):
+def range_walk(name, num_tones, temperature, table_writes=()):
     """One line of eight points in the top amplitude intervals. table_writes gives the points whose
     table reads meet a TABLE_DATA write of table 0, with a new value for the entry that the point
     and the ones after it weigh most."""
-    scenario = Scenario(name, point_samples=256, line_points=8, temperature=temperature)
+    scenario = Scenario(name, num_tones, point_samples=256, line_points=8, temperature=temperature)
     levels = [1900.0, 1960.0, 1985.0, 1995.0, 2005.0, 2015.0, 2025.0, 2030.0]
-    scenario.add(LEAD, [0.0, 2.0, 2.0, 2.0], 60.0, noise=1.0)
+    others = [2.0] * (num_tones - 1)
+    scenario.add(LEAD, [0.0] + others, 60.0, noise=1.0)
     for point, level in enumerate(levels):
-        scenario.add(256, [level, 2.0, 2.0, 2.0], 60.0 + 0.3 * point, sync=point == 0, noise=1.0)
-    scenario.add(TAIL, [0.0, 2.0, 2.0, 2.0], 60.0, noise=1.0)
+        scenario.add(256, [level] + others, 60.0 + 0.3 * point, sync=point == 0, noise=1.0)
+    scenario.add(TAIL, [0.0] + others, 60.0, noise=1.0)
 
     # With adc_clk locked the data frame's last edge comes at a fixed clk_core phase, and
-    # TABLE_WRITE_DELAY lines after the point's last sample its request meets the engine's reads
+    # table_write_delay lines after the point's last sample its request meets the engine's reads
     # of table 0 for that point. The entry address goes out one frame earlier.
     scenario.table_writes = []
     if table_writes:
@@ -291,8 +312,8 @@ def range_walk(name, temperature, table_writes=()):
     return scenario
 
 
-def overrun():
-    scenario = Scenario("overrun", point_samples=200, line_points=4, temperature=1800)
+def overrun(num_tones):
+    scenario = Scenario("overrun", num_tones, point_samples=200, line_points=4, temperature=1800)
     scenario.add(LEAD, 300.0, 40.0)
     for line in range(4):
         reference = line % 2 == 0
@@ -316,14 +337,15 @@ def overrun():
     return scenario
 
 
-def overrun_window(distances=(1, 2, 3, 4, 26, 53, 54), lock=24, fill=12, idle=30):
+def overrun_window(num_tones, lock=24, fill=12, idle=30):
     """Lines of a reference point and a measurement point, each with one sample pair lost at a
     chosen distance after the reference point's last sample. adc_clk is locked to two clk_core
     cycles a pair from ADC line `lock` on, and a first burst fills the FIFO, so that every pair
     is read two cycles after the one before and one early adc_clk edge loses exactly one pair.
     The distances put the gap word before the dump, on it, inside the poisoning window, on its
     last cycle and on the cycle pair after it."""
-    scenario = Scenario("overrun_window", point_samples=100, line_points=2, temperature=2200)
+    distances = overrun_distances(num_tones)
+    scenario = Scenario("overrun_window", num_tones, point_samples=100, line_points=2, temperature=2200)
     scenario.lock = lock
     scenario.add(LEAD, 300.0, 45.0)
     scenario.fast[lock + 4:lock + 4 + fill] = [1] * fill
@@ -370,34 +392,35 @@ def unwrap_offsets(phases, unwrap_shift):
     return offsets
 
 
-def unwrap_margin(rounds=12):
+def unwrap_margin(num_tones, rounds=12):
     """A line with the high gain kept and a line with the low gain kept, whose points lie just
-    either side of the wrap of the first or the last unwrap step, where a small phase error in
-    a lower tone moves the range by a whole interval. Each point turns the echo of one tone
-    (tone 0 for the first step, the top tone for the last) until the step lands where wanted."""
-    plan = [(hi_gain, step, side * margin) for hi_gain in (1.0, 3.0) for step in (1, 2)
+    either side of the wrap of an unwrap step, where a small phase error in a lower tone moves
+    the range by a whole interval. Each point turns the echo of one tone (tone 0 for the first
+    step, tone k for step k after it) until the step lands where wanted."""
+    plan = [(hi_gain, step, side * margin) for hi_gain in (1.0, 3.0) for step in range(1, num_tones)
             for margin in UNWRAP_MARGINS for side in (1, -1)]
     turns = [0.0] * len(plan)
     slopes = [-1024 * 65536.0 if step == 1 else 256 * 65536.0 for _, step, _ in plan]
     settled = [False] * len(plan)
     previous = None
-    tables = table_surface(3)
+    tables = table_surface(num_tones)
 
-    def build():
-        scenario = Scenario("unwrap_margin", line_points=len(plan) // 2, temperature=1700)
+    def reach(trial):
+        scenario = Scenario("unwrap_margin", num_tones, line_points=len(plan) // 2, temperature=1700)
         scenario.add(LEAD, 350.0, 33.0)
-        for index, ((hi_gain, step, _), turn) in enumerate(zip(plan, turns)):
-            moved = [turn, 0.0, 0.0] if step == 1 else [0.0, 0.0, turn]
+        for index, ((hi_gain, step, _), turn) in enumerate(zip(plan, trial)):
+            moved = [0.0] * num_tones
+            moved[0 if step == 1 else step] = turn
             scenario.add(50, 350.0, 33.0, sync=index % (len(plan) // 2) == 0, hi_gain=hi_gain, turns=moved)
         scenario.add(TAIL, 350.0, 33.0)
-        return scenario
-
-    for _ in range(rounds):
-        scenario = build()
         words = words_from_pins(scenario.hi, scenario.lo, scenario.sync, scenario.ref)
         points = simulate(words, scenario.config, tables)["points"]
         reached = [unwrap_offsets(point["phases"], scenario.config["UNWRAP_SHIFT"])[step - 1]
                    for point, (_, step, _) in zip(points, plan)]
+        return scenario, reached
+
+    for _ in range(rounds):
+        scenario, reached = reach(turns)
         built = list(turns)
         for index, (_, _, target) in enumerate(plan):
             miss = reached[index] - target
@@ -414,20 +437,53 @@ def unwrap_margin(rounds=12):
         if all(settled):
             break
         previous = (built, reached)
+    if all(settled):
+        return scenario
+
+    # At four tones tone 0 makes a fifth of a turn in a point of 50 samples, and its measured
+    # phase bends so much with the turn that the steps above stall on some points. Those are
+    # found by a scan over one turn and then by bisection between the two scan turns that
+    # enclose the margin.
+    unsettled = [index for index in range(len(plan)) if not settled[index]]
+    scan = [count / 80 - 0.5 for count in range(81)]
+    misses = []
+    for turn in scan:
+        trial = [turn if index in unsettled else value for index, value in enumerate(turns)]
+        _, reached = reach(trial)
+        misses.append([signed(value - target, 24) for value, (_, _, target) in zip(reached, plan)])
+    brackets = {}
+    for index in unsettled:
+        for low, high, before, after in zip(scan, scan[1:], misses, misses[1:]):
+            if (before[index] < 0) != (after[index] < 0) and abs(after[index] - before[index]) < 1 << 22:
+                brackets[index] = [low, high, before[index]]
+                break
+        else:
+            raise AssertionError("no turn brings unwrap margin point %d to %d" % (index, plan[index][2]))
+    for _ in range(16):
+        for index, (low, high, _) in brackets.items():
+            turns[index] = (low + high) / 2
+        scenario, reached = reach(turns)
+        for index, bracket in brackets.items():
+            miss = signed(reached[index] - plan[index][2], 24)
+            if (miss < 0) == (bracket[2] < 0):
+                bracket[0], bracket[2] = turns[index], miss
+            else:
+                bracket[1] = turns[index]
     return scenario
 
 
-def length_writes():
+def length_writes(num_tones):
     """LINE_POINTS and POINT_SAMPLES written inside lines, each below the count already reached,
     then LINE_POINTS 0 and POINT_SAMPLES 0x2000 between lines. A write inside a line acts from
     the next point or line, and every write is placed well inside a point, away from the sample
     that takes it. POINT_RECIP stays at its 50-sample value, so the longer points read at least
-    twice their amplitude and clamp, and tone 0 steps by an odd multiple of 2^22, so that its
-    points use every entry of the quarter-wave table."""
-    steps = [17 << 22, 68 << 22, 272 << 22]
-    scenario = Scenario("length_writes", point_samples=100, line_points=5, temperature=2300, steps=steps)
+    twice their amplitude and clamp, and tone 0 steps by an odd multiple of 2^22 (of 2^20 at four
+    tones), so that its points use every entry of the quarter-wave table."""
+    steps = [17 << (2 * k + 28 - 2 * num_tones) for k in range(num_tones)]
+    scenario = Scenario("length_writes", num_tones, point_samples=100, line_points=5, temperature=2300,
+                        steps=steps)
     scenario.config["POINT_RECIP"] = registers.point_recip(50)
-    levels = [1400.0, 150.0, 150.0]
+    levels = [CLAMP_ECHO[num_tones]] + [150.0] * (num_tones - 1)
     # point lengths of each line, with (point, sample, register, value) written inside the line,
     # then the idle samples after it, with (sample, register, value) written there
     plan = [
@@ -456,13 +512,14 @@ def length_writes():
     return scenario
 
 
-def unwrap_shift_writes():
+def unwrap_shift_writes(num_tones):
     """One line whose points each unwrap with other shifts. UNWRAP_SHIFT is written 20 samples into
     every point after the first, after the dump of the point before and ahead of its unwrap (about
     50 samples after the dump), so each point must unwrap with the value taken at its own dump and
     the unwrap must load a new value at every start. The values include the widest shifts."""
-    values = [0x31, 0xF0, 0x0F, 0x53, 0x00, 0xFF, 0x42]
-    scenario = Scenario("unwrap_shift_writes", point_samples=200, line_points=len(values) + 1, temperature=2100)
+    values = UNWRAP_SHIFT_VALUES[num_tones]
+    scenario = Scenario("unwrap_shift_writes", num_tones, point_samples=200, line_points=len(values) + 1,
+                        temperature=2100)
     scenario.add(LEAD, 320.0, 27.0)
     for point in range(len(values) + 1):
         start = scenario.add(200, 320.0, 27.0 + 3.1 * point, sync=point == 0)
@@ -497,16 +554,17 @@ SCENARIOS = [
     saturation,
     reference_across_idle,
     ref_flag_fall,
-    lambda: range_walk("range_walk_top", 4000, table_writes=(2, 4, 6)),
-    lambda: range_walk("range_walk_interval", 3700),
+    lambda num_tones: range_walk("range_walk_top", num_tones, 4000, table_writes=(2, 4, 6)),
+    lambda num_tones: range_walk("range_walk_interval", num_tones, 3700),
     overrun,
     overrun_window,
     unwrap_margin,
     unwrap_shift_writes,
     length_writes,
-    lambda: tones(4),
-    lambda: tones(5),
 ]
+
+# the core bench's one-line cases at the tone counts that the chip's set leaves out
+CORE_TONES = {3: (4, 5)}
 
 
 def check(scenario, results):
@@ -562,10 +620,11 @@ def check(scenario, results):
         assert [cycles <= window for _, _, cycles in scenario.probes].count(False) == 1
     if name == "unwrap_margin":
         half = len(flags) // 2
+        steps = scenario.num_tones - 1
         assert not any(f["gain_low"] for f in flags[:half]) and all(f["gain_low"] for f in flags[half:])
         for first in (0, half):
-            for step in (1, 2):
-                swept = points[first + (step - 1) * half // 2:first + step * half // 2]
+            for step in range(1, steps + 1):
+                swept = points[first + (step - 1) * half // steps:first + step * half // steps]
                 reached = [unwrap_offsets(point["phases"], scenario.config["UNWRAP_SHIFT"])[step - 1]
                            for point in swept]
                 assert min(value for value in reached if value >= 0) <= 12000, (first, step, reached)
@@ -573,7 +632,8 @@ def check(scenario, results):
     if name == "unwrap_shift_writes":
         shifts = [scenario.config["UNWRAP_SHIFT"]] + [value for _, _, value in scenario.events]
         for point, word in zip(points, shifts):
-            assert point["range"] == unwrap(point["phases"], registers.unpack_unwrap_shift(word, 3)), word
+            assert point["range"] == unwrap(point["phases"],
+                                            registers.unpack_unwrap_shift(word, scenario.num_tones)), word
         assert len({point["range"] for point in points}) == len(points)
     if name == "reference_across_idle":
         assert all(f["ref_ok"] for f in flags)
@@ -595,20 +655,34 @@ def check(scenario, results):
 
 
 def main():
-    CASES.mkdir(parents=True, exist_ok=True)
-    for path in CASES.glob("*.hex"):
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--tones", type=int, default=3, choices=sorted(STEPS))
+    parser.add_argument("--out", type=Path, default=CASES)
+    parser.add_argument("--target", help="make target that writes the folder, named in every file")
+    options = parser.parse_args()
+
+    header = HEADER
+    if options.target:
+        header = "// generated by model/make_cases.py --tones %d (make %s), do not edit\n" % (options.tones,
+                                                                                          options.target)
+    options.out.mkdir(parents=True, exist_ok=True)
+    for path in options.out.glob("*.hex"):
         path.unlink()
+
+    builds = [(build, options.tones) for build in SCENARIOS]
+    builds += [(tones, count) for count in CORE_TONES.get(options.tones, ())]
     table_sets = {}
-    for build in SCENARIOS:
-        scenario = build()
+    for build, num_tones in builds:
+        scenario = build(num_tones)
         tables = table_sets.setdefault(scenario.num_tones, table_surface(scenario.num_tones))
         results = run(scenario, tables)
         check(scenario, results)
-        count = write_case(scenario, tables, results)
+        count = write_case(scenario, tables, results, options.out, header)
         print("%-22s %5d samples %3d records x %d candidates" % (scenario.name, len(scenario.hi), count, CANDIDATES))
     for num_tones, tables in sorted(table_sets.items()):
-        write_lines(CASES / ("tables_%d.hex" % num_tones), ["%04x" % value for table in tables for value in table])
-    print("range unit %.1f um at 3 tones" % (range_unit(STEPS[3]) * 1e6))
+        write_lines(options.out / ("tables_%d.hex" % num_tones), ["%04x" % value for table in tables for value in table],
+                    header)
+    print("range unit %.1f um at %d tones" % (range_unit(STEPS[options.tones]) * 1e6, options.tones))
 
 
 if __name__ == "__main__":

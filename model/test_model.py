@@ -3,12 +3,13 @@ import random
 import sys
 import unittest
 
-from . import engine, fifo, muslin, registers
+from . import engine, fifo, make_cases, muslin, registers
 from .echo import range_unit, synthesize
 from .muslin import simulate, words_from_pins
 from .records import PointBuffer, pack, unpack
 
 STEPS = [1 << 24, 1 << 26, 1 << 28, 1 << 30]
+TONE_STEPS = {3: STEPS[1:], 4: STEPS}
 SHIFTS = registers.pack_unwrap_shift([0, 2, 4, 6])
 FIGURES = {}
 
@@ -120,19 +121,20 @@ def reference_residue(measurement_distance):
     return point["phases"], point["range"], point["ref_ok"]
 
 
-def overrun_flags(gap_after_dump, cycles=True):
+def overrun_flags(gap_after_dump, num_tones=4, cycles=True):
     """Two reference points of 200 samples with one gap word read `gap_after_dump` pairs after the
     last sample of the first, with pairs read every second cycle, or with no read cycles given."""
-    config = registers.default_config(4)
-    config.update(TONE_FREQ=STEPS, LINE_POINTS=2, POINT_SAMPLES=200, POINT_RECIP=registers.point_recip(200))
+    steps = TONE_STEPS[num_tones]
+    config = registers.default_config(num_tones)
+    config.update(TONE_FREQ=steps, LINE_POINTS=2, POINT_SAMPLES=200, POINT_RECIP=registers.point_recip(200))
     length = 16 + 400 + 8
-    hi = synthesize(STEPS, [300.0] * length, [1.0] * length)
+    hi = synthesize(steps, [300.0] * length, [1.0] * length)
     reads = {index: 2 * index for index in range(length)} if cycles else None
     words = words_from_pins(hi, [0] * length, [0] * 16 + [1] * (length - 16), [1] * length, reads=reads)
     dump = 16 + 199
     gap = dump + gap_after_dump
     words[gap] = words[gap]._replace(gap=1)
-    result = simulate(words, config, zero_tables())
+    result = simulate(words, config, zero_tables(num_tones))
     return [(point["overrun"], point["reference"], point["ref_ok"]) for point in result["points"]], result["ref_valid"]
 
 
@@ -184,25 +186,28 @@ class ModelTest(unittest.TestCase):
         self.assertNotEqual(distance, 0)
 
     def test_overrun_window(self):
-        # 7 + 18 x 4 + 45 = 124 cycles at four tones, 62 pairs read every second cycle
-        self.assertEqual(muslin.poison_window(4), 124)
-        for pairs in (1, 3, 4, 31, 62):
-            flags, ref_valid = overrun_flags(pairs)
-            self.assertEqual(flags, [(1, 0, 0), (1, 0, 0)], pairs)
-            self.assertEqual(ref_valid, 0)
-        flags, ref_valid = overrun_flags(63)
-        self.assertEqual(flags, [(0, 1, 1), (1, 0, 0)])
-        self.assertEqual(ref_valid, 0)
-        flags, _ = overrun_flags(-100)
-        self.assertEqual(flags, [(1, 0, 0), (0, 1, 1)])
+        # 7 + 18 x NUM_TONES + 45 cycles: 106 at three tones and 124 at four, 53 and 62 pairs read
+        # every second cycle
+        for num_tones, edge in ((3, 53), (4, 62)):
+            with self.subTest(num_tones=num_tones):
+                self.assertEqual(muslin.poison_window(num_tones), 2 * edge)
+                for pairs in (1, 3, 4, edge // 2, edge):
+                    flags, ref_valid = overrun_flags(pairs, num_tones)
+                    self.assertEqual(flags, [(1, 0, 0), (1, 0, 0)], pairs)
+                    self.assertEqual(ref_valid, 0)
+                flags, ref_valid = overrun_flags(edge + 1, num_tones)
+                self.assertEqual(flags, [(0, 1, 1), (1, 0, 0)])
+                self.assertEqual(ref_valid, 0)
+                flags, _ = overrun_flags(-100, num_tones)
+                self.assertEqual(flags, [(1, 0, 0), (0, 1, 1)])
 
-        # without read cycles only the pairs that every spacing puts on one side are decided
-        flags, _ = overrun_flags(41, cycles=False)
-        self.assertEqual(flags, [(1, 0, 0), (1, 0, 0)])
-        flags, _ = overrun_flags(63, cycles=False)
-        self.assertEqual(flags, [(0, 1, 1), (1, 0, 0)])
-        with self.assertRaises(ValueError):
-            overrun_flags(42, cycles=False)
+                # without read cycles only the pairs that every spacing puts on one side are decided
+                flags, _ = overrun_flags(2 * edge // 3, num_tones, cycles=False)
+                self.assertEqual(flags, [(1, 0, 0), (1, 0, 0)])
+                flags, _ = overrun_flags(edge + 1, num_tones, cycles=False)
+                self.assertEqual(flags, [(0, 1, 1), (1, 0, 0)])
+                with self.assertRaises(ValueError):
+                    overrun_flags(2 * edge // 3 + 1, num_tones, cycles=False)
 
         saved = muslin.DUMP_CYCLES
         muslin.DUMP_CYCLES -= 1
@@ -210,6 +215,24 @@ class ModelTest(unittest.TestCase):
             self.assertNotEqual(overrun_flags(62)[0], [(1, 0, 0), (1, 0, 0)])
         finally:
             muslin.DUMP_CYCLES = saved
+
+    def test_overrun_cases(self):
+        # the overrun_window case loses one pair on each side of the window's edge at every tone count
+        for num_tones, edge in ((3, 53), (4, 62)):
+            with self.subTest(num_tones=num_tones):
+                scenario = make_cases.overrun_window(num_tones)
+                probes = [(distance, cycles) for distance, _, cycles in scenario.probes]
+                self.assertEqual(probes[-2:], [(edge, 2 * edge), (edge + 1, 2 * edge + 2)])
+                make_cases.check(scenario, make_cases.run(scenario, make_cases.table_surface(num_tones)))
+
+        saved = make_cases.overrun_distances
+        make_cases.overrun_distances = lambda num_tones: (1, 2, 3, 4, 26, 53, 54)
+        try:
+            scenario = make_cases.overrun_window(4)
+            with self.assertRaises(AssertionError):
+                make_cases.check(scenario, make_cases.run(scenario, make_cases.table_surface(4)))
+        finally:
+            make_cases.overrun_distances = saved
 
     def test_sample_fifo(self):
         # locked at two cycles a pair the FIFO is read every second cycle, and a burst of
