@@ -66,7 +66,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/muslin4"
     ],
     "seconds": 40,
     "plusargs": [
