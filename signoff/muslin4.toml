@@ -166,7 +166,132 @@ reason = "held by the tester, and at 0 in functional use"
 [power]
 mode = "func"
 
+# each own check, with Muslin-PRP4's expectations, is seen to fail on a damaged copy of the file that it reads
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/scan_chain_cut.py build/muslin4/flow/final/muslin_chip.v build/muslin4/flow/scan_chains.txt"
+command = "make muslin4-check-scan"
+says = "CHECK scan FAIL"
+needs = ["build/muslin4/flow/final/muslin_chip.v", "build/muslin4/flow/scan_chains.txt"]
+
+[[fault]]
+name = "port_valid_floating"
+build = "python3 tests/faults/port_valid_floating.py build/muslin4/flow/final/muslin_chip.v"
+command = "make muslin4-check-xreset"
+says = "CHECK xreset FAIL"
+needs = ["build/muslin4/flow/final/muslin_chip.v"]
+
+[[fault]]
+name = "bist_data_stuck"
+build = "python3 tests/faults/bist_data_stuck.py build/muslin4/flow/final/muslin_chip.v"
+command = "make muslin4-check-bist_netlist"
+says = "CHECK bist_netlist FAIL"
+needs = ["build/muslin4/flow/final/muslin_chip.v"]
+
+[[fault]]
+name = "clock_tree_delay_cells"
+build = "python3 tests/faults/clock_tree_delay_cells.py build/muslin4/flow/final/muslin_chip.def"
+command = "make muslin4-check-insertion"
+says = "CHECK insertion FAIL"
+needs = ["build/muslin4/flow/final/muslin_chip.def", "build/muslin4/flow/12_eco.spef"]
+
+[[fault]]
+name = "decap_as_fill"
+build = "python3 tests/faults/decap_as_fill.py build/muslin4/flow/final/muslin_chip.def"
+command = "make muslin4-check-decap"
+says = "CHECK decap FAIL"
+needs = ["build/muslin4/flow/final/muslin_chip.def"]
+
+[[fault]]
+name = "spare_group_moved"
+build = "python3 tests/faults/spare_group_moved.py build/muslin4/flow/final/muslin_chip.def"
+command = "make muslin4-check-spares"
+says = "CHECK spares FAIL"
+needs = ["build/muslin4/flow/final/muslin_chip.def"]
+
+[[fault]]
+name = "spare_group_removed"
+build = "python3 tests/faults/spare_group_removed.py build/muslin4/flow/final/muslin_chip.def"
+command = "make muslin4-check-spares"
+says = "spares: group 4_4 missing from the 9 x 9 grid"
+needs = ["build/muslin4/flow/final/muslin_chip.def"]
+
+[[fault]]
+name = "core_row_added"
+build = "python3 tests/faults/core_row_added.py build/muslin4/flow/final/muslin_chip.def"
+command = "make muslin4-check-utilization"
+says = "CHECK utilization FAIL"
+needs = ["build/muslin4/flow/final/muslin_chip.def"]
+
+[[fault]]
+name = "clock_gates_open"
+build = "python3 tests/faults/clock_gates_open.py build/muslin4/flow/final/muslin_chip.v"
+command = "make muslin4-check-idle_power"
+says = "CHECK idle_power FAIL"
+needs = ["build/muslin4/flow/final/muslin_chip.v", "build/muslin4/flow/final/muslin_chip.def", "build/muslin4/flow/12_eco.spef"]
+
+[[fault]]
+name = "supply_stripes_thinned"
+build = "python3 tests/faults/supply_stripes_thinned.py build/muslin4/flow/final/muslin_chip.def"
+command = "make muslin4-check-ir_125"
+says = "CHECK ir_125 FAIL"
+needs = ["build/muslin4/flow/final/muslin_chip.v", "build/muslin4/flow/final/muslin_chip.def", "build/muslin4/flow/12_eco.spef"]
+
+[[fault]]
+name = "fill_beside_wires"
+build = "patch -p1 -d build/muslin4/src < tests/faults/fill_beside_wires.patch"
+command = "make muslin4-check-fill_coupling"
+says = "CHECK fill_coupling FAIL"
+needs = ["build/muslin4/flow/final/muslin_chip_filled.def", "build/muslin4/gds/fill.log",
+  "build/muslin4/gds/fill_metal.gds", "build/muslin4/gds/fill_feol.gds"]
+
+# release 1.1's BIST check reads the tone count from the ID, so that its own bench passes on the
+# chip; its expected word names table 4, where this chip's bench puts no stuck cell
+[[fault]]
+name = "bist_netlist_release_1_1"
+build = "make eco-src && cp build/eco/src/scripts/check_bist_netlist.py build/muslin4/src/scripts/check_bist_netlist.py"
+command = "make muslin4-check-bist_netlist"
+says = "CHECK bist_netlist FAIL"
+needs = ["build/muslin4/flow/final/muslin_chip.v"]
+
 # the layout is made on the flow platform's views, with the pads' and bond pads' LEFs,
 # so the checks read the same ones
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
+# the floorplan check on the final layout, with the chip's outline, pad ring and bonding table;
+# a row of pads at one pitch breaks the ADC edge rule (south) and the clk_core gap rule (north)
+[[fault]]
+name = "core_moved"
+build = "python3 tests/faults/core_moved.py build/muslin4/flow/final/muslin_chip.def"
+command = "make muslin4-check-floorplan M4_FLOORPLAN_DEF=build/muslin4/flow/final/muslin_chip.def"
+says = "FAIL  core box"
+needs = ["build/muslin4/flow/final/muslin_chip.def"]
+
+[[fault]]
+name = "pads_swapped"
+build = "python3 tests/faults/pads_swapped.py build/muslin4/flow/final/muslin_chip.def"
+command = "make muslin4-check-floorplan M4_FLOORPLAN_DEF=build/muslin4/flow/final/muslin_chip.def"
+says = "FAIL  bonding table"
+needs = ["build/muslin4/flow/final/muslin_chip.def"]
+
+[[fault]]
+name = "read_path_buffered"
+build = "python3 tests/faults/read_path_buffered.py build/muslin4/flow/final/muslin_chip.def"
+command = "make muslin4-check-floorplan M4_FLOORPLAN_DEF=build/muslin4/flow/final/muslin_chip.def"
+says = "FAIL  SRAM read paths"
+needs = ["build/muslin4/flow/final/muslin_chip.def"]
+
+[[fault]]
+name = "south_row_one_pitch"
+build = "python3 tests/faults/row_one_pitch.py build/muslin4/flow/final/muslin_chip.def south"
+command = "make muslin4-check-floorplan M4_FLOORPLAN_DEF=build/muslin4/flow/final/muslin_chip.def"
+says = "FAIL  ADC pads"
+needs = ["build/muslin4/flow/final/muslin_chip.def"]
+
+[[fault]]
+name = "north_row_one_pitch"
+build = "python3 tests/faults/row_one_pitch.py build/muslin4/flow/final/muslin_chip.def north"
+command = "make muslin4-check-floorplan M4_FLOORPLAN_DEF=build/muslin4/flow/final/muslin_chip.def"
+says = "FAIL  clk_core pad"
+needs = ["build/muslin4/flow/final/muslin_chip.def"]
