@@ -295,3 +295,46 @@ build = "python3 tests/faults/row_one_pitch.py build/muslin4/flow/final/muslin_c
 command = "make muslin4-check-floorplan M4_FLOORPLAN_DEF=build/muslin4/flow/final/muslin_chip.def"
 says = "FAIL  clk_core pad"
 needs = ["build/muslin4/flow/final/muslin_chip.def"]
+
+# Testbench faults. The core bench's checks inside the core, on the four-tone RTL: four faults
+# that sign-off's mutant run cannot see at the pins.
+[[fault]]
+name = "buffer_gate_open"
+build = "patch -p1 -d build/muslin4/src < tests/faults/buffer_gate_open.patch"
+command = "make muslin4-tones"
+says = "BENCH FAIL a root clock gate passed edges while the chip was idle"
+
+[[fault]]
+name = "bank_pointer_unreset"
+build = "patch -p1 -d build/muslin4/src < tests/faults/bank_pointer_unreset.patch"
+command = "make muslin4-tones"
+says = "BENCH FAIL engine bank pointer"
+
+[[fault]]
+name = "unwrap_shift_load"
+build = "patch -p1 -d build/muslin4/src < tests/faults/unwrap_shift_load.patch"
+command = "make muslin4-tones"
+says = "BENCH FAIL unwrap shift register"
+
+[[fault]]
+name = "dump_follows_sums"
+build = "patch -p1 -d build/muslin4/src < tests/faults/dump_follows_sums.patch"
+command = "make muslin4-tones"
+says = "BENCH FAIL correlator dump registers changed"
+
+# the SRAM model's rule on the BIST enable, and the stuck cells of the bist run over ten SRAMs
+[[fault]]
+name = "bist_enable_early"
+build = "patch -p1 -d build/muslin4/src < tests/faults/bist_enable_early.patch"
+fails = "bench:run/test=bist,seed=1"
+
+[[fault]]
+name = "bist_fail_bits_lost"
+build = "patch -p1 -d build/muslin4/src < tests/faults/bist_fail_bits_lost.patch"
+fails = "bench:run/test=bist,seed=1"
+
+# release 1.1's testbench, with its three-tone cases, fails on the four-tone chip
+[[fault]]
+name = "bench_release_1_1"
+build = "patch -p1 -R -d build/muslin4/src < muslin4/testbench.patch"
+fails = "bench"
