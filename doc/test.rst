@@ -6,8 +6,9 @@ Muslin-PRP is tested through eight scan chains, which the tester shifts on
 the chip's functional pins, and through a memory BIST that runs March C- on
 all eight SRAMs and is started and read over SPI. These notes give the tester
 what it needs for both, on the final layout L17 of release 1.0. Release 1.1
-changes only what its own section gives. Pin names, registers and SPI frames
-are those of the interface specification.
+and Muslin-PRP4, the four-tone chip, change only what their own sections
+give. Pin names, registers and SPI frames are those of the interface
+specification.
 
 Reset
 =====
@@ -251,3 +252,43 @@ The BIST procedure is unchanged apart from the values read. ``ID`` reads
 it reads 0x200. With 0x10 written to ``IRQ_ENABLE`` before the start, ``irq``
 rises at the end of the run, and the tester can wait for it instead of
 reading ``BIST`` until ``BUSY`` falls.
+
+Muslin-PRP4
+===========
+
+Muslin-PRP4 is tested as release 1.1, with four tones and ten SRAMs. Its
+register bank is revision 0x02 as built from the RTL, so the three registers
+of the BIST-end interrupt are ordinary scan flops inside the chains and are
+set by the chip reset like every other flop. The shift procedure, the tester
+timing and the order of entering and leaving test mode are unchanged. The
+chains are those that the stitch step writes for the chip's own layout (eight
+chains of 738 and 739 flops on L19, specification, chapter Muslin-PRP4).
+
+``ID`` reads 0x4D500204. BIST runs March C- on all ten SRAMs at once. Every
+SRAM has 512 words, so a run takes about 5,134 cycles, as at three tones. The
+``BIST`` register gives ten ``FAIL`` bits.
+
+.. list-table:: SRAM of each ``FAIL`` bit in Muslin-PRP4
+   :header-rows: 1
+   :widths: 12 12 36 40
+
+   * - Bit
+     - SRAM
+     - Instance
+     - Content
+   * - 16 to 23
+     - 0 to 7
+     - ``u_core.g_table_sram[i].u_sram.u_macro``
+     - range-walk table of gain g and tone k, i = 4 g + k
+   * - 24, 25
+     - 8, 9
+     - ``u_core.g_buffer_sram[0]`` and ``[1]``, ``.u_sram.u_macro``
+     - point buffer banks 0 and 1
+
+After a run, passed or failed, ``STATUS`` reads 0x210 until 0x10 is written
+to it, as in release 1.1. The testbench's ``bist`` run on the four-tone RTL
+read 0x00000006 after a clean run, 0x02800002 with a stuck bit in word 300 of
+table 7 (low gain, tone 3) and word 77 of buffer bank 1, 0x01100002 with the
+same bits in table 4 and bank 0, and 0x00000006 again after them. ``irq`` rose
+5,141 cycles after the start with ``IRQ_ENABLE[4]`` set (run records,
+Testbench at four tones).

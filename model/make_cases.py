@@ -24,7 +24,7 @@ STEPS = {
 INSTRUMENT_OFFSETS = [0.3, 1.1, 2.0, 4.0, 5.2]
 # Tone 0's echo in length_writes, which clamps the amplitude in points of 100 samples and more
 # but not in those of 50. At four tones tone 0 makes a fifth of a turn in 50 samples, which reads
-# up to 1.46 times the echo, so it is lower there.
+# up to 1.6 times the echo, so it is lower there.
 CLAMP_ECHO = {3: 1400.0, 4: 1100.0}
 UNWRAP_SHIFT_VALUES = {
     3: [0x31, 0xF0, 0x0F, 0x53, 0x00, 0xFF, 0x42],

@@ -467,3 +467,7 @@ Records
 - ``s6_l18_signoff.rst``: the whole sign-off run S6 of L18, against S5
 - ``r2_release.rst``: the release run R2 of 1.1 on a clean rebuild, against S5,
   and release 1.0's sign-off after it (R3)
+- ``m4_bench.rst``: Muslin-PRP4's testbench and test cases at four tones, the
+  overrun probes on both sides of the window's edge, the resets in mid-traffic,
+  coverage, and the mutant survivors with the core bench's checks that answer
+  them
