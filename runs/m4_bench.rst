@@ -143,6 +143,9 @@ Sign-off's lock, design and bench on ``signoff/muslin.toml`` and
 Not checked
 -----------
 
-Gate-level simulation of the four-tone netlists (sign-off's ``gatesim``) was
-not run here. The faults were each seen to fail by hand and in sign-off's
-faults check.
+Sign-off's faults check (``so_faults``, 683 s) passed the seven testbench
+faults, each caught with the line above or by the run named. The other 17
+faults of the configuration judge the own checks and the floorplan check on
+the final layout, which was not built in this run's folder, so they could not
+run there. Gate-level simulation of the four-tone netlists (sign-off's
+``gatesim``) was not run either.
