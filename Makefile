@@ -82,7 +82,10 @@ $(eval $(call stage,stitch,$(FLOW_DIR)/5_place.odb,6_stitch))
 $(eval $(call stage,spares,$(FLOW_DIR)/6_stitch.odb,7_spares))
 $(eval $(call stage,detail_place,$(FLOW_DIR)/7_spares.odb,8_placed))
 
-$(FLOW_DIR)/8_placed.def: $(FLOW_DIR)/8_placed.odb
+# Files that a stage writes beside its database. The empty recipes make make look at them again
+# once the stage has run; without one it kept their old dates, and an incremental build left
+# the hand-off netlist and LEF of the layout before.
+$(FLOW_DIR)/8_placed.def: $(FLOW_DIR)/8_placed.odb ;
 
 # clock tree, routing and the last repairs, timed in every mode
 $(eval $(call stage,cts,$(FLOW_DIR)/8_placed.odb $(MODE_SDCS),9_cts))
@@ -90,11 +93,11 @@ $(eval $(call stage,global_route,$(FLOW_DIR)/9_cts.odb $(MODE_SDCS),10_grouted))
 $(eval $(call stage,detail_route,$(FLOW_DIR)/10_grouted.odb $(MODE_SDCS),11_routed))
 $(eval $(call stage,eco,$(FLOW_DIR)/11_routed.odb $(MODE_SDCS) flow/antenna_probe.tcl,12_eco))
 
-$(FLOW_DIR)/9_cts.def: $(FLOW_DIR)/9_cts.odb
-$(FLOW_DIR)/10_grouted.def: $(FLOW_DIR)/10_grouted.odb
-$(FLOW_DIR)/11_routed.def: $(FLOW_DIR)/11_routed.odb
-$(FLOW_DIR)/12_eco.def: $(FLOW_DIR)/12_eco.odb
-$(FINAL_DIR)/muslin_chip.def $(FINAL_DIR)/muslin_chip.odb $(FINAL_DIR)/muslin_chip.v: $(FLOW_DIR)/12_eco.odb
+$(FLOW_DIR)/9_cts.def: $(FLOW_DIR)/9_cts.odb ;
+$(FLOW_DIR)/10_grouted.def: $(FLOW_DIR)/10_grouted.odb ;
+$(FLOW_DIR)/11_routed.def: $(FLOW_DIR)/11_routed.odb ;
+$(FLOW_DIR)/12_eco.def: $(FLOW_DIR)/12_eco.odb ;
+$(FINAL_DIR)/muslin_chip.def $(FINAL_DIR)/muslin_chip.odb $(FINAL_DIR)/muslin_chip.v: $(FLOW_DIR)/12_eco.odb ;
 
 # placed timing at the slow corner, one session for each mode
 $(STAMPS)/timing.sum: flow/timing.tcl $(FLOW_COMMON) $(FLOW_DIR)/8_placed.odb $(MODE_SDCS)

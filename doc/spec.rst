@@ -1487,7 +1487,7 @@ four tones as well.
      - 81 on a 180.5 x 180.6 um grid
    * - Scan chains
      - eight of 658 and 659 flops (L17)
-     - eight of 738 and 739 flops (L19)
+     - eight of 738 and 739 flops (L20)
 
 Build
 -----
@@ -1601,8 +1601,8 @@ it from ``flow/outline_muslin4.tcl``, while release 1.x's stays in
 ``flow/outline_muslin.tcl``. The die area joins Muslin-PRP4's locked limits as
 a goal at the chip's RTL freeze, which follows its first full pass, because
 the larger core may still call for an RTL fix in the chip's patch. The first
-full pass, L19, holds 46,653 standard cells of 768,202 um2 after routing, a
-utilization of 54.2% (53.7% in L17).
+full pass, L19, held 46,653 standard cells of 768,202 um2 after routing, a
+utilization of 54.2%, and L20 holds 45,625 of 758,445 um2, 53.8% (53.7% in L17).
 
 Pad ring
 --------
@@ -1643,7 +1643,7 @@ Floorplan
 ---------
 
 The arrangement is release 1.x's, scaled to the larger core, with four tables
-in each column. The places below are those of L19, in core coordinates in um
+in each column. The places below are those of L20, in core coordinates in um
 with the origin at the south-west corner.
 
 .. list-table::
@@ -1659,8 +1659,8 @@ with the origin at the south-west corner.
      - west part (x below 408), high-gain mixers north of the low-gain
        mixers and the tone generator between them
    * - High-gain tables 0 to 3
-     - column of four, turned (R90), x 408.48 to 599.82, y 283.50 to
-       1,351.90, pins facing east
+     - column of four, turned (R90), x 408.48 to 599.82, y 279.72 to
+       1,344.34, pins facing east
    * - Low-gain tables 4 to 7
      - the same rows, turned (R270), x 1,021.44 to 1,212.78, pins facing west
    * - Phase engine
@@ -1676,9 +1676,9 @@ with the origin at the south-west corner.
        to the middle of the core at die (1,202.9, 1,202.0), where the ungated
        branch and the five root gates begin
 
-A column of four tables is 4 x 236.8 + 3 x 40 = 1,067 um tall and stands near
-the middle of the core's height. On the row grid the gaps between its tables
-are 39.1 to 42.9 um.
+A column of four tables is 4 x 236.8 + 3 x 40 = 1,067 um tall and is centred
+on the core's height, at the height that ``flow/outline_muslin4.tcl`` gives
+(812.50 um). On the row grid the gaps between its tables are 39.1 um.
 
 .. list-table:: Channels of Muslin-PRP4
    :header-rows: 1
@@ -1694,15 +1694,15 @@ are 39.1 to 42.9 um.
      - 236.8 um
      - about 560 Metal5 tracks, less the grid's via stacks
    * - Above and below the high-gain column
-     - 273.5 um (north), 283.5 um (south)
+     - 281.1 um (north), 279.7 um (south)
      - dump buses and control to the engine
    * - Between the high-gain column and the north bank
      - 160.0 um
      - ``clk_core`` trunk, north-south leg on Metal4
    * - Between the low-gain column's ends and the banks
-     - 80.7 um (north), 92.2 um (south), macro to macro
-     - engine to buffer and registers, routing only (about 190 and 220
-       Metal3 tracks)
+     - 88.3 um (north), 88.4 um (south), macro to macro
+     - engine to buffer and registers, routing and one row of cells (about
+       210 Metal3 tracks each)
    * - Inside the east core edge, beside the banks
      - 80 um
      - the pads at the east ends
@@ -1713,8 +1713,9 @@ the column take the rest of the control and table wiring.
 
 In a core of this size the low-gain column lies within the banks' span, so its
 end tables face the banks across the two narrow channels. The 40 um halos of
-the two macros leave 0.7 um of the north channel and 12.2 um of the south one
-to cells, so both are routing channels and no placement area. Had global route
+the two macros leave 8.3 um of the north channel and 8.4 um of the south one
+to cells, one row on the row grid, so both are routing channels with room for
+some of the banks' read registers and no other placement area. Had global route
 overflowed there, or the engine's cells not found room beside their tables,
 the fallback was the arrangement that the plan gave for a fifth pair: columns
 of three, and the fourth pair flat between the columns at the engine's ends
@@ -1729,7 +1730,11 @@ in ``shift``. The first iterations of global route overflowed 8,035 tracks on
 ended without overflow. The tightest gcell, 94% full, lies in the west band at
 die (417.6, 835.2), away from the channels, and the congestion map shows every
 channel under 100% on every layer. The columns of four therefore stand, and
-the fallback was not built.
+the fallback was not built. L19 had centred the columns 5.7 um north of the
+core's middle, which left the north channel 80.7 um and no row between the
+halos, and L20 centres them as above. Global route of L20 also ended without
+overflow beyond one track on one gcell edge with free tracks left, and the
+router left no marker (``runs/l19_l20_muslin4.rst``).
 
 Power grid and spare cells
 --------------------------
@@ -1740,30 +1745,31 @@ stripes at a pitch of 30 um lie over each turned table, and Metal5 straps
 cross the two flat banks. Over a table the stripes of each net are thus at
 most 60 um apart, within the 95 um that two crossings of every net need
 (section Power). The unconnected-supply check in CI and sign-off's grid and
-IR checks in S7 judge the grid.
+IR checks in S8 judge the grid.
 
 The spare grid stays no coarser than 200 um. On Muslin-PRP4's core it gives
 9 x 9 = 81 groups on a 180.5 x 180.6 um grid, which puts every point of the
-core within 128 um of a grid point. L19 moved 38 groups out of the SRAMs and
-their halos. The groups take 16,607 um2, 2.31% of the 717,925 um2 of standard
-cells at the spare stage. The spare-cell script measures the reach and the
-share on the routed design in S7.
+core within 128 um of a grid point. L20 moved 38 groups out of the SRAMs and
+their halos. The groups take 16,607 um2, 2.31% of the 718,056 um2 of standard
+cells at the spare stage. On the routed design the spare-cell script measures
+a reach of 130.0 um and a share of 2.19% (own checks on L20).
 
 Test
 ----
 
-In L19 the 5,905 flops of T6 form eight chains, one of 739 flops and seven of
+In L20 the 5,905 flops of T6 form eight chains, one of 739 flops and seven of
 738. The three registers of revision 0x02 (the late copy of ``BIST.DONE``,
 ``STATUS[4]`` and ``IRQ_ENABLE[4]``) are synthesized with the rest of the
 register bank, not made from spares as in release 1.1, so they are scan
 flops in the chains like every functional flop.
 
 The ``BIST`` register numbers ten SRAMs (interface specification,
-Muslin-PRP4). The stuck cells of the ``bist`` run and of the BIST simulation on
-the final netlist, in range-walk table 4 (low gain, tone 0 at four tones) and
-buffer bank 1, set ``FAIL`` bits 4 and 9, so the run with them must end with
-``BIST`` reading 0x02100002. A run takes the same 5,134 cycles as at three
-tones, because all SRAMs are tested at once.
+Muslin-PRP4). The BIST simulation on the final netlist puts stuck cells in
+range-walk table 7 (low gain, tone 3) and buffer bank 1, which set ``FAIL``
+bits 7 and 9, so the run with them must end with ``BIST`` reading 0x02800002.
+The ``bist`` run of the testbench takes the same cells first and then table 4
+(low gain, tone 0) with bank 0, which must read 0x01100002. A run takes the same
+5,134 cycles as at three tones, because all SRAMs are tested at once.
 
 Targets
 -------
