@@ -16,7 +16,7 @@ M4_SIGNOFF_CONFIG := signoff/muslin4.toml
 
 .PHONY: muslin4-cases muslin4-src muslin4-synth muslin4-floorplan muslin4-place muslin4-picture muslin4-final muslin4-gds \
   muslin4-handoff muslin4-check-floorplan muslin4-equiv muslin4-early muslin4-own-checks muslin4-check-% \
-  muslin4-handoff-compare-views muslin4-tones muslin4-bonding-table signoff-muslin4
+  muslin4-handoff-compare-views muslin4-tones muslin4-bonding-table muslin4-spare-map signoff-muslin4
 
 # the test cases at four tones, from the reference model, committed with it
 M4_CASES := tests/cases/muslin4
@@ -167,3 +167,8 @@ ci-m4-floorplan: ci-m4-layout
 	$(call ci_step,m4-floorplan,Muslin-PRP4's placed design against its floorplan and scan targets)
 
 CI_COMMAND_m4-floorplan = $(MAKE) --no-print-directory muslin4-check-floorplan
+
+# the spare-cell map of the chip's final layout
+muslin4-spare-map:
+	python3 flow/spare_map.py --def $(M4_FINAL)/muslin_chip.def --out doc/spare_cells_muslin4.csv \
+	  --target "make muslin4-spare-map"
