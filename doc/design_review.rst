@@ -428,10 +428,11 @@ steps, and findings D1 to D5 came from that review. Severity follows the rule
 above. A finding that would break the rebuild of release 1.0 or 1.1 also
 counts as serious, and one that corrects a figure alone counts as minor.
 
-The runs named are T6, the first synthesis of the four-tone RTL, and L19,
-the first layout of Muslin-PRP4 (floorplan, placement and global route, then
-the first full pass through routing, the ECO stage, fill, seal ring and GDS).
-S7 is the whole sign-off run of L19 in every mode, and R4 the rebuild of
+The runs named are T6, the first synthesis of the four-tone RTL, L19, the
+first layout of Muslin-PRP4 (floorplan, placement and global route, then the
+first full pass through routing, the ECO stage, fill, seal ring and GDS), and
+L20, the same flow with the table columns centred on the core. S7 and S8 are
+the whole sign-off runs of L19 and L20 in every mode, and R4 the rebuild of
 releases 1.0 and 1.1 from the main branch after Muslin-PRP4's changes. The
 bench at four tones is recorded in ``runs/m4_bench.rst``.
 
@@ -451,12 +452,12 @@ bench at four tones is recorded in ``runs/m4_bench.rst``.
        differing from S5's in the dates of 328 header records alone, so the
        comparison fails with nothing changed.
      - serious
-     - The synthesized and final netlists, final DEFs and filled DEFs of both
-       releases must equal those of R1 and R2 byte for byte. Each GDS is
-       compared layer by layer with a GDS built from its release commit, and
-       no layer may differ.
-     - R4 (hashes of both releases' netlists and DEFs, and the layer
-       comparison of each GDS)
+     - Fixed. The synthesized and final netlists, final DEFs and filled DEFs
+       of both releases must equal those of R1 and R2 byte for byte. Each GDS
+       is compared layer by layer with a GDS built from its release commit,
+       and no layer may differ.
+     - R4: all eight files equal to R1's and R2's, and 0 of 57 layers
+       changed in each GDS (``runs/r4_releases.rst``)
    * - D2
      - One pitch along each row of a 2,402 um die puts ``adc_lo[11]``, the
        last of the 15 south pads, at die x 1,318.5, in the east half of the
@@ -470,8 +471,9 @@ bench at four tones is recorded in ``runs/m4_bench.rst``.
        west of the middle at 1,203, and ``clk_core`` at core x 675, between
        the high-gain column (east edge 599.82) and the north bank (west end
        759.84). The floorplan check holds both rules.
-     - floorplan check in CI with both rules, each seen to fail once on a
-       fault, on the placed design of L19
+     - floorplan check in CI with both rules, on the placed designs of L19 and
+       L20, each rule seen to fail once on a fault (``south_row_one_pitch``,
+       ``north_row_one_pitch``)
    * - D3
      - In the fallback floorplan, columns of three with the fourth pair flat
        between them, the flat tables have their supply pins as vertical
@@ -480,10 +482,11 @@ bench at four tones is recorded in ``runs/m4_bench.rst``.
        get no supply, and CI's supply check and LVS fail.
      - serious, if the fallback is taken
      - Metal5 straps across a flat table's Metal4 pins, as on the banks. The
-       fallback was not built, because global route of L19 ended without
-       overflow and the channels beside the low-gain column stayed under
-       100% on every layer, so the columns of four stand.
-     - global route and congestion map of L19. Were the fallback built, the
+       fallback was not built, because global route of L19 and L20 ended
+       without overflow in the channels, which stayed under 100% on every
+       layer, so the columns of four stand.
+     - global route and congestion map of L19 and L20
+       (``runs/l19_l20_muslin4.rst``). Were the fallback built, the
        unconnected-supply check in CI and the grid and LVS checks of sign-off
    * - D4
      - The case generator probes the overrun window at fixed pair counts, up
@@ -492,11 +495,11 @@ bench at four tones is recorded in ``runs/m4_bench.rst``.
        it, so the assertion stops the generator and no four-tone case set is
        written. The scenarios default to three tones.
      - moderate
-     - Every scenario takes the tone count, and the probes are taken from the
-       poisoning window, so that losses 62 and 63 pairs after a point's last
-       sample are probed at four tones.
-     - the model's self-test, and the ``overrun`` run of the bench at four
-       tones
+     - Fixed. Every scenario takes the tone count, and the probes are taken
+       from the poisoning window, so that losses 62 and 63 pairs after a
+       point's last sample are probed at four tones.
+     - the model's self-test at three and four tones, and the ``overrun`` run
+       of the bench at four tones (``runs/m4_bench.rst``)
    * - D5
      - Three figures were wrong. Dump to record takes 126 cycles at four
        tones (18 x ``NUM_TONES`` + 48 + 2 x (``NUM_TONES`` - 1)), not 124.
@@ -509,5 +512,5 @@ bench at four tones is recorded in ``runs/m4_bench.rst``.
        area joins the locked limits at the chip's RTL freeze after its first
        full pass, because the larger core may still call for an RTL fix in
        the chip's own patch.
-     - bench at four tones (point rate), spare-cell script in S7 (81 groups
-       on L19), floorplan check in CI (the outline of T6)
+     - bench at four tones (``point_cycles`` 120), spare-cell script on L20
+       (81 groups, 130.0 um, 2.19%), floorplan check in CI (the outline of T6)

@@ -1483,7 +1483,7 @@ four tones as well.
      - three tables each
      - four tables each
    * - Spare groups
-     - 64 on a 190.9 um grid
+     - 64 on a 190.1 x 190.4 um grid
      - 81 on a 180.5 x 180.6 um grid
    * - Scan chains
      - eight of 658 and 659 flops (L17)
@@ -1507,7 +1507,8 @@ Run R4 rebuilds releases 1.0 and 1.1 from a checkout that holds
 Muslin-PRP4's changes. Their synthesized and final netlists, final DEFs and
 filled DEFs are compared by hash with those of R1 and R2. The GDS writer stamps the date into every GDS,
 so each GDS is compared layer by layer with a GDS built from the release
-commit instead, and no layer may differ.
+commit instead, and no layer may differ. In R4 all eight files equalled
+R1's and R2's, and no layer of either GDS differed (``runs/r4_releases.rst``).
 
 Rates at four tones
 -------------------
@@ -1776,52 +1777,57 @@ Targets
 
 Muslin-PRP4 is held to the targets of the chapter Targets by the same checks,
 run on its own database with its own expectations. Its sign-off configuration
-carries release 1.0's modes, corners, crossings and port budgets. The flow
-figures of L19 below come from its ECO stage, the last before fill. Sign-off
-figures come from S7, the whole sign-off run of L19 in every mode, and the
-throughput figures from the bench at four tones (``runs/m4_bench.rst``).
+carries release 1.0's modes, corners, crossings and port budgets. The figures
+below come from S8, the whole sign-off run of L20 in every mode, from the own
+checks and the hand-off comparison on the same files, and from the bench at
+four tones (``runs/s8_l20_signoff.rst``, ``runs/m4_bench.rst``).
 
 .. list-table::
    :header-rows: 1
    :widths: 26 40 34
 
    * - Target
-     - L19, flow
+     - L20
      - Judged by
-   * - Synthesized cells
-     - 38,083 at synthesis (T6)
-     - sign-off in S7
+   * - Cells
+     - 38,055 at synthesis, 36,110 logic cells after layout
+     - sign-off in S8
    * - Point rate, sample rate
-     -
-     - workload and stress runs of the bench at four tones
-   * - Engine interval
-     -
-     - stress run of the bench at four tones
+     - 120 cycles a point, 2.0 cycles a sample pair
+     - workload and stress runs of the bench at four tones, in S8
    * - Timing in every mode
-     - setup +0.774 ns (``func``) and +0.705 ns (``shift``) at slow, hold
-       +0.023 ns at fast
-     - sign-off in S7
+     - setup +0.460 ns (``func``) and +0.329 ns (``shift``) at slow, hold
+       +0.099 ns at fast
+     - sign-off in S8
+   * - Timing with the fill's load
+     - setup +0.118 ns, hold +0.063 ns
+     - fill coupling script
    * - ``clk_core`` insertion delay
-     - 2.097 to 2.670 ns at slow, rising edge
-     - insertion-delay script in S7
+     - 2.548 ns at slow
+     - insertion-delay script
    * - Idle power, static IR drop
-     -
-     - idle-power script and sign-off in S7
+     - 10.0% of the workload's power; 0.062% at load, 0.21% at 1.25 times
+       load
+     - idle-power and IR scripts, sign-off in S8
    * - Decap
-     - 83.9% of the filler area
-     - decap script in S7
+     - 83.6% of the filler area
+     - decap script
    * - Spare cells
-     - 81 groups, 2.31% of the cell area at the spare stage
-     - spare-cell script in S7
+     - 81 groups on a 9 x 9 grid, every cell within 130.0 um, 2.19% of the
+       cell area
+     - spare-cell script
    * - Utilization
-     - 54.2%
-     - utilization script in S7
+     - 53.8%
+     - utilization script, sign-off in S8
    * - Antennas, DRC, LVS
-     - no marker left by the router, no antenna net
-     - sign-off in S7
+     - none, clean, clean
+     - sign-off in S8
    * - Floorplan and pad ring
      - as given above
      - floorplan check in CI
+   * - Hand-off views
+     - at most 0.029 ns easier than flat timing
+     - hand-off comparison
    * - Releases 1.0 and 1.1 unchanged
-     -
+     - netlists and DEFs equal, no GDS layer changed
      - R4
