@@ -9,6 +9,10 @@ the final layout of their time, F1 and F2 are the fill coupling estimates, and
 R1 is the release run on a clean rebuild. Release 1.1 adds L18, the metal-only
 ECO on L17, its whole sign-off run S6, its fill coupling estimate F3 and its
 release run R2, and R3, release 1.0's sign-off on the same build after R2.
+Muslin-PRP4, the four-tone chip, adds its first synthesis T6, its layouts L19
+and L20 with their whole sign-off runs S7 and S8, and R4, the rebuild of
+releases 1.0 and 1.1 after its changes. The four-tone bench is recorded in
+``m4_bench.rst`` without a run number.
 
 Slacks are in ns, the worst over the three modes, setup at the slow corner and
 hold at slow and fast. Where two figures are given, the first is the flow's own
@@ -417,6 +421,72 @@ stage reached does not give or that was not recorded.
      - 673,260
      - 53.7%
      - 2b0064d
+   * - 33
+     - T6
+     - synthesis of Muslin-PRP4, four tones, 38,083 cells
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 588,270 at synthesis
+     - -
+     - 0deb059
+   * - 34
+     - L19
+     - Muslin-PRP4, first full pass to GDS and hand-off views
+     - +0.705 flow
+     - 0
+     - +0.023 flow
+     - 0
+     - 0
+     - 768,202
+     - 54.2%
+     - 0deb059
+   * - 35
+     - S7
+     - whole sign-off of L19, failed on the three-tone bench, the floorplan faults and the record
+     - +0.467
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - 768,202
+     - 54.2%
+     - b662e90
+   * - 36
+     - L20
+     - Muslin-PRP4, final with the table columns centred on the core
+     - +0.246 flow, +0.329
+     - 0
+     - +0.024 flow, +0.099
+     - 0 (one edge one track over its adjusted capacity)
+     - 0
+     - 758,445
+     - 53.8%
+     - 6c006f9
+   * - 37
+     - S8
+     - whole sign-off of L20 with the four-tone bench, record of ``muslin4``, 30 passed
+     - +0.329
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 758,445
+     - 53.8%
+     - b88fab9
+   * - 38
+     - R4
+     - releases 1.0 and 1.1 rebuilt after Muslin-PRP4's changes, netlists and DEFs equal to R1's and R2's, no GDS layer changed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 673,260
+     - 53.7%
+     - 57056fd (also 0deb059, 5126478)
 
 The three synthesis trials were one comparison, so they share a place in the
 order. The layout scripts were committed only with L12, so no commit is given
@@ -467,6 +537,12 @@ Records
 - ``s6_l18_signoff.rst``: the whole sign-off run S6 of L18, against S5
 - ``r2_release.rst``: the release run R2 of 1.1 on a clean rebuild, against S5,
   and release 1.0's sign-off after it (R3)
+- ``m4_synthesis.rst``: Muslin-PRP4's first synthesis (T6), by unit against release 1.0
+- ``l19_l20_muslin4.rst``: Muslin-PRP4's first layouts L19 and L20, the channels kept at
+  global route, the congestion map and pictures, S7 and its failures, the own checks and the
+  fill coupling
+- ``s8_l20_signoff.rst``: the whole sign-off run S8 of L20, against S6
+- ``r4_releases.rst``: releases 1.0 and 1.1 rebuilt after Muslin-PRP4's changes (R4)
 - ``m4_bench.rst``: Muslin-PRP4's testbench and test cases at four tones, the
   overrun probes on both sides of the window's edge, the resets in mid-traffic,
   coverage, and the mutant survivors with the core bench's checks that answer

@@ -6,13 +6,13 @@ reads the die, the core box and the pad ring from a file of each chip, and the
 macro stage the height of the table columns, so the Makefile and two stage
 scripts changed. R4 shows that releases 1.0 and 1.1 still build as released.
 
-A fresh clone of commit 5126478 with an empty build folder ran, in an empty
+A fresh clone of commit 57056fd with an empty build folder ran, in an empty
 environment (only ``PATH``, ``HOME``, ``TERM``, ``TMPDIR``, ``PDK_ROOT``,
 ``FLOW_HOME`` and ``PYTHON_EXE`` set) at the flow's pinned eight threads, the
 build part of ``make signoff-eco`` (release 1.0's GDS, the hashes of its built
 files, the patched copy, the ECO, its fill, GDS and hand-off views, the hashes
 again) and then release 1.0's hand-off views, which ``make signoff`` builds. It
-took 18 minutes. The sign-off runs themselves were not repeated, since they
+took 20 minutes. The sign-off runs themselves were not repeated, since they
 judge files that are equal byte for byte to those of R1 and R2.
 
 Synthesized and final netlists, final DEFs and filled DEFs, each equal to the
@@ -37,9 +37,11 @@ Each GDS was compared by layer with ``flow/gds_xor.py`` against the GDS built
 from the release commits, release 1.0's against R1's build (commit e593c56) and
 release 1.1's against R2's (commit 2b0064d)::
 
-   gds_xor: 57 layers compared, 0 changed, 255 s        release 1.0
-   gds_xor: 57 layers compared, 0 changed, 253 s        release 1.1
+   gds_xor: 57 layers compared, 0 changed, 174 s        release 1.0
+   gds_xor: 57 layers compared, 0 changed, 178 s        release 1.1
 
-The same comparison had been made once before at commit 0deb059, before the
-macro stage took the column height from the outline file, with the same
-result. No flow input that release 1.0 or 1.1 reads has changed since 5126478.
+The same build and comparison had been made twice before, with the same
+result: at commit 0deb059, before the macro stage took the column height from
+the outline file, and at 5126478, before the layout rules of the Makefile got
+empty recipes. Commit 57056fd holds every change that Muslin-PRP4 made to the
+flow, the Makefile and the make includes that release 1.0 and 1.1 read.

@@ -15,6 +15,12 @@ six range-walk SRAMs and two buffer SRAMs, 65 pads with bond pads, seal ring and
 die of 2,304 um square. Release 1.1 adds an interrupt at the end of a memory BIST run and
 revision 0x02 of the register bank, as a metal-only ECO on release 1.0.
 
+Muslin-PRP4 is the chip of the first plan at four tones: the same design with `NUM_TONES` 4
+and revision 0x02's register bank (`ID` 0x4D500204), ten SRAMs (eight range-walk tables and
+the two buffer banks), 38,083 cells at synthesis and a die of 2,406 um square. It is built
+from the same sources as a second chip, sign-off level `muslin4`, and is planned as release
+2.0. Its first full pass passes sign-off (S8); it is not released yet.
+
 ![Final layout](runs/layout.png)
 
 ## Status
@@ -23,6 +29,7 @@ revision 0x02 of the register bank, as a metal-only ECO on release 1.0.
 |---|---|---|---|---|---|
 | 1.0 | `v1.0` | 74f94e9 (record e593c56) | L17 | S5, R1 | `SIGNOFF PASS muslin: 31 passed` on `signoff/muslin.toml` |
 | 1.1 | `v1.1` | 2b0064d (record and release run) | L18, metal-only ECO on L17 | S6, R2 | `SIGNOFF PASS muslin_eco: 32 passed` on `signoff/muslin_eco.toml` |
+| 2.0 (Muslin-PRP4), not released | | b88fab9 (S8) | L20 | L19, S7, L20, S8, R4 | `SIGNOFF PASS muslin4: 30 passed` on `signoff/muslin4.toml` in S8, a working run without the release bars; no release run yet |
 
 Release 1.0 is signed off. The release run R1 rebuilt the chip from a clean checkout of
 commit e593c56 with an empty build folder (`make signoff`) and ended in
@@ -30,8 +37,12 @@ commit e593c56 with an empty build folder (`make signoff`) and ended in
 bars, the own checks and the hand-off comparison passing, every recorded figure equal to
 S5's and the rebuilt DEF and netlist equal to S5's byte for byte
 ([runs/r1_release.rst](runs/r1_release.rst), [doc/release.rst](doc/release.rst)).
-Its RTL, flow, constraints and sign-off configuration are unchanged since, and `make signoff`
-rebuilds it as R1 did.
+Its RTL, constraints and sign-off configuration are unchanged since. The floorplan and macro
+stages now read the die, core box, pad ring and table column height from a file of each chip
+(`flow/outline_muslin.tcl` holds release 1.0's), and run R4 rebuilt releases 1.0 and 1.1 from
+main after Muslin-PRP4's changes: synthesized and final netlists, final DEFs and filled DEFs
+equal to R1's and R2's byte for byte, and no GDS layer different from the GDS built from the
+release commits ([runs/r4_releases.rst](runs/r4_releases.rst)).
 
 Release 1.1 carries revision 0x02: `ID` reads 0x4D500203, `STATUS[4]` (`BIST_DONE`) is set
 at the end of every BIST run and `IRQ_ENABLE[4]` enables it into `irq`. It is built from 18
@@ -52,6 +63,28 @@ of the ECO's wires (`make eco-picture`). The release notes are in
 
 One item stands open in `signoff/pending` for each release: sign-off's extraction reads no
 database fill, and the own check `fill_coupling` stands in for it.
+
+Muslin-PRP4 has had its first full pass. Its RTL, testbench, core bench and own checks are
+release 1.1's with the patches in `muslin4/`, applied to a copy under `build/muslin4/src`, and
+its four-tone test cases are in `tests/cases/muslin4/`. Its first synthesis T6 gave 38,083
+cells (38,008 standard cells of 588,270 um2, 5,905 flops; by unit in
+[runs/m4_synthesis.rst](runs/m4_synthesis.rst)), and the outline derived from it at 53% is a
+die of 2,406 um square (5,788,836 um2) with the core box (390.72, 389.34) to
+(2,015.04, 2,014.74), held by the floorplan from `flow/outline_muslin4.tcl`. The two columns of
+four tables stand, with the banks along the north and south edges: global routing ended
+without overflow in the 88 um channels between the low-gain column and the banks, so the
+fallback of a flat fourth pair was not built. The first layout L19 and its whole sign-off run
+S7 failed on a testbench that still read three-tone cases, on the floorplan check's new column
+rule and on the missing record row; L19's own check of timing with the fill's load failed by
+0.469 ns. L20 centres the columns on the core, and the whole sign-off run S8 of L20 with the
+four-tone testbench ended in `SIGNOFF PASS muslin4: 30 passed; not applicable: frozen,
+rebuilt, levels, record`, with every own check and the hand-off comparison passing
+([runs/l19_l20_muslin4.rst](runs/l19_l20_muslin4.rst),
+[runs/s8_l20_signoff.rst](runs/s8_l20_signoff.rst), [runs/m4_bench.rst](runs/m4_bench.rst)).
+S8 was not a release run, and the die area is not yet a locked limit: it joins the limits at
+the chip's RTL freeze, after which the release run of 2.0 follows. One item stands open in
+`signoff/pending` for Muslin-PRP4, as for each release: sign-off's extraction reads no database
+fill.
 
 RTL freeze of release 1.0: commit 38d2fb0. Commit ebeff60 changed the correlator after the
 freeze, after a failing test: a gap word read between a point's last sample and its dump now
@@ -93,6 +126,30 @@ a clean rebuild. The runs are listed in [runs/README.rst](runs/README.rst).
 The SRAMs are timed with the kit's Liberty views at every corner. Power and IR figures use
 the typical corner and the testbench's workload run, without glitches.
 
+Muslin-PRP4's figures come from S8, the whole sign-off run of L20 (commit b88fab9), and from
+`make muslin4-own-checks` and `make muslin4-handoff-compare-views` on the same files. The
+targets are the specification's, the same as release 1.0's.
+
+| Target | Muslin-PRP4 (L20) | Runs |
+|---|---|---|
+| Clock | setup +0.460 ns (func), +0.329 ns (shift) at slow; hold +0.099 ns | S8 |
+| Timing with the metal fill | setup +0.118 ns, hold +0.063 ns with the fill's derived load | own checks |
+| Point rate, sample rate | 120 cycles, 2.0 cycles at four tones | S8 bench |
+| Cells | 38,055 at synthesis (limit 64,000), 36,110 logic cells | S8 |
+| Die | 2,406 x 2,406 um (5,788,836 um2), core 1,624.32 x 1,625.40 um at (390.72, 389.34); not yet a locked limit | S8, floorplan check |
+| clk_core insertion | 2.548 ns at slow (own check); pad fall edge 3.420 ns (flow report) | own checks, L20 |
+| Idle power | 10.0% | own checks |
+| Static IR drop | 0.062% at load (sign-off), 0.21% at 1.25 times load (own check) | S8, own checks |
+| Decap | 83.6% | own checks |
+| Spare cells | 81 groups, 130.0 um, 2.19% | own checks |
+| Utilization | 53.8% | S8, own checks |
+| Antennas, DRC, LVS | 0 violations, DRC clean, LVS clean | S8 |
+| Scan | 8 of 8 chains of 738 and 739 flops shift | own checks |
+| Memory BIST | stuck cells in table 7 and bank 1 read `BIST` 0x02800002 on RTL and on the final netlist; table 4 and bank 0 read 0x01100002 on RTL | S8 bench, own checks |
+| Coverage and mutants | 100% and 100%; 96.7% overall, 85% in control logic | S8 |
+| Hand-off views | at most 0.029 ns easier than flat timing at slow, typical and fast | hand-off comparison |
+| Releases 1.0 and 1.1 | netlists and DEFs rebuilt byte for byte, no GDS layer changed | R4 |
+
 ## Building
 
 The project needs the installed sign-off command `signoff` (the project's sign-off: only
@@ -103,7 +160,7 @@ are listed in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command: sign-off checks lock, design, bench, coverage and mutants; the flow through placement with its constraint, supply and macro checks in every mode; the equivalence of the placed netlist with the RTL; the early sign-off on the placed DEF; the floorplan, pad ring, bonding table, SRAM read path and scan check; the model's self-test; the core bench at 4 and 5 tones with its checks inside the core; the patches of release 1.1 applied to a copy, and sign-off's lock, design, bench, coverage and mutants on the patched RTL and testbench |
+| `make check` | the test command: sign-off checks lock, design, bench, coverage and mutants; the flow through placement with its constraint, supply and macro checks in every mode; the equivalence of the placed netlist with the RTL; the early sign-off on the placed DEF; the floorplan, pad ring, bonding table, SRAM read path and scan check; the model's self-test; the core bench at 4 and 5 tones with its checks inside the core; the patches of release 1.1 applied to a copy, and sign-off's lock, design, bench, coverage and mutants on the patched RTL and testbench; for Muslin-PRP4, its patched copy, sign-off's lock, design, bench, coverage and mutants on the four-tone RTL, its flow through placement with the same checks in every mode, the equivalence of its placed netlist with its RTL, the early sign-off on its placed DEF and its floorplan check. The steps run four at a time (`CI_JOBS`), each chip's in its own build folder |
 | `make final` | synthesis, floorplan, placement, clock tree, routing and ECO to `build/flow/final/` |
 | `make gds` | fill, seal ring and the merged GDS |
 | `make handoff` | GDS, LEF, netlist with and without supply pins, Liberty and SPEF for each corner (each written in a session of its own, extracted as sign-off extracts), and SDC for each mode, in `build/handoff/` |
@@ -123,24 +180,58 @@ are listed in [tools/README.rst](tools/README.rst).
 Every step of release 1.1 takes release 1.0's routed database as its start and writes only
 under `build/eco`, so that building it leaves release 1.0's build as it was.
 
+Muslin-PRP4 builds under `build/muslin4` with targets of its own:
+
+| Command | What it does |
+|---|---|
+| `make muslin4-src` | the patched copy in `build/muslin4/src`: release 1.1's patches, then those of `muslin4/` (`NUM_TONES` 4 at the top, the testbench, the core bench and the own checks at four tones) |
+| `make muslin4-synth`, `make muslin4-place`, `make muslin4-final`, `make muslin4-gds`, `make muslin4-handoff` | the project's flow stages on the four-tone RTL, with the chip's outline `flow/outline_muslin4.tcl` and its pad ring, scaled from release 1.0's along each row (`flow/pad_ring_scale.py`), into `build/muslin4/flow`, `build/muslin4/gds` and `build/muslin4/handoff` |
+| `make muslin4-picture` | the picture of the placed chip |
+| `make muslin4-check-floorplan` | the floorplan check with the chip's outline, ten SRAMs and bonding table (`M4_FLOORPLAN_DEF=...` checks another DEF) |
+| `make muslin4-equiv`, `make muslin4-early` | the equivalence of the placed netlist with the four-tone RTL, and the early sign-off on the placed DEF |
+| `make muslin4-own-checks`, `make muslin4-check-NAME` | the own checks with the chip's expectations, run in the patched copy on the chip's files |
+| `make muslin4-handoff-compare-views`, `make muslin4-tones` | the hand-off comparison of the chip's views, and the core bench on the four-tone RTL |
+| `make muslin4-cases`, `make muslin4-bonding-table`, `make muslin4-spare-map` | the four-tone test cases in `tests/cases/muslin4`, the chip's bonding table in the integration notes, and its spare-cell map `doc/spare_cells_muslin4.csv` |
+| `make muslin4-synth-units`, `make synth-units` | cells, flops and area by unit at four and at three tones |
+| `make signoff-muslin4` | the chip to GDS and hand-off views, then the whole sign-off run of `signoff/muslin4.toml`, the own checks and the hand-off comparison |
+
 ## Layout of the repository
 
 `eco/` the patches of release 1.1 (RTL, testbench, netlist benches, own checks) and its design
-file, `rtl/` the RTL (one module per file), `tb/` the testbench and the SRAM simulation model,
-`model/` the bit-exact reference model and the generator of `tests/cases/`, `tests/` the
+file, `muslin4/` the patches of Muslin-PRP4 and its design file, `rtl/` the RTL (one module per file), `tb/` the testbench and the SRAM simulation model,
+`model/` the bit-exact reference model and the generator of `tests/cases/` (four-tone cases
+in `tests/cases/muslin4/`), `tests/` the
 core bench and the netlist benches of the own checks, `constraints/` the SDC for the modes
 `func`, `shift` and `bist`, `flow/` the layout stages and the pad ring table, `scripts/` the
-own checks, `mk/` the make targets by area, `signoff/` the sign-off configurations of both releases
-(`muslin.toml`, `muslin_eco.toml`), the locked limits and the open items, `doc/` the specification (`spec.rst`), interface
+own checks, `mk/` the make targets by area, `signoff/` the sign-off configurations of both releases and
+of Muslin-PRP4 (`muslin.toml`, `muslin_eco.toml`, `muslin4.toml`), the locked limits and the open items, `doc/` the specification (`spec.rst`), interface
 specification (`interface.rst`), review table (`design_review.rst`), integration notes
 (`integration.rst`), test notes (`test.rst`), spare-cell maps (`spare_cells.rst`,
-`spare_cells.csv`, `spare_cells_1.1.csv`) and release notes (`release.rst`,
+`spare_cells.csv`, `spare_cells_1.1.csv`, `spare_cells_muslin4.csv`) and release notes (`release.rst`,
 `release_1.1.rst`), `runs/` the run table and records.
 
 ## Open items and known weaknesses
 
-These are written down plainly; none is hidden by a waiver. The first group is release 1.1's
-own; the rest hold for both releases.
+These are written down plainly; none is hidden by a waiver. The first group is Muslin-PRP4's,
+the second release 1.1's own; the rest hold for all three.
+
+- Muslin-PRP4 is not released. S8 ran on the build in which L20 was made, without the release
+  bars, and the die area joins its locked limits only at the chip's RTL freeze. Its release
+  run (a clean checkout's build and sign-off with `--release`) has not been made.
+- The banks' read registers could not all stand in front of their pins: the 88 um channels
+  between the low-gain column and the banks leave one row between the halos, and the farthest
+  read register is 182.4 um from its bank pin (65.8 um on release 1.0). The read paths keep
+  +0.862 ns (banks) and +1.066 ns (tables) at slow.
+- Timing with the fill's load holds on L20 by +0.118 ns, but L19, with the columns 5.7 um
+  higher, missed it by 0.469 ns on the enable of the buffer's root clock gate, which small
+  gates drive across the core. The margin rests on placement; no stage sizes those drivers
+  against the fill's load.
+- The pad's falling edge reaches the rising-edge registers 3.420 ns after the pad at slow
+  (3.23 ns on L17), within 0.08 ns of the 3.5 ns target, and only the flow's report covers it.
+- Four mutant survivors change no pin at four tones (release 1.0's three and a dump register
+  of the correlator); the core bench checks each inside the core and each is planted there
+  as a fault ([runs/m4_bench.rst](runs/m4_bench.rst)). Gate-level simulation at four tones is
+  sign-off's own (S8); the core bench runs on RTL only.
 
 - Release 1.1's `files.synth` is release 1.0's synthesized netlist with the ECO's 18 functions
   added as new cells (`flow/eco_netlist.py`), not a new synthesis of the patched RTL. A new
@@ -223,7 +314,8 @@ own; the rest hold for both releases.
 - The chip has three tones, not the four of the first plan: flat synthesis gave 34,608
   cells at three tones, 37,772 at four and 45,403 at five, and three comes nearest the
   planned 32,000 ([runs/synthesis.rst](runs/synthesis.rst)). It therefore holds eight
-  SRAMs, not ten. The five-tone floorplan of the plan (a flat fifth pair) is not built; the
-  macro stage stacks every table pair in the two columns.
+  SRAMs, not ten; Muslin-PRP4 is the four-tone chip with ten. The five-tone floorplan of the
+  plan (a flat fifth pair) is not built; the macro stage stacks every table pair in the two
+  columns.
 - The sign-off IR figure leaves out the pads' own current, and the power figures leave out
   glitch power (the activity comes from a simulation without cell delays).
