@@ -45,3 +45,9 @@ result: at commit 0deb059, before the macro stage took the column height from
 the outline file, and at 5126478, before the layout rules of the Makefile got
 empty recipes. Commit 57056fd holds every change that Muslin-PRP4 made to the
 flow, the Makefile and the make includes that release 1.0 and 1.1 read.
+
+The fill coupling rows of ``signoff/pending`` were tried again on this build.
+OpenROAD's extraction with sign-off's rules (``flow/handoff_extract.tcl``) of
+the unfilled final DEF of each release gave the same typical parasitics, line
+for line after the date, as the hand-off extraction of its filled DEF, so
+sign-off's extraction still reads no database fill and both rows stand.
