@@ -97,3 +97,8 @@ max = 2.0
 [[goal]]
 figure = "bench_point_cycles"
 max = 120
+
+# outline frozen at RTL freeze: die 2,406 um square for the 53% core inside the pad ring and seal ring
+[[goal]]
+figure = "die_area_um2"
+max = 5788836
