@@ -21,9 +21,14 @@ NETLIST := $(SYNTH_NETLIST)
 OUTLINE ?= flow/outline_muslin.tcl
 PAD_RING ?= flow/pad_ring.csv
 
+# settings of a later chip on top of the flow's own, sourced by every layout stage; none for
+# releases 1.0 and 1.1
+CHIP_SETTINGS ?=
+
 export FLOW_DIR
 export FLOW_OUTLINE := $(OUTLINE)
 export FLOW_PAD_RING := $(PAD_RING)
+export FLOW_CHIP_SETTINGS := $(CHIP_SETTINGS)
 export FLOW_SDC := $(SDC)
 export FLOW_MODE_SDCS := $(MODE_SDCS)
 export NETLIST
@@ -59,7 +64,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sum
 	@grep -E "^(cells|registers|area|worst slack)" $(SYNTH_DIR)/synth.log
 
 # layout stages, each from the database of the one before
-FLOW_COMMON := flow/settings.tcl tools/tools.mk $(SDC) $(SDC_FILES)
+FLOW_COMMON := flow/settings.tcl $(CHIP_SETTINGS) tools/tools.mk $(SDC) $(SDC_FILES)
 
 define stage
 $(STAMPS)/$(1).sum: flow/$(1).tcl $(FLOW_COMMON) $(2)

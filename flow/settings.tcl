@@ -41,8 +41,39 @@ proc read_libraries {} {
 
 # wire estimates of the flow's IHP platform, read where it is installed
 proc set_wire_estimates {} {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  source $rc_file
+  if {[info exists ::fill_wire_load]} {
+    add_fill_wire_load $rc_file
+  }
   set_routing_layers -signal $::signal_layers
+}
+
+# The metal fill's load, in fF/um for each layer and for the layer-free estimates, on top of the
+# platform's figures, so that repair sizes drivers for the filled chip that sign-off's extraction
+# does not see.
+proc add_fill_wire_load {rc_file} {
+  set file [open $rc_file]
+  set text [read $file]
+  close $file
+  set applied {}
+  foreach {line layer resistance capacitance} [regexp -all -inline -line \
+      {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $text] {
+    if {[dict exists $::fill_wire_load $layer]} {
+      set capacitance [expr {$capacitance + 1e-3 * [dict get $::fill_wire_load $layer]}]
+      set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+      lappend applied $layer
+    }
+  }
+  foreach {line kind resistance capacitance} [regexp -all -inline -line \
+      {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $text] {
+    set capacitance [expr {$capacitance + 1e-3 * [dict get $::fill_wire_load $kind]}]
+    set_wire_rc -$kind -resistance $resistance -capacitance $capacitance
+    lappend applied $kind
+  }
+  if {[llength $applied] != [dict size $::fill_wire_load]} {
+    error "fill load set for [lsort $applied] of [lsort [dict keys $::fill_wire_load]] in $rc_file"
+  }
 }
 
 proc load_stage {stage} {
@@ -230,4 +261,8 @@ proc extract_for_timing {spef} {
 
 proc save_stage {stage} {
   write_db $::flow_dir/$stage.odb
+}
+
+if {[info exists ::env(FLOW_CHIP_SETTINGS)] && $::env(FLOW_CHIP_SETTINGS) ne ""} {
+  source $::env(FLOW_CHIP_SETTINGS)
 }

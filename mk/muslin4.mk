@@ -11,6 +11,7 @@ M4_STAMPS := $(M4_DIR)/stamps
 M4_CI_DIR := $(M4_DIR)/ci
 M4_PATCHES := $(ECO_PATCHES) $(sort $(wildcard muslin4/*.patch))
 M4_OUTLINE := flow/outline_muslin4.tcl
+M4_SETTINGS := flow/settings_muslin4.tcl
 M4_PAD_RING := $(M4_DIR)/pad_ring.csv
 M4_SIGNOFF_CONFIG := signoff/muslin4.toml
 
@@ -50,7 +51,8 @@ $(M4_PAD_RING): flow/pad_ring_scale.py flow/pad_ring.csv $(M4_OUTLINE)
 	python3 flow/pad_ring_scale.py --pads flow/pad_ring.csv --outline $(M4_OUTLINE) --out $@
 
 # the project's stages on the chip's copy of the RTL, outline and pad ring
-M4_MAKE = $(MAKE) --no-print-directory BUILD=$(M4_DIR) RTL="$(M4_RTL)" OUTLINE=$(M4_OUTLINE) PAD_RING=$(M4_PAD_RING)
+M4_MAKE = $(MAKE) --no-print-directory BUILD=$(M4_DIR) RTL="$(M4_RTL)" OUTLINE=$(M4_OUTLINE) PAD_RING=$(M4_PAD_RING) \
+  CHIP_SETTINGS=$(M4_SETTINGS)
 
 muslin4-synth: $(M4_SRC)/applied
 	$(M4_MAKE) synth
