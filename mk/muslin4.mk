@@ -17,7 +17,8 @@ M4_SIGNOFF_CONFIG := signoff/muslin4.toml
 
 .PHONY: muslin4-cases muslin4-src muslin4-synth muslin4-floorplan muslin4-place muslin4-picture muslin4-final muslin4-gds \
   muslin4-handoff muslin4-check-floorplan muslin4-equiv muslin4-early muslin4-own-checks muslin4-check-% \
-  muslin4-handoff-compare-views muslin4-tones muslin4-bonding-table muslin4-spare-map signoff-muslin4
+  muslin4-handoff-compare-views muslin4-tones muslin4-bonding-table muslin4-spare-map signoff-muslin4 \
+  muslin4-pin-timing-table muslin4-scan-chain-table
 
 # the test cases at four tones, from the reference model, committed with it
 M4_CASES := tests/cases/muslin4
@@ -89,6 +90,20 @@ muslin4-check-floorplan: $(M4_PAD_RING)
 # the chip's bonding table in the integration notes, from its pad ring table
 muslin4-bonding-table: $(M4_PAD_RING)
 	python3 flow/bonding_table.py --pads $(M4_PAD_RING) --doc doc/integration.rst --section "$(M4_BONDING_SECTION)"
+
+# the chip's timing at its pins in the integration notes, from the hand-off views and the flat timing
+# of the hand-off comparison at slow and fast
+M4_HANDOFF := $(M4_DIR)/handoff
+muslin4-pin-timing-table:
+	python3 flow/pin_timing_table.py --doc doc/integration.rst --section "Muslin-PRP4 pin timing" \
+	  --slow-lib $(M4_HANDOFF)/muslin_chip_slow_1p08V_125C.lib --fast-lib $(M4_HANDOFF)/muslin_chip_fast_1p32V_m40C.lib \
+	  --slow-flat $(M4_HANDOFF)/compare/slow_1p08V_125C/flat_signed_off.tsv \
+	  --fast-flat $(M4_HANDOFF)/compare/fast_1p32V_m40C/flat_signed_off.tsv
+
+# the chip's scan chains in the integration notes, as the stitch step wrote them
+muslin4-scan-chain-table:
+	python3 flow/scan_chain_table.py --chains $(M4_FLOW_DIR)/scan_chains.txt --doc doc/integration.rst \
+	  --section "Muslin-PRP4 scan chains"
 
 # the placed netlist against the four-tone RTL
 muslin4-equiv:
