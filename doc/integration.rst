@@ -3,8 +3,15 @@ Integration notes
 =================
 
 Muslin-PRP is delivered as a complete chip, ``muslin_chip``, with its pad
-ring, seal ring and fill. These notes give what a package, board or system
-integrator needs beyond the interface specification.
+ring, seal ring and fill. Two chips are made from the design: the three-tone
+chip of releases 1.0 and 1.1, with eight SRAMs on a die of 2,304 um square,
+and Muslin-PRP4, the four-tone chip of release 2.0, with ten SRAMs on a die of
+2,406 um square. Both have the same 65 pads in the same order, the same
+clocks, modes and resets, and the same budgets at the pins. These notes give
+what a package, board or system integrator needs beyond the interface
+specification. A section holds for both chips unless its title or its first
+sentence names one of them, and every figure of a layout names the layout and
+the run it comes from.
 
 Supplies
 ========
@@ -17,6 +24,66 @@ core supply enters at five ``VDD`` and five ``VSS`` pads, a pair on each edge
 and a second pair on the east half of the south edge. The I/O supply uses four
 ``IOVDD`` and four ``IOVSS`` pads, a pair on each edge. Every supply pad must
 be bonded, because the power grid and its IR budget count on all of them.
+The supply pads have the same numbers on both chips. Their bond pad
+positions are in the bonding tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 62
+
+   * - Rail
+     - Pad cell
+     - Pads (edge)
+   * - ``VDD``
+     - ``sg13g2_IOPadVdd``
+     - 13 (west), 31 and 34 (south), 36 (east), 63 (north)
+   * - ``VSS``
+     - ``sg13g2_IOPadVss``
+     - 14 (west), 32 and 35 (south), 37 (east), 61 (north)
+   * - ``IOVDD``
+     - ``sg13g2_IOPadIOVdd``
+     - 16 (west), 30 (south), 54 (east), 57 (north)
+   * - ``IOVSS``
+     - ``sg13g2_IOPadIOVss``
+     - 17 (west), 33 (south), 55 (east), 56 (north)
+
+Static IR drop
+==============
+
+Static IR drop may reach 2% of 1.2 V on each core rail at 1.25 times the
+power of sustained operation at 1 Mpt/s (the specification, Power). Sign-off
+computes the drop at the power of the testbench's workload run, at the
+typical corner, from the cells' and SRAMs' current with every ``VDD`` and
+``VSS`` pad as an ideal source, and holds it to 1.6%. The IR script of the
+own checks computes the drop again from the same run and scales it to 1.25
+times the load. Both figures end at the supply pads: the bond wires, the
+package and the pads' own current are not in them. ``IOVDD`` and ``IOVSS``
+feed only the pads and are not analysed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 30 28
+
+   * - Chip
+     - Layout, run
+     - At load (sign-off)
+     - At 1.25 times load (own check)
+   * - Release 1.0
+     - L17, S5
+     - ``VDD`` 0.063% (0.759 mV)
+     - 0.17%
+   * - Release 1.1
+     - L18, S6
+     - ``VDD`` 0.063%
+     - 0.17%
+   * - Muslin-PRP4
+     - L20, S8
+     - ``VDD`` 0.062% (0.748 mV), ``VSS`` 0.056% (0.667 mV)
+     - 0.21% on each rail
+
+The own check reads a larger drop at load than sign-off on L20 (1.97 mV on
+each rail against 0.748 and 0.667 mV), and even so stays at a tenth of the
+limit.
 
 Pad ring
 ========
@@ -24,8 +91,9 @@ Pad ring
 The ring holds 65 pads of the kit's I/O library, each 80 by 180 um, with
 corner cells. A bond pad of 70 by 70 um stands against the outer edge of
 every pad, in a 70 um band outside the pad cells, and the seal ring fills a
-further 70 um band at the die's edge. The die is 2,304 um square, seal ring
-included, and the LEF view and the GDS give the same outline. The order of the pads on each edge is
+further 70 um band at the die's edge. The die is 2,304 um square on release
+1.x and 2,406 um square on Muslin-PRP4, seal ring included, and the LEF view
+and the GDS give the same outline. The order of the pads on each edge is
 fixed (see Bonding table). The positions are frozen with the outline, in the
 pad-ring table of the floorplan stage, and the floorplan check holds the placed
 pads to the bonding table below. ``spi_miso`` has no output enable,
@@ -77,24 +145,29 @@ Programming sequence
 ====================
 
 1. Read ``ID`` and check the revision in bits 15:8 (0x4D500103 on release
-   1.0, 0x4D500203 on release 1.1) and ``NUM_TONES`` in bits 7:0.
+   1.0, 0x4D500203 on release 1.1, 0x4D500204 on Muslin-PRP4) and
+   ``NUM_TONES`` in bits 7:0.
 2. Run the memory BIST if wanted. Write 1 to ``BIST``, read ``BIST`` until
-   ``DONE`` is set (about 43 us), and check ``PASS`` and the ``FAIL`` bits. BIST overwrites
+   ``DONE`` is set (about 43 us), and check ``PASS`` and the ``FAIL`` bits
+   (see Memory BIST). BIST overwrites
    every table and the buffer, so it comes before the tables are loaded. On
-   release 1.1 the controller can write 0x10 to ``IRQ_ENABLE`` before the
+   release 1.1 and Muslin-PRP4 the controller can write 0x10 to ``IRQ_ENABLE`` before the
    start and wait for ``irq`` instead of reading ``BIST``, then write 0x10 to
    ``STATUS`` to clear ``BIST_DONE``.
-3. Load each range-walk table t = 3 g + k (g = 0 for high gain, t = 0 to 5).
+3. Load each range-walk table t = T g + k, with T = ``NUM_TONES`` and g = 0
+   for high gain, so t = 0 to 5 on release 1.x and 0 to 7 on Muslin-PRP4.
    Write t x 512 to ``TABLE_ADDR`` and then 512 values to ``TABLE_DATA``,
    entry t_point x 32 + a_point in order, since the entry increments after
    each write. At 20 MHz six tables take at least 3,072 frames of 2.55 us,
-   about 7.8 ms. A table can be read back by writing ``TABLE_ADDR`` and
+   about 7.8 ms, and the eight of Muslin-PRP4 4,096 frames, about 10.4 ms. A table can be read back by writing ``TABLE_ADDR`` and
    reading ``TABLE_DATA`` until ``RDATA_VALID`` is set. Table accesses wait
    while the data path is in reset, so ``CONTROL`` stays 0 during loading.
 4. Set ``TONE_FREQ[k]`` to round(f_k / 50 MHz x 2^32), the phase step per
    sample, and ``UNWRAP_SHIFT`` to s_k = log2(f_k / f_0) for every tone above
    tone 0. Tones of 781.25 kHz, 3.125 MHz and 12.5 MHz, for example, take
    0x04000000, 0x10000000 and 0x40000000 with ``UNWRAP_SHIFT`` = 0x42.
+   Muslin-PRP4 has a fourth tone, with ``TONE_FREQ[3]`` at 0x0B and s_3 in
+   ``UNWRAP_SHIFT[11:8]``.
 5. Set ``POINT_SAMPLES`` (50 to 4,096), then ``POINT_RECIP`` to
    round(2^39 / (1023.5 x 1.646760258 x N)) with N the value that
    ``POINT_SAMPLES`` reads back, and ``LINE_POINTS``. Change them while no
@@ -102,7 +175,7 @@ Programming sequence
 6. Set ``TEMPERATURE`` from the scanner's sensor (one range-walk grid point
    every 256 codes) and keep it current during operation.
 7. Write 1 and then 0 to ``CONTROL``, then write 0xF to ``STATUS`` to clear
-   it (0x1F on release 1.1) and set ``IRQ_ENABLE``.
+   it (0x1F on release 1.1 and Muslin-PRP4) and set ``IRQ_ENABLE``.
 
 The first point with ``ref_flag`` high throughout gives the references, and
 ``ref_ok`` in the records shows when every tone has one. Stored references
@@ -118,7 +191,9 @@ database of layout L17 without remaking it. ``make eco-handoff`` builds the
 same views of release 1.1 (layout L18) in ``build/eco/handoff/`` by the same
 steps. The two releases have the same pins, outline and abstract, and their
 port timing agrees with flat timing within the same margins (runs R1 and
-R2). Every timing view and extraction
+R2). ``make muslin4-handoff`` builds the same views of Muslin-PRP4 in
+``build/muslin4/handoff/`` from its final layout, L20 in run S8, with the
+chip's 2,406 um outline and the same pins. Every timing view and extraction
 is written at one corner in a session of its own, with the cell, pad and SRAM
 Liberty that sign-off reads: the flow platform's standard cells and the kit's
 ``sg13g2_io`` and SRAM views of that corner. The SRAMs are timed with the
@@ -135,10 +210,11 @@ typical-only or abstract SRAM model.
    * - GDS
      - ``muslin_chip.gds``
      - the final GDS: the filled layout merged with the kit's cells, SRAMs
-       and pads, with the seal ring, 2,304 um square
+       and pads, with the seal ring, 2,304 um square (2,406 um on
+       Muslin-PRP4)
    * - LEF
      - ``muslin_chip.lef``
-     - abstract of the final database: the 2,304 um outline, the 47 signal
+     - abstract of the final database: the die outline, the 47 signal
        pins on Metal5 and the four supplies on TopMetal2, each a 70 um square
        at its bond pad, and every metal layer blocked, Metal5 inside the ring
        of bond pads
@@ -175,7 +251,11 @@ easier at the recovery and removal of the SPI frame logic from ``spi_cs_n``,
 and 0.035 to 0.103 ns harder at the ports timed against ``port_clk``, because
 a model cannot take back the common path of ``clk_core`` that the port
 registers and ``port_clk`` share. The comparison and what it leaves out are
-in the run records (Hand-off views, Comparison on L17).
+in the run records (Hand-off views, Comparison on L17). On Muslin-PRP4's L20
+the views are at most 0.029 ns easier than the flat timing at slow and
+0.026 ns at typical, at ``spi_cs_n``, and 0.010 ns at fast, and 0.037 to
+0.104 ns harder at the ports timed against ``port_clk`` (hand-off comparison
+of S8's build).
 
 A top that times the chip from its Liberty view must note three points.
 
@@ -190,19 +270,26 @@ A top that times the chip from its Liberty view must note three points.
   bounds on a view read up to 1.5 ns easier at the inputs and 2.0 ns harder at
   ``irq``. At the top these paths take no bound.
 * The views' least period of ``clk_core`` is 10.20 ns at slow (7.86 at
-  typical, 6.43 at fast), above the 8.333 ns period. It is twice the
+  typical, 6.43 at fast) on L17 and 10.15 ns (7.82, 6.39) on Muslin-PRP4's
+  L20, above the 8.333 ns period. It is twice the
   requirement of the half-cycle path from the falling-edge ``port_clk`` flop
   to the port registers, which the flat timing of L17 meets in its half
   period with +0.434 ns of slack at slow (run records, Hand-off views,
-  Comparison on L17). That path is the worst ``clk_core`` path of the chip.
+  Comparison on L17), and sign-off of L20 with +0.460 ns (S8). That path is
+  the worst ``func`` path of both chips.
   The figure is not a requirement of the chip.
 
-The hand-over also includes the bonding table below, the spare-cell map
-(``doc/spare_cells.csv``, written by ``make spare-map`` from the final layout), and the memory BIST simulation on the final
-netlist. The test procedures are in the test notes.
+The hand-over also includes the bonding tables below, the spare-cell maps
+(see Spare cells), and the memory BIST simulation on the final netlist
+(``make bist-netlist``, and the own check ``bist_netlist`` of Muslin-PRP4).
+The test procedures are in the test notes.
 
 Output pads at the board's load
 ===============================
+
+This section gives release 1.x's layout L17. Muslin-PRP4 has the same pad
+cells at the same load, and its delays and margins at the pins are in the
+section Muslin-PRP4 pin timing.
 
 The controller board loads every output with 10 pF, which lies above the
 maximum capacitance of each output pad's Liberty at every corner, and inside
@@ -340,6 +427,231 @@ The receiver must accept these transitions, which at slow reach 2.5 ns on the
 port and 3.7 ns on ``spi_miso``. ``irq`` is a level and has no edge
 requirement.
 
+Pin timing
+==========
+
+Both chips are timed at their pins against the budgets that the interface
+specification gives for each pin (Pins), in the ``func`` and ``bist`` modes,
+with 0.25 ns of setup and 0.05 ns of hold uncertainty and 5% derate, early and
+late, on every path. The constraints drive every input through a kit buffer,
+which gives about 0.6 ns of transition at the pad, and load every output with
+10 pF. ``rst_n``, ``point_sync`` and ``ref_flag`` are asynchronous and need
+only the pulse widths given there. Sign-off passes every port path of both
+chips at slow and fast (S5, S6 and S8). For release 1.x the margins of the
+outputs are in Output pads at the board's load. No table of its inputs is
+written here; its hand-off views hold them.
+
+Muslin-PRP4 pin timing
+======================
+
+The table gives, for each interface of Muslin-PRP4, what the chip needs at
+its pins and the margin it keeps, at the slow and fast corners. For an input
+the chip's figures are its setup and hold time at the pins to the named clock
+edge at its pin. For an output they are the least and greatest delay from the
+clock edge at the clock pin to the output pin at 10 pF. Both are the worst
+over the interface's pins, read from the hand-off Liberty views at 0.6 ns of
+transition on every input. The output delays are given as the views hold
+them, and a timer adds the constraints' 5% derate to them. The margins are
+the worst setup and hold slack of the interface's port paths against their
+budget in the flat timing of the hand-off comparison, which repeats
+sign-off's port paths from the netlist, the corner's SPEF and the ``func``
+constraints.
+
+``port_ready`` is captured by ``clk_core`` registers, and ``port_data``,
+``port_valid`` and ``port_clk`` are launched from ``clk_core``, so the views
+time them to ``clk_core`` at its pin, while their budgets refer to
+``port_clk``. Their margins are taken against the budget. ``port_ready``
+keeps the least margin, for setup at slow and for hold at fast, because its
+window at the receiver follows the delay of the ``port_clk`` pad, which
+changes by more than 2 ns between the corners. ``irq`` is bounded to two
+``clk_core`` periods from its register and has no hold check.
+
+The rows are written by ``make muslin4-pin-timing-table``
+(``flow/pin_timing_table.py``) from the views and the comparison's flat timing
+in ``build/muslin4/handoff``. The figures below are those of L20, from the
+views and the hand-off comparison of S8's build.
+
+.. csv-table:: Muslin-PRP4 at its pins (ns): setup / hold or least to greatest delay, and setup / hold slack
+   :header: Pins, Reference at the pins, Chip at slow, Margin at slow, Chip at fast, Margin at fast
+   :widths: 22, 16, 15, 17, 15, 15
+
+   "``adc_hi``, ``adc_lo``", "``adc_clk`` rise", "1.89 / -0.06", "+8.810 / +0.848", "1.01 / -0.02", "+9.975 / +0.909"
+   "``spi_mosi``", "``spi_sclk`` rise", "0.91 / 0.31", "+3.787 / +24.483", "0.59 / 0.16", "+4.397 / +24.736"
+   "``spi_cs_n``", "``spi_sclk`` rise", "1.31 / -0.68", "+3.358 / +25.336", "0.77 / -0.48", "+4.202 / +25.098"
+   "``port_ready``", "``clk_core`` rise", "4.37 / -1.82", "+1.487 / +5.185", "2.00 / -0.71", "+8.232 / +0.329"
+   "``spi_miso``", "``spi_sclk`` rise", "6.19 to 6.79", "+22.051 / +6.248", "2.36 to 2.81", "+26.574 / +2.359"
+   "``port_data``, ``port_valid``", "``clk_core`` rise", "6.49 to 7.10", "+3.457 / +2.526", "2.56 to 3.07", "+4.188 / +2.623"
+   "``port_clk``", "``clk_core`` fall", "6.19 to 6.59", "forwarded clock", "2.66 to 3.09", "forwarded clock"
+   "``irq``", "``clk_core`` rise", "11.68 to 11.99", "+6.122", "4.86 to 5.10", "+12.184"
+
+Scan chains
+===========
+
+Both chips carry eight scan chains through every functional flop. In shift
+mode (``test_mode`` and ``scan_en`` at 1, ``scan_clk`` of at most 20 MHz on
+the ``clk_core`` pin) chain k enters on ``adc_hi[k]`` and leaves on
+``port_data[k]``, k = 0 to 7. Spare flops are in no chain. The procedure, the
+tester timing and the count of shift cycles are in the test notes (Modes,
+Scan chains), together with release 1.x's chains, the 5,270 flops of L17 in
+chains of 658 and 659. Release 1.1 adds no cell to them.
+
+Muslin-PRP4 scan chains
+=======================
+
+Muslin-PRP4's 5,905 flops form the eight chains below on L20, as the stitch
+step wrote them (``build/muslin4/flow/scan_chains.txt``). The three registers
+of revision 0x02 are scan flops in the chains, not spares as in release 1.1.
+The own scan check of S8's build shifted 134 pattern bits through every chain
+in 873 cycles at 50 ns.
+
+The rows are written by ``make muslin4-scan-chain-table``
+(``flow/scan_chain_table.py``) from the stitch step's chain file. A flop on
+the falling edge of ``clk_core`` shortens its chain by one shift cycle, and
+the script stops on one that does not end its chain.
+
+.. csv-table::
+   :header: Chain, Scan in, Scan out, Flops, Shift cycles, Last flop
+   :widths: 8, 16, 18, 10, 12, 36
+
+   0, ``adc_hi[0]``, ``port_data[0]``, 739, 739, ""
+   1, ``adc_hi[1]``, ``port_data[1]``, 738, 737, "the falling-edge ``port_clk`` flop"
+   2, ``adc_hi[2]``, ``port_data[2]``, 738, 738, ""
+   3, ``adc_hi[3]``, ``port_data[3]``, 738, 738, ""
+   4, ``adc_hi[4]``, ``port_data[4]``, 738, 738, ""
+   5, ``adc_hi[5]``, ``port_data[5]``, 738, 738, ""
+   6, ``adc_hi[6]``, ``port_data[6]``, 738, 738, ""
+   7, ``adc_hi[7]``, ``port_data[7]``, 738, 738, ""
+
+Memory BIST
+===========
+
+Both chips test every SRAM at once with one pass of March C- through the
+SRAMs' BIST ports, at 120 MHz in the ``bist`` mode, in about 5,134 cycles
+(43 us). A run starts with a write of 1 to ``BIST`` (0x14), holds the data
+path in reset and overwrites the tables and the buffer (Programming sequence,
+step 2). The fields of ``BIST`` are given in the interface specification
+(Registers). A run in which every SRAM passes ends with ``BIST`` reading
+0x00000006 (``DONE`` and ``PASS``). A failing SRAM i sets ``FAIL`` bit 16 + i
+and clears ``PASS``, so that it reads 0x00000002 with that bit set, and the
+bits of several failing SRAMs add up. On release 1.1 and Muslin-PRP4
+``STATUS`` then reads 0x210 until 0x10 is written to it. Release 1.x's eight
+SRAMs are listed in the test notes (Memory BIST). Muslin-PRP4's ten are below.
+
+.. list-table:: SRAMs of Muslin-PRP4 and their ``BIST`` words
+   :header-rows: 1
+   :widths: 7 8 14 37 34
+
+   * - SRAM
+     - Bit
+     - ``BIST`` when it fails alone
+     - Instance
+     - Content
+   * - 0 to 3
+     - 16 to 19
+     - 0x00010002, 0x00020002, 0x00040002, 0x00080002
+     - ``u_core.g_table_sram[i].u_sram.u_macro``,
+       ``RM_IHPSG13_1P_512x16_c2_bm_bist``
+     - range-walk table of the high gain, tones 0 to 3
+   * - 4 to 7
+     - 20 to 23
+     - 0x00100002, 0x00200002, 0x00400002, 0x00800002
+     - ``u_core.g_table_sram[i].u_sram.u_macro``,
+       ``RM_IHPSG13_1P_512x16_c2_bm_bist``
+     - range-walk table of the low gain, tones 0 to 3
+   * - 8
+     - 24
+     - 0x01000002
+     - ``u_core.g_buffer_sram[0].u_sram.u_macro``,
+       ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - point buffer bank 0
+   * - 9
+     - 25
+     - 0x02000002
+     - ``u_core.g_buffer_sram[1].u_sram.u_macro``,
+       ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - point buffer bank 1
+
+The BIST simulation of L20's final netlist (the own check ``bist_netlist`` of
+S8's build) read ``ID`` 0x4D500204 and ``BIST`` 0x00000006 after a clean run,
+0x02800002 with stuck cells in table 7 and bank 1, and 0x00000006 again after
+them, with ``STATUS`` 0x210 after each run and 0x200 after the clear. A
+failing SRAM cannot be made from the pins of a good chip, so on the tester
+every ``FAIL`` bit is expected clear.
+
+Spare cells
+===========
+
+Both chips carry spare-cell groups for a metal-only fix, on a grid of at most
+200 um so that every cell of the logic lies within 150 um of a group. A group
+holds a NAND2, a NOR2, two inverters, a MUX2, an AOI21 and two scan flops with
+a tie-low and a tie-high cell of its own. The cells, the columns of the maps
+and the procedure of a fix are given in the spare-cell notes, and the
+procedure holds for Muslin-PRP4 on its own routed database. Each map lists
+every spare cell of a final layout and is generated from that layout, so it
+is generated again whenever the layout is rebuilt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 12 26 24
+
+   * - Chip
+     - Map, generated by
+     - Layout
+     - Groups
+     - Reach, share of cell area
+   * - Release 1.0
+     - ``doc/spare_cells.csv``, ``make spare-map``
+     - L17
+     - 64 on a 190.1 x 190.4 um grid
+     - 134.1 um, 1.95% (own checks of S5's build)
+   * - Release 1.1
+     - ``doc/spare_cells_1.1.csv``, ``make eco-spare-map``
+     - L18
+     - 64, of which five gave 18 spares to the ECO
+     - 141.9 um for the kinds left, 1.90% (own checks of S6's build)
+   * - Muslin-PRP4
+     - ``doc/spare_cells_muslin4.csv``, ``make muslin4-spare-map``
+     - L20
+     - 81 on a 9 x 9 grid of 180.5 x 180.6 um
+     - 130.0 um, 2.19% (own checks of S8's build)
+
+On L20, 25 groups reach the tie-low of some inputs through a repair buffer
+(150 inputs in all), which the map names (``through rebufferN``). A fix that
+uses such an input cuts the buffer's output, not the tie.
+
+Open items
+==========
+
+The items below concern an integrator. The README lists every open item and
+known weakness of the project, and ``signoff/pending`` holds each miss that
+sign-off cannot judge, one line a key.
+
+- Muslin-PRP4 is not released. Its figures here are those of L20 and of the
+  working sign-off run S8, not of a release run, and are renewed from the
+  layout of the release run.
+- Sign-off's extraction reads no database fill, on either chip
+  (``fill_coupling``, ``fill_coupling_eco`` and ``fill_coupling_muslin4`` in
+  ``signoff/pending``). The own check with the fill's derived load keeps
+  setup +0.136 ns and hold +0.078 ns on L17, and +0.118 ns and +0.063 ns on
+  L20. On L19, with the table columns 5.7 um higher, the same check missed
+  setup by 0.469 ns, so Muslin-PRP4's margin rests on placement. Crosstalk
+  through floating fill is not analysed, and no IR run includes the fill.
+- The falling edge of the ``clk_core`` pad reaches Muslin-PRP4's rising-edge
+  registers 3.420 ns after the pad at slow (3.23 ns on L17), within 0.08 ns of
+  the 3.5 ns insertion target, and only the flow's report measures it.
+- The board's 10 pF exceeds every output pad's Liberty capacitance limit
+  (Output pads at the board's load), so the hand-off views flag every output.
+- The hand-off views cannot carry the chip's bounds without clock latency,
+  and their least period of ``clk_core`` is not a requirement of the chip
+  (Hand-off views).
+- No ATPG patterns are delivered, and capture mode is not timed on either
+  chip. Only the shift of every chain is simulated.
+- The BIST runs with stuck cells place single stuck-at bits in two SRAMs.
+  Coupling, transition and decoder faults are not simulated.
+- The IR figures leave out the pads' own current, the bond wires and the
+  package (Static IR drop).
+- Release 1.x's input timing at the pins is not tabulated (Pin timing).
+
 Bonding table
 =============
 
@@ -431,7 +743,7 @@ Muslin-PRP4 bonding table
 Muslin-PRP4, the four-tone chip, has the same 65 pads as releases 1.0 and 1.1,
 with the same cells, signals and numbers in the same order on each edge, on a
 die of 2,406 um square, seal ring included. Supplies, clocks and bonding are
-as described above for release 1.0.
+as described above.
 
 Each pad keeps its place along its row. The centre of its bond pad is scaled
 from release 1.0's row of 1,664 um between the corner cells to the chip's row
