@@ -261,29 +261,13 @@ register bank is revision 0x02 as built from the RTL, so the three registers
 of the BIST-end interrupt are ordinary scan flops inside the chains and are
 set by the chip reset like every other flop. The shift procedure, the tester
 timing and the order of entering and leaving test mode are unchanged. The
-chains are those that the stitch step writes for the chip's own layout (eight
-chains of 738 and 739 flops on L19, specification, chapter Muslin-PRP4).
+chains are those that the stitch step writes for the chip's own layout, and
+the integration notes list them (Muslin-PRP4 scan chains).
 
 ``ID`` reads 0x4D500204. BIST runs March C- on all ten SRAMs at once. Every
 SRAM has 512 words, so a run takes about 5,134 cycles, as at three tones. The
-``BIST`` register gives ten ``FAIL`` bits.
-
-.. list-table:: SRAM of each ``FAIL`` bit in Muslin-PRP4
-   :header-rows: 1
-   :widths: 12 12 36 40
-
-   * - Bit
-     - SRAM
-     - Instance
-     - Content
-   * - 16 to 23
-     - 0 to 7
-     - ``u_core.g_table_sram[i].u_sram.u_macro``
-     - range-walk table of gain g and tone k, i = 4 g + k
-   * - 24, 25
-     - 8, 9
-     - ``u_core.g_buffer_sram[0]`` and ``[1]``, ``.u_sram.u_macro``
-     - point buffer banks 0 and 1
+``BIST`` register gives ten ``FAIL`` bits, and the integration notes give the
+SRAM of each bit and the word that each SRAM gives alone (Memory BIST).
 
 After a run, passed or failed, ``STATUS`` reads 0x210 until 0x10 is written
 to it, as in release 1.1. The testbench's ``bist`` run on the four-tone RTL

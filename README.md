@@ -192,6 +192,7 @@ Muslin-PRP4 builds under `build/muslin4` with targets of its own:
 | `make muslin4-own-checks`, `make muslin4-check-NAME` | the own checks with the chip's expectations, run in the patched copy on the chip's files |
 | `make muslin4-handoff-compare-views`, `make muslin4-tones` | the hand-off comparison of the chip's views, and the core bench on the four-tone RTL |
 | `make muslin4-cases`, `make muslin4-bonding-table`, `make muslin4-spare-map` | the four-tone test cases in `tests/cases/muslin4`, the chip's bonding table in the integration notes, and its spare-cell map `doc/spare_cells_muslin4.csv` |
+| `make muslin4-pin-timing-table`, `make muslin4-scan-chain-table` | the chip's timing at its pins (from its hand-off Liberty views and the hand-off comparison's flat timing at slow and fast) and its scan chains (from the stitch step), as tables of the integration notes |
 | `make muslin4-synth-units`, `make synth-units` | cells, flops and area by unit at four and at three tones |
 | `make signoff-muslin4` | the chip to GDS and hand-off views, then the whole sign-off run of `signoff/muslin4.toml`, the own checks and the hand-off comparison |
 
