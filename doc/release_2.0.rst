@@ -1,0 +1,291 @@
+============================
+Muslin-PRP release 2.0 notes
+============================
+
+Release 2.0 is Muslin-PRP4, the four-tone chip of the Muslin-PRP design: the
+phase-ranging processor at ``NUM_TONES`` 4 with revision 0x02 of the register
+bank, ten SRAMs (eight range-walk tables and the two buffer banks) and the
+same 65 pads as release 1.x, on a die of 2,406 um square with seal ring and
+fill. It is a full-mask chip with its own synthesis, outline, floorplan,
+timing closure and sign-off, built from the same sources as releases 1.0 and
+1.1, which stay in production and rebuild from the same checkout as before.
+
+These notes are a draft. Release 2.0 is not made until its release run R5
+passes. The figures below are those of layout L20 and the working sign-off
+run S8, and the release run's figures replace them.
+
+Changes from release 1.1
+========================
+
+Pins, pad cells, pad order and edges, clocks, modes, port budgets, SPI
+frames, the record and the targets of the specification are those of release
+1.1. The register fields that follow the tone count are given in the
+interface specification (Muslin-PRP4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Release 1.1
+     - Release 2.0
+   * - ``NUM_TONES``
+     - 3
+     - 4, each of the two complex mixers of a channel serving two tones
+   * - SRAMs
+     - six range-walk tables, two buffer banks
+     - eight range-walk tables, two buffer banks
+   * - ``ID``
+     - 0x4D500203
+     - 0x4D500204
+   * - Register fields
+     - ``UNWRAP_SHIFT`` s_1 and s_2, ``TONE_FREQ`` 0 to 2, ``REF_VALID`` of
+       three tones, ``BIST.FAIL`` [23:16], tables 0 to 5
+     - s_3 in ``UNWRAP_SHIFT[11:8]``, ``TONE_FREQ[3]`` at 0x0B,
+       ``REF_VALID`` of four tones, ``BIST.FAIL`` [25:16], tables 0 to 7
+   * - Dump to record, overrun poisoning window
+     - 106 cycles, 53 pairs
+     - 126 cycles, 62 pairs
+   * - How the layout is made
+     - metal-only ECO on release 1.0's L17, the interrupt's three flops
+       made from spares
+     - new synthesis (T6) and layout, the interrupt's three flops synthesized
+       with the register bank and in the scan chains
+   * - Die and core
+     - 2,304 um square, core 1,521.12 x 1,523.34 um at (391.20, 389.34)
+     - 2,406 um square, core 1,624.32 x 1,625.40 um at (390.72, 389.34),
+       derived from T6 at 53% utilization
+   * - Pad ring
+     - release 1.0's rows of 1,664 um
+     - the same pads in the same order, each bond pad scaled along its row
+       to 1,766 um, with ``adc_lo[11]`` west of the die's middle and the
+       ``clk_core`` pad between the high-gain column and the north bank
+   * - Floorplan
+     - two columns of three tables
+     - two columns of four tables centred on the core, banks along the north
+       and south edges, 88 um channels between the low-gain column and the
+       banks
+   * - Spare groups
+     - 64 on a 190.1 x 190.4 um grid, 18 spares used by the ECO
+     - 81 on a 9 x 9 grid of 180.5 x 180.6 um, none used
+   * - Scan chains
+     - eight of 658 and 659 flops
+     - eight of 738 and 739 flops
+
+The specification derives the outline, pad ring and floorplan (chapter
+Muslin-PRP4), and the design review table gives the findings D1 to D5 of the
+chip's plan with the runs that cover them.
+
+Sign-off
+========
+
+The chip is signed off on its own configuration, ``signoff/muslin4.toml``,
+which includes its locked limits ``signoff/muslin4.limits.toml``: release
+1.0's modes, corners, crossings and port budgets, and since the chip's RTL
+freeze (commit 6d56325) a goal of at most 5,788,836 um2 of die area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - Run
+     - Commit
+     - Result
+   * - S8
+     - b88fab9
+     - whole sign-off run with ``--record`` on the build in which L20 was
+       made: ``SIGNOFF PASS muslin4: 30 passed; not applicable: frozen,
+       rebuilt, levels, record``. The own checks and the hand-off comparison
+       passed on the same files. Its figures are the rows ``muslin4`` of
+       ``runs/signoff.csv``.
+   * - R4
+     - 57056fd
+     - releases 1.0 and 1.1 rebuilt from a checkout with every flow and make
+       change of the chip: synthesized and final netlists, final DEFs and
+       filled DEFs equal to R1's and R2's byte for byte, and no GDS layer
+       different from the GDS built from the release commits.
+   * - R5
+     - not yet made
+     - the release run: the chip built from a clean checkout with an empty
+       build folder, the whole sign-off run with the release bars
+       (``--release``), the own checks and the hand-off comparison, and
+       release 1.0's and 1.1's built files hashed unchanged afterwards.
+
+One item stands open in ``signoff/pending`` for the chip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Key
+     - Item
+   * - ``fill_coupling_muslin4``
+     - sign-off's extraction reads no database fill (L20's filled DEF, with
+       1,421,284 fill shapes, extracts to the same parasitics as its unfilled
+       DEF), so its timing of the filled layout leaves the fill out. The own
+       check ``fill_coupling`` stands in, with setup +0.118 ns and hold
+       +0.063 ns at slow and fast in every mode with the fill's derived load
+       on L20.
+
+Contents
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Where
+   * - Patches of Muslin-PRP4 (tone count, testbench, core bench, own
+       checks) and its design file
+     - ``muslin4/``, applied after release 1.1's patches by
+       ``make muslin4-src``
+   * - Outline, pad ring and chip settings
+     - ``flow/outline_muslin4.tcl``, ``flow/pad_ring_scale.py``,
+       ``flow/settings_muslin4.tcl``, ``mk/muslin4.mk``
+   * - Four-tone test cases
+     - ``tests/cases/muslin4/``, written by ``make muslin4-cases``
+   * - Hand-off views: filled GDS with seal ring, LEF, Liberty and SPEF at
+       slow, typical and fast, netlist with and without supply pins, SDC of
+       each mode
+     - built by ``make muslin4-handoff`` into ``build/muslin4/handoff/``,
+       described in the integration notes (Hand-off views)
+   * - Bonding table, pin timing, scan chains, BIST words, spare cells
+     - integration notes (Muslin-PRP4 bonding table, Muslin-PRP4 pin timing,
+       Muslin-PRP4 scan chains, Memory BIST, Spare cells), the tables
+       written by ``make muslin4-bonding-table``,
+       ``make muslin4-pin-timing-table`` and ``make muslin4-scan-chain-table``
+   * - Spare-cell map
+     - ``doc/spare_cells_muslin4.csv``, written by ``make muslin4-spare-map``
+   * - Memory BIST simulation on the final netlist
+     - the own check ``bist_netlist`` (``make muslin4-check-bist_netlist``)
+   * - Test notes
+     - ``doc/test.rst`` (Muslin-PRP4)
+
+Nothing built is committed. ``make signoff-muslin4`` rebuilds the chip from
+the committed files and runs its sign-off, own checks and hand-off
+comparison.
+
+Targets
+=======
+
+Figures of S8 and of the own checks and the hand-off comparison on L20, with
+release 1.1's for comparison (``runs/s8_l20_signoff.rst``). The release run
+R5 renews every figure of the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 28 24 24
+
+   * - Target
+     - Specification
+     - Release 1.1 (L18)
+     - Release 2.0 (L20)
+   * - Clock
+     - 120 MHz at slow, hold at slow and fast, every mode
+     - setup +0.296 ns, hold +0.102 ns
+     - setup +0.329 ns (``shift``), +0.460 ns (``func``), hold +0.099 ns
+   * - Timing with the fill's load
+     - closed on the filled layout
+     - +0.139 ns, +0.078 ns
+     - +0.118 ns, +0.063 ns
+   * - Point and sample rate
+     - 120 cycles a point, 2 cycles a pair
+     - 120 and 2.0 cycles
+     - 120 and 2.0 cycles at four tones
+   * - Cells
+     - about 32,000 (limit 64,000)
+     - 31,828 logic cells
+     - 38,055 at synthesis, 36,110 logic cells
+   * - Die
+     - at most 5,308,416 um2 on release 1.x and 5,788,836 um2 on release
+       2.0
+     - 2,304 x 2,304 um
+     - 2,406 x 2,406 um
+   * - ``clk_core`` insertion
+     - 3.5 ns or less
+     - 2.351 ns
+     - 2.548 ns
+   * - Idle power
+     - 15% or less of the 1 Mpt/s load
+     - 10.2%
+     - 10.0%
+   * - Static IR drop
+     - 1.6% at load, 2% at 1.25 times load
+     - 0.063% and 0.17%
+     - 0.062% and 0.21%
+   * - Decap
+     - half of the filler area
+     - 82.3%
+     - 83.6%
+   * - Spare cells
+     - within 150 um, about 2% of cell area
+     - 141.9 um, 1.90%
+     - 130.0 um, 2.19%
+   * - Utilization
+     - 53%
+     - 53.7%
+     - 53.8%
+   * - Antennas, DRC, LVS
+     - none, clean, clean
+     - 0, clean, clean
+     - 0, clean, clean
+   * - Scan
+     - eight chains through every functional flop
+     - 8 of 8 chains shift
+     - 8 of 8 chains shift
+   * - Memory BIST
+     - passes, and flags a faulty SRAM
+     - passes; stuck cells read ``BIST`` 0x00900002
+     - passes; stuck cells in table 7 and bank 1 read ``BIST`` 0x02800002
+       on the final netlist
+   * - Coverage and mutants
+     - 90% of lines and branches, mutant bars
+     - 100% and 100%, 96.7% and 90%
+     - 100% and 100%, 96.7% and 85%
+   * - Hand-off views
+     - port timing of the Liberty views no easier than sign-off's by more
+       than 0.05 ns
+     - at most 0.012 ns easier
+     - at most 0.029 ns easier
+
+What was not checked
+====================
+
+- The release run. S8 ran on the build in which L20 was made, without the
+  release bars, before the die area joined the locked limits. The flow has
+  changed since L20 (repair now takes the metal fill's derived load), so the
+  release layout is made again and the figures above are renewed from it.
+- Timing with the metal fill in sign-off's own extraction, which reads no
+  database fill (``signoff/pending``). The own check stands in. Crosstalk
+  through floating fill is not analysed, and no IR run includes the fill.
+- The falling edge of the ``clk_core`` pad at the rising-edge registers,
+  3.420 ns after the pad at slow on L20. The own insertion check times each
+  register's active edge only, and the flow's report alone gives this figure.
+- Capture mode and ATPG. No pattern other than the shift check exists, and
+  capture is not a timed mode.
+- Gate-level simulation at four tones beyond sign-off's own and the BIST
+  netlist check. The core bench runs on RTL only.
+- Faults in the SRAMs other than single stuck-at bits in two memories of a
+  run.
+
+Known limitations
+=================
+
+The README lists every open item and known weakness. The main ones for a user
+of the chip:
+
+- The read registers of the buffer banks could not all stand at their pins,
+  because the 88 um channels between the low-gain column and the banks leave
+  one row of cells between the halos. The farthest is 182.4 um from its pin,
+  and the read paths keep +0.862 ns (banks) and +1.066 ns (tables) at slow.
+- Timing with the fill's load holds on L20 by +0.118 ns, while L19, with the
+  table columns 5.7 um higher, missed it by 0.469 ns on the enable of the
+  buffer's root clock gate. The margin rests on placement.
+- The output pads are loaded beyond their Liberty capacitance limits by the
+  board's 10 pF, inside their delay tables, as in release 1.x.
+- The hand-off Liberty views cannot carry the chip's bounds without clock
+  latency, and report a ``clk_core`` least period of 10.15 ns at slow that is
+  not a requirement of the chip.
+- Four mutants change nothing at the pins at four tones. The core bench
+  checks each inside the core.

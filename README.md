@@ -209,7 +209,7 @@ of Muslin-PRP4 (`muslin.toml`, `muslin_eco.toml`, `muslin4.toml`), the locked li
 specification (`interface.rst`), review table (`design_review.rst`), integration notes
 (`integration.rst`), test notes (`test.rst`), spare-cell maps (`spare_cells.rst`,
 `spare_cells.csv`, `spare_cells_1.1.csv`, `spare_cells_muslin4.csv`) and release notes (`release.rst`,
-`release_1.1.rst`), `runs/` the run table and records.
+`release_1.1.rst`, and `release_2.0.rst`, a draft until the release run of Muslin-PRP4), `runs/` the run table and records.
 
 ## Open items and known weaknesses
 
