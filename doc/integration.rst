@@ -438,8 +438,8 @@ which gives about 0.6 ns of transition at the pad, and load every output with
 10 pF. ``rst_n``, ``point_sync`` and ``ref_flag`` are asynchronous and need
 only the pulse widths given there. Sign-off passes every port path of both
 chips at slow and fast (S5, S6 and S8). For release 1.x the margins of the
-outputs are in Output pads at the board's load. No table of its inputs is
-written here; its hand-off views hold them.
+outputs are in Output pads at the board's load. Its inputs have no table
+here, and their figures stand in its hand-off views.
 
 Muslin-PRP4 pin timing
 ======================
