@@ -149,17 +149,18 @@ Programming sequence
    ``NUM_TONES`` in bits 7:0.
 2. Run the memory BIST if wanted. Write 1 to ``BIST``, read ``BIST`` until
    ``DONE`` is set (about 43 us), and check ``PASS`` and the ``FAIL`` bits
-   (see Memory BIST). BIST overwrites
-   every table and the buffer, so it comes before the tables are loaded. On
-   release 1.1 and Muslin-PRP4 the controller can write 0x10 to ``IRQ_ENABLE`` before the
-   start and wait for ``irq`` instead of reading ``BIST``, then write 0x10 to
-   ``STATUS`` to clear ``BIST_DONE``.
+   (see Memory BIST). BIST overwrites every table and the buffer, so it
+   comes before the tables are loaded. On release 1.1 and Muslin-PRP4 the
+   controller can write 0x10 to ``IRQ_ENABLE`` before the start and wait for
+   ``irq`` instead of reading ``BIST``, then write 0x10 to ``STATUS`` to
+   clear ``BIST_DONE``.
 3. Load each range-walk table t = T g + k, with T = ``NUM_TONES`` and g = 0
    for high gain, so t = 0 to 5 on release 1.x and 0 to 7 on Muslin-PRP4.
    Write t x 512 to ``TABLE_ADDR`` and then 512 values to ``TABLE_DATA``,
    entry t_point x 32 + a_point in order, since the entry increments after
    each write. At 20 MHz six tables take at least 3,072 frames of 2.55 us,
-   about 7.8 ms, and the eight of Muslin-PRP4 4,096 frames, about 10.4 ms. A table can be read back by writing ``TABLE_ADDR`` and
+   about 7.8 ms, and the eight of Muslin-PRP4 4,096 frames, about 10.4 ms.
+   A table can be read back by writing ``TABLE_ADDR`` and
    reading ``TABLE_DATA`` until ``RDATA_VALID`` is set. Table accesses wait
    while the data path is in reset, so ``CONTROL`` stays 0 during loading.
 4. Set ``TONE_FREQ[k]`` to round(f_k / 50 MHz x 2^32), the phase step per
