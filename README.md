@@ -86,6 +86,10 @@ the chip's RTL freeze, after which the release run of 2.0 follows. One item stan
 `signoff/pending` for Muslin-PRP4, as for each release: sign-off's extraction reads no database
 fill.
 
+RTL freeze of Muslin-PRP4: commit 6d56325, which copies in the chip's locked limits with the
+die goal of 5,788,836 um2 (the 2,406 um die of `flow/outline_muslin4.tcl`). A later change to
+`muslin4/rtl.patch` needs a reason from a report, a review or a failing test.
+
 RTL freeze of release 1.0: commit 38d2fb0. Commit ebeff60 changed the correlator after the
 freeze, after a failing test: a gap word read between a point's last sample and its dump now
 poisons the point ([runs/overrun_window.rst](runs/overrun_window.rst)). L17 and S5 contain
