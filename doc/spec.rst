@@ -1755,6 +1755,64 @@ their halos. The groups take 16,607 um2, 2.31% of the 718,056 um2 of standard
 cells at the spare stage. On the routed design the spare-cell script measures
 a reach of 130.0 um and a share of 2.19% (own checks on L20).
 
+Fill load in the flow
+---------------------
+
+Sign-off's extraction reads no database fill, so only the fill coupling
+script times the chip with the fill's load (``signoff/pending``, row
+``fill_coupling_muslin4``). On L19 that script failed by 0.469 ns on the
+enable of the point buffer's root clock gate, which a ``nand3_1`` and a
+``nor2b_1`` drive across the core, because no stage of the flow sized a
+driver against the load that the fill adds. Muslin-PRP4's flow settings
+(``flow/settings_muslin4.tcl``) therefore add the fill's load to the wire
+estimates that repair reads in the placement, clock-tree and global-route
+stages, for every net. The ECO stage repairs on the extraction of the routed
+wires, as sign-off times them, and leaves the fill out.
+
+Each layer's figure is the load that the fill coupling script derived for
+L20's wires from the fill shapes (runs/fill_coupling.rst gives the method).
+The layer-free estimate of placement takes the average over L20's 2,386,911 um
+of routed signal wire, 80.622 pF in all, and the clock estimate the average
+over Metal4 and Metal5, where the upper clock nets run (47.371 pF over
+955,279 um).
+
+.. list-table:: Fill load added to the flow's wire estimates
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Layer
+     - Platform estimate (fF/um)
+     - Fill load (fF/um)
+     - With fill (fF/um)
+   * - Metal1
+     - 0.000
+     - 0.0179
+     - 0.018
+   * - Metal2
+     - 0.169
+     - 0.0173
+     - 0.186
+   * - Metal3
+     - 0.183
+     - 0.0281
+     - 0.211
+   * - Metal4
+     - 0.166
+     - 0.0472
+     - 0.214
+   * - Metal5
+     - 0.086
+     - 0.0546
+     - 0.140
+   * - Signal, by length
+     - 0.173
+     - 0.0338
+     - 0.207
+   * - Clock, by length
+     - 0.145
+     - 0.0496
+     - 0.194
+
 Test
 ----
 

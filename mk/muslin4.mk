@@ -164,7 +164,7 @@ ci-m4-layout: ci-m4-src
 
 CI_COMMAND_m4-layout = $(MAKE) --no-print-directory muslin4-place \
   && for sdc in $(MODE_SDCS); do \
-       FLOW_DIR=$(M4_FLOW_DIR) FLOW_SDC=$$sdc $(PNR) flow/ci_checks.tcl > $(CI_DIR)/m4_layout_$$(basename $$sdc .sdc).log 2>&1; \
+       FLOW_DIR=$(M4_FLOW_DIR) FLOW_SDC=$$sdc FLOW_CHIP_SETTINGS=$(M4_SETTINGS) $(PNR) flow/ci_checks.tcl > $(CI_DIR)/m4_layout_$$(basename $$sdc .sdc).log 2>&1; \
        status=$$?; grep '^check:' $(CI_DIR)/m4_layout_$$(basename $$sdc .sdc).log; \
        [ $$status -eq 0 ] || exit 1; \
      done
