@@ -168,7 +168,7 @@ proc report_insertion {label} {
 # the calls diodes go in, or bridges where the memories' halos leave no room for a cell
 proc route_clean {drc_report antenna_report} {
   set_routing_layers -signal $::signal_layers -clock Metal4-Metal5
-  for {set call 1} {$call <= 4} {incr call} {
+  for {set call 1} {$call <= 6} {incr call} {
     detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -or_seed 1 \
       -output_drc $drc_report
     set file [open $drc_report]
@@ -196,7 +196,7 @@ proc route_clean {drc_report antenna_report} {
       }
     }
   }
-  error "route: markers or antennas left after four calls of the router"
+  error "route: markers or antennas left after six calls of the router"
 }
 
 # standard cells without fill and decap, and utilization with the SRAMs over the core
