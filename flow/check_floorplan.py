@@ -214,11 +214,10 @@ def read_outline(path):
     die_side = re.search(r"^set die_side ([0-9.]+)", text, re.M)
     core_box = re.search(r"^set core_box \{([0-9. ]+)\}", text, re.M)
     column_centre = re.search(r"^set column_centre_y ([0-9.]+)", text, re.M)
-    end_halo = re.search(r"^set low_gain_end_halo ([0-9.]+)", text, re.M)
     if not die_side or not core_box or not column_centre or len(core_box.group(1).split()) != 4:
         return None
     return (float(die_side.group(1)), tuple(float(v) for v in core_box.group(1).split()),
-            float(column_centre.group(1)), float(end_halo.group(1)) if end_halo else HALO)
+            float(column_centre.group(1)))
 
 
 def read_pad_table(path):
@@ -356,7 +355,7 @@ def main():
     if outline is None:
         report.check("outline", False, f"no die_side, core_box and column_centre_y in {args.outline}")
         return 1
-    die_side, core_box, column_centre, end_halo = outline
+    die_side, core_box, column_centre = outline
     report.check("die", all(abs(a - b) <= POSITION_TOLERANCE for a, b in zip(die, (0.0, 0.0, die_side, die_side))),
                  f"({die[0]:.2f}, {die[1]:.2f}) to ({die[2]:.2f}, {die[3]:.2f}), frozen {die_side:.0f} um square")
     report.check("core box", all(abs(a - b) <= POSITION_TOLERANCE for a, b in zip(core, core_box)),
@@ -497,20 +496,15 @@ def main():
                 if any(abs(v / GRID - round(v / GRID)) > 1e-6 for v in (components[n]["x"], components[n]["y"]))]
     report.check("SRAMs on the manufacturing grid", not off_grid, f"{GRID} um grid" + (f", off: {off_grid}" if off_grid else ""))
 
-    # halos as placement blockages, and no cell in them; the outline file may narrow the halos at
-    # the outer, pinless ends of the low-gain column
+    # halos as placement blockages, and no cell in them
     sram_boxes = {n: bbox(components[n], macros) for n in tables + banks}
-    ends = {tables[per_column]: "south", tables[-1]: "north"} if tables else {}
     for name, box in sram_boxes.items():
-        south = end_halo if ends.get(name) == "south" else HALO
-        north = end_halo if ends.get(name) == "north" else HALO
-        want = (max(box[0] - HALO, core[0]), max(box[1] - south, core[1]),
-                min(box[2] + HALO, core[2]), min(box[3] + north, core[3]))
+        want = (max(box[0] - HALO, core[0]), max(box[1] - HALO, core[1]),
+                min(box[2] + HALO, core[2]), min(box[3] + HALO, core[3]))
         covered = any(b["rect"][0] <= want[0] + 0.01 and b["rect"][1] <= want[1] + 0.01
                       and b["rect"][2] >= want[2] - 0.01 and b["rect"][3] >= want[3] - 0.01
                       for b in design["blockages"])
-        report.check(f"halo of {name}", covered, f"{HALO} um placement blockage"
-                     + (f", {end_halo} um at the {ends[name]} end" if name in ends and end_halo != HALO else ""))
+        report.check(f"halo of {name}", covered, f"{HALO} um placement blockage")
     intruders = []
     for name, component in components.items():
         if not macros[component["master"]]["class"].startswith("CORE"):

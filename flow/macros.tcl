@@ -73,33 +73,15 @@ set north_y [expr {floor(($core_height - $bank_height) / $row_height) * $row_hei
 place_at [lindex $banks 0] $bank_x 0.0 MX
 place_at [lindex $banks 1] $bank_x $north_y R0
 
-# A chip's outline file can narrow the halo at the outer ends of the low-gain column, which carry
-# no pins, so that the channels between the column and the banks have rows for the banks' read
-# registers.
-set end_halos {}
-if {[info exists low_gain_end_halo]} {
-  set names [lindex $columns 1 0]
-  dict set end_halos [lindex $names 0] south $low_gain_end_halo
-  dict set end_halos [lindex $names end] north $low_gain_end_halo
-}
-
 # halos as placement blockages, and no rows under the macros
 set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 foreach name [concat $tables $banks] {
   set box [[$block findInst $name] getBBox]
   set halo_dbu [expr {round($halo * $dbu)}]
-  set south_dbu $halo_dbu
-  set north_dbu $halo_dbu
-  if {[dict exists $end_halos $name south]} {
-    set south_dbu [expr {round([dict get $end_halos $name south] * $dbu)}]
-  }
-  if {[dict exists $end_halos $name north]} {
-    set north_dbu [expr {round([dict get $end_halos $name north] * $dbu)}]
-  }
   set x1 [expr {max([$box xMin] - $halo_dbu, [lindex $core_box 0]) / double($dbu)}]
-  set y1 [expr {max([$box yMin] - $south_dbu, [lindex $core_box 1]) / double($dbu)}]
+  set y1 [expr {max([$box yMin] - $halo_dbu, [lindex $core_box 1]) / double($dbu)}]
   set x2 [expr {min([$box xMax] + $halo_dbu, [lindex $core_box 2]) / double($dbu)}]
-  set y2 [expr {min([$box yMax] + $north_dbu, [lindex $core_box 3]) / double($dbu)}]
+  set y2 [expr {min([$box yMax] + $halo_dbu, [lindex $core_box 3]) / double($dbu)}]
   create_blockage -region [list $x1 $y1 $x2 $y2] -inst $name
 }
 cut_rows -halo_width_x 2.0 -halo_width_y 2.0

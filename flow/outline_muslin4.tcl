@@ -3,9 +3,6 @@ set die_side 2406.0
 set core_box {390.72 389.34 2015.04 2014.74}
 
 # Table columns on the core's middle, set a little low so that the tables, each on the row grid,
-# end 88.4 um from the south bank and 88.3 um from the north one.
+# end 88.4 um from the south bank and 88.3 um from the north one. That leaves one whole row for
+# the banks' read registers between the halos at both ends of the low-gain column.
 set column_centre_y 812.50
-
-# The outer ends of the low-gain column carry no pins and take a 30 um halo instead of 40 um, which
-# leaves four rows between the halos at each end for the banks' read registers.
-set low_gain_end_halo 30.0
