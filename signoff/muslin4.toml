@@ -196,6 +196,13 @@ says = "CHECK insertion FAIL"
 needs = ["build/muslin4/flow/final/muslin_chip.def", "build/muslin4/flow/12_eco.spef"]
 
 [[fault]]
+name = "clock_trunk_weak"
+build = "python3 tests/faults/clock_trunk_weak.py build/muslin4/flow/final/muslin_chip.def"
+command = "make muslin4-check-insertion"
+says = "CHECK insertion FAIL"
+needs = ["build/muslin4/flow/final/muslin_chip.def", "build/muslin4/flow/12_eco.spef"]
+
+[[fault]]
 name = "decap_as_fill"
 build = "python3 tests/faults/decap_as_fill.py build/muslin4/flow/final/muslin_chip.def"
 command = "make muslin4-check-decap"
