@@ -141,13 +141,45 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $root_gates] root gates and [llength $register_gates] register-level gates"
 
+# Register-level gates of clk_core go to the middle of their registers, so that the tree behind
+# each gate starts among its registers and the tree above reaches the gate instead; placement
+# leaves a gate beside its enable logic, up to 500 um from the registers.
+if {[info exists clock_gates_at_registers] && $clock_gates_at_registers} {
+  set clk_core_nets [list $free]
+  foreach gate $root_gates {
+    lappend clk_core_nets [[output_of $gate] getNet]
+  }
+  set moved 0
+  foreach gate $register_gates {
+    if {[[$gate findITerm CLK] getNet] ni $clk_core_nets} {
+      continue
+    }
+    set loads [loads_of [[output_of $gate] getNet]]
+    set x 0.0
+    set y 0.0
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set x [expr {$x + $load_x / double($dbu)}]
+      set y [expr {$y + $load_y / double($dbu)}]
+    }
+    place_near $gate [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+    incr moved
+  }
+  detailed_placement
+  puts "cts: $moved register-level gates of clk_core moved to the middle of their registers"
+}
+
 # upper tree nets on the two top signal layers, so that the trunk runs north-south on Metal4
 set_routing_layers -signal $signal_layers -clock Metal4-Metal5
 
 # IHP's Liberty allows a fanout of 8, on clocks too. The trees behind the register-level gates
 # come first, so that the trees above count the time behind each gate when they are balanced.
-set tree_options {-buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16
-  -sink_clustering_size 8 -distance_between_buffers 900 -max_slew 0.15 -max_skew 0.1 -apply_ndr none}
+set tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+if {[info exists clock_tree_cells]} {
+  set tree_cells $clock_tree_cells
+}
+set tree_options [list -buf_list $tree_cells -root_buf sg13g2_buf_16 \
+  -sink_clustering_size 8 -distance_between_buffers 900 -max_slew 0.15 -max_skew 0.1 -apply_ndr none]
 if {[llength $register_gates] > 0} {
   clock_tree_synthesis -clk_nets [lmap inst $register_gates {[[output_of $inst] getNet] getName}] {*}$tree_options
 }
@@ -171,7 +203,8 @@ proc tree_sinks {net} {
   set sinks {}
   foreach iterm [loads_of $net] {
     set master [[$iterm getInst] getMaster]
-    if {[regexp {^sg13g2_(buf_|slgcp_)} [$master getName]] && [[$iterm getMTerm] getName] in {A CLK}} {
+    if {([regexp {^sg13g2_(buf_|slgcp_)} [$master getName]] || [$master getName] in $::tree_cells)
+        && [[$iterm getMTerm] getName] in {A CLK}} {
       lappend sinks {*}[tree_sinks [[output_of [$iterm getInst]] getNet]]
     } else {
       lappend sinks $iterm

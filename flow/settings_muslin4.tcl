@@ -11,3 +11,11 @@ set fill_wire_load {
   signal 0.0338
   clock 0.0496
 }
+
+# clock tree
+# The pad's fall arc is about 0.87 ns longer than its rise arc at slow, so the falling edge came
+# within 0.1 ns of the 3.5 ns insertion limit at the rising-edge registers. The trees are built of
+# inverters, about a third faster than buffers at the same load, and each register-level gate
+# stands among its registers rather than beside its enable logic.
+set clock_tree_cells {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+set clock_gates_at_registers 1
