@@ -1755,6 +1755,19 @@ their halos. The groups take 16,607 um2, 2.31% of the 718,056 um2 of standard
 cells at the spare stage. On the routed design the spare-cell script measures
 a reach of 130.0 um and a share of 2.19% (own checks on L20).
 
+Clock tree
+----------
+
+The ``clk_core`` insertion limit of 3.5 ns holds for both transitions of the
+pad, at every register and memory clock pin and at the slow, typical and fast
+corners. The pad's fall arc is about 0.87 ns longer than its rise arc at slow,
+so the falling edge sets the limit at the rising-edge registers, and the trees
+are therefore built of inverters, with each register-level gate among its
+registers. The chip's insertion-delay script times every clock pin of
+``clk_core`` from each pad edge at each corner, without derates, on the final
+extraction, and fails on any pin edge over 3.5 ns, on a pin that gets no clock
+or no path, and on a report line that it cannot read.
+
 Test
 ----
 
