@@ -770,10 +770,19 @@ The ``clk_core`` insertion delay is limited to 3.5 ns from the pad
      - 3.5
      - at most 3.2
 
-The pad figures hold for input transitions up to 0.6 ns. The toggle flop is
+The pad figures hold for input transitions up to 0.6 ns. The constraints'
+board driver gives the pad 0.79 ns falling and 1.03 ns rising at slow, so the
+pad's arcs come out about 0.1 ns longer than the table's. The toggle flop is
 tapped high in the ungated branch because the pad's fall arc would put it at
-3.8 to 4.0 ns on an ordinary leaf. The insertion-delay script measures both
-edges at every corner.
+3.8 to 4.0 ns on an ordinary leaf.
+
+The limit holds for both transitions of the pad at every register and memory
+clock pin, at every corner, and so also for the falling transition at the
+rising-edge registers, which the pad's fall arc makes the later one. The
+insertion-delay script of releases 1.0 and 1.1 times the edge at which each
+register takes its clock, at every corner. The other transition is shown only
+by the flow's report of the ECO stage (3.23 ns at slow on L17). Muslin-PRP4's
+script times both transitions at every pin (chapter Muslin-PRP4, Clock tree).
 
 Crossings
 ---------

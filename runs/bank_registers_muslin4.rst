@@ -26,20 +26,20 @@ for ``9_cts.odb`` and ``10_grouted.odb``. Detailed routing was not run.
 
    * - Run
      - Floorplan
-     - Build and logs
+     - Run table
    * - baseline
      - L20 (40 um halo on every side)
-     - ``/var/cache/bankregs-build/base/muslin4/flow``
+     - P1
    * - trial A
      - 10 um halo at the outer ends of both columns, by the same script
        change on both columns, nine rows in each end channel of the low-gain
-       column
-     - ``/var/cache/bankregs-build/trial_a`` (logs, reports and DEFs)
+       column (not committed)
+     - P2
    * - trial B
      - 30 um halo at the outer ends of the low-gain column only
        (``low_gain_end_halo`` in the outline file, commit b2e6bb4), four rows
        in each end channel
-     - ``/var/cache/bankregs-build/muslin4/flow``
+     - P3
 
 Trial A filled the freed rows with other cells, and both end channels reached
 100% on Metal3 and Metal5. Its registers in front of the column stayed in the
