@@ -17,7 +17,7 @@ M4_SIGNOFF_CONFIG := signoff/muslin4.toml
 
 .PHONY: muslin4-cases muslin4-src muslin4-synth muslin4-floorplan muslin4-place muslin4-picture muslin4-final muslin4-gds \
   muslin4-handoff muslin4-check-floorplan muslin4-equiv muslin4-early muslin4-own-checks muslin4-check-% \
-  muslin4-handoff-compare-views muslin4-tones muslin4-bonding-table muslin4-spare-map signoff-muslin4 \
+  muslin4-handoff-compare-views muslin4-read-paths muslin4-tones muslin4-bonding-table muslin4-spare-map signoff-muslin4 \
   muslin4-pin-timing-table muslin4-scan-chain-table
 
 # the test cases at four tones, from the reference model, committed with it
@@ -78,6 +78,10 @@ muslin4-handoff: $(M4_SRC)/applied $(M4_PAD_RING)
 
 muslin4-handoff-compare-views:
 	$(M4_MAKE) handoff-compare-views
+
+# the worst setup path from each SRAM kind's data outputs on the chip's final layout
+muslin4-read-paths:
+	$(M4_MAKE) read-paths
 
 # the placed design against the floorplan and scan targets, with the chip's outline, pad ring,
 # ten SRAMs and bonding table
