@@ -17,7 +17,7 @@ M4_SIGNOFF_CONFIG := signoff/muslin4.toml
 
 .PHONY: muslin4-cases muslin4-src muslin4-synth muslin4-floorplan muslin4-place muslin4-picture muslin4-final muslin4-gds \
   muslin4-handoff muslin4-check-floorplan muslin4-equiv muslin4-early muslin4-own-checks muslin4-check-% \
-  muslin4-handoff-compare-views muslin4-read-paths muslin4-tones muslin4-bonding-table muslin4-spare-map signoff-muslin4 \
+  muslin4-handoff-compare-views muslin4-read-paths muslin4-tones muslin4-bonding-table muslin4-spare-map signoff-muslin4 signoff-muslin4-record \
   muslin4-pin-timing-table muslin4-scan-chain-table
 
 # the test cases at four tones, from the reference model, committed with it
@@ -138,12 +138,17 @@ muslin4-tones:
 	@$(M4_SRC_READY)
 	$(M4_CHECKS) ci-tones
 
-# the chip from the committed files to GDS and its hand-off views, the whole sign-off run, the own
-# checks and the hand-off comparison
+# the chip from the committed files to GDS and its hand-off views, the whole sign-off run with the
+# release bars, which compare the figures with runs/signoff.csv, the own checks and the hand-off
+# comparison
 signoff-muslin4: muslin4-handoff
-	signoff run $(M4_SIGNOFF_CONFIG)
+	signoff run $(M4_SIGNOFF_CONFIG) --release
 	$(MAKE) --no-print-directory muslin4-own-checks
 	$(MAKE) --no-print-directory muslin4-handoff-compare-views
+
+# a run that renews the chip's rows of runs/signoff.csv, after a change that moves the figures
+signoff-muslin4-record: muslin4-handoff
+	signoff run $(M4_SIGNOFF_CONFIG) --record
 
 # continuous integration: the patched copy once, then the bench, the flow through placement with
 # its checks in every mode, the equivalence of the placed netlist, the early sign-off and the

@@ -35,7 +35,7 @@ board driver.
 The flow now adds the fill's load to the wire estimates. With it, the balancing
 at the clock-tree stage sees the large trees about 0.28 ns later than the
 extraction does, so the small trees are delayed too much. On the buffer trees
-rebuilt from the same placement (B0) the register tree ended last, and the
+rebuilt from the same placement (L21) the register tree ended last, and the
 falling edge reached 3.486 ns.
 
 Fix
@@ -69,21 +69,21 @@ Two settings of Muslin-PRP4's own (``flow/settings_muslin4.tcl``), which
      - 1.444
      - +0.323, +0.246
      - +0.024
-   * - B0, buffer trees
+   * - L21, buffer trees
      - 2.705
      - 3.486
      - 1.146
      - 1.472
      - +0.404, +0.253
      - +0.025
-   * - C1, inverter trees
+   * - L22, inverter trees
      - 2.588
      - 3.350
      - 1.107
      - 1.421
      - +0.400, +0.190
      - +0.036
-   * - C2, inverter trees and gates among their registers
+   * - L23, inverter trees and gates among their registers
      - 2.375
      - 3.131
      - 1.017
@@ -102,22 +102,25 @@ Two settings of Muslin-PRP4's own (``flow/settings_muslin4.tcl``), which
      - 2.548, 3.257
      - 1.622, 2.066
      - 1.077, 1.375
-   * - B0
+   * - L21
      - 2.576, 3.320
      - 1.639, 2.109
      - 1.092, 1.402
-   * - C1
+   * - L22
      - 2.465, 3.190
      - 1.576, 2.027
      - 1.055, 1.353
-   * - C2
+   * - L23
      - 2.262, 2.982
      - 1.450, 1.894
      - 0.969, 1.275
 
-B0, C1 and C2 were built from the same committed files up to placement (the
+L21, L22 and L23 were built from the same committed files up to placement (the
 fill's load in the estimates included), so they differ only in the clock tree.
-C2 is the committed setting. Its worst setup path in ``func`` is the port
+L21 and L23 were each built twice, at four threads and at eight from the
+commits that hold their settings (b7beea5 and c8caf54), with the same figures
+to the last digit; L23 at eight threads is the layout of S9.
+L23 is the committed setting. Its worst setup path in ``func`` is the port
 path from the ``port_clk`` toggle flop to ``port_valid``, which starts at the
 pad's falling edge and ends at the buffer gate's tree, so it loses what that
 tree gains (+0.404 to +0.232 ns). The worst setup over the modes moved from
@@ -135,7 +138,7 @@ disagrees with the timer's clock latency report. Release 1.x's script is
 unchanged.
 
 The fault ``clock_trunk_weak`` makes the trunk head an ``sg13g2_buf_1`` and the
-tail an ``sg13g2_buf_4`` in a copy of C2's final DEF. The new script fails::
+tail an ``sg13g2_buf_4`` in a copy of L23's final DEF. The new script fails::
 
    insertion: slow pad rise edge  3.065 ns at u_core.u_reg_bank.tbl_addr[1]$_DFFE_PN0P_/CLK, 5697 pins
    insertion: slow pad fall edge  3.595 ns at u_core.u_reg_bank.tbl_addr[1]$_DFFE_PN0P_/CLK, 5697 pins
@@ -147,7 +150,7 @@ there::
 
    CHECK insertion PASS 3.065ns 3.5ns
 
-On C2's own layout the new script passes::
+On L23's own layout the new script passes::
 
    insertion: slow pad fall edge  2.982 ns at u_core.u_reg_bank.tbl_addr[1]$_DFFE_PN0P_/CLK, 5697 pins
    CHECK insertion PASS 2.982ns 3.5ns
@@ -155,12 +158,11 @@ On C2's own layout the new script passes::
 Not covered
 -----------
 
-- C2 was not taken through sign-off, and releases 1.0 and 1.1 were not rebuilt.
-  Their flow runs the same commands as before, because both settings are unset
-  for them.
+- Sign-off of L23 is S9, and releases 1.0 and 1.1 were rebuilt after the
+  change in R4b (``runs/r4b_releases.rst``).
 - The script reads the flow's nominal extraction without fill. On L20 the
   falling edge read 3.310 ns with the slow corner's RC scale and 3.549 ns with
   the fill's derived load added (the fill coupling script's parasitics), over
-  the limit. C2 was not timed that way.
+  the limit. L23 was not timed that way.
 - The small trees still end later than the large ones on the extraction
   (balancing on estimates that carry the fill's load).
