@@ -613,9 +613,42 @@ def main():
                    if p != "SCD" and not components[c]["master"].startswith("sg13g2_buf_")]
         if len(q_loads) == 1 and q_loads[0][1] == "D" and components[q_loads[0][0]]["master"].startswith("sg13g2_sdfrbp"):
             chain_problems.append(f"chain {k} ends on a synchronizer first stage {last}")
-    falling = {n for n in scan_flops
-               if any(components[c]["master"].startswith("sg13g2_inv_")
-                      for c, p in drivers.get(pin_net.get((n, "CLK")), []))}
+    # Each flop's clock edge is the polarity of its clock net from the clock pads, traced through
+    # the tree's buffers and inverters, the clock gates and the clock muxes. A flop is not taken
+    # as falling-edge because an inverter drives its clock pin: a tree of inverters drives every
+    # register so. A flop that the trace reaches at no polarity or at both is a problem.
+    polarity = {}
+    queue = []
+    for pad in ("u_pad_clk_core", "u_pad_adc_clk", "u_pad_spi_sclk"):
+        net = pin_net.get((pad, "p2c"))
+        if net:
+            polarity[net] = {0}
+            queue.append(net)
+    for net in queue:
+        for component, pin in loads.get(net, []):
+            master = components[component]["master"]
+            output, flip = None, 0
+            if master.startswith(("sg13g2_buf_", "sg13g2_dlygate")) and pin == "A":
+                output = "X"
+            elif master.startswith("sg13g2_inv_") and pin == "A":
+                output, flip = "Y", 1
+            elif master.startswith(("sg13g2_slgcp_", "sg13g2_lgcp_")) and pin == "CLK":
+                output = "GCLK"
+            elif master.startswith("sg13g2_mux2_") and pin in ("A0", "A1"):
+                output = "X"
+            output = pin_net.get((component, output)) if output else None
+            if output is None:
+                continue
+            reached = {value ^ flip for value in polarity[net]}
+            if not reached <= polarity.setdefault(output, set()):
+                polarity[output] |= reached
+                queue.append(output)
+    edges = {n: polarity.get(pin_net.get((n, "CLK")), set()) for n in scan_flops}
+    unclear = sorted(n for n, edge in edges.items() if len(edge) != 1)
+    if unclear:
+        chain_problems.append(f"{len(unclear)} scan flops with no single clock edge from the clock pads, "
+                              f"such as {unclear[:2]}")
+    falling = {n for n, edge in edges.items() if edge == {1}}
     for k, chain in enumerate(chains):
         tail = [n in falling for n in chain]
         if True in tail and not all(tail[tail.index(True):]):

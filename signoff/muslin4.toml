@@ -289,6 +289,14 @@ command = "make muslin4-check-floorplan M4_FLOORPLAN_DEF=build/muslin4/flow/fina
 says = "FAIL  SRAM read paths"
 needs = ["build/muslin4/flow/final/muslin_chip.def"]
 
+# the register's clock edge is traced from the clock pads, since an inverter tree drives every clock pin
+[[fault]]
+name = "falling_edge_mid_chain"
+build = "python3 tests/faults/falling_edge_mid_chain.py build/muslin4/flow/final/muslin_chip.def"
+command = "make muslin4-check-floorplan M4_FLOORPLAN_DEF=build/muslin4/flow/final/muslin_chip.def"
+says = "FAIL  scan chain ends"
+needs = ["build/muslin4/flow/final/muslin_chip.def"]
+
 [[fault]]
 name = "south_row_one_pitch"
 build = "python3 tests/faults/row_one_pitch.py build/muslin4/flow/final/muslin_chip.def south"
