@@ -11,8 +11,12 @@ ECO on L17, its whole sign-off run S6, its fill coupling estimate F3 and its
 release run R2, and R3, release 1.0's sign-off on the same build after R2.
 Muslin-PRP4, the four-tone chip, adds its first synthesis T6, its layouts L19
 and L20 with their whole sign-off runs S7 and S8, and R4, the rebuild of
-releases 1.0 and 1.1 after its changes. The four-tone bench is recorded in
-``m4_bench.rst`` without a run number.
+releases 1.0 and 1.1 after its changes. Its closure adds P1 to P3, the
+floorplan trials for the banks' read registers at global route, the layouts
+L21 to L23 (L23 is the closed layout), R4b, the rebuild of releases 1.0 and
+1.1 after the closure's flow changes, L24, a probe with the table columns at
+L19's place, and S9a and S9, the whole sign-off runs of L23. The four-tone
+bench is recorded in ``m4_bench.rst`` without a run number.
 
 Slacks are in ns, the worst over the three modes, setup at the slow corner and
 hold at slow and fast. Where two figures are given, the first is the flow's own
@@ -487,9 +491,119 @@ stage reached does not give or that was not recorded.
      - 673,260
      - 53.7%
      - 57056fd (also 0deb059, 5126478)
+   * - 39
+     - P1
+     - Muslin-PRP4 baseline for the bank-register trials, global route, fill load in the estimates
+     - +0.446 flow
+     - 0
+     - +0.061 flow
+     - 0
+     - -
+     - 
+     - 
+     - b7beea5
+   * - 39
+     - P2
+     - trial A, 10 um halo at the outer ends of both columns, global route
+     - +0.419 flow
+     - 0
+     - +0.089 flow
+     - 1 track on one edge, free tracks left
+     - -
+     - 
+     - 
+     - b7beea5 with an uncommitted change
+   * - 39
+     - P3
+     - trial B, 30 um halo at the outer ends of the low-gain column, global route, not kept
+     - +0.384 flow
+     - 0
+     - +0.074 flow
+     - 1 track on one edge, free tracks left
+     - -
+     - 
+     - 
+     - b2e6bb4
+   * - 40
+     - L21
+     - Muslin-PRP4, final, fill load in the estimates, buffer trees
+     - +0.253 flow
+     - 0
+     - +0.025 flow
+     - 
+     - 0
+     - 
+     - 
+     - b7beea5
+   * - 41
+     - L22
+     - final, inverter trees
+     - +0.190 flow
+     - 0
+     - +0.036 flow
+     - 
+     - 0
+     - 
+     - 
+     - f94b259 without the gate move (not committed)
+   * - 42
+     - L23
+     - final, inverter trees with each register-level gate among its registers (the closed layout)
+     - +0.232 flow, +0.427
+     - 0
+     - +0.041 flow, +0.098
+     - 0
+     - 0
+     - 768,573
+     - 54.2%
+     - c8caf54
+   * - 43
+     - R4b
+     - releases 1.0 and 1.1 rebuilt after the closure's flow changes, netlists and DEFs equal to R1's and R2's, no GDS layer changed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 673,260
+     - 53.7%
+     - 717e6a7
+   * - 44
+     - S9a
+     - whole sign-off of L23, failed on the fault check (the floorplan check's chain-end rule on inverter trees)
+     - +0.427
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 768,573
+     - 54.2%
+     - c181f6a
+   * - 45
+     - L24
+     - probe, not signed off: L23's flow with the table columns at L19's centre
+     - +0.314 flow
+     - 0
+     - +0.054 flow
+     - 0
+     - 1 after the route stage, 0 after the ECO stage
+     - 770,536
+     - 54.3%
+     - c181f6a with the probe's outline and settings
+   * - 46
+     - S9
+     - whole sign-off of L23 with ``--record``, SIGNOFF PASS muslin4
+     - +0.427
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 768,573
+     - 54.2%
+     - f0facba
 
 The three synthesis trials were one comparison, so they share a place in the
-order. The layout scripts were committed only with L12, so no commit is given
+order, as do the three floorplan trials P1 to P3. The layout scripts were committed only with L12, so no commit is given
 for L1 to L10, and L11 names only its RTL. S1 and S2 give sign-off's own
 figures, with the DRC column counting the kit deck's markers on the GDS.
 
@@ -543,6 +657,18 @@ Records
   fill coupling
 - ``s8_l20_signoff.rst``: the whole sign-off run S8 of L20, against S6
 - ``r4_releases.rst``: releases 1.0 and 1.1 rebuilt after Muslin-PRP4's changes (R4)
+- ``bank_registers_muslin4.rst``: the banks' read registers and the floorplan
+  trials P1 to P3 at global route (a narrower halo at the column ends, not kept)
+- ``fill_load_muslin4.rst``: the fill's load in the flow's wire estimates, the
+  fill coupling check on L19, L20, L21, L23 and the probe L24
+- ``clk_edges_muslin4.rst``: both clock edges inside the insertion target, the
+  pad's fall arc, the trees of L21 to L23 and the insertion check of both edges
+- ``r4b_releases.rst``: releases 1.0 and 1.1 rebuilt after the closure's flow
+  changes (R4b)
+- ``s9_l23_signoff.rst``: the closed layout L23, the failed whole run S9a and
+  its cause in the floorplan check, the whole sign-off run S9, its worst paths
+  and its figures against S8; pictures ``m4_l23_layout.png`` and
+  ``m4_l23_congestion.png``
 - ``m4_bench.rst``: Muslin-PRP4's testbench and test cases at four tones, the
   overrun probes on both sides of the window's edge, the resets in mid-traffic,
   coverage, and the mutant survivors with the core bench's checks that answer

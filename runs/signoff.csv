@@ -25,20 +25,20 @@ muslin4,bench_point_cycles,120
 muslin4,bench_sample_cycles,2
 muslin4,bench_workload_from_ns,375221
 muslin4,bench_workload_to_ns,446227
-muslin4,cell_area_um2,758445
+muslin4,cell_area_um2,768573
 muslin4,core_area_um2,2.64017e+06
 muslin4,die_area_um2,5.78884e+06
-muslin4,excepted_endpoints,12824
+muslin4,excepted_endpoints,12798
 muslin4,exceptions,19
-muslin4,hold_slack_ns,0.099194
+muslin4,hold_slack_ns,0.098006
 muslin4,max_delays_ns,103.332
 muslin4,multicycles,6
 muslin4,period_ns,8.333
-muslin4,power_mw,21.5647
-muslin4,setup_slack_ns,0.328864
+muslin4,power_mw,21.0797
+muslin4,setup_slack_ns,0.426978
 muslin4,synth_cells,38055
-muslin4,timed_endpoints,54754
-muslin4,wire_length_um,2.38691e+06
+muslin4,timed_endpoints,54749
+muslin4,wire_length_um,2.35791e+06
 muslin_eco,bench_idle_from_ns,30821
 muslin_eco,bench_idle_to_ns,90660
 muslin_eco,bench_point_cycles,120
