@@ -514,3 +514,104 @@ bench at four tones is recorded in ``runs/m4_bench.rst``.
        the chip's own patch.
      - bench at four tones (``point_cycles`` 120), spare-cell script on L20
        (81 groups, 130.0 um, 2.19%), floorplan check in CI (the outline of T6)
+
+Muslin-PRP4 closure
+-------------------
+
+The first full pass of Muslin-PRP4 (L20, S8) left weaknesses to placement and
+to flow reports. Each row below is one of them, worked from its failing case
+to a fix or to an open item, with the run that covers it. The runs named are
+L21 to L23, the layouts of the closure (L23 is the closed layout), P1 to P3,
+the floorplan trials at global route, L24, a probe with the table columns at
+L19's place, R4b, the rebuild of releases 1.0 and 1.1 after the closure's
+flow changes, and S9a and S9, the whole sign-off runs of L23.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The die area of Muslin-PRP4 was not a locked limit, so a larger
+       outline would have passed sign-off, and no commit froze the chip's
+       RTL.
+     - moderate
+     - Fixed. The locked limits hold a goal of ``die_area_um2`` at most
+       5,788,836, the 2,406 um die of ``flow/outline_muslin4.tcl``. Commit
+       6d56325 copies them in and is the chip's RTL freeze, named in the
+       README. ``muslin4/rtl.patch`` has not changed since.
+     - goals check of S9 (3 of 3, die area 5,788,836 um2)
+   * - C2
+     - No stage sized a driver against the metal fill's load. On L19 the
+       fill coupling check failed by 0.469 ns on the enable of the point
+       buffer's root clock gate; L20 passed by +0.118 ns only where the
+       placer put that logic.
+     - serious
+     - Fixed at its cause, for every net. Muslin-PRP4's settings add the
+       fill's derived load per layer (from the fill check's own figures on
+       L20, derived in the specification) to the wire estimates of
+       placement, clock-tree and global-route repair (b7beea5). Releases
+       1.0 and 1.1 set no chip settings.
+     - own check ``fill_coupling`` on L23 (+0.361 ns, +0.100 ns, S9's
+       build) and on the probe L24 with L19's column place (+0.429 ns,
+       +0.097 ns); ``runs/fill_load_muslin4.rst``; R4b
+   * - C3
+     - The insertion target names no edge, and the own check timed only
+       each register's active edge (2.548 ns on L20). The pad's falling
+       edge reached the rising-edge registers 3.420 ns after the pad at
+       slow, seen only in a flow report.
+     - serious
+     - Fixed. The specification holds the limit for both pad transitions
+       at every clock pin and corner; Muslin-PRP4's insertion check times
+       both edges at all 5,697 ``clk_core`` pins at slow, typical and fast.
+       The fall arrives late because of the pad's own fall arc (0.87 ns
+       longer than its rise arc). Inverter trees and each register-level
+       gate among its registers shortened the tree (c8caf54).
+     - own check ``insertion`` on L23: 2.982 ns at slow (falling edge),
+       flow report 3.131 ns with the late derate; fault
+       ``clock_trunk_weak`` fails it at 3.595 ns in S9's fault check;
+       ``runs/clk_edges_muslin4.rst``
+   * - C4
+     - The banks' read registers stand up to 182.4 um from their pins on
+       L20 (65.8 um on release 1.0), because the 88 um channels at the
+       low-gain column's ends leave one row between the halos.
+     - minor
+     - Open. A 30 um halo at the column's pinless outer ends brought the
+       farthest to 109.9 um at global route, but lost 44 to 62 ps of setup
+       and filled the end channels to 100% on Metal3, so it was not kept.
+       On L23 the farthest stands 228.8 um away; the read paths keep
+       +0.85 ns or more at slow, so the distance does not limit timing.
+     - P1 to P3 (``runs/bank_registers_muslin4.rst``); floorplan check on
+       L23's final DEF; README open items
+   * - C5
+     - The floorplan check took every register whose clock pin an inverter
+       drives for a falling-edge register. With Muslin-PRP4's inverter
+       trees, its chain-end rule failed on L23's final DEF, and with it the
+       five floorplan faults of the fault check (S9a).
+     - serious
+     - Fixed in the check (f0facba): each scan register's edge is the
+       polarity of its clock net traced from the clock pads. New fault
+       ``falling_edge_mid_chain``. Release 1.0's and 1.1's final DEFs pass
+       as before.
+     - S9 (fault check, 26 faults); the check on release 1.0's and 1.1's
+       final DEFs of a rebuild of 2b0064d
+   * - C6
+     - The closure changed the Makefile, ``flow/settings.tcl`` and
+       ``flow/cts.tcl``, which releases 1.0 and 1.1 read.
+     - serious
+     - Every change is gated by the chip's settings, which the releases do
+       not set.
+     - R4b: netlists and DEFs equal to R1's and R2's byte for byte, 0 of
+       57 GDS layers changed
+   * - C7
+     - The first pass's records gave no run for the fill probe, the clock
+       edges or the bank trials, and the README named no closed layout.
+     - minor
+     - Each run that decided something has a record in ``runs/``, with
+       L23's layout picture and congestion map; the README gives each
+       chip's closed and open items with commits and runs.
+     - ``runs/README.rst`` (P1 to P3, L21 to L24, R4b, S9a, S9)

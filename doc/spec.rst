@@ -1612,7 +1612,8 @@ it from ``flow/outline_muslin4.tcl``, while release 1.x's stays in
 a goal at the chip's RTL freeze, which follows its first full pass, because
 the larger core may still call for an RTL fix in the chip's patch. The first
 full pass, L19, held 46,653 standard cells of 768,202 um2 after routing, a
-utilization of 54.2%, and L20 holds 45,625 of 758,445 um2, 53.8% (53.7% in L17).
+utilization of 54.2%, L20 holds 45,625 of 758,445 um2, 53.8% (53.7% in L17), and
+L23, the layout of the release, 47,163 of 768,573 um2, 54.2%.
 
 Pad ring
 --------
@@ -1744,7 +1745,19 @@ the fallback was not built. L19 had centred the columns 5.7 um north of the
 core's middle, which left the north channel 80.7 um and no row between the
 halos, and L20 centres them as above. Global route of L20 also ended without
 overflow beyond one track on one gcell edge with free tracks left, and the
-router left no marker (``runs/l19_l20_muslin4.rst``).
+router left no marker (``runs/l19_l20_muslin4.rst``). The probe L24, L23's flow
+with the columns at L19's centre, left Metal2 spacing markers beside the
+high-gain column's pin edge after six calls of the router
+(``runs/fill_load_muslin4.rst``), a second reason to keep the centred columns.
+
+The banks' read registers stand up to 182.4 um from their pins on L20 and
+228.8 um on L23 (floorplan check on the final DEFs), against 65.8 um on
+release 1.0, because the 88 um channels at the low-gain column's ends leave one
+row between the halos. A 30 um halo at the column's pinless outer ends
+brought the farthest to 109.9 um at global route but lost 44 to 62 ps of
+setup and filled the end channels to 100% on Metal3, and was not kept
+(``runs/bank_registers_muslin4.rst``). The read paths keep +0.85 ns or more at
+slow either way, so wire length does not limit them.
 
 Power grid and spare cells
 --------------------------
@@ -1755,14 +1768,15 @@ stripes at a pitch of 30 um lie over each turned table, and Metal5 straps
 cross the two flat banks. Over a table the stripes of each net are thus at
 most 60 um apart, within the 95 um that two crossings of every net need
 (section Power). The unconnected-supply check in CI and sign-off's grid and
-IR checks in S8 judge the grid.
+IR checks in S8 and S9 judge the grid.
 
 The spare grid stays no coarser than 200 um. On Muslin-PRP4's core it gives
 9 x 9 = 81 groups on a 180.5 x 180.6 um grid, which puts every point of the
 core within 128 um of a grid point. L20 moved 38 groups out of the SRAMs and
 their halos. The groups take 16,607 um2, 2.31% of the 718,056 um2 of standard
 cells at the spare stage. On the routed design the spare-cell script measures
-a reach of 130.0 um and a share of 2.19% (own checks on L20).
+a reach of 130.0 um and a share of 2.19% on L20, and 131.7 um and 2.16% on
+L23 (own checks).
 
 Fill load in the flow
 ---------------------
@@ -1822,6 +1836,12 @@ over Metal4 and Metal5, where the upper clock nets run (47.371 pF over
      - 0.0496
      - 0.194
 
+With the load in the estimates, the fill coupling script keeps setup
++0.361 ns and hold +0.100 ns on L23, the layout of the release, and +0.429 ns
+and +0.097 ns on the probe L24, whose table columns stand where L19's stood
+(``runs/fill_load_muslin4.rst``). The fill costs each at most 0.09 ns of setup,
+against 0.94 ns on L19.
+
 Clock tree
 ----------
 
@@ -1833,12 +1853,17 @@ are therefore built of inverters, with each register-level gate among its
 registers. The chip's insertion-delay script times every clock pin of
 ``clk_core`` from each pad edge at each corner, without derates, on the final
 extraction, and fails on any pin edge over 3.5 ns, on a pin that gets no clock
-or no path, and on a report line that it cannot read.
+or no path, and on a report line that it cannot read. On L23 the latest pin
+edge is 2.982 ns at slow (falling pad edge; rising 2.262 ns), 1.894 ns at
+typical and 1.275 ns at fast; the flow's report with the late derate reads
+3.131 ns (``runs/clk_edges_muslin4.rst``). The pad's own fall arc, about 1 ns
+at slow, and the die's size leave about 0.5 ns to the limit; a tree can only
+shorten the rest.
 
 Test
 ----
 
-In L20 the 5,905 flops of T6 form eight chains, one of 739 flops and seven of
+In L20 and L23 the 5,905 flops of T6 form eight chains, one of 739 flops and seven of
 738. The three registers of revision 0x02 (the late copy of ``BIST.DONE``,
 ``STATUS[4]`` and ``IRQ_ENABLE[4]``) are synthesized with the rest of the
 register bank, not made from spares as in release 1.1, so they are scan
@@ -1857,57 +1882,62 @@ Targets
 
 Muslin-PRP4 is held to the targets of the chapter Targets by the same checks,
 run on its own database with its own expectations. Its sign-off configuration
-carries release 1.0's modes, corners, crossings and port budgets. The figures
-below come from S8, the whole sign-off run of L20 in every mode, from the own
-checks and the hand-off comparison on the same files, and from the bench at
-four tones (``runs/s8_l20_signoff.rst``, ``runs/m4_bench.rst``).
+carries release 1.0's modes, corners, crossings and port budgets, and its
+locked limits add the die goal. The figures below come from S9, the whole
+sign-off run of L23 in every mode, from the own checks and the hand-off
+comparison on the same files, and from the bench at four tones
+(``runs/s9_l23_signoff.rst``, ``runs/m4_bench.rst``). The release run repeats
+them from a clean checkout (release notes 2.0).
 
 .. list-table::
    :header-rows: 1
    :widths: 26 40 34
 
    * - Target
-     - L20
+     - L23
      - Judged by
    * - Cells
-     - 38,055 at synthesis, 36,110 logic cells after layout
-     - sign-off in S8
+     - 38,055 at synthesis
+     - sign-off in S9
+   * - Die
+     - 2,406 um square, 5,788,836 um2, at the goal
+     - goals check of sign-off in S9, floorplan check
    * - Point rate, sample rate
      - 120 cycles a point, 2.0 cycles a sample pair
-     - workload and stress runs of the bench at four tones, in S8
+     - workload and stress runs of the bench at four tones, in S9
    * - Timing in every mode
-     - setup +0.460 ns (``func``) and +0.329 ns (``shift``) at slow, hold
-       +0.099 ns at fast
-     - sign-off in S8
+     - setup +0.427 ns (``func``) and +0.523 ns (``shift``) at slow, hold
+       +0.098 ns at fast
+     - sign-off in S9
    * - Timing with the fill's load
-     - setup +0.118 ns, hold +0.063 ns
+     - setup +0.361 ns, hold +0.100 ns
      - fill coupling script
-   * - ``clk_core`` insertion delay
-     - 2.548 ns at slow
+   * - ``clk_core`` insertion delay, both pad edges
+     - 2.982 ns at slow (falling edge), 1.894 ns at typical, 1.275 ns at fast
      - insertion-delay script
    * - Idle power, static IR drop
-     - 10.0% of the workload's power; 0.062% at load, 0.21% at 1.25 times
+     - 9.5% of the workload's power; 0.072% at load, 0.21% at 1.25 times
        load
-     - idle-power and IR scripts, sign-off in S8
+     - idle-power and IR scripts, sign-off in S9
    * - Decap
-     - 83.6% of the filler area
+     - 84.0% of the filler area
      - decap script
    * - Spare cells
-     - 81 groups on a 9 x 9 grid, every cell within 130.0 um, 2.19% of the
+     - 81 groups on a 9 x 9 grid, every cell within 131.7 um, 2.16% of the
        cell area
      - spare-cell script
    * - Utilization
-     - 53.8%
-     - utilization script, sign-off in S8
+     - 54.2%
+     - utilization script, sign-off in S9
    * - Antennas, DRC, LVS
      - none, clean, clean
-     - sign-off in S8
+     - sign-off in S9
    * - Floorplan and pad ring
      - as given above
-     - floorplan check in CI
+     - floorplan check in CI and on the final DEF
    * - Hand-off views
-     - at most 0.029 ns easier than flat timing
+     - at most 0.011 ns easier than flat timing
      - hand-off comparison
    * - Releases 1.0 and 1.1 unchanged
      - netlists and DEFs equal, no GDS layer changed
-     - R4
+     - R4, R4b
