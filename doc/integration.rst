@@ -77,11 +77,11 @@ feed only the pads and are not analysed.
      - ``VDD`` 0.063%
      - 0.17%
    * - Muslin-PRP4
-     - L20, S8
-     - ``VDD`` 0.062% (0.748 mV), ``VSS`` 0.056% (0.667 mV)
+     - L23, S9
+     - ``VDD`` 0.072% (0.864 mV), ``VSS`` 0.067% (0.801 mV)
      - 0.21% on each rail
 
-The own check reads a larger drop at load than sign-off on L20 (1.97 mV on
+The own check reads a larger drop at load than sign-off (on L20 1.97 mV on
 each rail against 0.748 and 0.667 mV), and even so stays at a tenth of the
 limit.
 
@@ -193,7 +193,7 @@ same views of release 1.1 (layout L18) in ``build/eco/handoff/`` by the same
 steps. The two releases have the same pins, outline and abstract, and their
 port timing agrees with flat timing within the same margins (runs R1 and
 R2). ``make muslin4-handoff`` builds the same views of Muslin-PRP4 in
-``build/muslin4/handoff/`` from its final layout, L20 in run S8, with the
+``build/muslin4/handoff/`` from its final layout, L23 in run S9, with the
 chip's 2,406 um outline and the same pins. Every timing view and extraction
 is written at one corner in a session of its own, with the cell, pad and SRAM
 Liberty that sign-off reads: the flow platform's standard cells and the kit's
@@ -252,11 +252,11 @@ easier at the recovery and removal of the SPI frame logic from ``spi_cs_n``,
 and 0.035 to 0.103 ns harder at the ports timed against ``port_clk``, because
 a model cannot take back the common path of ``clk_core`` that the port
 registers and ``port_clk`` share. The comparison and what it leaves out are
-in the run records (Hand-off views, Comparison on L17). On Muslin-PRP4's L20
-the views are at most 0.029 ns easier than the flat timing at slow and
-0.026 ns at typical, at ``spi_cs_n``, and 0.010 ns at fast, and 0.037 to
-0.104 ns harder at the ports timed against ``port_clk`` (hand-off comparison
-of S8's build).
+in the run records (Hand-off views, Comparison on L17). On Muslin-PRP4's L23
+the views are at most 0.011 ns easier than the flat timing at slow, at
+``spi_cs_n``, 0.009 ns at typical, at ``spi_mosi``, and 0.004 ns at fast, and
+0.038 to 0.103 ns harder at the ports timed against ``port_clk`` (hand-off
+comparison of S9's build).
 
 A top that times the chip from its Liberty view must note three points.
 
@@ -271,12 +271,12 @@ A top that times the chip from its Liberty view must note three points.
   bounds on a view read up to 1.5 ns easier at the inputs and 2.0 ns harder at
   ``irq``. At the top these paths take no bound.
 * The views' least period of ``clk_core`` is 10.20 ns at slow (7.86 at
-  typical, 6.43 at fast) on L17 and 10.15 ns (7.82, 6.39) on Muslin-PRP4's
-  L20, above the 8.333 ns period. It is twice the
+  typical, 6.43 at fast) on L17 and 10.22 ns (7.81, 6.34) on Muslin-PRP4's
+  L23, above the 8.333 ns period. It is twice the
   requirement of the half-cycle path from the falling-edge ``port_clk`` flop
   to the port registers, which the flat timing of L17 meets in its half
   period with +0.434 ns of slack at slow (run records, Hand-off views,
-  Comparison on L17), and sign-off of L20 with +0.460 ns (S8). That path is
+  Comparison on L17), and sign-off of L23 with +0.427 ns (S9). That path is
   the worst ``func`` path of both chips.
   The figure is not a requirement of the chip.
 
@@ -438,7 +438,7 @@ late, on every path. The constraints drive every input through a kit buffer,
 which gives about 0.6 ns of transition at the pad, and load every output with
 10 pF. ``rst_n``, ``point_sync`` and ``ref_flag`` are asynchronous and need
 only the pulse widths given there. Sign-off passes every port path of both
-chips at slow and fast (S5, S6 and S8). For release 1.x the margins of the
+chips at slow and fast (S5, S6 and S9). For release 1.x the margins of the
 outputs are in Output pads at the board's load. Its inputs have no table
 here, and their figures stand in its hand-off views.
 
@@ -456,7 +456,9 @@ them, and a timer adds the constraints' 5% derate to them. The margins are
 the worst setup and hold slack of the interface's port paths against their
 budget in the flat timing of the hand-off comparison, which repeats
 sign-off's port paths from the netlist, the corner's SPEF and the ``func``
-constraints.
+constraints. The pins are the chip's bond pads: no package or bond wire is
+modelled, so the package's own delay and skew come on top of every figure at
+the package pins.
 
 ``port_ready`` is captured by ``clk_core`` registers, and ``port_data``,
 ``port_valid`` and ``port_clk`` are launched from ``clk_core``, so the views
@@ -469,21 +471,21 @@ changes by more than 2 ns between the corners. ``irq`` is bounded to two
 
 The rows are written by ``make muslin4-pin-timing-table``
 (``flow/pin_timing_table.py``) from the views and the comparison's flat timing
-in ``build/muslin4/handoff``. The figures below are those of L20, from the
-views and the hand-off comparison of S8's build.
+in ``build/muslin4/handoff``. The figures below are those of L23, from the
+views and the hand-off comparison of S9's build.
 
 .. csv-table:: Muslin-PRP4 at its pins (ns): setup / hold or least to greatest delay, and setup / hold slack
    :header: Pins, Reference at the pins, Chip at slow, Margin at slow, Chip at fast, Margin at fast
    :widths: 22, 16, 15, 17, 15, 15
 
-   "``adc_hi``, ``adc_lo``", "``adc_clk`` rise", "1.89 / -0.06", "+8.810 / +0.848", "1.01 / -0.02", "+9.975 / +0.909"
-   "``spi_mosi``", "``spi_sclk`` rise", "0.91 / 0.31", "+3.787 / +24.483", "0.59 / 0.16", "+4.397 / +24.736"
-   "``spi_cs_n``", "``spi_sclk`` rise", "1.31 / -0.68", "+3.358 / +25.336", "0.77 / -0.48", "+4.202 / +25.098"
-   "``port_ready``", "``clk_core`` rise", "4.37 / -1.82", "+1.487 / +5.185", "2.00 / -0.71", "+8.232 / +0.329"
-   "``spi_miso``", "``spi_sclk`` rise", "6.19 to 6.79", "+22.051 / +6.248", "2.36 to 2.81", "+26.574 / +2.359"
-   "``port_data``, ``port_valid``", "``clk_core`` rise", "6.49 to 7.10", "+3.457 / +2.526", "2.56 to 3.07", "+4.188 / +2.623"
-   "``port_clk``", "``clk_core`` fall", "6.19 to 6.59", "forwarded clock", "2.66 to 3.09", "forwarded clock"
-   "``irq``", "``clk_core`` rise", "11.68 to 11.99", "+6.122", "4.86 to 5.10", "+12.184"
+   "``adc_hi``, ``adc_lo``", "``adc_clk`` rise", "2.01 / -0.07", "+8.683 / +0.866", "1.10 / 0.03", "+9.885 / +0.862"
+   "``spi_mosi``", "``spi_sclk`` rise", "1.01 / 0.20", "+3.688 / +24.591", "0.63 / 0.11", "+4.359 / +24.780"
+   "``spi_cs_n``", "``spi_sclk`` rise", "1.52 / -1.00", "+3.181 / +25.660", "0.86 / -0.62", "+4.124 / +25.232"
+   "``port_ready``", "``clk_core`` rise", "4.18 / -1.89", "+1.679 / +5.254", "1.93 / -0.69", "+8.298 / +0.306"
+   "``spi_miso``", "``spi_sclk`` rise", "6.35 to 6.85", "+21.994 / +6.398", "2.40 to 2.81", "+26.569 / +2.396"
+   "``port_data``, ``port_valid``", "``clk_core`` rise", "6.13 to 6.79", "+3.784 / +2.179", "2.46 to 2.99", "+4.272 / +2.532"
+   "``port_clk``", "``clk_core`` fall", "6.13 to 6.59", "forwarded clock", "2.64 to 3.08", "forwarded clock"
+   "``irq``", "``clk_core`` rise", "11.62 to 11.86", "+5.980", "4.82 to 5.03", "+12.151"
 
 Scan chains
 ===========
@@ -499,10 +501,10 @@ chains of 658 and 659. Release 1.1 adds no cell to them.
 Muslin-PRP4 scan chains
 =======================
 
-Muslin-PRP4's 5,905 flops form the eight chains below on L20, as the stitch
+Muslin-PRP4's 5,905 flops form the eight chains below on L23, as the stitch
 step wrote them (``build/muslin4/flow/scan_chains.txt``). The three registers
 of revision 0x02 are scan flops in the chains, not spares as in release 1.1.
-The own scan check of S8's build shifted 134 pattern bits through every chain
+The own scan check of S9's build shifted 134 pattern bits through every chain
 in 873 cycles at 50 ns.
 
 The rows are written by ``make muslin4-scan-chain-table``
@@ -572,8 +574,8 @@ SRAMs are listed in the test notes (Memory BIST). Muslin-PRP4's ten are below.
        ``RM_IHPSG13_1P_512x64_c2_bm_bist``
      - point buffer bank 1
 
-The BIST simulation of L20's final netlist (the own check ``bist_netlist`` of
-S8's build) read ``ID`` 0x4D500204 and ``BIST`` 0x00000006 after a clean run,
+The BIST simulation of L23's final netlist (the own check ``bist_netlist`` of
+S9's build) read ``ID`` 0x4D500204 and ``BIST`` 0x00000006 after a clean run,
 0x02800002 with stuck cells in table 7 and bank 1, and 0x00000006 again after
 them, with ``STATUS`` 0x210 after each run and 0x200 after the clear. A
 failing SRAM cannot be made from the pins of a good chip, so on the tester
@@ -612,12 +614,12 @@ is generated again whenever the layout is rebuilt.
      - 141.9 um for the kinds left, 1.90% (own checks of S6's build)
    * - Muslin-PRP4
      - ``doc/spare_cells_muslin4.csv``, ``make muslin4-spare-map``
-     - L20
+     - L23
      - 81 on a 9 x 9 grid of 180.5 x 180.6 um
-     - 130.0 um, 2.19% (own checks of S8's build)
+     - 131.7 um, 2.16% (own checks of S9's build)
 
-On L20, 25 groups reach the tie-low of some inputs through a repair buffer
-(150 inputs in all), which the map names (``through rebufferN``). A fix that
+On L23, 54 groups reach the tie-low of some inputs through a repair buffer
+(324 inputs in all), which the map names (``through rebufferN``). A fix that
 uses such an input cuts the buffer's output, not the tie.
 
 Open items
@@ -627,19 +629,22 @@ The items below concern an integrator. The README lists every open item and
 known weakness of the project, and ``signoff/pending`` holds each miss that
 sign-off cannot judge, one line a key.
 
-- Muslin-PRP4 is not released. Its figures here are those of L20 and of the
-  working sign-off run S8, not of a release run, and are renewed from the
-  layout of the release run.
+- Muslin-PRP4's figures here are those of L23, from its whole sign-off run S9
+  and the own checks and hand-off comparison of the same build. Release 2.0's
+  notes give the release run.
 - Sign-off's extraction reads no database fill, on either chip
   (``fill_coupling``, ``fill_coupling_eco`` and ``fill_coupling_muslin4`` in
   ``signoff/pending``). The own check with the fill's derived load keeps
-  setup +0.136 ns and hold +0.078 ns on L17, and +0.118 ns and +0.063 ns on
-  L20. On L19, with the table columns 5.7 um higher, the same check missed
-  setup by 0.469 ns, so Muslin-PRP4's margin rests on placement. Crosstalk
-  through floating fill is not analysed, and no IR run includes the fill.
-- The falling edge of the ``clk_core`` pad reaches Muslin-PRP4's rising-edge
-  registers 3.420 ns after the pad at slow (3.23 ns on L17), within 0.08 ns of
-  the 3.5 ns insertion target, and only the flow's report measures it.
+  setup +0.136 ns and hold +0.078 ns on L17, and +0.361 ns and +0.100 ns on
+  L23. Muslin-PRP4's flow takes the fill's load into its wire estimates, and
+  a probe layout with the table columns where L19 missed the check by
+  0.469 ns keeps +0.429 ns and +0.097 ns. Crosstalk through floating fill is
+  not analysed, and no IR run includes the fill.
+- The insertion target holds for both edges of the ``clk_core`` pad. On
+  Muslin-PRP4 the falling edge sets it, 2.982 ns after the pad at slow at the
+  latest register (own check, no derate; 3.131 ns in the flow's report with
+  the late derate). On release 1.x the own check times the active edge only,
+  and the flow's report gives the falling edge 3.23 ns on L17.
 - The board's 10 pF exceeds every output pad's Liberty capacitance limit
   (Output pads at the board's load), so the hand-off views flag every output.
 - The hand-off views cannot carry the chip's bounds without clock latency,

@@ -10,9 +10,9 @@ fill. It is a full-mask chip with its own synthesis, outline, floorplan,
 timing closure and sign-off, built from the same sources as releases 1.0 and
 1.1, which stay in production and rebuild from the same checkout as before.
 
-These notes are a draft. Release 2.0 is not made until its release run R5
-passes. The figures below are those of layout L20 and the working sign-off
-run S8, and the release run's figures replace them.
+The release is the commit that the release run R5 builds from a clean
+checkout (Sign-off below), tagged ``v2.0``. Its layout is L23, whose whole
+sign-off run S9 recorded the figures that R5 must repeat.
 
 Changes from release 1.1
 ========================
@@ -65,6 +65,15 @@ interface specification (Muslin-PRP4).
      - two columns of four tables centred on the core, banks along the north
        and south edges, 88 um channels between the low-gain column and the
        banks
+   * - Clock trees
+     - buffer trees, as release 1.0's
+     - inverter trees, with each register-level clock gate of ``clk_core``
+       among its registers, so that the pad's falling edge reaches every
+       register within the insertion target
+   * - Repair and the metal fill
+     - repair on the platform's wire estimates
+     - the fill's derived load added to the wire estimates of placement,
+       clock-tree and global-route repair
    * - Spare groups
      - 64 on a 190.1 x 190.4 um grid, 18 spares used by the ECO
      - 81 on a 9 x 9 grid of 180.5 x 180.6 um, none used
@@ -72,9 +81,10 @@ interface specification (Muslin-PRP4).
      - eight of 658 and 659 flops
      - eight of 738 and 739 flops
 
-The specification derives the outline, pad ring and floorplan (chapter
-Muslin-PRP4), and the design review table gives the findings D1 to D5 of the
-chip's plan with the runs that cover them.
+The specification derives the outline, pad ring, floorplan, fill load and
+clock tree (chapter Muslin-PRP4), and the design review table gives the
+findings D1 to D5 of the chip's plan and C1 to C7 of its closure with the runs
+that cover them.
 
 Sign-off
 ========
@@ -93,23 +103,34 @@ freeze (commit 6d56325) a goal of at most 5,788,836 um2 of die area.
      - Result
    * - S8
      - b88fab9
-     - whole sign-off run with ``--record`` on the build in which L20 was
-       made: ``SIGNOFF PASS muslin4: 30 passed; not applicable: frozen,
-       rebuilt, levels, record``. The own checks and the hand-off comparison
-       passed on the same files. Its figures are the rows ``muslin4`` of
-       ``runs/signoff.csv``.
-   * - R4
-     - 57056fd
-     - releases 1.0 and 1.1 rebuilt from a checkout with every flow and make
+     - whole sign-off run with ``--record`` on L20, the first full pass:
+       ``SIGNOFF PASS muslin4: 30 passed``. L20 was not kept: the closure
+       changed its flow (fill load in the estimates, inverter clock trees).
+   * - S9a
+     - c181f6a
+     - whole sign-off run of L23 with ``--record``: failed on the fault
+       check, because the floorplan check took every register clocked by
+       an inverter for a falling-edge one (fixed in f0facba).
+   * - S9
+     - f0facba
+     - whole sign-off run of L23 with ``--record``: ``SIGNOFF PASS
+       muslin4: 30 passed; not applicable: frozen, rebuilt, levels,
+       record``, the die goal passing. The own checks and the hand-off
+       comparison passed on the same files. Its figures are the rows
+       ``muslin4`` of ``runs/signoff.csv`` (``runs/s9_l23_signoff.rst``).
+   * - R4, R4b
+     - 57056fd, 717e6a7
+     - releases 1.0 and 1.1 rebuilt from checkouts with every flow and make
        change of the chip: synthesized and final netlists, final DEFs and
        filled DEFs equal to R1's and R2's byte for byte, and no GDS layer
        different from the GDS built from the release commits.
    * - R5
-     - not yet made
-     - the release run: the chip built from a clean checkout with an empty
-       build folder, the whole sign-off run with the release bars
-       (``--release``), the own checks and the hand-off comparison, and
-       release 1.0's and 1.1's built files hashed unchanged afterwards.
+     - the release commit
+     - the release run: the chip built from a clean checkout of the release
+       commit with an empty build folder, the whole sign-off run with the
+       release bars (``--release``), the own checks and the hand-off
+       comparison; releases 1.0 and 1.1 built from the same commit and
+       signed off with their own targets (``runs/r5_release.rst``).
 
 One item stands open in ``signoff/pending`` for the chip:
 
@@ -120,12 +141,12 @@ One item stands open in ``signoff/pending`` for the chip:
    * - Key
      - Item
    * - ``fill_coupling_muslin4``
-     - sign-off's extraction reads no database fill (L20's filled DEF, with
-       1,421,284 fill shapes, extracts to the same parasitics as its unfilled
-       DEF), so its timing of the filled layout leaves the fill out. The own
-       check ``fill_coupling`` stands in, with setup +0.118 ns and hold
-       +0.063 ns at slow and fast in every mode with the fill's derived load
-       on L20.
+     - tool: sign-off's extraction reads no database fill (L23's filled DEF,
+       with 1,422,106 fill shapes, extracts to the same parasitics as its
+       unfilled DEF), so its timing of the filled layout leaves the fill out.
+       The own check ``fill_coupling`` stands in, with setup +0.361 ns and
+       hold +0.100 ns at slow and fast in every mode with the fill's derived
+       load and with the fill as grounded wires on L23.
 
 Contents
 ========
@@ -169,9 +190,9 @@ comparison.
 Targets
 =======
 
-Figures of S8 and of the own checks and the hand-off comparison on L20, with
-release 1.1's for comparison (``runs/s8_l20_signoff.rst``). The release run
-R5 renews every figure of the last column.
+Figures of S9 on L23 and of the own checks and the hand-off comparison on the
+same files, with release 1.1's for comparison (``runs/s9_l23_signoff.rst``).
+The release run R5 must repeat every recorded figure of the last column.
 
 .. list-table::
    :header-rows: 1
@@ -180,15 +201,15 @@ R5 renews every figure of the last column.
    * - Target
      - Specification
      - Release 1.1 (L18)
-     - Release 2.0 (L20)
+     - Release 2.0 (L23)
    * - Clock
      - 120 MHz at slow, hold at slow and fast, every mode
      - setup +0.296 ns, hold +0.102 ns
-     - setup +0.329 ns (``shift``), +0.460 ns (``func``), hold +0.099 ns
+     - setup +0.427 ns (``func``), +0.523 ns (``shift``), hold +0.098 ns
    * - Timing with the fill's load
      - closed on the filled layout
      - +0.139 ns, +0.078 ns
-     - +0.118 ns, +0.063 ns
+     - +0.361 ns, +0.100 ns
    * - Point and sample rate
      - 120 cycles a point, 2 cycles a pair
      - 120 and 2.0 cycles
@@ -196,36 +217,36 @@ R5 renews every figure of the last column.
    * - Cells
      - about 32,000 (limit 64,000)
      - 31,828 logic cells
-     - 38,055 at synthesis, 36,110 logic cells
+     - 38,055 at synthesis
    * - Die
      - at most 5,308,416 um2 on release 1.x and 5,788,836 um2 on release
        2.0
      - 2,304 x 2,304 um
-     - 2,406 x 2,406 um
+     - 2,406 x 2,406 um, 5,788,836 um2 (goal passed)
    * - ``clk_core`` insertion
-     - 3.5 ns or less
-     - 2.351 ns
-     - 2.548 ns
+     - 3.5 ns or less, both pad edges on release 2.0
+     - 2.351 ns (active edge)
+     - 2.982 ns (falling pad edge; rising 2.262 ns)
    * - Idle power
      - 15% or less of the 1 Mpt/s load
      - 10.2%
-     - 10.0%
+     - 9.5%
    * - Static IR drop
      - 1.6% at load, 2% at 1.25 times load
      - 0.063% and 0.17%
-     - 0.062% and 0.21%
+     - 0.072% and 0.21%
    * - Decap
      - half of the filler area
      - 82.3%
-     - 83.6%
+     - 84.0%
    * - Spare cells
      - within 150 um, about 2% of cell area
      - 141.9 um, 1.90%
-     - 130.0 um, 2.19%
+     - 131.7 um, 2.16%
    * - Utilization
      - 53%
      - 53.7%
-     - 53.8%
+     - 54.2%
    * - Antennas, DRC, LVS
      - none, clean, clean
      - 0, clean, clean
@@ -233,7 +254,7 @@ R5 renews every figure of the last column.
    * - Scan
      - eight chains through every functional flop
      - 8 of 8 chains shift
-     - 8 of 8 chains shift
+     - 8 of 8 chains of 738 and 739 flops shift
    * - Memory BIST
      - passes, and flags a faulty SRAM
      - passes; stuck cells read ``BIST`` 0x00900002
@@ -247,27 +268,26 @@ R5 renews every figure of the last column.
      - port timing of the Liberty views no easier than sign-off's by more
        than 0.05 ns
      - at most 0.012 ns easier
-     - at most 0.029 ns easier
+     - at most 0.011 ns easier
 
 What was not checked
 ====================
 
-- The release run. S8 ran on the build in which L20 was made, without the
-  release bars, before the die area joined the locked limits. The flow has
-  changed since L20 (repair now takes the metal fill's derived load), so the
-  release layout is made again and the figures above are renewed from it.
 - Timing with the metal fill in sign-off's own extraction, which reads no
   database fill (``signoff/pending``). The own check stands in. Crosstalk
   through floating fill is not analysed, and no IR run includes the fill.
-- The falling edge of the ``clk_core`` pad at the rising-edge registers,
-  3.420 ns after the pad at slow on L20. The own insertion check times each
-  register's active edge only, and the flow's report alone gives this figure.
 - Capture mode and ATPG. No pattern other than the shift check exists, and
   capture is not a timed mode.
 - Gate-level simulation at four tones beyond sign-off's own and the BIST
   netlist check. The core bench runs on RTL only.
 - Faults in the SRAMs other than single stuck-at bits in two memories of a
   run.
+- The package and bond wires: pin timing and IR figures end at the bond
+  pads.
+- The probe L24, which showed the fill's load handled with the table
+  columns at L19's place, was not signed off, and its detailed-route stage
+  needed the probe's own settings to go on past two router markers
+  (``runs/fill_load_muslin4.rst``).
 
 Known limitations
 =================
@@ -277,15 +297,17 @@ of the chip:
 
 - The read registers of the buffer banks could not all stand at their pins,
   because the 88 um channels between the low-gain column and the banks leave
-  one row of cells between the halos. The farthest is 182.4 um from its pin,
-  and the read paths keep +0.862 ns (banks) and +1.066 ns (tables) at slow.
-- Timing with the fill's load holds on L20 by +0.118 ns, while L19, with the
-  table columns 5.7 um higher, missed it by 0.469 ns on the enable of the
-  buffer's root clock gate. The margin rests on placement.
+  one row of cells between the halos. The farthest is 228.8 um from its pin
+  on L23, and the read paths keep +0.846 ns (banks) and +0.968 ns (tables)
+  at slow in the flow's timing. A narrower halo at the column ends brought
+  the registers nearer but cost setup and routing room, and was not kept.
+- The falling edge of the ``clk_core`` pad sets the insertion delay: 2.982 ns
+  at slow at the latest register, 0.52 ns inside the 3.5 ns target. The
+  pad's own fall arc takes about 1 ns of it.
 - The output pads are loaded beyond their Liberty capacitance limits by the
   board's 10 pF, inside their delay tables, as in release 1.x.
 - The hand-off Liberty views cannot carry the chip's bounds without clock
-  latency, and report a ``clk_core`` least period of 10.15 ns at slow that is
+  latency, and report a ``clk_core`` least period of 10.22 ns at slow that is
   not a requirement of the chip.
 - Four mutants change nothing at the pins at four tones. The core bench
   checks each inside the core.

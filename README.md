@@ -2,34 +2,105 @@
 
 Muslin-PRP is the phase-ranging processor of a phase-shift laser scanner. It takes the
 high-gain and low-gain channels of the scanner's receiver (two 12-bit ADCs at 50 MS/s on
-one forwarded clock), correlates every sample with three tones, and at the end of each point
+one forwarded clock), correlates every sample with several tones, and at the end of each point
 measures phase and amplitude for every tone and channel. It keeps the channel that did not
 saturate, subtracts the phase of the internal reference path, corrects range walk by
 bilinear interpolation over amplitude and temperature, and unwraps the tones into a 24-bit
 range. Each point leaves as a 64-bit record through a 1,024-record buffer and an 8-bit
 source-synchronous port, at up to 1 Mpt/s. A SPI slave holds the configuration, loads the
-range-walk tables and runs the memory BIST.
-
-The chip is one flat level in IHP SG13G2 at 120 MHz: about 32,000 logic cells at synthesis,
-six range-walk SRAMs and two buffer SRAMs, 65 pads with bond pads, seal ring and fill, on a
-die of 2,304 um square. Release 1.1 adds an interrupt at the end of a memory BIST run and
-revision 0x02 of the register bank, as a metal-only ECO on release 1.0.
-
-Muslin-PRP4 is the chip of the first plan at four tones: the same design with `NUM_TONES` 4
-and revision 0x02's register bank (`ID` 0x4D500204), ten SRAMs (eight range-walk tables and
-the two buffer banks), 38,083 cells at synthesis and a die of 2,406 um square. It is built
-from the same sources as a second chip, sign-off level `muslin4`, and is planned as release
-2.0. Its first full pass passes sign-off (S8); it is not released yet.
-
-![Final layout](runs/layout.png)
+range-walk tables and runs the memory BIST. Each chip is one flat level in IHP SG13G2 at
+120 MHz with 65 pads, bond pads, seal ring and fill.
 
 ## Status
 
-| Release | Tag | Commit | Layout | Runs | Sign-off |
-|---|---|---|---|---|---|
-| 1.0 | `v1.0` | 74f94e9 (record e593c56) | L17 | S5, R1 | `SIGNOFF PASS muslin: 31 passed` on `signoff/muslin.toml` |
-| 1.1 | `v1.1` | 2b0064d (record and release run) | L18, metal-only ECO on L17 | S6, R2 | `SIGNOFF PASS muslin_eco: 32 passed` on `signoff/muslin_eco.toml` |
-| 2.0 (Muslin-PRP4), not released | | b88fab9 (S8) | L20 | L19, S7, L20, S8, R4 | `SIGNOFF PASS muslin4: 30 passed` on `signoff/muslin4.toml` in S8, a working run without the release bars; no release run yet |
+| Release | Chip | Tag | Release commit | Layout | Runs | Sign-off |
+|---|---|---|---|---|---|---|
+| 1.0 | Muslin-PRP: three tones, eight SRAMs, 2,304 um die | `v1.0` | e593c56 (tag on 74f94e9) | L17 | S5, R1, R3; rebuilt in R4, R4b, R5 | `SIGNOFF PASS muslin: 31 passed` on `signoff/muslin.toml` |
+| 1.1 | revision 0x02 and the BIST interrupt, metal-only ECO on 1.0 | `v1.1` | 2b0064d (tag on 5e18f4c) | L18 | S6, R2; rebuilt in R4, R4b, R5 | `SIGNOFF PASS muslin_eco: 32 passed` on `signoff/muslin_eco.toml` |
+| 2.0 | Muslin-PRP4: four tones, ten SRAMs, 2,406 um die | `v2.0` | the commit tagged `v2.0` | L23 | S9, R5 | `SIGNOFF PASS muslin4: 30 passed` on `signoff/muslin4.toml` (S9); the release run R5 follows |
+
+What is closed and open, by release:
+
+- 1.0: signed off with the release bars (R1), the own checks and the hand-off comparison
+  passing. Open: `fill_coupling` in `signoff/pending` (sign-off's extraction reads no database
+  fill; the own check stands in). Its make target still rebuilds the same netlists, DEFs and
+  GDS layers (R4, R4b).
+- 1.1: signed off with the release bars (R2), release 1.0's files unchanged by its build.
+  Open: `fill_coupling_eco`, as for 1.0. The weaknesses of the ECO are listed below.
+- 2.0: signed off in S9 on the closed layout L23 with the die goal; closed in Muslin-PRP4's
+  closure: the frozen outline and its die goal (RTL freeze 6d56325), the fill's load in the
+  flow's estimates (b7beea5), both clock edges inside the insertion target (c8caf54), the
+  floorplan check's edge rule for inverter trees (f0facba). Open: `fill_coupling_muslin4` in
+  `signoff/pending`, and the banks' read registers, up to 228.8 um from their pins (a
+  floorplan trial brought them nearer but cost setup and was not kept). The release run R5
+  repeats the sign-off from a clean checkout of the release commit.
+
+## Release 2.0: Muslin-PRP4
+
+Muslin-PRP4 is the chip of the first plan at four tones: the same design with `NUM_TONES` 4
+and revision 0x02's register bank (`ID` 0x4D500204), ten SRAMs (eight range-walk tables and
+the two buffer banks), 38,055 cells at synthesis and a die of 2,406 um square. It is built
+from the same sources as a second chip, sign-off level `muslin4`, with its patches in
+`muslin4/` applied to a copy under `build/muslin4/src`, its four-tone test cases in
+`tests/cases/muslin4/`, its outline in `flow/outline_muslin4.tcl` and its settings in
+`flow/settings_muslin4.tcl`. The release notes are in [doc/release_2.0.rst](doc/release_2.0.rst).
+
+![Muslin-PRP4, layout L23](runs/m4_l23_layout.png)
+
+L23 is the closed layout: the fill's derived load in the wire estimates of placement, clock
+tree and global-route repair, trees of inverters with each register-level clock gate among its
+registers, and the frozen outline (commit c8caf54's flow). Its whole sign-off run S9, with
+`--record` at commit f0facba, ended in `SIGNOFF PASS muslin4: 30 passed; not applicable:
+frozen, rebuilt, levels, record`, the die goal passing, and the own checks and the hand-off
+comparison passed on the same files ([runs/s9_l23_signoff.rst](runs/s9_l23_signoff.rst)). The
+first whole run of L23, S9a, had failed on the fault check, because the floorplan check took
+every register that an inverter clocks for a falling-edge one; f0facba traces each register's
+edge from the clock pads instead. The closure's runs are recorded in
+[runs/fill_load_muslin4.rst](runs/fill_load_muslin4.rst) (L21, L23, the probe L24),
+[runs/clk_edges_muslin4.rst](runs/clk_edges_muslin4.rst) (L21 to L23),
+[runs/bank_registers_muslin4.rst](runs/bank_registers_muslin4.rst) (P1 to P3) and
+[runs/r4b_releases.rst](runs/r4b_releases.rst) (R4b), the first pass in
+[runs/l19_l20_muslin4.rst](runs/l19_l20_muslin4.rst) and
+[runs/s8_l20_signoff.rst](runs/s8_l20_signoff.rst).
+
+RTL freeze of Muslin-PRP4: commit 6d56325, which copies in the chip's locked limits with the
+die goal of 5,788,836 um2 (the 2,406 um die of `flow/outline_muslin4.tcl`). `muslin4/rtl.patch`
+has not changed since; a later change needs a reason from a report, a review or a failing test.
+
+Muslin-PRP4's figures come from S9 and from `make muslin4-own-checks` and
+`make muslin4-handoff-compare-views` on the same files. The targets are the specification's,
+the same as release 1.0's, with the insertion limit held for both pad edges and the die goal
+of the chip's locked limits.
+
+| Target | Muslin-PRP4 (L23) | Runs |
+|---|---|---|
+| Clock | setup +0.427 ns (func), +0.523 ns (shift) at slow; hold +0.098 ns at fast | S9 |
+| Timing with the metal fill | setup +0.361 ns, hold +0.100 ns with the fill's derived load and as grounded wires | own checks |
+| Point rate, sample rate | 120 cycles, 2.0 cycles at four tones | S9 bench |
+| Cells | 38,055 at synthesis (limit 64,000), 47,163 standard cells after layout | S9 |
+| Die | 2,406 x 2,406 um (5,788,836 um2, at the locked goal), core 1,624.32 x 1,625.40 um at (390.72, 389.34) | S9 goals, floorplan check |
+| clk_core insertion | 2.982 ns at slow, both pad edges at every clock pin (falling edge; rising 2.262 ns); 3.131 ns in the flow's report with the late derate | own checks, L23 |
+| Idle power | 9.5% | own checks |
+| Static IR drop | 0.072% at load (sign-off), 0.21% at 1.25 times load (own check) | S9, own checks |
+| Decap | 84.0% | own checks |
+| Spare cells | 81 groups, 131.7 um, 2.16% | own checks |
+| Utilization | 54.2% | S9, own checks |
+| SRAM read paths | 0 of 256 data outputs with a cell; the farthest bank read register 228.8 um from its pin; read paths +0.846 ns (banks), +0.968 ns (tables) | floorplan check, `make muslin4-read-paths` |
+| Antennas, DRC, LVS | 0 violations, DRC clean, LVS clean | S9 |
+| Scan | 8 of 8 chains of 738 and 739 flops shift | own checks |
+| Memory BIST | stuck cells in table 7 and bank 1 read `BIST` 0x02800002 on RTL and on the final netlist; table 4 and bank 0 read 0x01100002 on RTL | S9 bench, own checks |
+| Coverage and mutants | 100% and 100%; 96.7% overall, 85% in control logic | S9 |
+| Hand-off views | at most 0.011 ns easier than flat timing at slow, typical and fast | hand-off comparison |
+| Releases 1.0 and 1.1 | netlists and DEFs rebuilt byte for byte, no GDS layer changed | R4, R4b |
+
+## Releases 1.0 and 1.1
+
+![Release 1.0, layout L17](runs/layout.png)
+
+Release 1.0 correlates with three tones: about 32,000 logic cells at synthesis, six
+range-walk SRAMs and two buffer SRAMs, on a die of 2,304 um square. Release 1.1 adds an
+interrupt at the end of a memory BIST run and revision 0x02 of the register bank, as a
+metal-only ECO on release 1.0.
 
 Release 1.0 is signed off. The release run R1 rebuilt the chip from a clean checkout of
 commit e593c56 with an empty build folder (`make signoff`) and ended in
@@ -42,7 +113,12 @@ stages now read the die, core box, pad ring and table column height from a file 
 (`flow/outline_muslin.tcl` holds release 1.0's), and run R4 rebuilt releases 1.0 and 1.1 from
 main after Muslin-PRP4's changes: synthesized and final netlists, final DEFs and filled DEFs
 equal to R1's and R2's byte for byte, and no GDS layer different from the GDS built from the
-release commits ([runs/r4_releases.rst](runs/r4_releases.rst)).
+release commits ([runs/r4_releases.rst](runs/r4_releases.rst)). Muslin-PRP4's closure
+changed the Makefile, `flow/settings.tcl` and `flow/cts.tcl` only where a chip's own settings
+ask for it, and run R4b rebuilt both releases from commit 717e6a7 with the same outcome
+([runs/r4b_releases.rst](runs/r4b_releases.rst)). The floorplan check now reads each scan
+register's clock edge from the clock tree's polarity (commit f0facba); it passes release
+1.0's and 1.1's final DEFs as before.
 
 Release 1.1 carries revision 0x02: `ID` reads 0x4D500203, `STATUS[4]` (`BIST_DONE`) is set
 at the end of every BIST run and `IRQ_ENABLE[4]` enables it into `irq`. It is built from 18
@@ -63,32 +139,6 @@ of the ECO's wires (`make eco-picture`). The release notes are in
 
 One item stands open in `signoff/pending` for each release: sign-off's extraction reads no
 database fill, and the own check `fill_coupling` stands in for it.
-
-Muslin-PRP4 has had its first full pass. Its RTL, testbench, core bench and own checks are
-release 1.1's with the patches in `muslin4/`, applied to a copy under `build/muslin4/src`, and
-its four-tone test cases are in `tests/cases/muslin4/`. Its first synthesis T6 gave 38,083
-cells (38,008 standard cells of 588,270 um2, 5,905 flops; by unit in
-[runs/m4_synthesis.rst](runs/m4_synthesis.rst)), and the outline derived from it at 53% is a
-die of 2,406 um square (5,788,836 um2) with the core box (390.72, 389.34) to
-(2,015.04, 2,014.74), held by the floorplan from `flow/outline_muslin4.tcl`. The two columns of
-four tables stand, with the banks along the north and south edges: global routing ended
-without overflow in the 88 um channels between the low-gain column and the banks, so the
-fallback of a flat fourth pair was not built. The first layout L19 and its whole sign-off run
-S7 failed on a testbench that still read three-tone cases, on the floorplan check's new column
-rule and on the missing record row; L19's own check of timing with the fill's load failed by
-0.469 ns. L20 centres the columns on the core, and the whole sign-off run S8 of L20 with the
-four-tone testbench ended in `SIGNOFF PASS muslin4: 30 passed; not applicable: frozen,
-rebuilt, levels, record`, with every own check and the hand-off comparison passing
-([runs/l19_l20_muslin4.rst](runs/l19_l20_muslin4.rst),
-[runs/s8_l20_signoff.rst](runs/s8_l20_signoff.rst), [runs/m4_bench.rst](runs/m4_bench.rst)).
-S8 was not a release run, and the die area is not yet a locked limit: it joins the limits at
-the chip's RTL freeze, after which the release run of 2.0 follows. One item stands open in
-`signoff/pending` for Muslin-PRP4, as for each release: sign-off's extraction reads no database
-fill.
-
-RTL freeze of Muslin-PRP4: commit 6d56325, which copies in the chip's locked limits with the
-die goal of 5,788,836 um2 (the 2,406 um die of `flow/outline_muslin4.tcl`). A later change to
-`muslin4/rtl.patch` needs a reason from a report, a review or a failing test.
 
 RTL freeze of release 1.0: commit 38d2fb0. Commit ebeff60 changed the correlator after the
 freeze, after a failing test: a gap word read between a point's last sample and its dump now
@@ -129,30 +179,6 @@ a clean rebuild. The runs are listed in [runs/README.rst](runs/README.rst).
 
 The SRAMs are timed with the kit's Liberty views at every corner. Power and IR figures use
 the typical corner and the testbench's workload run, without glitches.
-
-Muslin-PRP4's figures come from S8, the whole sign-off run of L20 (commit b88fab9), and from
-`make muslin4-own-checks` and `make muslin4-handoff-compare-views` on the same files. The
-targets are the specification's, the same as release 1.0's.
-
-| Target | Muslin-PRP4 (L20) | Runs |
-|---|---|---|
-| Clock | setup +0.460 ns (func), +0.329 ns (shift) at slow; hold +0.099 ns | S8 |
-| Timing with the metal fill | setup +0.118 ns, hold +0.063 ns with the fill's derived load | own checks |
-| Point rate, sample rate | 120 cycles, 2.0 cycles at four tones | S8 bench |
-| Cells | 38,055 at synthesis (limit 64,000), 36,110 logic cells | S8 |
-| Die | 2,406 x 2,406 um (5,788,836 um2), core 1,624.32 x 1,625.40 um at (390.72, 389.34); not yet a locked limit | S8, floorplan check |
-| clk_core insertion | 2.548 ns at slow (own check); pad fall edge 3.420 ns (flow report) | own checks, L20 |
-| Idle power | 10.0% | own checks |
-| Static IR drop | 0.062% at load (sign-off), 0.21% at 1.25 times load (own check) | S8, own checks |
-| Decap | 83.6% | own checks |
-| Spare cells | 81 groups, 130.0 um, 2.19% | own checks |
-| Utilization | 53.8% | S8, own checks |
-| Antennas, DRC, LVS | 0 violations, DRC clean, LVS clean | S8 |
-| Scan | 8 of 8 chains of 738 and 739 flops shift | own checks |
-| Memory BIST | stuck cells in table 7 and bank 1 read `BIST` 0x02800002 on RTL and on the final netlist; table 4 and bank 0 read 0x01100002 on RTL | S8 bench, own checks |
-| Coverage and mutants | 100% and 100%; 96.7% overall, 85% in control logic | S8 |
-| Hand-off views | at most 0.029 ns easier than flat timing at slow, typical and fast | hand-off comparison |
-| Releases 1.0 and 1.1 | netlists and DEFs rebuilt byte for byte, no GDS layer changed | R4 |
 
 ## Building
 
@@ -198,7 +224,9 @@ Muslin-PRP4 builds under `build/muslin4` with targets of its own:
 | `make muslin4-cases`, `make muslin4-bonding-table`, `make muslin4-spare-map` | the four-tone test cases in `tests/cases/muslin4`, the chip's bonding table in the integration notes, and its spare-cell map `doc/spare_cells_muslin4.csv` |
 | `make muslin4-pin-timing-table`, `make muslin4-scan-chain-table` | the chip's timing at its pins (from its hand-off Liberty views and the hand-off comparison's flat timing at slow and fast) and its scan chains (from the stitch step), as tables of the integration notes |
 | `make muslin4-synth-units`, `make synth-units` | cells, flops and area by unit at four and at three tones |
-| `make signoff-muslin4` | the chip to GDS and hand-off views, then the whole sign-off run of `signoff/muslin4.toml`, the own checks and the hand-off comparison |
+| `make signoff-muslin4` | the chip from a clean checkout to GDS and hand-off views, then the whole sign-off run of `signoff/muslin4.toml` with the release bars, the own checks and the hand-off comparison |
+| `make signoff-muslin4-record` | the same build and the whole sign-off run that renews the chip's rows of `runs/signoff.csv` |
+| `make muslin4-read-paths` | the worst path from each SRAM kind's data outputs on the chip's final layout |
 
 ## Layout of the repository
 
@@ -213,30 +241,39 @@ of Muslin-PRP4 (`muslin.toml`, `muslin_eco.toml`, `muslin4.toml`), the locked li
 specification (`interface.rst`), review table (`design_review.rst`), integration notes
 (`integration.rst`), test notes (`test.rst`), spare-cell maps (`spare_cells.rst`,
 `spare_cells.csv`, `spare_cells_1.1.csv`, `spare_cells_muslin4.csv`) and release notes (`release.rst`,
-`release_1.1.rst`, and `release_2.0.rst`, a draft until the release run of Muslin-PRP4), `runs/` the run table and records.
+`release_1.1.rst` and `release_2.0.rst`), `runs/` the run table and records.
 
 ## Open items and known weaknesses
 
 These are written down plainly; none is hidden by a waiver. The first group is Muslin-PRP4's,
 the second release 1.1's own; the rest hold for all three.
 
-- Muslin-PRP4 is not released. S8 ran on the build in which L20 was made, without the release
-  bars, and the die area joins its locked limits only at the chip's RTL freeze. Its release
-  run (a clean checkout's build and sign-off with `--release`) has not been made.
 - The banks' read registers could not all stand in front of their pins: the 88 um channels
   between the low-gain column and the banks leave one row between the halos, and the farthest
-  read register is 182.4 um from its bank pin (65.8 um on release 1.0). The read paths keep
-  +0.862 ns (banks) and +1.066 ns (tables) at slow.
-- Timing with the fill's load holds on L20 by +0.118 ns, but L19, with the columns 5.7 um
-  higher, missed it by 0.469 ns on the enable of the buffer's root clock gate, which small
-  gates drive across the core. The margin rests on placement; no stage sizes those drivers
-  against the fill's load.
-- The pad's falling edge reaches the rising-edge registers 3.420 ns after the pad at slow
-  (3.23 ns on L17), within 0.08 ns of the 3.5 ns target, and only the flow's report covers it.
+  read register is 228.8 um from its bank pin on L23 (182.4 um on L20, 65.8 um on release 1.0).
+  The read paths keep +0.846 ns (banks) and +0.968 ns (tables) at slow in the flow's timing of
+  L23. One floorplan attempt, a 30 um halo at the low-gain column's pinless ends, brought the
+  farthest to 109.9 um at global route but lost 44 to 62 ps of setup and filled the end
+  channels to 100% on Metal3, so it was not kept
+  ([runs/bank_registers_muslin4.rst](runs/bank_registers_muslin4.rst)). This stays open; what
+  limits it is the channel height that the frozen outline leaves.
+- The fill's load is in the flow's estimates from L20's fill check. On L23 the own check keeps
+  +0.361 ns of setup, and on the probe L24 with the columns where L19 missed by 0.469 ns it
+  keeps +0.429 ns; the L19 endpoint keeps +1.4 to +1.5 ns on both, still driven by the same
+  small gates, which repair found inside their slack and slew limits. L24 is a probe, not a
+  signed-off layout: its route stage left router markers beside the high-gain column that the
+  probe's own settings let it go past ([runs/fill_load_muslin4.rst](runs/fill_load_muslin4.rst)).
+  Why L19 lost 1.9 ns more on that endpoint was not traced, since L19 was not rebuilt.
+- The falling edge of the `clk_core` pad sets the insertion delay: 2.982 ns at slow (3.131 ns
+  in the flow's report with the late derate), 0.52 ns inside the target. About 1 ns of it is
+  the pad's own fall arc, which no tree can shorten. The inverter trees and the moved gates cost the worst
+  `func` path, the half-cycle port path, about 0.17 ns in the flow's timing against buffer
+  trees on the same placement, and sign-off still keeps +0.427 ns there
+  ([runs/clk_edges_muslin4.rst](runs/clk_edges_muslin4.rst)).
 - Four mutant survivors change no pin at four tones (release 1.0's three and a dump register
   of the correlator); the core bench checks each inside the core and each is planted there
   as a fault ([runs/m4_bench.rst](runs/m4_bench.rst)). Gate-level simulation at four tones is
-  sign-off's own (S8); the core bench runs on RTL only.
+  sign-off's own (S9); the core bench runs on RTL only.
 
 - Release 1.1's `files.synth` is release 1.0's synthesized netlist with the ECO's 18 functions
   added as new cells (`flow/eco_netlist.py`), not a new synthesis of the patched RTL. A new
