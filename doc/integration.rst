@@ -630,8 +630,8 @@ known weakness of the project, and ``signoff/pending`` holds each miss that
 sign-off cannot judge, one line a key.
 
 - Muslin-PRP4's figures here are those of L23, from its whole sign-off run S9
-  and the own checks and hand-off comparison of the same build. Release 2.0's
-  notes give the release run.
+  and the own checks and hand-off comparison of the same build; the release
+  run R5 rebuilt the same files and repeated them.
 - Sign-off's extraction reads no database fill, on either chip
   (``fill_coupling``, ``fill_coupling_eco`` and ``fill_coupling_muslin4`` in
   ``signoff/pending``). The own check with the fill's derived load keeps

@@ -10,9 +10,9 @@ fill. It is a full-mask chip with its own synthesis, outline, floorplan,
 timing closure and sign-off, built from the same sources as releases 1.0 and
 1.1, which stay in production and rebuild from the same checkout as before.
 
-The release is the commit that the release run R5 builds from a clean
-checkout (Sign-off below), tagged ``v2.0``. Its layout is L23, whose whole
-sign-off run S9 recorded the figures that R5 must repeat.
+The release is commit 9217c4a, tagged ``v2.0``, which the release run R5
+built from a clean checkout (Sign-off below). Its layout is L23, whose whole
+sign-off run S9 recorded the figures that R5 repeated.
 
 Changes from release 1.1
 ========================
@@ -125,12 +125,17 @@ freeze (commit 6d56325) a goal of at most 5,788,836 um2 of die area.
        filled DEFs equal to R1's and R2's byte for byte, and no GDS layer
        different from the GDS built from the release commits.
    * - R5
-     - the release commit
+     - 9217c4a
      - the release run: the chip built from a clean checkout of the release
-       commit with an empty build folder, the whole sign-off run with the
-       release bars (``--release``), the own checks and the hand-off
-       comparison; releases 1.0 and 1.1 built from the same commit and
-       signed off with their own targets (``runs/r5_release.rst``).
+       commit with an empty build folder (``make signoff-muslin4``), the
+       whole sign-off run with the release bars: ``SIGNOFF PASS muslin4: 31
+       passed; not applicable: frozen, rebuilt, levels``, every recorded
+       figure equal to S9's, the die goal passing; the own checks and the
+       hand-off comparison passed with S9's figures; netlists and DEFs equal
+       to S9's build byte for byte, no GDS layer different. Releases 1.0 and
+       1.1 built from the same commit: netlists and DEFs equal to R1's and
+       R2's, no GDS layer different; their own sign-off runs on that build
+       are in ``runs/r5_release.rst``.
 
 One item stands open in ``signoff/pending`` for the chip:
 
@@ -192,7 +197,8 @@ Targets
 
 Figures of S9 on L23 and of the own checks and the hand-off comparison on the
 same files, with release 1.1's for comparison (``runs/s9_l23_signoff.rst``).
-The release run R5 must repeat every recorded figure of the last column.
+The release run R5 repeated every figure of the last column
+(``runs/r5_release.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -1886,8 +1886,8 @@ carries release 1.0's modes, corners, crossings and port budgets, and its
 locked limits add the die goal. The figures below come from S9, the whole
 sign-off run of L23 in every mode, from the own checks and the hand-off
 comparison on the same files, and from the bench at four tones
-(``runs/s9_l23_signoff.rst``, ``runs/m4_bench.rst``). The release run repeats
-them from a clean checkout (release notes 2.0).
+(``runs/s9_l23_signoff.rst``, ``runs/m4_bench.rst``). The release run R5
+repeated them from a clean checkout (``runs/r5_release.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -15,8 +15,9 @@ releases 1.0 and 1.1 after its changes. Its closure adds P1 to P3, the
 floorplan trials for the banks' read registers at global route, the layouts
 L21 to L23 (L23 is the closed layout), R4b, the rebuild of releases 1.0 and
 1.1 after the closure's flow changes, L24, a probe with the table columns at
-L19's place, and S9a and S9, the whole sign-off runs of L23. The four-tone
-bench is recorded in ``m4_bench.rst`` without a run number.
+L19's place, and S9a and S9, the whole sign-off runs of L23. R5a and R5 are
+the release runs of 2.0. The four-tone bench is recorded in ``m4_bench.rst``
+without a run number.
 
 Slacks are in ns, the worst over the three modes, setup at the slow corner and
 hold at slow and fast. Where two figures are given, the first is the flow's own
@@ -601,6 +602,28 @@ stage reached does not give or that was not recorded.
      - 768,573
      - 54.2%
      - f0facba
+   * - 47
+     - R5a
+     - release run of 2.0 on a clean rebuild, in a folder without the shared lock: SIGNOFF PASS muslin4, lock not applicable
+     - +0.427
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 768,573
+     - 54.2%
+     - 9217c4a
+   * - 48
+     - R5
+     - release run of 2.0 on a clean rebuild beside the project: SIGNOFF PASS muslin4 with the release bars, 31 passed; releases 1.0 and 1.1 rebuilt from the same commit
+     - +0.427
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 768,573
+     - 54.2%
+     - 9217c4a
 
 The three synthesis trials were one comparison, so they share a place in the
 order, as do the three floorplan trials P1 to P3. The layout scripts were committed only with L12, so no commit is given
@@ -669,6 +692,9 @@ Records
   its cause in the floorplan check, the whole sign-off run S9, its worst paths
   and its figures against S8; pictures ``m4_l23_layout.png`` and
   ``m4_l23_congestion.png``
+- ``r5_release.rst``: the release run R5 of 2.0 on a clean rebuild (and R5a),
+  against S9, and releases 1.0 and 1.1 rebuilt and signed off from the same
+  commit
 - ``m4_bench.rst``: Muslin-PRP4's testbench and test cases at four tones, the
   overrun probes on both sides of the window's edge, the resets in mid-traffic,
   coverage, and the mutant survivors with the core bench's checks that answer

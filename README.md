@@ -17,7 +17,7 @@ range-walk tables and runs the memory BIST. Each chip is one flat level in IHP S
 |---|---|---|---|---|---|---|
 | 1.0 | Muslin-PRP: three tones, eight SRAMs, 2,304 um die | `v1.0` | e593c56 (tag on 74f94e9) | L17 | S5, R1, R3; rebuilt in R4, R4b, R5 | `SIGNOFF PASS muslin: 31 passed` on `signoff/muslin.toml` |
 | 1.1 | revision 0x02 and the BIST interrupt, metal-only ECO on 1.0 | `v1.1` | 2b0064d (tag on 5e18f4c) | L18 | S6, R2; rebuilt in R4, R4b, R5 | `SIGNOFF PASS muslin_eco: 32 passed` on `signoff/muslin_eco.toml` |
-| 2.0 | Muslin-PRP4: four tones, ten SRAMs, 2,406 um die | `v2.0` | the commit tagged `v2.0` | L23 | S9, R5 | `SIGNOFF PASS muslin4: 30 passed` on `signoff/muslin4.toml` (S9); the release run R5 follows |
+| 2.0 | Muslin-PRP4: four tones, ten SRAMs, 2,406 um die | `v2.0` | 9217c4a | L23 | S9, R5 | `SIGNOFF PASS muslin4: 31 passed` on `signoff/muslin4.toml` with the release bars (R5) |
 
 What is closed and open, by release:
 
@@ -27,13 +27,14 @@ What is closed and open, by release:
   GDS layers (R4, R4b).
 - 1.1: signed off with the release bars (R2), release 1.0's files unchanged by its build.
   Open: `fill_coupling_eco`, as for 1.0. The weaknesses of the ECO are listed below.
-- 2.0: signed off in S9 on the closed layout L23 with the die goal; closed in Muslin-PRP4's
+- 2.0: signed off with the release bars (R5, a clean checkout of 9217c4a) on the closed layout
+  L23, every recorded figure equal to S9's and the netlists, DEFs and GDS layers equal to S9's
+  build, the die goal passing; closed in Muslin-PRP4's
   closure: the frozen outline and its die goal (RTL freeze 6d56325), the fill's load in the
   flow's estimates (b7beea5), both clock edges inside the insertion target (c8caf54), the
   floorplan check's edge rule for inverter trees (f0facba). Open: `fill_coupling_muslin4` in
   `signoff/pending`, and the banks' read registers, up to 228.8 um from their pins (a
-  floorplan trial brought them nearer but cost setup and was not kept). The release run R5
-  repeats the sign-off from a clean checkout of the release commit.
+  floorplan trial brought them nearer but cost setup and was not kept).
 
 ## Release 2.0: Muslin-PRP4
 
@@ -63,18 +64,26 @@ edge from the clock pads instead. The closure's runs are recorded in
 [runs/l19_l20_muslin4.rst](runs/l19_l20_muslin4.rst) and
 [runs/s8_l20_signoff.rst](runs/s8_l20_signoff.rst).
 
+Release 2.0 is commit 9217c4a, tagged `v2.0`. The release run R5 built it from a clean
+checkout of that commit with an empty build folder (`make signoff-muslin4`, in an empty
+environment) and ended in `SIGNOFF PASS muslin4: 31 passed; not applicable: frozen, rebuilt,
+levels` with the release bars: every recorded figure equal to S9's, the die goal passing, the
+own checks and the hand-off comparison passing with S9's figures, the netlists and DEFs equal
+to S9's build byte for byte and no GDS layer different. The hand-off package is built by
+`make muslin4-handoff` into `build/muslin4/handoff` ([runs/r5_release.rst](runs/r5_release.rst)).
+
 RTL freeze of Muslin-PRP4: commit 6d56325, which copies in the chip's locked limits with the
 die goal of 5,788,836 um2 (the 2,406 um die of `flow/outline_muslin4.tcl`). `muslin4/rtl.patch`
 has not changed since; a later change needs a reason from a report, a review or a failing test.
 
 Muslin-PRP4's figures come from S9 and from `make muslin4-own-checks` and
-`make muslin4-handoff-compare-views` on the same files. The targets are the specification's,
+`make muslin4-handoff-compare-views` on the same files; the release run R5 repeated every one. The targets are the specification's,
 the same as release 1.0's, with the insertion limit held for both pad edges and the die goal
 of the chip's locked limits.
 
 | Target | Muslin-PRP4 (L23) | Runs |
 |---|---|---|
-| Clock | setup +0.427 ns (func), +0.523 ns (shift) at slow; hold +0.098 ns at fast | S9 |
+| Clock | setup +0.427 ns (func), +0.523 ns (shift) at slow; hold +0.098 ns at fast | S9, R5 |
 | Timing with the metal fill | setup +0.361 ns, hold +0.100 ns with the fill's derived load and as grounded wires | own checks |
 | Point rate, sample rate | 120 cycles, 2.0 cycles at four tones | S9 bench |
 | Cells | 38,055 at synthesis (limit 64,000), 47,163 standard cells after layout | S9 |
