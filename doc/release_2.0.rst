@@ -134,8 +134,9 @@ freeze (commit 6d56325) a goal of at most 5,788,836 um2 of die area.
        hand-off comparison passed with S9's figures; netlists and DEFs equal
        to S9's build byte for byte, no GDS layer different. Releases 1.0 and
        1.1 built from the same commit: netlists and DEFs equal to R1's and
-       R2's, no GDS layer different; their own sign-off runs on that build
-       are in ``runs/r5_release.rst``.
+       R2's, no GDS layer different, and each signed off again on that
+       build with its own target: ``SIGNOFF PASS muslin_eco: 32 passed`` and
+       ``SIGNOFF PASS muslin: 31 passed`` (``runs/r5_release.rst``).
 
 One item stands open in ``signoff/pending`` for the chip:
 

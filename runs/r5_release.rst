@@ -105,7 +105,38 @@ release 1.1's release commit, whose build also gave all eight hashes above::
 Then, on the same build, one after the other, release 1.1's ``make signoff-eco``
 and release 1.0's ``make signoff``::
 
-   (the two runs are recorded below once they end)
+   make signoff-eco
+   release 1.0's final, filled and GDS files are unchanged by the 1.1 build
+   SIGNOFF PASS muslin_eco: 32 passed; not applicable: rebuilt, levels
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       11 of 11 items passed, 166 s
+   PASS  faults       26 of 26 items passed, 776 s
+   PASS  record       22 of 22 items passed, 0 s
+   CHECK insertion PASS 2.351ns 3.5ns
+   CHECK fill_coupling PASS setup+0.139ns/hold+0.078ns slack>=0ns
+   equiv: PASS, build/eco/synth/muslin_chip.v equals the RTL
+   equiv: PASS, build/eco/final/muslin_chip.v equals the RTL
+   gds_xor: 57 layers compared, 13 changed, 232 s
+   exit 0 after 3161 s
+
+   make signoff
+   SIGNOFF PASS muslin: 31 passed; not applicable: frozen, rebuilt, levels
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  faults       19 of 19 items passed, 917 s
+   PASS  record       22 of 22 items passed, 0 s
+   CHECK insertion PASS 2.349ns 3.5ns
+   CHECK fill_coupling PASS setup+0.136ns/hold+0.078ns slack>=0ns
+   CHECK spares PASS 134.1um/1.95% 150um/1.5-3.0%
+   handoff-compare slow_1p08V_125C: PASS, ... worst view minus flat +0.0123 ns
+   handoff-compare typ_1p20V_25C: PASS, ... worst view minus flat +0.0122 ns
+   handoff-compare fast_1p32V_m40C: PASS, ... worst view minus flat +0.0047 ns
+   exit 0 after 3533 s
+
+Every own check of either release and each hand-off comparison passed with the
+figures of R2 and R3, and each release bar compared its 20 recorded figures with
+S5's and S6's rows of ``runs/signoff.csv`` and found them equal. The 13 layers
+that differ between the two GDS are those of ``l18_eco.rst``. Both runs went
+one after the other, after R5's whole sign-off run had ended.
 
 The fill rows of releases 1.0 and 1.1 were tried again on the same files
 (R5a's rebuild of both releases, whose eight hashes are those above): the

@@ -24,9 +24,12 @@ What is closed and open, by release:
 - 1.0: signed off with the release bars (R1), the own checks and the hand-off comparison
   passing. Open: `fill_coupling` in `signoff/pending` (sign-off's extraction reads no database
   fill; the own check stands in). Its make target still rebuilds the same netlists, DEFs and
-  GDS layers (R4, R4b).
-- 1.1: signed off with the release bars (R2), release 1.0's files unchanged by its build.
-  Open: `fill_coupling_eco`, as for 1.0. The weaknesses of the ECO are listed below.
+  GDS layers (R4, R4b, R5), and it signs off again from the release commit of 2.0
+  (`SIGNOFF PASS muslin: 31 passed`, R5).
+- 1.1: signed off with the release bars (R2), release 1.0's files unchanged by its build;
+  rebuilt byte for byte and signed off again from the release commit of 2.0
+  (`SIGNOFF PASS muslin_eco: 32 passed`, R5). Open: `fill_coupling_eco`, as for 1.0. The
+  weaknesses of the ECO are listed below.
 - 2.0: signed off with the release bars (R5, a clean checkout of 9217c4a) on the closed layout
   L23, every recorded figure equal to S9's and the netlists, DEFs and GDS layers equal to S9's
   build, the die goal passing; closed in Muslin-PRP4's
