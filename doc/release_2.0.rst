@@ -277,6 +277,15 @@ The release run R5 repeated every figure of the last column
      - at most 0.012 ns easier
      - at most 0.011 ns easier
 
+Sign-off's power figure of S9 and R5, ``power_mw`` 21.08 mW, is the average
+over the whole workload run of the testbench, whose first 375 us set the
+registers up over SPI with no line active. Its configuration gives the power
+check no window. In the workload's window of records at 1 Mpt/s (375.2 to
+446.2 us) the same check reads 55.46 mW on L23, of which 43.55 mW are
+standard cells, 11.87 mW pads and 0.04 mW SRAMs (run B1,
+``runs/power_baseline_muslin4.rst``). Release 2.0's configuration, record and
+build stay as they were.
+
 What was not checked
 ====================
 

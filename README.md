@@ -105,6 +105,12 @@ of the chip's locked limits.
 | Hand-off views | at most 0.011 ns easier than flat timing at slow, typical and fast | hand-off comparison |
 | Releases 1.0 and 1.1 | netlists and DEFs rebuilt byte for byte, no GDS layer changed | R4, R4b |
 
+Sign-off's `power_mw` of 21.08 mW (S9, R5) is the average over the whole workload run of the
+testbench, whose first 375 us set the registers up over SPI with no line active, since release
+2.0's configuration gives the power check no window. In the workload's window of records at
+1 Mpt/s (375.2 to 446.2 us) the same check reads 55.46 mW on L23: 43.55 mW of standard cells,
+11.87 mW of pads and 0.04 mW of SRAMs (run B1, [runs/power_baseline_muslin4.rst](runs/power_baseline_muslin4.rst)).
+
 ## Releases 1.0 and 1.1
 
 ![Release 1.0, layout L17](runs/layout.png)
