@@ -337,7 +337,7 @@ says = "BENCH FAIL unwrap shift register"
 
 [[fault]]
 name = "dump_follows_sums"
-build = "patch -p1 -d $build/src < tests/faults/dump_follows_sums.patch"
+build = "patch -p1 -d $build/src < tests/faults/dump_follows_sums_lp.patch"
 command = "make muslin4_lp-tones"
 says = "BENCH FAIL correlator dump registers changed"
 
