@@ -231,6 +231,10 @@ set target 0.0
 foreach inst $balanced {
   set target [expr {max($target, [mean_arrival $sinks([$inst getName])])}]
 }
+if {[info exists clock_balance_margin]} {
+  set target [expr {$target - $clock_balance_margin}]
+  puts [format "cts: trees balanced to %.3f ns, %.3f ns under the slowest" $target $clock_balance_margin]
+}
 set added 0
 foreach inst $balanced {
   set name [$inst getName]
@@ -244,7 +248,15 @@ foreach inst $balanced {
   set step 0.1
   set mean $before
   while {$target - $mean > $step / 2} {
-    split_net [$input getNet] [list $input] sg13g2_buf_2 clock_balance_$added [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+    if {[info exists clock_balance_inverter]} {
+      split_net [$input getNet] [list $input] $clock_balance_inverter clock_balance_$added \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+      incr added
+      split_net [$input getNet] [list $input] $clock_balance_inverter clock_balance_$added \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+    } else {
+      split_net [$input getNet] [list $input] sg13g2_buf_2 clock_balance_$added [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+    }
     incr added
     estimate_parasitics -placement
     set step [expr {[mean_arrival $sinks($name)] - $mean}]
