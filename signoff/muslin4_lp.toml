@@ -341,6 +341,28 @@ build = "patch -p1 -d $build/src < tests/faults/dump_follows_sums_lp.patch"
 command = "make muslin4_lp-tones"
 says = "BENCH FAIL correlator dump registers changed"
 
+# the revision's gated registers and tone-table outputs take their reset values, and no
+# register-level gate of the revision passes an edge while the chip is idle
+[[fault]]
+name = "tone_table_unreset"
+build = "patch -p1 -d $build/src < tests/faults/tone_table_unreset.patch"
+command = "make muslin4_lp-tones"
+says = "BENCH FAIL tone table cosines"
+
+[[fault]]
+name = "dump_gate_open"
+build = "patch -p1 -d $build/src < tests/faults/dump_gate_open.patch"
+command = "make muslin4_lp-tones"
+says = "BENCH FAIL a register-level clock gate passed edges while the chip was idle"
+
+# the chains and their lengths stay those of Muslin-PRP4
+[[fault]]
+name = "scan_chain_lengths"
+build = "python3 tests/faults/scan_chain_lengths.py $build/flow/scan_chains.txt"
+command = "make muslin4_lp-check-scan"
+says = "scan: chain 1 holds 737 flops, 738 expected"
+needs = ["$build/flow/final/muslin_chip.v", "$build/flow/scan_chains.txt"]
+
 # the SRAM model's rule on the BIST enable, and the stuck cells of the bist run over ten SRAMs
 [[fault]]
 name = "bist_enable_early"
