@@ -99,7 +99,13 @@ foreach iterm [loads_of $root] {
     lappend free_loads $iterm
   }
 }
-set free [split_net $root $free_loads sg13g2_buf_8 clock_free_root [expr {$middle_x - 12.0}] [expr {$middle_y - 8.0}]]
+# The ungated branch may take the clock from the trunk ahead of its tail buffer: its registers
+# then skip a stage that the root gates' trees make up with their own gate.
+set free_source $root
+if {[info exists clock_free_from_trunk] && $clock_free_from_trunk} {
+  set free_source $trunk
+}
+set free [split_net $free_source $free_loads sg13g2_buf_8 clock_free_root [expr {$middle_x - 12.0}] [expr {$middle_y - 8.0}]]
 puts [format "cts: trunk from (%.1f, %.1f) to (%.1f, %.1f), root with %d gates and the port clock flop, %d loads ungated" \
   $trunk_x $head_y $middle_x $middle_y [llength $root_gates] [llength $free_loads]]
 
