@@ -615,3 +615,76 @@ flow changes, and S9a and S9, the whole sign-off runs of L23.
        L23's layout picture and congestion map; the README gives each
        chip's closed and open items with commits and runs.
      - ``runs/README.rst`` (P1 to P3, L21 to L24, R4b, S9a, S9)
+
+Muslin-PRP4 power revision
+--------------------------
+
+The plan of the power revision (release 2.1, level ``muslin4_lp``) was reviewed against the
+requirements, the plan and L23 before its first layout. Each row gives the failing case, the
+fix that the revision carries and the run that covers it. The runs named are B1, the baseline
+power split of L23, I1, the insertion check on L23's filled extraction, the layouts L25 to L39
+of the revision (L38 is the closed layout), W5a to W5i, and S11, the whole sign-off run of L38.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Sign-off's power check had no window, so its 21.08 mW averaged the whole workload run,
+       whose first 375 us set the registers up over SPI; a measure that acts only while a unit
+       works would have needed a 45% cut at full load to move it by a quarter.
+     - serious
+     - The level's locked limits give the power check the workload's window of records; the
+       goal is on standard-cell power in that window, 25% under L23's 43.55 mW (B1), and the
+       idle share is measured against the level's own load.
+     - B1 (``runs/power_baseline_muslin4.rst``); S11's power check and its goal; own check
+       ``idle_power``
+   * - W2
+     - The insertion budget came from the nominal extraction without fill, and a gate below a
+       root gate adds about 0.45 ns.
+     - serious
+     - No register has two gates in series: every new gate hangs from the ungated branch with
+       its root gate's enable ANDed into its own. The level's insertion check times both pad
+       edges on the filled extraction at each corner's RC scale. L27 failed it at 3.558 ns,
+       because the registers behind the gates made the ungated branch a gate and its root
+       buffer deeper; that branch now takes the clock from the trunk ahead of its tail buffer.
+     - I1 on L23 (3.256 ns); L27 (3.558 ns, failed); L38 (3.398 ns); the check fails on a
+       trunk of weaker buffers (``runs/insertion_filled_muslin4.rst``,
+       ``runs/l25_l39_muslin4_lp.rst``)
+   * - W3
+     - A target on ``power_mw`` could be met by a weaker ``port_clk`` pad with no standard
+       cell changed.
+     - moderate
+     - The goal is on ``power_mw - pad_power_mw - macro_power_mw``, and the pads keep
+       Muslin-PRP4's cells.
+     - S11's goals check; the pad ring and the floorplan check
+   * - W4
+     - Changing the shared synthesis script to infer gates would change release 2.0's netlist.
+     - moderate
+     - The gates are written in the level's RTL patch through the ``clock_gate`` wrapper; the
+       synthesis script is unchanged.
+     - the rebuild of releases 1.0, 1.1 and 2.0 byte for byte; S11's equivalence check and
+       ``make muslin4_lp-equiv``
+   * - W5
+     - The worst ``func`` path of L23 carried four hold delay cells that serve ``port_ready``.
+     - moderate
+     - Shown possible: keeping the nets from the ``port_clk`` flop to ``port_valid`` out of the
+       stage's repairs moves the delay ahead of the gate where the paths meet (+0.097 to +2.246
+       ns at the clock-tree stage on L23). L38 does not carry it, since its worst ``func`` path
+       lies elsewhere and the change had no routed and signed-off pass.
+     - W5a to W5i (``runs/w5_port_ready_hold.rst``)
+   * - W6
+     - Only the locked testbench counts for the mutant bars, and an enable that only holds a
+       gate open changes no record.
+     - moderate
+     - Each gate replaces its registers' load enable. The margin to the bars was recounted:
+       28 of 30 and 18 of 20 (bars 26 and 14). The new survivor in the tone tables' reset has a
+       test in the core bench, the other was shown equivalent, and the core bench checks that
+       no new gate passes an edge while the chip is idle.
+     - S11's mutant check; ``runs/m4lp_bench.rst``; faults ``tone_table_unreset`` and
+       ``dump_gate_open``

@@ -34,6 +34,10 @@ section below that gives a three-tone figure points to it. All other figures
 of this specification are those of the three-tone chip, which stays in
 production.
 
+Release 2.1 is a power revision of Muslin-PRP4, a new layout with
+register-level clock gates that keeps its function, registers, pins, pad ring
+and outline. The chapter Muslin-PRP4 power revision describes it.
+
 Names
 =====
 
@@ -1941,3 +1945,155 @@ repeated them from a clean checkout (``runs/r5_release.rst``).
    * - Releases 1.0 and 1.1 unchanged
      - netlists and DEFs equal, no GDS layer changed
      - R4, R4b
+
+Muslin-PRP4 power revision
+==========================
+
+The power revision is release 2.1 of Muslin-PRP4, sign-off level ``muslin4_lp``.
+It is a new layout of the same chip for battery-powered scanners. Function,
+registers, ``ID`` 0x4D500204, pins, pad ring, pad cells, outline, clocks,
+modes, budgets and every target of the chapter Muslin-PRP4 stay as they are,
+so that the part replaces release 2.0 on the same board. Its patches in
+``muslin4_lp/`` are applied after Muslin-PRP4's, its settings are in
+``flow/settings_muslin4_lp.tcl``, and its layout is made on Muslin-PRP4's
+outline, pad ring and floorplan.
+
+Power target
+------------
+
+The standard cells' power at the sustained 1 Mpt/s load is held to at most
+32.7 mW, a quarter below L23's 43.55 mW. It is sign-off's power figure less
+its pad and SRAM figures (``power_mw - pad_power_mw - macro_power_mw``) at the
+typical corner, in mode ``func``, over the workload run's window of records,
+375.2 to 446.2 us, which the testbench prints as ``workload_from_ns`` and
+``workload_to_ns``. Over the whole run, whose first 375 us set the registers
+up over SPI, the power check would average in a long stretch with no line
+active. The pads keep their cells: ``port_clk`` toggles into the board's
+10 pF without a pause and takes 9.5 mW of the 11.9 mW of pads.
+
+Sign-off's per-instance power report of L23, split by unit and by register
+group with ``scripts/power_split.py``, put 36.0 of the 43.55 mW in the
+correlator and the phase engine, and 25.55 mW in registers, most of it at
+the clock pins of about 4,400 load-enable flops that take every edge behind
+an open root gate (run B1, ``runs/power_baseline_muslin4.rst``).
+
+Register-level clock gates
+--------------------------
+
+The revision gates the correlator's and the engine's largest register groups
+at register level, largest first, through the ``clock_gate`` wrapper
+(``sg13g2_slgcp_1``) with ``test_mode`` on its test enable. Each gate
+replaces its registers' load enable, so that a wrong enable changes the
+records. No register has two gates in series. Each gate hangs from the
+ungated branch ``clk_free``, and its enable is its root gate's enable ANDed
+with its own load condition, formed in ``clock_reset`` beside the root
+enables, so that a group takes exactly the edges that its root gate and its
+load enable let through before. Each load condition comes from a register
+on a branch that is open whenever the condition must change. The root gates
+keep only the registers without a gate of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 30 12
+
+   * - Gate
+     - Registers
+     - Load condition
+     - Registers
+   * - ``u_correlator.u_gate_sample``
+     - sample registers
+     - ``take_stage[1]``
+     - 24
+   * - ``u_correlator.u_gate_partial``
+     - mixers' partial products
+     - ``take_stage[2] | take_stage[3]``
+     - 288
+   * - ``u_correlator.u_gate_product``
+     - mixers' products
+     - ``take_stage[3] | take_stage[4]``
+     - 192
+   * - ``u_correlator.u_gate_sum_first``
+     - sums of each mixer's first tone
+     - ``take_stage[4]``
+     - 288
+   * - ``u_correlator.u_gate_sum_second``
+     - sums of each mixer's second tone
+     - ``take_stage[5]``
+     - 288
+   * - ``u_correlator.u_gate_dump``
+     - dump registers and point flags
+     - ``last_stage[6]``
+     - 602
+   * - ``u_phase_engine.u_gate_input``
+     - dump copy
+     - ``dump_valid``
+     - 576
+   * - ``u_phase_engine.g_bank_gate[b]``
+     - point bank ``b``, less its poison flag
+     - ``dump_valid`` and ``slot_next == b``
+     - 74 each
+   * - ``u_phase_engine.g_corrected_gate[t]``
+     - corrected phase of table ``t``, with tone 0's amplitude
+     - ``walk_valid`` and ``walk_tone`` of the table's channel
+     - 16, or 28 for tone 0
+   * - ``u_phase_engine.u_gate_point``
+     - record's point fields, ``measured`` and ``ref_ok``
+     - ``reference_cycle``
+     - 105
+   * - ``u_phase_engine.u_gate_range``
+     - record's range and ``REF_OK`` bit
+     - ``unwrap_done``
+     - 25
+   * - ``u_reference_store.g_reference_gate[g]``
+     - references of gain ``g``
+     - a strobe of a reference point unsaturated in that gain
+     - 64 each
+
+The mixers had no load enable. Their two stages now take only the two edges
+after a sample is loaded, one for each tone of the mixer, which holds their
+operands and products between samples, and the sums take only those same
+products. The 21 gates take 2,816 of the 5,905 registers. The root gate
+``u_gate_corr`` keeps the 96 tone-table output registers, and
+``u_gate_engine`` 1,654 registers, among them the SRAM read registers. The
+other groups of the engine's channel chains (normalize, vector, scale and
+range walk) were also gated on the candidate L29, which took 3.3 mW more off,
+but the extra gates lengthened the ungated branch's tree to a falling-edge
+insertion of 3.295 ns at slow before fill, about 3.57 ns with it, so they
+stay on the engine's root gate (``runs/l25_l39_muslin4_lp.rst``).
+
+Synthesis gives 32,916 cells, against 38,083 for Muslin-PRP4, because the
+enable multiplexers of the gated registers are gone (sign-off counts 31,476
+against 38,055).
+
+Clock tree
+----------
+
+The gates stand among their registers, as Muslin-PRP4's register-level gates
+do, and the ungated branch's tree reaches them. The registers behind them are
+one gate and its root buffer deeper than those on the ungated branch, and
+they make up most of that branch's sinks, so the tree builder brings every
+other register of the branch, the spare flops among them, to the same late
+arrival. On L27, with the branch behind the trunk's tail buffer as on L23,
+its mean arrival at slow rose from 2.544 to 2.795 ns, and the latest
+falling-edge arrival on the filled extraction at the slow RC scale reached
+3.558 ns, over the limit. The revision's clock-tree settings
+(``flow/settings_muslin4_lp.tcl``) therefore take the ungated branch from the
+trunk ahead of the tail buffer, which the root gates' trees keep, so that the
+branch skips one stage. The root gates' trees are balanced to 0.15 ns under
+the slowest tree's mean arrival, not up to it, and padded with pairs of
+``inv_2``, whose rise and fall delays match, since the pad's falling edge is
+the one that nears the limit. On L38 the latest pin edge is 2.987 ns at slow
+on the flow's extraction and 3.398 ns on the filled one (falling pad edge).
+The trials that did not gain are recorded with the layouts
+(``runs/l25_l39_muslin4_lp.rst``).
+
+Test
+----
+
+Every gate opens in shift mode through its test enable, so the eight chains
+keep Muslin-PRP4's lengths (739 flops in chain 0 and 738 in the others) and
+each register is shifted at 20 MHz. The scan check holds the chains at those
+lengths, and its shift simulation runs every chain through the gates with
+``test_mode`` high. The core bench checks that every register behind a new
+gate, and every tone-table output register, takes its reset value, and that
+no new gate passes an edge while the chip is idle.
