@@ -136,7 +136,7 @@ M4LP_POWER_RUN ?= $(BUILD)/signoff/muslin4_lp
 M4LP_POWER_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(KIT_REF)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
   $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
-M4LP_POWER_SPLIT = python3 scripts/power_split.py $(addprefix --liberty ,$(M4LP_POWER_LIBERTY))
+M4LP_POWER_SPLIT = python3 -B scripts/power_split.py $(addprefix --liberty ,$(M4LP_POWER_LIBERTY))
 
 .PHONY: muslin4_lp-power-baseline muslin4_lp-power-split
 
@@ -158,3 +158,47 @@ M4LP_L23_FILES = CHECK_DB=$(abspath $(M4_FINAL)/muslin_chip.def) CHECK_SPEF=$(ab
 .PHONY: muslin4_lp-l23-insertion
 muslin4_lp-l23-insertion: $(M4LP_SRC)/applied
 	$(MAKE) --no-print-directory -C $(M4LP_SRC) BUILD=$(abspath $(M4LP_DIR)/l23_checks) $(M4LP_L23_FILES) check-insertion
+
+# continuous integration: the level's copy, its bench with coverage and mutants, the flow through
+# placement with its checks in every mode, the equivalence of the placed netlist, the early
+# sign-off and the floorplan check, beside the released chips' steps
+M4LP_CI_STEPS := ci-m4lp-src ci-m4lp-bench ci-m4lp-layout ci-m4lp-equiv ci-m4lp-early ci-m4lp-floorplan
+.PHONY: $(M4LP_CI_STEPS)
+ci-steps: $(M4LP_CI_STEPS)
+
+ci-m4lp-src:
+	$(call ci_step,m4lp-src,the power revision's patched copy)
+
+CI_COMMAND_m4lp-src = $(MAKE) --no-print-directory muslin4_lp-src $(M4LP_PAD_RING)
+
+ci-m4lp-bench: ci-m4lp-src
+	$(call ci_step,m4lp-bench,the power revision's sign-off checks $(SIGNOFF_CI_CHECKS))
+
+CI_COMMAND_m4lp-bench = signoff run $(M4LP_SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out $(CI_DIR)/m4lp_signoff \
+  | tee $(CI_DIR)/m4lp_bench.out && $(call signoff_passed,$(CI_DIR)/m4lp_bench.out)
+
+ci-m4lp-layout: ci-m4lp-src
+	$(call ci_step,m4lp-layout,the power revision's flow through placement and its checks in every mode)
+
+CI_COMMAND_m4lp-layout = $(MAKE) --no-print-directory muslin4_lp-place \
+  && for sdc in $(MODE_SDCS); do \
+       FLOW_DIR=$(M4LP_FLOW_DIR) FLOW_SDC=$$sdc FLOW_CHIP_SETTINGS=$(M4LP_SETTINGS) $(PNR) flow/ci_checks.tcl > $(CI_DIR)/m4lp_layout_$$(basename $$sdc .sdc).log 2>&1; \
+       status=$$?; grep '^check:' $(CI_DIR)/m4lp_layout_$$(basename $$sdc .sdc).log; \
+       [ $$status -eq 0 ] || exit 1; \
+     done
+
+ci-m4lp-equiv: ci-m4lp-layout
+	$(call ci_step,m4lp-equiv,equivalence of the power revision's placed netlist to its RTL)
+
+CI_COMMAND_m4lp-equiv = $(PYTHON) tools/equiv.py --netlist $(M4LP_FLOW_DIR)/8_placed.v --out $(CI_DIR)/m4lp_equiv $(M4LP_RTL)
+
+ci-m4lp-early: ci-m4lp-layout
+	$(call ci_step,m4lp-early,sign-off constraints and taps on the power revision's placed DEF)
+
+CI_COMMAND_m4lp-early = signoff run $(M4LP_SIGNOFF_CONFIG) --early $(M4LP_FLOW_DIR)/8_placed.def --out $(CI_DIR)/m4lp_early \
+  | tee $(CI_DIR)/m4lp_early.out && $(call signoff_passed,$(CI_DIR)/m4lp_early.out)
+
+ci-m4lp-floorplan: ci-m4lp-layout
+	$(call ci_step,m4lp-floorplan,the power revision's placed design against its floorplan and scan targets)
+
+CI_COMMAND_m4lp-floorplan = $(MAKE) --no-print-directory muslin4_lp-check-floorplan

@@ -17,7 +17,12 @@ L21 to L23 (L23 is the closed layout), R4b, the rebuild of releases 1.0 and
 1.1 after the closure's flow changes, L24, a probe with the table columns at
 L19's place, and S9a and S9, the whole sign-off runs of L23. R5a and R5 are
 the release runs of 2.0. The four-tone bench is recorded in ``m4_bench.rst``
-without a run number.
+without a run number. Muslin-PRP4's power revision (release 2.1, level
+``muslin4_lp``) adds B1, the power split of L23 in the workload's window, I1,
+the insertion check on L23's filled extraction, the layouts L25 to L39 (L38 is
+the closed layout) and the clock-tree trials K1 to K16, M1, the mutant run on
+its first RTL, W5a to W5i, the trials of ``port_ready``'s hold delay, and S10
+and S11, the whole sign-off runs of L27 and L38.
 
 Slacks are in ns, the worst over the three modes, setup at the slow corner and
 hold at slow and fast. Where two figures are given, the first is the flow's own
@@ -695,6 +700,19 @@ Records
 - ``r5_release.rst``: the release run R5 of 2.0 on a clean rebuild (and R5a),
   against S9, and releases 1.0 and 1.1 rebuilt and signed off from the same
   commit
+- ``power_baseline_muslin4.rst``: the power split of L23 by unit and register
+  group in the workload's window and over the whole run (B1)
+- ``insertion_filled_muslin4.rst``: the insertion check on L23's filled
+  extraction at each corner's RC scale, and its faults (I1)
+- ``l25_l39_muslin4_lp.rst``: the power revision's layouts L25 to L39 and the
+  clock-tree trials K1 to K16, with the power split against L23
+- ``m4lp_bench.rst``: the power revision's mutant survivors (M1), the core
+  bench's checks of the gates and the scan check's chain lengths
+- ``w5_port_ready_hold.rst``: ``port_ready``'s hold delay off the half-cycle
+  path (W5a to W5i)
+- ``s11_l38_signoff.rst``: the closed layout L38 of the power revision, the
+  stopped run S10 and the whole sign-off run S11; pictures
+  ``m4lp_l38_layout.png`` and ``m4lp_l38_congestion.png``
 - ``m4_bench.rst``: Muslin-PRP4's testbench and test cases at four tones, the
   overrun probes on both sides of the window's edge, the resets in mid-traffic,
   coverage, and the mutant survivors with the core bench's checks that answer
