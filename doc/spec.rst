@@ -2097,3 +2097,53 @@ lengths, and its shift simulation runs every chain through the gates with
 ``test_mode`` high. The core bench checks that every register behind a new
 gate, and every tone-table output register, takes its reset value, and that
 no new gate passes an edge while the chip is idle.
+
+Targets
+-------
+
+The power revision is held to Muslin-PRP4's targets by the same checks, with
+its own expectations, and to the power goal of its locked limits. The figures
+come from S11, the whole sign-off run of L38, from the own checks and the
+hand-off comparison on the same files, and from the baseline B1
+(``runs/s11_l38_signoff.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Target
+     - L38
+     - Judged by
+   * - Standard cells at 1 Mpt/s, at most 32.7 mW
+     - 31.709 mW, 27.2% under L23's 43.55 mW
+     - sign-off's power check and goal in S11
+   * - Idle power, at most 15% of the level's own load
+     - 12.8%
+     - idle-power script
+   * - Timing in every mode
+     - setup +0.919 ns (``func``) and +0.874 ns (``shift``) at slow, hold
+       +0.112 ns at fast
+     - sign-off in S11
+   * - ``clk_core`` insertion, both pad edges, at most 3.5 ns
+     - 2.987 ns at slow on the flow's extraction, 3.398 ns on the filled
+       extraction at the slow RC scale (falling edge)
+     - insertion-delay script
+   * - Timing with the fill's load
+     - setup +0.885 ns, hold +0.100 ns
+     - fill coupling script
+   * - Static IR drop
+     - 0.155% at the windowed load, 0.18% at 1.25 times load
+     - sign-off in S11, IR script
+   * - Cells, die, utilization
+     - 32,888 at synthesis; 2,406 um square; 53.4%
+     - sign-off in S11, utilization script
+   * - Decap, spare cells
+     - 83.5%; 81 groups, 146.6 um, 2.22%
+     - decap and spare-cell scripts
+   * - Scan, memory BIST
+     - 8 of 8 chains of 739 and 738 flops; BIST as Muslin-PRP4
+     - scan and BIST netlist scripts, bench
+   * - Hand-off views
+     - at most 0.012 ns easier than flat timing
+     - hand-off comparison
+

@@ -629,6 +629,248 @@ stage reached does not give or that was not recorded.
      - 768,573
      - 54.2%
      - 9217c4a
+   * - 49
+     - B1
+     - sign-off's power check on L23 in the workload's window, split by unit: 43.55 mW of standard cells
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3e2950e
+   * - 50
+     - I1
+     - the level's insertion check on L23's filled extraction: 3.256 ns at slow, falling edge
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 2739dd1
+   * - 51
+     - L25
+     - power revision, 21 gates, L23's tree settings: 31.76 mW, insertion 3.249 ns nominal
+     - +0.299
+     - 0
+     - +0.029
+     - 1 track
+     - 0
+     - 742,389
+     - 53.2%
+     - 0e6b0ca
+   * - 52
+     - L26
+     - 41 gates, register-level gates on a branch of their own: stopped at detailed routing
+     - -
+     - -
+     - -
+     - -
+     - 1
+     - -
+     - -
+     - 0e6b0ca with the 41-gate patch
+   * - 53
+     - L27
+     - 21 gates, trees balanced 0.15 ns under the slowest with inverter pairs: 31.76 mW, 3.142 ns nominal, 3.558 ns filled
+     - +0.698
+     - 0
+     - +0.048
+     - 1 track
+     - 0
+     - 747,678
+     - 53.4%
+     - 3baf9f8
+   * - 54
+     - L28
+     - as L27, 0.30 ns under the slowest: 3.138 ns nominal
+     - +0.634
+     - 0
+     - +0.023
+     - 1 track
+     - 0
+     - 747,656
+     - 53.4%
+     - 3baf9f8 with the margin 0.30
+   * - 55
+     - L29
+     - 41 gates, 0.30 ns under the slowest: 28.45 mW, 3.295 ns nominal
+     - +0.800
+     - 0
+     - +0.038
+     - 1 track
+     - 0
+     - 735,398
+     - 53.0%
+     - 3baf9f8 with the 41-gate patch
+   * - 56
+     - M1
+     - sign-off's coverage and mutant run on the level's RTL: 28 of 30 and 18 of 20
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0e6b0ca
+   * - 57
+     - K1 to K16
+     - clock-tree trials at the clock-tree stage (runs/l25_l39_muslin4_lp.rst)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 58
+     - L30
+     - as L27, trunk head and ungated root on buf_16: 3.415 ns in the flow's report
+     - +0.222
+     - 0
+     - +0.037
+     - 1 track
+     - 0
+     - 750,314
+     - 53.5%
+     - 3baf9f8 with trial settings
+   * - 59
+     - L31
+     - as L30, slew aim 0.12 ns: 3.407 ns
+     - +0.293
+     - 0
+     - +0.044
+     - 1 track
+     - 0
+     - 755,681
+     - 53.7%
+     - 3baf9f8 with trial settings
+   * - 60
+     - L32
+     - as L27, rule on the trees' root nets: 3.539 ns filled
+     - +0.697
+     - 0
+     - +0.039
+     - 1 track
+     - 0
+     - 747,524
+     - 53.4%
+     - 3baf9f8 with trial settings
+   * - 61
+     - L33
+     - as L27, rule on half the levels: 3.553 ns filled
+     - +0.712
+     - 0
+     - +0.044
+     - -
+     - 0
+     - 747,527
+     - 53.4%
+     - 3baf9f8 with trial settings
+   * - 62
+     - L34
+     - as L27, skew limit 0.3 ns on the upper trees: 3.615 ns filled
+     - +0.762
+     - 0
+     - +0.026
+     - 1 track
+     - 0
+     - 744,693
+     - 53.3%
+     - 3baf9f8 with trial settings
+   * - 63
+     - L35
+     - 48 gates, one for each mixer and each tone's sums and dump: stopped at detailed routing
+     - -
+     - -
+     - -
+     - -
+     - 1
+     - -
+     - -
+     - 3baf9f8 with the 48-gate patch
+   * - 64
+     - L36
+     - as L32, buffers at most 300 um apart: 3.796 ns filled
+     - +0.496
+     - 0
+     - +0.029
+     - 1 track
+     - 0
+     - 759,457
+     - 53.9%
+     - 3baf9f8 with trial settings
+   * - 65
+     - L37
+     - as L32, slew aim 0.10 ns: 3.559 ns filled
+     - +0.654
+     - 0
+     - +0.054
+     - 2 tracks
+     - 0
+     - 750,420
+     - 53.5%
+     - 3baf9f8 with trial settings
+   * - 66
+     - L38
+     - the ungated branch from the trunk ahead of the tail: 2.987 ns nominal, 3.398 ns filled (closed layout)
+     - +0.768
+     - 0
+     - +0.031
+     - 2 tracks
+     - 0
+     - 746,734
+     - 53.4%
+     - 26ac161
+   * - 67
+     - L39
+     - as L38, rule on the trees' root nets: stopped at the fill
+     - +0.777
+     - 0
+     - +0.036
+     - -
+     - 0
+     - 746,811
+     - 53.4%
+     - 26ac161 with trial settings
+   * - 68
+     - S10
+     - whole sign-off of L27 with --record: stopped in DRC when memory ran out, every check before passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - c77f384
+   * - 69
+     - W5a to W5i
+     - port_ready's hold delay off the half-cycle path, on L27 and L23 at the clock-tree and global-route stages
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3baf9f8 with the procedure
+   * - 70
+     - S11
+     - whole sign-off of L38 with --record, SIGNOFF PASS muslin4_lp: 30 passed
+     - +0.874
+     - 0
+     - +0.112
+     - 2 tracks
+     - 0
+     - 746,734
+     - 53.4%
+     - 26ac161
 
 The three synthesis trials were one comparison, so they share a place in the
 order, as do the three floorplan trials P1 to P3. The layout scripts were committed only with L12, so no commit is given

@@ -335,7 +335,9 @@ the remaining units changed by less than 0.2 mW each.
 Not checked
 -----------
 
-- L26, L28 and the trials K1 to K10 were not extracted with the fill.
-- L28's power was not run.
+- L26, L28, L30, L31, L35, L39 and the trials K1 to K16 were not timed on the
+  filled extraction.
+- Sign-off's power check ran on L25, L27 and L29 only; L38's is S11's
+  (31.709 mW), and the other layouts changed only the clock tree.
 - L29's mutant run (on its 41-gate RTL) left three survivors in all
   draws and four in control logic; it was not taken further.

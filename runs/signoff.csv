@@ -39,6 +39,27 @@ muslin4,setup_slack_ns,0.426978
 muslin4,synth_cells,38055
 muslin4,timed_endpoints,54749
 muslin4,wire_length_um,2.35791e+06
+muslin4_lp,bench_idle_from_ns,33351
+muslin4_lp,bench_idle_to_ns,93180
+muslin4_lp,bench_point_cycles,120
+muslin4_lp,bench_sample_cycles,2
+muslin4_lp,bench_workload_from_ns,375221
+muslin4_lp,bench_workload_to_ns,446227
+muslin4_lp,cell_area_um2,746734
+muslin4_lp,core_area_um2,2.64017e+06
+muslin4_lp,core_power_mw,31.7091
+muslin4_lp,die_area_um2,5.78884e+06
+muslin4_lp,excepted_endpoints,12814
+muslin4_lp,exceptions,19
+muslin4_lp,hold_slack_ns,0.111796
+muslin4_lp,max_delays_ns,103.332
+muslin4_lp,multicycles,6
+muslin4_lp,period_ns,8.333
+muslin4_lp,power_mw,43.6177
+muslin4_lp,setup_slack_ns,0.874209
+muslin4_lp,synth_cells,32888
+muslin4_lp,timed_endpoints,54804
+muslin4_lp,wire_length_um,2.27856e+06
 muslin_eco,bench_idle_from_ns,30821
 muslin_eco,bench_idle_to_ns,90660
 muslin_eco,bench_point_cycles,120

@@ -18,6 +18,7 @@ range-walk tables and runs the memory BIST. Each chip is one flat level in IHP S
 | 1.0 | Muslin-PRP: three tones, eight SRAMs, 2,304 um die | `v1.0` | e593c56 (tag on 74f94e9) | L17 | S5, R1, R3; rebuilt in R4, R4b, R5 | `SIGNOFF PASS muslin: 31 passed` on `signoff/muslin.toml` |
 | 1.1 | revision 0x02 and the BIST interrupt, metal-only ECO on 1.0 | `v1.1` | 2b0064d (tag on 5e18f4c) | L18 | S6, R2; rebuilt in R4, R4b, R5 | `SIGNOFF PASS muslin_eco: 32 passed` on `signoff/muslin_eco.toml` |
 | 2.0 | Muslin-PRP4: four tones, ten SRAMs, 2,406 um die | `v2.0` | 9217c4a | L23 | S9, R5 | `SIGNOFF PASS muslin4: 31 passed` on `signoff/muslin4.toml` with the release bars (R5) |
+| 2.1 | Muslin-PRP4 power revision: register-level clock gates, same pins, pad ring and outline | not yet | none yet | L38 | S11 (closure) | `SIGNOFF PASS muslin4_lp: 30 passed; not applicable: frozen, rebuilt, levels, record` on `signoff/muslin4_lp.toml` with `--record`; no release run yet |
 
 What is closed and open, by release:
 
@@ -37,7 +38,62 @@ What is closed and open, by release:
   flow's estimates (b7beea5), both clock edges inside the insertion target (c8caf54), the
   floorplan check's edge rule for inverter trees (f0facba). Open: `fill_coupling_muslin4` in
   `signoff/pending`, and the banks' read registers, up to 228.8 um from their pins (a
-  floorplan trial brought them nearer but cost setup and was not kept).
+  floorplan trial brought them nearer but cost setup and was not kept). Sign-off's power
+  figure averages the whole workload run; in the window at 1 Mpt/s it reads 55.46 mW (B1).
+- 2.1: closed on L38 in S11 (commit 26ac161): standard cells 31.71 mW in the window at
+  1 Mpt/s against the goal of 32.7 mW, insertion 3.398 ns on the filled extraction, own checks
+  and hand-off comparison passing. Open: its release run from a clean checkout with the release
+  bars, the hand-off package and integration notes of 2.1, the tag `v2.1`, and
+  `fill_coupling_muslin4_lp` in `signoff/pending`; not released.
+
+## Muslin-PRP4 power revision (release 2.1)
+
+Release 2.1 is a power revision of Muslin-PRP4 for battery-powered scanners, sign-off level
+`muslin4_lp`: a new layout of the same chip that keeps its function, registers, `ID`
+0x4D500204, pins, pad ring, pad cells and outline, so that it replaces release 2.0 on the same
+board. It is built from Muslin-PRP4's copy with the patches in `muslin4_lp/` applied after
+Muslin-PRP4's, into `build/muslin4_lp`, with the settings `flow/settings_muslin4_lp.tcl` and the
+configuration `signoff/muslin4_lp.toml`, whose locked limits give the power check the workload's
+window of records at 1 Mpt/s and hold the standard cells to at most 32.7 mW there. The
+specification's chapter Muslin-PRP4 power revision describes it.
+
+![Muslin-PRP4 power revision, layout L38](runs/m4lp_l38_layout.png)
+
+Sign-off's per-instance power of L23 in the window (B1) put 36.0 of its 43.55 mW of standard
+cells in the correlator and the phase engine, most of it at the clock pins of load-enable
+registers. The revision's RTL patch (0e6b0ca) gives the 21 largest register groups of the two
+units register-level clock gates from the ungated branch, each enabled by its root gate's enable
+ANDed with the group's load condition in place of the registers' load enable, and holds the
+mixers' operands between samples. The registers behind the gates made the ungated branch one gate
+and its root buffer deeper, so the clock tree takes that branch from the trunk ahead of its tail
+buffer and balances the root gates' trees 0.15 ns under it (3baf9f8, 26ac161). L38 is the closed
+layout ([runs/l25_l39_muslin4_lp.rst](runs/l25_l39_muslin4_lp.rst)). Its whole sign-off run S11,
+with `--record` at commit 26ac161, ended in `SIGNOFF PASS muslin4_lp: 30 passed; not applicable: frozen, rebuilt, levels, record`, and the own checks and the
+hand-off comparison passed on the same files ([runs/s11_l38_signoff.rst](runs/s11_l38_signoff.rst)).
+
+RTL freeze of the power revision: commit 0e6b0ca, whose `muslin4_lp/rtl.patch` L38 and S11 were
+built from, at the level's first full pass. A later change needs a reason from a report, a
+review or a failing test.
+
+Release 2.1 has not yet had its release run, so it is not released: L38 and S11 are its closure.
+
+| Target | Power revision (L38) | Release 2.0 (L23) | Runs |
+|---|---|---|---|
+| Standard cells at 1 Mpt/s (goal at most 32.7 mW) | 31.71 mW, 27.2% under L23 | 43.55 mW | S11, B1 |
+| Power in the window, pads included | 43.62 mW (11.87 mW of pads) | 55.46 mW | S11, B1 |
+| Idle power, share of the level's own load | 12.8% | 9.5% | own checks |
+| Clock | setup +0.919 ns (func), +0.874 ns (shift) at slow; hold +0.112 ns at fast | setup +0.427 ns, hold +0.098 ns | S11 |
+| clk_core insertion, both pad edges | 2.987 ns at slow on the flow's extraction, 3.398 ns on the filled extraction at the slow RC scale (falling edge) | 2.982 ns, 3.256 ns filled (I1) | own checks, I1 |
+| Timing with the metal fill | setup +0.885 ns, hold +0.100 ns | +0.361 ns, +0.100 ns | own checks |
+| Cells | 32,888 at synthesis (sign-off), 32,916 in the synthesis log | 38,055 | S11 |
+| Die, pad ring | 2,406 x 2,406 um, Muslin-PRP4's pad ring and bonding | the same | S11 goals, floorplan check |
+| Static IR drop | 0.155% at the windowed load (sign-off), 0.18% at 1.25 times load | 0.072% (whole-run power), 0.21% | S11, own checks |
+| Decap, spare cells, utilization | 83.5%; 81 groups, 146.6 um, 2.22%; 53.4% | 84.0%; 131.7 um, 2.16%; 54.2% | own checks |
+| Scan | 8 of 8 chains of 739 and 738 flops shift through the new gates with `test_mode` high | 8 of 8 | own checks |
+| Memory BIST | stuck cells in table 7 and bank 1 read `BIST` 0x02800002 on RTL, clean runs before and after on the final netlist | the same | S11 bench, own checks |
+| Mutants | 28 of 30 overall, 18 of 20 in control logic (bars 26 and 14) | 29 of 30, 17 of 20 | S11 |
+| Hand-off views | at most 0.012 ns easier than flat timing | 0.011 ns | hand-off comparison |
+| Equivalence | sign-off's netlist check and the placed netlist against the level's RTL | | S11, `make muslin4_lp-equiv` |
 
 ## Release 2.0: Muslin-PRP4
 
@@ -208,7 +264,7 @@ are listed in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command: sign-off checks lock, design, bench, coverage and mutants; the flow through placement with its constraint, supply and macro checks in every mode; the equivalence of the placed netlist with the RTL; the early sign-off on the placed DEF; the floorplan, pad ring, bonding table, SRAM read path and scan check; the model's self-test; the core bench at 4 and 5 tones with its checks inside the core; the patches of release 1.1 applied to a copy, and sign-off's lock, design, bench, coverage and mutants on the patched RTL and testbench; for Muslin-PRP4, its patched copy, sign-off's lock, design, bench, coverage and mutants on the four-tone RTL, its flow through placement with the same checks in every mode, the equivalence of its placed netlist with its RTL, the early sign-off on its placed DEF and its floorplan check. The steps run four at a time (`CI_JOBS`), each chip's in its own build folder |
+| `make check` | the test command: sign-off checks lock, design, bench, coverage and mutants; the flow through placement with its constraint, supply and macro checks in every mode; the equivalence of the placed netlist with the RTL; the early sign-off on the placed DEF; the floorplan, pad ring, bonding table, SRAM read path and scan check; the model's self-test; the core bench at 4 and 5 tones with its checks inside the core; the patches of release 1.1 applied to a copy, and sign-off's lock, design, bench, coverage and mutants on the patched RTL and testbench; for Muslin-PRP4 and for its power revision, each chip's patched copy, sign-off's lock, design, bench, coverage and mutants on its RTL, its flow through placement with the same checks in every mode, the equivalence of its placed netlist with its RTL, the early sign-off on its placed DEF and its floorplan check. The steps run four at a time (`CI_JOBS`), each chip's in its own build folder |
 | `make final` | synthesis, floorplan, placement, clock tree, routing and ECO to `build/flow/final/` |
 | `make gds` | fill, seal ring and the merged GDS |
 | `make handoff` | GDS, LEF, netlist with and without supply pins, Liberty and SPEF for each corner (each written in a session of its own, extracted as sign-off extracts), and SDC for each mode, in `build/handoff/` |
@@ -246,6 +302,19 @@ Muslin-PRP4 builds under `build/muslin4` with targets of its own:
 | `make signoff-muslin4-record` | the same build and the whole sign-off run that renews the chip's rows of `runs/signoff.csv` |
 | `make muslin4-read-paths` | the worst path from each SRAM kind's data outputs on the chip's final layout |
 
+Muslin-PRP4's power revision builds under `build/muslin4_lp` with the same targets, named
+`muslin4_lp-` in place of `muslin4-` (`make muslin4_lp-src`, `muslin4_lp-place`, `muslin4_lp-final`,
+`muslin4_lp-gds`, `muslin4_lp-handoff`, `muslin4_lp-own-checks`, `muslin4_lp-check-NAME`,
+`muslin4_lp-tones`, `muslin4_lp-equiv`, `muslin4_lp-early`, `muslin4_lp-check-floorplan`,
+`muslin4_lp-handoff-compare-views`, `muslin4_lp-read-paths`, `muslin4_lp-spare-map`,
+`signoff-muslin4_lp`, `signoff-muslin4_lp-record`), and three of its own:
+
+| Command | What it does |
+|---|---|
+| `make muslin4_lp-power-baseline` | sign-off's power check on release 2.0's build of L23 in the workload's window, and its split by unit and register group, into `build/muslin4_lp/power_baseline` |
+| `make muslin4_lp-power-split` | the split of the level's last sign-off power report against that baseline |
+| `make muslin4_lp-l23-insertion` | the level's insertion check, on the filled extraction, run on release 2.0's layout |
+
 ## Layout of the repository
 
 `eco/` the patches of release 1.1 (RTL, testbench, netlist benches, own checks) and its design
@@ -263,8 +332,28 @@ specification (`interface.rst`), review table (`design_review.rst`), integration
 
 ## Open items and known weaknesses
 
-These are written down plainly; none is hidden by a waiver. The first group is Muslin-PRP4's,
-the second release 1.1's own; the rest hold for all three.
+These are written down plainly; none is hidden by a waiver. The first group is the power
+revision's, the second Muslin-PRP4's, the third release 1.1's own; the rest hold for all.
+
+- Release 2.1 has had no release run yet: its build and whole sign-off from a clean checkout
+  with the release bars, its hand-off package, integration notes and release notes, and the
+  tag `v2.1` are still to come, so it is not released.
+- The power revision's insertion keeps 0.102 ns to the 3.5 ns limit on the filled extraction at
+  slow (L38), against 0.244 ns on L23; every register on the ungated branch lies within 0.15 ns
+  of the latest. Trials that did not gain are in
+  [runs/l25_l39_muslin4_lp.rst](runs/l25_l39_muslin4_lp.rst).
+- The engine's channel chains (normalize, vector, scale and range walk) keep their load enables
+  on the engine's root gate. Gating them took 3.3 mW more off (L29) but put the insertion over
+  the limit with the fill's load.
+- Mutant survivor 112 (the radix-4 multiply's step counter) is equivalent by an enumeration of
+  the control's states; sign-off's prover left it undecided
+  ([runs/m4lp_bench.rst](runs/m4lp_bench.rst)). A revision gate held open only while its root
+  gate is open, on registers whose input does not move at the extra edges, is seen by no check.
+- `port_ready`'s hold delay can stand ahead of the half-cycle path's join (W5a to W5i), but L38
+  does not carry the change, which had no routed and signed-off pass
+  ([runs/w5_port_ready_hold.rst](runs/w5_port_ready_hold.rst)).
+- The 162 spare flops take every edge of the ungated branch and draw 1.6 mW in the window, about
+  5% of the revision's standard-cell power.
 
 - The banks' read registers could not all stand in front of their pins: the 88 um channels
   between the low-gain column and the banks leave one row between the halos, and the farthest
