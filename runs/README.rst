@@ -22,7 +22,8 @@ without a run number. Muslin-PRP4's power revision (release 2.1, level
 the insertion check on L23's filled extraction, the layouts L25 to L39 (L38 is
 the closed layout) and the clock-tree trials K1 to K16, M1, the mutant run on
 its first RTL, W5a to W5i, the trials of ``port_ready``'s hold delay, and S10
-and S11, the whole sign-off runs of L27 and L38.
+and S11, the whole sign-off runs of L27 and L38, and R4c, the rebuild of
+releases 1.0, 1.1 and 2.0 after its changes.
 
 Slacks are in ns, the worst over the three modes, setup at the slow corner and
 hold at slow and fast. Where two figures are given, the first is the flow's own
@@ -871,6 +872,17 @@ stage reached does not give or that was not recorded.
      - 746,734
      - 53.4%
      - 26ac161
+   * - 71
+     - R4c
+     - releases 1.0, 1.1 and 2.0 rebuilt on a clean clone after the power revision: 13 netlists and DEFs equal to R5's, release 2.0's GDS compared by layer
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 5456f81
 
 The three synthesis trials were one comparison, so they share a place in the
 order, as do the three floorplan trials P1 to P3. The layout scripts were committed only with L12, so no commit is given
@@ -952,6 +964,8 @@ Records
   bench's checks of the gates and the scan check's chain lengths
 - ``w5_port_ready_hold.rst``: ``port_ready``'s hold delay off the half-cycle
   path (W5a to W5i)
+- ``r4c_releases.rst``: releases 1.0, 1.1 and 2.0 rebuilt after the power
+  revision's changes (R4c)
 - ``s11_l38_signoff.rst``: the closed layout L38 of the power revision, the
   stopped run S10 and the whole sign-off run S11; pictures
   ``m4lp_l38_layout.png`` and ``m4lp_l38_congestion.png``

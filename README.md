@@ -15,9 +15,9 @@ range-walk tables and runs the memory BIST. Each chip is one flat level in IHP S
 
 | Release | Chip | Tag | Release commit | Layout | Runs | Sign-off |
 |---|---|---|---|---|---|---|
-| 1.0 | Muslin-PRP: three tones, eight SRAMs, 2,304 um die | `v1.0` | e593c56 (tag on 74f94e9) | L17 | S5, R1, R3; rebuilt in R4, R4b, R5 | `SIGNOFF PASS muslin: 31 passed` on `signoff/muslin.toml` |
-| 1.1 | revision 0x02 and the BIST interrupt, metal-only ECO on 1.0 | `v1.1` | 2b0064d (tag on 5e18f4c) | L18 | S6, R2; rebuilt in R4, R4b, R5 | `SIGNOFF PASS muslin_eco: 32 passed` on `signoff/muslin_eco.toml` |
-| 2.0 | Muslin-PRP4: four tones, ten SRAMs, 2,406 um die | `v2.0` | 9217c4a | L23 | S9, R5 | `SIGNOFF PASS muslin4: 31 passed` on `signoff/muslin4.toml` with the release bars (R5) |
+| 1.0 | Muslin-PRP: three tones, eight SRAMs, 2,304 um die | `v1.0` | e593c56 (tag on 74f94e9) | L17 | S5, R1, R3; rebuilt in R4, R4b, R5, R4c | `SIGNOFF PASS muslin: 31 passed` on `signoff/muslin.toml` |
+| 1.1 | revision 0x02 and the BIST interrupt, metal-only ECO on 1.0 | `v1.1` | 2b0064d (tag on 5e18f4c) | L18 | S6, R2; rebuilt in R4, R4b, R5, R4c | `SIGNOFF PASS muslin_eco: 32 passed` on `signoff/muslin_eco.toml` |
+| 2.0 | Muslin-PRP4: four tones, ten SRAMs, 2,406 um die | `v2.0` | 9217c4a | L23 | S9, R5; rebuilt in R4c | `SIGNOFF PASS muslin4: 31 passed` on `signoff/muslin4.toml` with the release bars (R5) |
 | 2.1 | Muslin-PRP4 power revision: register-level clock gates, same pins, pad ring and outline | not yet | none yet | L38 | S11 (closure) | `SIGNOFF PASS muslin4_lp: 30 passed; not applicable: frozen, rebuilt, levels, record` on `signoff/muslin4_lp.toml` with `--record`; no release run yet |
 
 What is closed and open, by release:
