@@ -6,7 +6,9 @@ Muslin-PRP is delivered as a complete chip, ``muslin_chip``, with its pad
 ring, seal ring and fill. Two chips are made from the design: the three-tone
 chip of releases 1.0 and 1.1, with eight SRAMs on a die of 2,304 um square,
 and Muslin-PRP4, the four-tone chip of release 2.0, with ten SRAMs on a die of
-2,406 um square. Both have the same 65 pads in the same order, the same
+2,406 um square. Release 2.1 is a power revision of Muslin-PRP4, a new
+layout of the same chip that replaces release 2.0 on the same board (Muslin-PRP4
+power revision). Both chips have the same 65 pads in the same order, the same
 clocks, modes and resets, and the same budgets at the pins. These notes give
 what a package, board or system integrator needs beyond the interface
 specification. A section holds for both chips unless its title or its first
@@ -657,6 +659,217 @@ sign-off cannot judge, one line a key.
 - The IR figures leave out the pads' own current, the bond wires and the
   package (Static IR drop).
 - Release 1.x's input timing at the pins is not tabulated (Pin timing).
+- Release 2.1's figures are those of L38, from its whole sign-off run S11 and
+  the own checks and hand-off comparison of the same build. Its timing with
+  the fill rests on the own checks as on release 2.0
+  (``fill_coupling_muslin4_lp`` in ``signoff/pending``): setup +0.885 ns and
+  hold +0.100 ns with the fill's derived load, and the clock insertion on the
+  filled extraction, 3.398 ns at slow (Muslin-PRP4 power revision).
+- Release 2.1's idle figure comes from the own check's power computation, not
+  from sign-off, which judges only the 1 Mpt/s window.
+
+Muslin-PRP4 power revision
+==========================
+
+Release 2.1 is a power revision of Muslin-PRP4 that replaces release 2.0 on
+the same board. It is a new layout, L38, of the same chip with 21
+register-level clock gates (the specification, Muslin-PRP4 power revision),
+on Muslin-PRP4's outline, pad ring, pad cells and floorplan. The sections
+below give it wherever it differs from release 2.0, with the figures of L38
+from its whole sign-off run S11 and the own checks and hand-off comparison of
+the same build. Every other section of these notes that names Muslin-PRP4
+holds for release 2.1 as written.
+
+What stays the same
+-------------------
+
+The pins, the pad places and the bonding are those of release 2.0: the
+Muslin-PRP4 bonding table holds for release 2.1, pad for pad. The register
+map, ``ID`` (0x4D500204, the same on both, since the function does not
+change), the reset and programming sequences, the clocks, modes and budgets
+at the pins stay as they are, and a board or program made for release 2.0
+needs no change. The scan chains keep their scan-in and scan-out pins, their
+lengths (739 flops in chain 0 and 738 in the others), their shift cycles and
+the procedure of the test notes. The order of the flops within each chain
+follows the new placement (Muslin-PRP4 power revision scan chains), and the
+falling-edge ``port_clk`` flop now ends chain 2, not chain 1, so chain 1
+takes 738 shift cycles and chain 2 737, where release 2.0 has 737 and 738.
+A tester that shifts every chain 739 cycles, as the test notes do, serves
+both.
+
+``make muslin4_lp-board-check`` (``flow/board_compare.py``) compares the
+revision's hand-off LEF with release 2.0's (the macro's size and every pin's
+direction, use, layer and shapes) and the pad ring of its final DEF with
+release 2.0's (every pad, corner and I/O filler by name, cell, place and
+orientation, and every DEF pin). On the builds of S11 and of release 2.0
+(L23, the build of R4c's hashes)::
+
+   board: PASS, the same 51 LEF pins, 65 pads, 222 corner and filler cells, 51 DEF pins, die 2406 x 2406 um as the chip it replaces
+
+The two LEF files are equal byte for byte. The check fails on a LEF with one
+pin moved by 10 um and on a DEF with one pad moved by 10 um (run records, R6).
+
+Power
+-----
+
+Two figures describe the revision's power, each with its own method.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Figure
+     - Release 2.1 (L38)
+     - Release 2.0 (L23)
+   * - Standard cells at 1 Mpt/s, sign-off
+     - 31.709 mW (S11)
+     - 43.55 mW (B1)
+   * - Pads and SRAMs at 1 Mpt/s, sign-off
+     - 11.87 and 0.04 mW (S11)
+     - 11.87 and 0.04 mW (B1)
+   * - Standard cells at idle, own check
+     - 3.30 mW, 12.8% of its 25.76 mW at 1 Mpt/s (own checks of S11's build)
+     - 3.30 mW, 9.5% of its 34.66 mW at 1 Mpt/s (own check on L23's build of R4c's hashes)
+
+*At 1 Mpt/s.* Sign-off's power check reads the testbench's workload run,
+which streams points at the sustained 1 Mpt/s, over the window of records
+from 375.2 to 446.2 us (``workload_from_ns`` and ``workload_to_ns``), at the
+typical corner in mode ``func``, from the final netlist with the flow's
+parasitics. The standard cells' figure is ``power_mw - pad_power_mw -
+macro_power_mw``, held to at most 32.7 mW (the specification, Muslin-PRP4
+power revision). Over the whole run, whose first 375 us set the registers up
+over SPI, the same check averages 21.08 mW of total power on L23, which is
+why the window is used. The split of S11's figure by kind and unit, against
+L23 (``make muslin4_lp-power-split``)::
+
+   registers 17.10, clock tree and gates 7.58, other logic 7.03 (L23: 25.55, 9.84, 8.16)
+   correlator 12.90 (L23 18.04), phase engine 11.26 (17.93), tone generator 3.27 (3.14)
+
+*At idle.* The own check ``idle_power`` simulates the idle run (registers
+programmed, no line active, ``clk_core`` and ``adc_clk`` running) on the
+final netlist and computes power with the flow's parasitics at the typical
+corner, over 33.3 to 93.2 us of that run, against the same computation over
+the workload window above. Its standard-cell figures come from that own
+computation of the bench's activity, not from sign-off, so the two rows do
+not add. Idle power stays as it was: the new gates close with their root
+gates, so the idle share rises only because the load falls. The pads take 9.5 mW at idle, almost all of it ``port_clk`` driving
+the board's 10 pF, which runs whenever the chip is out of reset.
+
+Static IR drop
+--------------
+
+Sign-off computes the drop at the windowed power of the workload run, at
+the typical corner, from every ``VDD`` and ``VSS`` pad as an ideal source: on
+L38 it reads 0.155% of 1.2 V (S11), against 0.072% for L23 at the power of the
+whole run. The own check ``ir_125`` scales the drop of the same window to
+1.25 times the load: ``VDD`` 0.18% and ``VSS`` 0.17% (1.69 and 1.63 mV at the
+load), against 0.21% on L23. The limit is 2% (Static IR drop).
+
+Clock insertion
+---------------
+
+The level's insertion check times both edges of the ``clk_core`` pad to
+every ``clk_core`` clock pin at slow, typical and fast, on sign-off's
+extraction of the filled layout with the fill's derived load at each corner's
+capacitance scale (nominal, scaled and filled columns, ns)::
+
+   insertion: slow   rise     2.269   2.367   2.629
+   insertion: slow   fall     2.987   3.087   3.398
+   insertion: typ    rise     1.475   1.545   1.696
+   insertion: typ    fall     1.917   1.992   2.160
+   insertion: fast   rise     0.991   1.058   1.157
+   insertion: fast   fall     1.290   1.365   1.456
+
+The latest pin is reached 3.398 ns after the pad's falling edge at slow,
+under the 3.5 ns target (L23: 3.256 ns on the same extraction, 2.982 ns
+nominal). The rising edge, which clocks all but the ``port_clk`` flop, is
+2.629 ns.
+
+Spare cells
+-----------
+
+L38 carries the same 81 spare groups as L23 on a 9 x 9 grid of 180.5 x
+180.6 um, with the same cells, in ``doc/spare_cells_muslin4_lp.csv`` (``make
+muslin4_lp-spare-map``, 810 cells). Their places differ from L23's map, so a
+fix of release 2.1 uses this map and the routed database of L38. Every cell
+lies within 146.6 um of a spare of each kind, and the spares are 2.22% of the
+standard-cell area (own checks of S11's build). No spare input on L38 reaches
+its tie through a repair buffer.
+
+Memory BIST
+-----------
+
+The ten SRAMs, their instances and the ``BIST`` words are those of
+Muslin-PRP4 (Memory BIST). The BIST simulation of L38's final netlist (own
+check ``bist_netlist`` of S11's build) read ``ID`` 0x4D500204 and ``BIST``
+0x00000006 after a clean run, 0x02800002 with stuck cells in table 7 and bank
+1, and 0x00000006 again after them, with ``STATUS`` 0x210 after each run and
+0x200 after the clear, in about 48.4 us a run.
+
+Hand-off views
+--------------
+
+``make muslin4_lp-handoff`` builds the views of the hand-off views section in
+``build/muslin4_lp/handoff/``: GDS with seal ring and fill, LEF, the netlist
+with and without supply pins, Liberty and SPEF at each of the three corners,
+each written in a session of its own, and SDC for ``func``, ``shift`` and
+``bist``. ``make muslin4_lp-handoff-compare-views`` compares each view's port
+timing with flat timing: on S11's build the views are at most 0.0124 ns
+easier at slow, 0.0088 ns at typical and 0.0044 ns at fast, within the
+0.050 ns tolerance at every corner.
+
+Muslin-PRP4 power revision pin timing
+=====================================
+
+The table gives, for each interface of release 2.1, what the chip needs at
+its pins and the margin it keeps at the slow and fast corners, as the
+Muslin-PRP4 pin timing table does for release 2.0, with the change of each
+figure against release 2.0's views (release 2.1 minus release 2.0: setup /
+hold for an input, least / greatest delay for an output). The margins are
+against the same budgets, and every one is positive, so the part fits a
+board made for release 2.0. The least margins stay those of ``port_ready``:
++1.785 ns for setup at slow (release 2.0 +1.679) and +0.271 ns for hold at
+fast (+0.306). The ``port_clk`` pad's delay grows by 0.23 ns at slow with the
+revision's clock tree, and the port outputs' delays fall by up to 0.10 ns,
+so the receiver's window at ``port_clk`` moves by at most 0.33 ns at slow
+and keeps the margins shown. The rows are written by ``make
+muslin4_lp-pin-timing-table`` (``flow/pin_timing_table.py``) from the views
+and the comparison's flat timing in ``build/muslin4_lp/handoff`` and release
+2.0's views in ``build/muslin4/handoff``, of S11's build and of L23.
+
+.. csv-table:: Release 2.1 at its pins (ns), with the change against release 2.0
+   :header: Pins, Reference at the pins, Chip at slow, Change at slow, Margin at slow, Chip at fast, Change at fast, Margin at fast
+   :widths: 16, 12, 12, 12, 14, 12, 12, 14
+
+   "``adc_hi``, ``adc_lo``", "``adc_clk`` rise", "1.56 / 0.29", "-0.45 / +0.36", "+9.135 / +0.507", "0.86 / 0.13", "-0.24 / +0.10", "+10.128 / +0.761"
+   "``spi_mosi``", "``spi_sclk`` rise", "0.88 / 0.37", "-0.13 / +0.16", "+3.821 / +24.430", "0.58 / 0.17", "-0.04 / +0.05", "+4.404 / +24.725"
+   "``spi_cs_n``", "``spi_sclk`` rise", "1.53 / -0.77", "+0.01 / +0.22", "+3.169 / +25.436", "0.87 / -0.54", "+0.00 / +0.08", "+4.120 / +25.149"
+   "``port_ready``", "``clk_core`` rise", "3.82 / -1.54", "-0.35 / +0.35", "+1.785 / +5.126", "1.75 / -0.59", "-0.18 / +0.10", "+8.407 / +0.271"
+   "``spi_miso``", "``spi_sclk`` rise", "6.46 to 7.00", "+0.11 / +0.16", "+21.827 / +6.505", "2.43 to 2.85", "+0.03 / +0.04", "+26.529 / +2.423"
+   "``port_data``, ``port_valid``", "``clk_core`` rise", "6.03 to 6.73", "-0.10 / -0.07", "+4.083 / +1.837", "2.38 to 2.92", "-0.08 / -0.07", "+4.413 / +2.381"
+   "``port_clk``", "``clk_core`` fall", "6.36 to 6.83", "+0.23 / +0.23", "forwarded clock", "2.71 to 3.15", "+0.07 / +0.07", "forwarded clock"
+   "``irq``", "``clk_core`` rise", "11.67 to 11.73", "+0.05 / -0.13", "+6.168", "4.85 to 5.00", "+0.03 / -0.04", "+12.207"
+
+Muslin-PRP4 power revision scan chains
+======================================
+
+Release 2.1's 5,905 flops form the eight chains below on L38, as the stitch
+step wrote them (``build/muslin4_lp/flow/scan_chains.txt``), with release
+2.0's ports, lengths and shift cycles. The rows are written by ``make
+muslin4_lp-scan-chain-table`` (``flow/scan_chain_table.py``).
+
+.. csv-table::
+   :header: Chain, Scan in, Scan out, Flops, Shift cycles, Last flop
+   :widths: 8, 16, 18, 10, 12, 36
+
+   0, ``adc_hi[0]``, ``port_data[0]``, 739, 739, ""
+   1, ``adc_hi[1]``, ``port_data[1]``, 738, 738, ""
+   2, ``adc_hi[2]``, ``port_data[2]``, 738, 737, "the falling-edge ``port_clk`` flop"
+   3, ``adc_hi[3]``, ``port_data[3]``, 738, 738, ""
+   4, ``adc_hi[4]``, ``port_data[4]``, 738, 738, ""
+   5, ``adc_hi[5]``, ``port_data[5]``, 738, 738, ""
+   6, ``adc_hi[6]``, ``port_data[6]``, 738, 738, ""
+   7, ``adc_hi[7]``, ``port_data[7]``, 738, 738, ""
 
 Bonding table
 =============

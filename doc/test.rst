@@ -276,3 +276,11 @@ table 7 (low gain, tone 3) and word 77 of buffer bank 1, 0x01100002 with the
 same bits in table 4 and bank 0, and 0x00000006 again after them. ``irq`` rose
 5,141 cycles after the start with ``IRQ_ENABLE[4]`` set (run records,
 Testbench at four tones).
+
+Release 2.1, the power revision of Muslin-PRP4, is tested as release 2.0.
+Its 21 register-level clock gates open through their test enable in shift
+mode, so every chain keeps its length. On its layout L38 the falling-edge
+``port_clk`` flop ends chain 2, not chain 1, so chain 2 is the one a cycle
+shorter than its flop count, and during shift ``port_clk`` shows the same
+bit as ``port_data[2]``. The integration notes list the chains (Muslin-PRP4
+power revision scan chains).

@@ -220,9 +220,13 @@ parser.add_argument("--slow-lib", required=True)
 parser.add_argument("--fast-lib", required=True)
 parser.add_argument("--slow-flat", required=True, help="flat timing of the hand-off comparison at slow")
 parser.add_argument("--fast-flat", required=True, help="flat timing of the hand-off comparison at fast")
+parser.add_argument("--against-slow-lib", help="the slow view of the chip that this one replaces")
+parser.add_argument("--against-fast-lib", help="the fast view of the chip that this one replaces")
 parser.add_argument("--doc", default="doc/integration.rst")
 parser.add_argument("--section", required=True)
 args = parser.parse_args()
+if bool(args.against_slow_lib) != bool(args.against_fast_lib):
+    sys.exit("give both views of the chip that this one replaces, or neither")
 
 slow, fast = corner_figures(args.slow_lib), corner_figures(args.fast_lib)
 slow_slacks, fast_slacks = corner_slacks(args.slow_flat), corner_slacks(args.fast_flat)
@@ -231,12 +235,27 @@ for label in SLACK_PATHS:
         if (label, "max") not in slacks:
             sys.exit(f"{corner}: no port path of {label} in the flat timing")
 
+
+def change(ours, theirs, label, kind):
+    """The chip's figures minus those of the chip it replaces, in the order of the chip's cell."""
+    keys = ("setup", "hold") if kind == "input" else ("early", "late")
+    return " / ".join(f"{ours[label][key] - theirs[label][key]:+.2f}" for key in keys)
+
+
+against = None
+if args.against_slow_lib:
+    against = corner_figures(args.against_slow_lib), corner_figures(args.against_fast_lib)
+
 lines = []
 for label, _, clock, kind in INTERFACES:
     edge = "rise" if kind == "input" else slow[label]["edge"]
     slow_chip, slow_margin = cell(slow, slow_slacks, label, kind)
     fast_chip, fast_margin = cell(fast, fast_slacks, label, kind)
-    fields = [label, f"``{clock}`` {edge}", slow_chip, slow_margin, fast_chip, fast_margin]
+    if against:
+        fields = [label, f"``{clock}`` {edge}", slow_chip, change(slow, against[0], label, kind), slow_margin,
+                  fast_chip, change(fast, against[1], label, kind), fast_margin]
+    else:
+        fields = [label, f"``{clock}`` {edge}", slow_chip, slow_margin, fast_chip, fast_margin]
     lines.append("   " + ", ".join(f'"{field}"' for field in fields))
 
 replace_rows(args.doc, args.section, lines, first='"')

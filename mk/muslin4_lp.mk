@@ -129,6 +129,26 @@ muslin4_lp-spare-map:
 	python3 flow/spare_map.py --def $(M4LP_FINAL)/muslin_chip.def --out doc/spare_cells_muslin4_lp.csv \
 	  --target "make muslin4_lp-spare-map"
 
+# the revision on release 2.0's board: its hand-off LEF and its final DEF's pad ring and pins against
+# release 2.0's, then its timing at the pins against release 2.0's views, into the integration notes
+M4LP_HANDOFF := $(M4LP_DIR)/handoff
+.PHONY: muslin4_lp-board-check muslin4_lp-scan-chain-table
+muslin4_lp-board-check:
+	python3 flow/board_compare.py --lef $(M4LP_HANDOFF)/muslin_chip.lef --against-lef $(M4_HANDOFF)/muslin_chip.lef \
+	  --def $(M4LP_FINAL)/muslin_chip.def --against-def $(M4_FINAL)/muslin_chip.def
+
+muslin4_lp-pin-timing-table:
+	python3 flow/pin_timing_table.py --doc doc/integration.rst --section "Muslin-PRP4 power revision pin timing" \
+	  --slow-lib $(M4LP_HANDOFF)/muslin_chip_slow_1p08V_125C.lib --fast-lib $(M4LP_HANDOFF)/muslin_chip_fast_1p32V_m40C.lib \
+	  --slow-flat $(M4LP_HANDOFF)/compare/slow_1p08V_125C/flat_signed_off.tsv \
+	  --fast-flat $(M4LP_HANDOFF)/compare/fast_1p32V_m40C/flat_signed_off.tsv \
+	  --against-slow-lib $(M4_HANDOFF)/muslin_chip_slow_1p08V_125C.lib \
+	  --against-fast-lib $(M4_HANDOFF)/muslin_chip_fast_1p32V_m40C.lib
+
+muslin4_lp-scan-chain-table:
+	python3 flow/scan_chain_table.py --chains $(M4LP_FLOW_DIR)/scan_chains.txt --doc doc/integration.rst \
+	  --section "Muslin-PRP4 power revision scan chains"
+
 # sign-off's power in the workload's window on release 2.0's layout L23, the baseline of every
 # candidate layout, and the split of the level's last sign-off run against it
 M4LP_POWER_BASELINE := $(M4LP_DIR)/power_baseline
