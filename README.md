@@ -18,7 +18,7 @@ range-walk tables and runs the memory BIST. Each chip is one flat level in IHP S
 | 1.0 | Muslin-PRP: three tones, eight SRAMs, 2,304 um die | `v1.0` | e593c56 (tag on 74f94e9) | L17 | S5, R1, R3; rebuilt in R4, R4b, R5, R4c | `SIGNOFF PASS muslin: 31 passed` on `signoff/muslin.toml` |
 | 1.1 | revision 0x02 and the BIST interrupt, metal-only ECO on 1.0 | `v1.1` | 2b0064d (tag on 5e18f4c) | L18 | S6, R2; rebuilt in R4, R4b, R5, R4c | `SIGNOFF PASS muslin_eco: 32 passed` on `signoff/muslin_eco.toml` |
 | 2.0 | Muslin-PRP4: four tones, ten SRAMs, 2,406 um die | `v2.0` | 9217c4a | L23 | S9, R5; rebuilt in R4c | `SIGNOFF PASS muslin4: 31 passed` on `signoff/muslin4.toml` with the release bars (R5) |
-| 2.1 | Muslin-PRP4 power revision: register-level clock gates, same pins, pad ring and outline | not yet | none yet | L38 | S11 (closure) | `SIGNOFF PASS muslin4_lp: 30 passed; not applicable: frozen, rebuilt, levels, record` on `signoff/muslin4_lp.toml` with `--record`; no release run yet |
+| 2.1 | Muslin-PRP4 power revision: register-level clock gates, same pins, pad ring and outline | `v2.1` | the commit tagged `v2.1` | L38 | S11, R6 | `SIGNOFF PASS muslin4_lp: 30 passed` on `signoff/muslin4_lp.toml` (S11, with `--record`); the release run R6 follows |
 
 What is closed and open, by release:
 
@@ -42,9 +42,11 @@ What is closed and open, by release:
   figure averages the whole workload run; in the window at 1 Mpt/s it reads 55.46 mW (B1).
 - 2.1: closed on L38 in S11 (commit 26ac161): standard cells 31.71 mW in the window at
   1 Mpt/s against the goal of 32.7 mW, insertion 3.398 ns on the filled extraction, own checks
-  and hand-off comparison passing. Open: its release run from a clean checkout with the release
-  bars, the hand-off package and integration notes of 2.1, the tag `v2.1`, and
-  `fill_coupling_muslin4_lp` in `signoff/pending`; not released.
+  and hand-off comparison passing; the hand-off package, the fit on release 2.0's board
+  (`make muslin4_lp-board-check`), the integration notes (Muslin-PRP4 power revision) and the
+  release notes [doc/release_2.1.rst](doc/release_2.1.rst) are in the commit tagged `v2.1`,
+  whose release run R6 follows. Open: `fill_coupling_muslin4_lp` in `signoff/pending` (the own
+  checks stand in).
 
 ## Muslin-PRP4 power revision (release 2.1)
 
@@ -75,7 +77,11 @@ RTL freeze of the power revision: commit 0e6b0ca, whose `muslin4_lp/rtl.patch` L
 built from, at the level's first full pass. A later change needs a reason from a report, a
 review or a failing test.
 
-Release 2.1 has not yet had its release run, so it is not released: L38 and S11 are its closure.
+Release 2.1 is the commit tagged `v2.1`. Its release run R6 builds it from a clean checkout with
+the release bars; until R6 is recorded, L38 and S11 are its closure. The integration notes
+(Muslin-PRP4 power revision) give its power at 1 Mpt/s and at idle, static IR, insertion on the
+filled extraction, spare-cell map, BIST words, pin timing against release 2.0 and scan chains, and
+`make muslin4_lp-board-check` compares its LEF, pad ring and pins with release 2.0's.
 
 | Target | Power revision (L38) | Release 2.0 (L23) | Runs |
 |---|---|---|---|
@@ -307,13 +313,15 @@ Muslin-PRP4's power revision builds under `build/muslin4_lp` with the same targe
 `muslin4_lp-gds`, `muslin4_lp-handoff`, `muslin4_lp-own-checks`, `muslin4_lp-check-NAME`,
 `muslin4_lp-tones`, `muslin4_lp-equiv`, `muslin4_lp-early`, `muslin4_lp-check-floorplan`,
 `muslin4_lp-handoff-compare-views`, `muslin4_lp-read-paths`, `muslin4_lp-spare-map`,
-`signoff-muslin4_lp`, `signoff-muslin4_lp-record`), and three of its own:
+`muslin4_lp-scan-chain-table`, `signoff-muslin4_lp`, `signoff-muslin4_lp-record`), and these of its own:
 
 | Command | What it does |
 |---|---|
 | `make muslin4_lp-power-baseline` | sign-off's power check on release 2.0's build of L23 in the workload's window, and its split by unit and register group, into `build/muslin4_lp/power_baseline` |
 | `make muslin4_lp-power-split` | the split of the level's last sign-off power report against that baseline |
 | `make muslin4_lp-l23-insertion` | the level's insertion check, on the filled extraction, run on release 2.0's layout |
+| `make muslin4_lp-board-check` | the revision's hand-off LEF, pad ring and DEF pins against release 2.0's build (`flow/board_compare.py`) |
+| `make muslin4_lp-pin-timing-table` | the revision's timing at its pins with the change against release 2.0's views, as a table of the integration notes |
 
 ## Layout of the repository
 
@@ -324,20 +332,22 @@ in `tests/cases/muslin4/`), `tests/` the
 core bench and the netlist benches of the own checks, `constraints/` the SDC for the modes
 `func`, `shift` and `bist`, `flow/` the layout stages and the pad ring table, `scripts/` the
 own checks, `mk/` the make targets by area, `signoff/` the sign-off configurations of both releases and
-of Muslin-PRP4 (`muslin.toml`, `muslin_eco.toml`, `muslin4.toml`), the locked limits and the open items, `doc/` the specification (`spec.rst`), interface
+of Muslin-PRP4 and its power revision (`muslin.toml`, `muslin_eco.toml`, `muslin4.toml`, `muslin4_lp.toml`), the locked limits and the open items, `doc/` the specification (`spec.rst`), interface
 specification (`interface.rst`), review table (`design_review.rst`), integration notes
 (`integration.rst`), test notes (`test.rst`), spare-cell maps (`spare_cells.rst`,
-`spare_cells.csv`, `spare_cells_1.1.csv`, `spare_cells_muslin4.csv`) and release notes (`release.rst`,
-`release_1.1.rst` and `release_2.0.rst`), `runs/` the run table and records.
+`spare_cells.csv`, `spare_cells_1.1.csv`, `spare_cells_muslin4.csv`, `spare_cells_muslin4_lp.csv`) and release notes (`release.rst`,
+`release_1.1.rst`, `release_2.0.rst` and `release_2.1.rst`), `runs/` the run table and records.
 
 ## Open items and known weaknesses
 
 These are written down plainly; none is hidden by a waiver. The first group is the power
 revision's, the second Muslin-PRP4's, the third release 1.1's own; the rest hold for all.
 
-- Release 2.1 has had no release run yet: its build and whole sign-off from a clean checkout
-  with the release bars, its hand-off package, integration notes and release notes, and the
-  tag `v2.1` are still to come, so it is not released.
+- Release 2.1's release run R6 follows its release commit; until it is recorded, its figures are
+  S11's.
+- On release 2.1's L38 the falling-edge `port_clk` flop ends scan chain 2, not chain 1 as on
+  L23, and the `port_clk` pad's delay is 0.23 ns longer at slow; every pin-timing margin stays
+  positive against the same budgets (integration notes, Muslin-PRP4 power revision pin timing).
 - The power revision's insertion keeps 0.102 ns to the 3.5 ns limit on the filled extraction at
   slow (L38), against 0.244 ns on L23; every register on the ungated branch lies within 0.15 ns
   of the latest. Trials that did not gain are in
