@@ -660,7 +660,8 @@ sign-off cannot judge, one line a key.
   package (Static IR drop).
 - Release 1.x's input timing at the pins is not tabulated (Pin timing).
 - Release 2.1's figures are those of L38, from its whole sign-off run S11 and
-  the own checks and hand-off comparison of the same build. Its timing with
+  the own checks and hand-off comparison of the same build, repeated by the
+  release run R6. Its timing with
   the fill rests on the own checks as on release 2.0
   (``fill_coupling_muslin4_lp`` in ``signoff/pending``): setup +0.885 ns and
   hold +0.100 ns with the fill's derived load, and the clock insertion on the
@@ -677,7 +678,8 @@ register-level clock gates (the specification, Muslin-PRP4 power revision),
 on Muslin-PRP4's outline, pad ring, pad cells and floorplan. The sections
 below give it wherever it differs from release 2.0, with the figures of L38
 from its whole sign-off run S11 and the own checks and hand-off comparison of
-the same build. Every other section of these notes that names Muslin-PRP4
+the same build, which the release run R6 repeated on a clean rebuild of the
+release commit d1dc4a3. Every other section of these notes that names Muslin-PRP4
 holds for release 2.1 as written.
 
 What stays the same
@@ -702,7 +704,7 @@ revision's hand-off LEF with release 2.0's (the macro's size and every pin's
 direction, use, layer and shapes) and the pad ring of its final DEF with
 release 2.0's (every pad, corner and I/O filler by name, cell, place and
 orientation, and every DEF pin). On the builds of S11 and of release 2.0
-(L23, the build of R4c's hashes)::
+(L23, the build of R4c's hashes), and again on R6's::
 
    board: PASS, the same 51 LEF pins, 65 pads, 222 corner and filler cells, 51 DEF pins, die 2406 x 2406 um as the chip it replaces
 
@@ -729,7 +731,7 @@ Two figures describe the revision's power, each with its own method.
      - 11.87 and 0.04 mW (B1)
    * - Standard cells at idle, own check
      - 3.30 mW, 12.8% of its 25.76 mW at 1 Mpt/s (own checks of S11's build)
-     - 3.30 mW, 9.5% of its 34.66 mW at 1 Mpt/s (own check on L23's build of R4c's hashes)
+     - 3.30 mW, 9.5% of its 34.66 mW at 1 Mpt/s (own check Q1 on L23's build of R4c's hashes)
 
 *At 1 Mpt/s.* Sign-off's power check reads the testbench's workload run,
 which streams points at the sustained 1 Mpt/s, over the window of records

@@ -11,9 +11,9 @@ level, ``muslin4_lp``, and is built from Muslin-PRP4's copy of the sources
 with the patches in ``muslin4_lp/`` into ``build/muslin4_lp``. Releases 1.0,
 1.1 and 2.0 stay in production and rebuild from the same checkout as before.
 
-The release is the commit tagged ``v2.1``, which the release run R6 builds
-from a clean checkout (Sign-off below). Its layout is L38, whose whole
-sign-off run S11 recorded the figures that the release run repeats.
+The release is commit d1dc4a3, tagged ``v2.1``, which the release run R6
+built from a clean checkout (Sign-off below). Its layout is L38, whose whole
+sign-off run S11 recorded the figures that R6 repeated.
 
 Changes from release 2.0
 ========================
@@ -159,13 +159,17 @@ macro_power_mw``) of at most 32.7 mW.
        netlists and DEFs equal to R5's byte for byte, release 2.0's GDS
        unchanged in every layer (``runs/r4c_releases.rst``).
    * - R6
-     - the release commit
+     - d1dc4a3
      - the release run: the chip built from a clean checkout of the release
-       commit with an empty build folder (``make signoff-muslin4_lp``), the
-       whole sign-off run with the release bars, the own checks and the
-       hand-off comparison; releases 1.0, 1.1 and 2.0 rebuilt from the same
-       commit and each signed off again with its own target
-       (``runs/r6_release.rst``).
+       commit with an empty build folder in an empty environment (``make
+       signoff-muslin4_lp``), the whole sign-off run with the release bars:
+       ``SIGNOFF PASS muslin4_lp: 31 passed; not applicable: frozen,
+       rebuilt, levels``, every recorded figure equal to S11's, the die goal
+       and the power goal passing; the own checks and the hand-off comparison
+       passed with S11's figures; netlists and DEFs equal to S11's build byte
+       for byte, no GDS layer different, the hand-off views equal to S11's.
+       Releases 1.0, 1.1 and 2.0 rebuilt from the same commit and signed off
+       again with their own targets (``runs/r6_release.rst``).
 
 Open items in ``signoff/pending`` that concern the release:
 
@@ -233,7 +237,7 @@ Targets
 
 Figures of S11 on L38 and of the own checks and the hand-off comparison on
 the same files, with release 2.0's for comparison (``runs/s11_l38_signoff.rst``,
-``runs/s9_l23_signoff.rst``). The release run R6 repeats every figure of the
+``runs/s9_l23_signoff.rst``). The release run R6 repeated every figure of the
 last column (``runs/r6_release.rst``).
 
 .. list-table::

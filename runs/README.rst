@@ -23,7 +23,9 @@ the insertion check on L23's filled extraction, the layouts L25 to L39 (L38 is
 the closed layout) and the clock-tree trials K1 to K16, M1, the mutant run on
 its first RTL, W5a to W5i, the trials of ``port_ready``'s hold delay, and S10
 and S11, the whole sign-off runs of L27 and L38, and R4c, the rebuild of
-releases 1.0, 1.1 and 2.0 after its changes.
+releases 1.0, 1.1 and 2.0 after its changes. Release 2.1 adds Q1, the own idle
+check on L23 for the integration notes, and R6, the release run of 2.1 with
+the rebuild and sign-off of releases 1.0, 1.1 and 2.0 from its commit.
 
 Slacks are in ns, the worst over the three modes, setup at the slow corner and
 hold at slow and fast. Where two figures are given, the first is the flow's own
@@ -883,6 +885,28 @@ stage reached does not give or that was not recorded.
      - -
      - -
      - 5456f81
+   * - 72
+     - Q1
+     - the own idle-power check on L23's build, 9.5% (3.30 of 34.66 mW)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0a969dd
+   * - 73
+     - R6
+     - release run of 2.1 on a clean clone, SIGNOFF PASS muslin4_lp: 31 passed with the release bars; releases 1.0, 1.1 and 2.0 rebuilt and signed off from the same commit
+     - +0.874
+     - 0
+     - +0.112
+     - 2 tracks
+     - 0
+     - 746,734
+     - 53.4%
+     - d1dc4a3
 
 The three synthesis trials were one comparison, so they share a place in the
 order, as do the three floorplan trials P1 to P3. The layout scripts were committed only with L12, so no commit is given
@@ -969,6 +993,10 @@ Records
 - ``s11_l38_signoff.rst``: the closed layout L38 of the power revision, the
   stopped run S10 and the whole sign-off run S11; pictures
   ``m4lp_l38_layout.png`` and ``m4lp_l38_congestion.png``
+- ``r6_release.rst``: the release run R6 of 2.1 on a clean rebuild, against
+  S11, its hand-off package and the fit on release 2.0's board, the idle check
+  Q1 on L23, and releases 1.0, 1.1 and 2.0 rebuilt and signed off from the same
+  commit
 - ``m4_bench.rst``: Muslin-PRP4's testbench and test cases at four tones, the
   overrun probes on both sides of the window's edge, the resets in mid-traffic,
   coverage, and the mutant survivors with the core bench's checks that answer

@@ -1,0 +1,131 @@
+R6: release run of 2.1 on a clean rebuild
+=========================================
+
+R6 is the release run of Muslin-PRP 2.1, the power revision of Muslin-PRP4
+(level ``muslin4_lp``). A fresh clone of the release commit d1dc4a3 (tag
+``v2.1``) with an empty build folder, beside the project's own checkout so
+that sign-off's lock check compares the locked limits as it does for the
+project, ran ``make signoff-muslin4_lp`` in an empty environment (only
+``PATH``, ``HOME``, ``TERM``, ``TMPDIR``, ``PDK_ROOT``, ``FLOW_HOME`` and
+``PYTHON_EXE`` set), at the flow's pinned eight threads and four for fill, GDS
+and the own checks. It patched the level's copy of the RTL, synthesized it,
+built L38 from the floorplan to the filled GDS with seal ring, wrote the
+hand-off views, and ran the whole sign-off of ``signoff/muslin4_lp.toml`` with
+the release bars, the own checks with the level's expectations and the
+hand-off comparison::
+
+   SIGNOFF PASS muslin4_lp: 31 passed; not applicable: frozen, rebuilt, levels
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  power        5 of 5 items passed, 1002 s
+   PASS  lvs          27 of 27 items passed, 1859 s
+   PASS  drc          3 of 3 items passed, 2215 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       29 of 29 items passed, 1378 s
+   PASS  record       23 of 23 items passed, 0 s
+   figures: bench_workload_from_ns=3.7522e+05 bench_workload_to_ns=4.4623e+05 bench_point_cycles=120
+     bench_sample_cycles=2 bench_idle_from_ns=33351 bench_idle_to_ns=93180 synth_cells=32888
+     die_area_um2=5.7888e+06 core_area_um2=2.6402e+06 cell_area_um2=7.4673e+05 wire_length_um=2.2786e+06
+     power_mw=43.618 period_ns=8.333 setup_slack_ns=0.87421 hold_slack_ns=0.1118 timed_endpoints=54804
+     exceptions=19 excepted_endpoints=12814 max_delays_ns=103.33 multicycles=6 core_power_mw=31.709
+   CHECK scan PASS 8/8 8/8
+   CHECK xreset PASS 0 0
+   CHECK insertion PASS 3.398ns 3.5ns
+   CHECK idle_power PASS 12.8% 15%
+   CHECK ir_125 PASS 0.18% 2%
+   CHECK decap PASS 83.5% 50%
+   CHECK spares PASS 146.6um/2.22% 150um/1.5-3.0%/9x9
+   CHECK utilization PASS 53.4% 49-57%
+   CHECK bist_netlist PASS 0 0
+   CHECK fill_coupling PASS setup+0.885ns/hold+0.100ns slack>=0ns
+   handoff-compare slow_1p08V_125C: PASS, 0 of the rows fail or are unmatched, tolerance 0.050 ns, worst view minus flat +0.0124 ns
+   handoff-compare typ_1p20V_25C: PASS, 0 of the rows fail or are unmatched, tolerance 0.050 ns, worst view minus flat +0.0088 ns
+   handoff-compare fast_1p32V_m40C: PASS, 0 of the rows fail or are unmatched, tolerance 0.050 ns, worst view minus flat +0.0044 ns
+   exit 0
+
+Every check of the configuration passed; the other 24 are in the run's log as
+in S11. The release bars compared every recorded figure with the rows
+``muslin4_lp`` of ``runs/signoff.csv``, which S11 wrote, and every one came
+out equal (record, 23 of 23 items). The goals check passed the die goal
+(``die_area_um2`` at most 5,788,836) and the power goal (``core_power_mw``
+31.709 against at most 32.7). The own checks and the hand-off comparison give
+S11's figures to the last digit. The whole target took 93 minutes, from the
+patched copy to the last comparison.
+
+Rebuilt files against S11's
+---------------------------
+
+The synthesized, placed and final netlists and DEFs of the clean build equal
+those of S11's build in the project's folder byte for byte (sha256, first 12
+digits)::
+
+   264d206fc3f5  build/muslin4_lp/flow/synth/muslin_chip.v
+   15039c0d8f22  build/muslin4_lp/flow/8_placed.v
+   2e0e41157a78  build/muslin4_lp/flow/8_placed.def
+   6f4205d829b1  build/muslin4_lp/flow/final/muslin_chip.v
+   059b199af3d9  build/muslin4_lp/flow/final/muslin_chip.def
+   e558bb1aef1f  build/muslin4_lp/flow/final/muslin_chip_filled.def
+   6f4205d829b1  build/muslin4_lp/handoff/muslin_chip.v
+   98c0b4e7b2fb  build/muslin4_lp/handoff/muslin_chip_pg.v
+   663d8908bc41  build/muslin4_lp/handoff/muslin_chip.lef
+
+The two final GDS files were compared by layer with ``flow/gds_xor.py``::
+
+   gds_xor: 57 layers compared, 0 changed, 378 s
+   CHECK gds_xor PASS none Metal1-Metal5,Via1-Via4
+
+Hand-off package
+----------------
+
+``build/muslin4_lp/handoff`` of R6 holds the GDS with seal ring and fill (equal
+to the final GDS), the LEF, the netlist with and without supply pins, Liberty
+and SPEF at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``,
+SDC of ``func``, ``shift`` and ``bist``, and the comparison tables under
+``compare/``. Against S11's build: the LEF, both netlists, the three Liberty
+views and the three SDC files are equal byte for byte, the three SPEF files
+are equal after their date line, and the three comparison tables are equal.
+
+The LEF is equal byte for byte to release 2.0's (663d8908bc41). ``make
+muslin4_lp-board-check`` compared the revision's LEF, pad ring and DEF pins with
+release 2.0's build of L23, on S11's files and on R6's::
+
+   board: PASS, the same 51 LEF pins, 65 pads, 222 corner and filler cells, 51 DEF pins, die 2406 x 2406 um as the chip it replaces
+
+and failed on a copy of the LEF with ``adc_clk``'s pin moved up by 10 um, and on
+a copy of the final DEF with pad ``u_pad_adc_hi_1`` moved up by 10 um (exit 1
+each)::
+
+   board: LEF pin adc_clk: {... ('Metal5', (70.0, 781.0, 140.0, 851.0))]} against {... ('Metal5', (70.0, 771.0, 140.0, 841.0))]}
+   board: FAIL, 1 differences; the chip has 51 LEF pins, 65 pads, 222 corner and filler cells, 51 DEF pins, die 2406 x 2406 um
+   board: pad u_pad_adc_hi_1: ('sg13g2_IOPadIn', 140000, 1128000, 'FW') against ('sg13g2_IOPadIn', 140000, 1118000, 'FW')
+   board: FAIL, 1 differences; the chip has 51 LEF pins, 65 pads, 222 corner and filler cells, 51 DEF pins, die 2406 x 2406 um
+
+The pin-timing table of the integration notes (Muslin-PRP4 power revision pin
+timing) was written by ``make muslin4_lp-pin-timing-table`` from S11's views
+and comparison, which equal R6's, against release 2.0's views of L23.
+
+Idle power of L23 (Q1)
+----------------------
+
+For the integration notes' idle row of release 2.0, the own check
+``idle_power`` ran on L23's build in the project's folder (made at 3e2950e,
+with R4c's hashes) before the release commit (``make
+muslin4-check-idle_power``)::
+
+   idle_power: idle from 33.3 to 93.2 us, standard cells 3.30 mW (sequential 1.10, combinational 0.13, clock 2.02); SRAMs 0.00 mW and pads 9.50 mW left out
+   idle_power: workload from 375.2 to 446.2 us, standard cells 34.66 mW (sequential 16.50, combinational 8.10, clock 10.10); SRAMs 0.04 mW and pads 11.80 mW left out
+   CHECK idle_power PASS 9.5% 15%
+
+against R6's and S11's on L38::
+
+   idle_power: idle from 33.3 to 93.2 us, standard cells 3.30 mW (sequential 1.11, combinational 0.12, clock 2.03); SRAMs 0.00 mW and pads 9.50 mW left out
+   idle_power: workload from 375.2 to 446.2 us, standard cells 25.76 mW (sequential 11.10, combinational 6.99, clock 7.74); SRAMs 0.04 mW and pads 11.80 mW left out
+
+Sign-off's extraction and the fill, tried again
+-----------------------------------------------
+
+OpenROAD's extraction with sign-off's rules and cut resistances, run on R6's
+unfilled final DEF, gives parasitics equal line for line after the date line to
+sign-off's typical parasitics of R6, which sign-off extracted from the filled
+DEF with its 1,421,780 fill shapes (``FILLS`` section). Sign-off's extraction
+still reads no database fill, so the row ``fill_coupling_muslin4_lp`` of
+``signoff/pending`` stands.

@@ -18,7 +18,7 @@ range-walk tables and runs the memory BIST. Each chip is one flat level in IHP S
 | 1.0 | Muslin-PRP: three tones, eight SRAMs, 2,304 um die | `v1.0` | e593c56 (tag on 74f94e9) | L17 | S5, R1, R3; rebuilt in R4, R4b, R5, R4c | `SIGNOFF PASS muslin: 31 passed` on `signoff/muslin.toml` |
 | 1.1 | revision 0x02 and the BIST interrupt, metal-only ECO on 1.0 | `v1.1` | 2b0064d (tag on 5e18f4c) | L18 | S6, R2; rebuilt in R4, R4b, R5, R4c | `SIGNOFF PASS muslin_eco: 32 passed` on `signoff/muslin_eco.toml` |
 | 2.0 | Muslin-PRP4: four tones, ten SRAMs, 2,406 um die | `v2.0` | 9217c4a | L23 | S9, R5; rebuilt in R4c | `SIGNOFF PASS muslin4: 31 passed` on `signoff/muslin4.toml` with the release bars (R5) |
-| 2.1 | Muslin-PRP4 power revision: register-level clock gates, same pins, pad ring and outline | `v2.1` | the commit tagged `v2.1` | L38 | S11, R6 | `SIGNOFF PASS muslin4_lp: 30 passed` on `signoff/muslin4_lp.toml` (S11, with `--record`); the release run R6 follows |
+| 2.1 | Muslin-PRP4 power revision: register-level clock gates, same pins, pad ring and outline | `v2.1` | d1dc4a3 | L38 | S11, R6 | `SIGNOFF PASS muslin4_lp: 31 passed` on `signoff/muslin4_lp.toml` with the release bars (R6) |
 
 What is closed and open, by release:
 
@@ -40,13 +40,14 @@ What is closed and open, by release:
   `signoff/pending`, and the banks' read registers, up to 228.8 um from their pins (a
   floorplan trial brought them nearer but cost setup and was not kept). Sign-off's power
   figure averages the whole workload run; in the window at 1 Mpt/s it reads 55.46 mW (B1).
-- 2.1: closed on L38 in S11 (commit 26ac161): standard cells 31.71 mW in the window at
-  1 Mpt/s against the goal of 32.7 mW, insertion 3.398 ns on the filled extraction, own checks
-  and hand-off comparison passing; the hand-off package, the fit on release 2.0's board
-  (`make muslin4_lp-board-check`), the integration notes (Muslin-PRP4 power revision) and the
-  release notes [doc/release_2.1.rst](doc/release_2.1.rst) are in the commit tagged `v2.1`,
-  whose release run R6 follows. Open: `fill_coupling_muslin4_lp` in `signoff/pending` (the own
-  checks stand in).
+- 2.1: signed off with the release bars (R6, a clean checkout of d1dc4a3) on the closed layout
+  L38, every recorded figure equal to S11's, the die goal and the power goal passing (standard
+  cells 31.709 mW in the window at 1 Mpt/s against at most 32.7 mW), the netlists, DEFs and GDS
+  layers equal to S11's build, the own checks (insertion 3.398 ns on the filled extraction) and
+  the hand-off comparison passing; its hand-off package, its fit on release 2.0's board (the same
+  LEF, pad ring and pins, `make muslin4_lp-board-check`), the integration notes (Muslin-PRP4
+  power revision) and the release notes [doc/release_2.1.rst](doc/release_2.1.rst). Open:
+  `fill_coupling_muslin4_lp` in `signoff/pending` (the own checks stand in).
 
 ## Muslin-PRP4 power revision (release 2.1)
 
@@ -77,11 +78,14 @@ RTL freeze of the power revision: commit 0e6b0ca, whose `muslin4_lp/rtl.patch` L
 built from, at the level's first full pass. A later change needs a reason from a report, a
 review or a failing test.
 
-Release 2.1 is the commit tagged `v2.1`. Its release run R6 builds it from a clean checkout with
-the release bars; until R6 is recorded, L38 and S11 are its closure. The integration notes
-(Muslin-PRP4 power revision) give its power at 1 Mpt/s and at idle, static IR, insertion on the
-filled extraction, spare-cell map, BIST words, pin timing against release 2.0 and scan chains, and
-`make muslin4_lp-board-check` compares its LEF, pad ring and pins with release 2.0's.
+Release 2.1 is commit d1dc4a3, tagged `v2.1`. The release run R6 built it from a clean checkout
+in an empty environment with `make signoff-muslin4_lp` and ended in
+`SIGNOFF PASS muslin4_lp: 31 passed; not applicable: frozen, rebuilt, levels` with the release
+bars, every recorded figure equal to S11's, the own checks and the hand-off comparison with S11's
+figures, and the netlists, DEFs and GDS layers equal to S11's build
+([runs/r6_release.rst](runs/r6_release.rst)). The integration notes (Muslin-PRP4 power revision)
+give its power at 1 Mpt/s and at idle, static IR, insertion on the filled extraction, spare-cell
+map, BIST words, pin timing against release 2.0 and scan chains.
 
 | Target | Power revision (L38) | Release 2.0 (L23) | Runs |
 |---|---|---|---|
@@ -343,8 +347,6 @@ specification (`interface.rst`), review table (`design_review.rst`), integration
 These are written down plainly; none is hidden by a waiver. The first group is the power
 revision's, the second Muslin-PRP4's, the third release 1.1's own; the rest hold for all.
 
-- Release 2.1's release run R6 follows its release commit; until it is recorded, its figures are
-  S11's.
 - On release 2.1's L38 the falling-edge `port_clk` flop ends scan chain 2, not chain 1 as on
   L23, and the `port_clk` pad's delay is 0.23 ns longer at slow; every pin-timing margin stays
   positive against the same budgets (integration notes, Muslin-PRP4 power revision pin timing).
