@@ -187,10 +187,11 @@ Open items in ``signoff/pending`` that concern the release:
        hold +0.100 ns at slow and fast in every mode with the fill's derived
        load and with the fill as grounded wires on L38, and the level's
        insertion check times ``clk_core`` on the filled extraction.
-   * - ``release_gds_layers_1x``
-     - the layer comparison of releases 1.0's and 1.1's GDS rebuilt after
-       the revision's changes; the release run compares them again
-       (``runs/r6_release.rst``).
+
+The row ``release_gds_layers_1x``, which R4c had left open (the layer
+comparison of releases 1.0's and 1.1's GDS rebuilt after the revision's
+changes), was closed by R6: both GDS of the release commit's build show no
+changed layer against a build of release 1.1's release commit 2b0064d.
 
 Contents
 ========

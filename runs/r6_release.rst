@@ -129,3 +129,76 @@ sign-off's typical parasitics of R6, which sign-off extracted from the filled
 DEF with its 1,421,780 fill shapes (``FILLS`` section). Sign-off's extraction
 still reads no database fill, so the row ``fill_coupling_muslin4_lp`` of
 ``signoff/pending`` stands.
+
+Releases 1.0, 1.1 and 2.0 from the release commit
+-------------------------------------------------
+
+A second fresh clone of d1dc4a3 beside the project, in the same empty
+environment, built release 1.0 to its hand-off views (``make gds handoff``),
+release 1.1's patched copy, ECO and hand-off views (``make eco-src eco-synth
+eco-handoff``) and release 2.0 to its hand-off views (``make
+muslin4-handoff``), at a lower priority beside R6's build. Its synthesized,
+placed and final netlists, final DEFs and filled DEFs equal the files of the
+same name in R4c's and R5's builds (and so R1's, R2's and S9's) byte for
+byte::
+
+   be0829e8768c  build/flow/synth/muslin_chip.v
+   d4dfa76381d0  build/flow/final/muslin_chip.v
+   dfad264e9e2f  build/flow/final/muslin_chip.def
+   58da1ab632a9  build/flow/final/muslin_chip_filled.def
+   8a2cc3537601  build/eco/synth/muslin_chip.v
+   d698c5cc64de  build/eco/final/muslin_chip.v
+   111f5588edcf  build/eco/final/muslin_chip.def
+   b5763fc4012b  build/eco/final/muslin_chip_filled.def
+   02cc3104f35b  build/muslin4/flow/synth/muslin_chip.v
+   b14c7b741c4c  build/muslin4/flow/8_placed.def
+   f9a9fcbd8472  build/muslin4/flow/final/muslin_chip.v
+   56a29ae4e19a  build/muslin4/flow/final/muslin_chip.def
+   15402dbd8c5e  build/muslin4/flow/final/muslin_chip_filled.def
+   f9a9fcbd8472  build/muslin4/handoff/muslin_chip.v
+   abbb17fd98ec  build/muslin4/handoff/muslin_chip_pg.v
+   663d8908bc41  build/muslin4/handoff/muslin_chip.lef
+
+A third fresh clone, of 2b0064d, the commit that release 1.1's release run R2
+built, made releases 1.0 and 1.1 in the same way (``make gds
+handoff``, then ``make eco-src eco-synth eco-handoff``), and gave the same
+eight hashes of releases 1.0 and 1.1. Each GDS of the release commit's build
+was compared by layer with ``flow/gds_xor.py``: releases 1.0 and 1.1 against
+that build of 2b0064d, release 2.0 against the build of L23 in the project's
+folder (made at 3e2950e, with the hashes above)::
+
+   gds_xor: 57 layers compared, 0 changed, 355 s        release 1.0
+   gds_xor: 57 layers compared, 0 changed, 502 s        release 1.1
+   gds_xor: 57 layers compared, 0 changed, 415 s        release 2.0
+
+This closes the layer comparison of releases 1.0's and 1.1's GDS that R4c had
+left open (``release_gds_layers_1x``).
+
+Then, on the release commit's build, one after the other and after R6 had
+ended, release 2.0's ``make signoff-muslin4``, release 1.1's ``make
+signoff-eco`` and release 1.0's ``make signoff``, each its chip's whole
+sign-off with the release bars, own checks and hand-off comparison::
+
+   make signoff-muslin4
+   SIGNOFF PASS muslin4: 31 passed; not applicable: frozen, rebuilt, levels
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  drc          3 of 3 items passed, 1931 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       26 of 26 items passed, 1082 s
+   PASS  record       22 of 22 items passed, 0 s
+   figures: ... synth_cells=38055 die_area_um2=5.7888e+06 cell_area_um2=7.6857e+05 wire_length_um=2.3579e+06
+     power_mw=21.08 period_ns=8.333 setup_slack_ns=0.42698 hold_slack_ns=0.098006
+   CHECK scan PASS 8/8 8/8
+   CHECK xreset PASS 0 0
+   CHECK insertion PASS 2.982ns 3.5ns
+   CHECK idle_power PASS 9.5% 15%
+   CHECK ir_125 PASS 0.21% 2%
+   CHECK decap PASS 84.0% 50%
+   CHECK spares PASS 131.7um/2.16% 150um/1.5-3.0%/9x9
+   CHECK utilization PASS 54.2% 49-57%
+   CHECK bist_netlist PASS 0 0
+   CHECK fill_coupling PASS setup+0.361ns/hold+0.100ns slack>=0ns
+   handoff-compare slow_1p08V_125C: PASS, ... worst view minus flat +0.0113 ns
+   handoff-compare typ_1p20V_25C: PASS, ... worst view minus flat +0.0089 ns
+   handoff-compare fast_1p32V_m40C: PASS, ... worst view minus flat +0.0043 ns
+   exit 0 after 3899 s
