@@ -202,3 +202,86 @@ sign-off with the release bars, own checks and hand-off comparison::
    handoff-compare typ_1p20V_25C: PASS, ... worst view minus flat +0.0089 ns
    handoff-compare fast_1p32V_m40C: PASS, ... worst view minus flat +0.0043 ns
    exit 0 after 3899 s
+
+   make signoff-eco
+   release 1.0's final, filled and GDS files are unchanged by the 1.1 build
+   SIGNOFF PASS muslin_eco: 32 passed; not applicable: rebuilt, levels
+   PASS  lock         2 of 2 items passed, 1 s
+   PASS  frozen       11 of 11 items passed, 452 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       26 of 26 items passed, 1228 s
+   PASS  record       22 of 22 items passed, 0 s
+   figures: ... synth_cells=33761 die_area_um2=5.3084e+06 cell_area_um2=6.7326e+05 wire_length_um=2.0454e+06
+     power_mw=21.943 period_ns=8.333 setup_slack_ns=0.29568 hold_slack_ns=0.10165
+   CHECK scan PASS 8/8 8/8
+   CHECK xreset PASS 0 0
+   CHECK insertion PASS 2.351ns 3.5ns
+   CHECK idle_power PASS 10.2% 15%
+   CHECK ir_125 PASS 0.17% 2%
+   CHECK decap PASS 82.3% 50%
+   CHECK spares PASS 141.9um/1.90% 150um/1.5-3.0%
+   CHECK utilization PASS 53.7% 49-57%
+   CHECK bist_netlist PASS 0 0
+   CHECK fill_coupling PASS setup+0.139ns/hold+0.078ns slack>=0ns
+   handoff-compare slow_1p08V_125C: PASS, ... worst view minus flat +0.0124 ns
+   handoff-compare typ_1p20V_25C: PASS, ... worst view minus flat +0.0122 ns
+   handoff-compare fast_1p32V_m40C: PASS, ... worst view minus flat +0.0047 ns
+   equiv: PASS, build/eco/synth/muslin_chip.v equals the RTL
+   equiv: PASS, build/eco/final/muslin_chip.v equals the RTL
+   gds_xor: 57 layers compared, 13 changed, 281 s
+   exit 0 after 4443 s
+
+   make signoff
+   SIGNOFF PASS muslin: 31 passed; not applicable: frozen, rebuilt, levels
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       19 of 19 items passed, 1471 s
+   PASS  record       22 of 22 items passed, 0 s
+   figures: ... synth_cells=33743 die_area_um2=5.3084e+06 cell_area_um2=6.7326e+05 wire_length_um=2.0403e+06
+     power_mw=21.943 period_ns=8.333 setup_slack_ns=0.29294 hold_slack_ns=0.10144
+   CHECK scan PASS 8/8 8/8
+   CHECK xreset PASS 0 0
+   CHECK insertion PASS 2.349ns 3.5ns
+   CHECK idle_power PASS 10.2% 15%
+   CHECK ir_125 PASS 0.17% 2%
+   CHECK decap PASS 82.3% 50%
+   CHECK spares PASS 134.1um/1.95% 150um/1.5-3.0%
+   CHECK utilization PASS 53.7% 49-57%
+   CHECK bist_netlist PASS 0 0
+   CHECK fill_coupling PASS setup+0.136ns/hold+0.078ns slack>=0ns
+   handoff-compare slow_1p08V_125C: PASS, ... worst view minus flat +0.0123 ns
+   handoff-compare typ_1p20V_25C: PASS, ... worst view minus flat +0.0122 ns
+   handoff-compare fast_1p32V_m40C: PASS, ... worst view minus flat +0.0047 ns
+   exit 0 after 4838 s
+
+Each release bar compared its recorded figures with the chip's rows of
+``runs/signoff.csv`` (S9's, S6's and S5's) and found them equal, and every
+own check and hand-off comparison gave the figures of R5. The 13 layers that
+differ between release 1.0's and 1.1's GDS are those of ``l18_eco.rst``.
+
+The fill rows of releases 1.0, 1.1 and 2.0 were tried again on the same
+builds: each unfilled final DEF (L17, L18, L23) extracts with sign-off's rules
+to parasitics equal, line for line after the date line, to sign-off's typical
+parasitics of the filled DEF of that run (1,282,961, 1,282,685 and 1,422,106
+fill shapes), so the ``tool:`` rows ``fill_coupling``, ``fill_coupling_eco``
+and ``fill_coupling_muslin4`` stand.
+
+CI
+--
+
+CI (``.ci/run``) on a clean clone of d08c5fb, in an empty environment with an
+empty home, passed in 1,736 s, run beside release 1.0's sign-off run; the
+longest steps were ``m4lp-bench`` (1,557 s) and ``m4-bench`` (1,507 s). The
+landing CI of the previous stop, on the same steps alone on the machine,
+took 740 s.
+
+Not covered
+-----------
+
+- The one open item of release 2.1, ``fill_coupling_muslin4_lp`` in
+  ``signoff/pending``, is a row of the own checks and matches no sign-off
+  check, so the release bars leave it as it stands. The own check
+  ``fill_coupling`` and the level's filled insertion check passed in R6.
+- Release 2.0's GDS was compared against the build of L23 in the project's
+  folder, not against a fresh build of its release commit 9217c4a; that
+  build's netlists and DEFs carry R5's hashes.

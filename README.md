@@ -15,9 +15,9 @@ range-walk tables and runs the memory BIST. Each chip is one flat level in IHP S
 
 | Release | Chip | Tag | Release commit | Layout | Runs | Sign-off |
 |---|---|---|---|---|---|---|
-| 1.0 | Muslin-PRP: three tones, eight SRAMs, 2,304 um die | `v1.0` | e593c56 (tag on 74f94e9) | L17 | S5, R1, R3; rebuilt in R4, R4b, R5, R4c | `SIGNOFF PASS muslin: 31 passed` on `signoff/muslin.toml` |
-| 1.1 | revision 0x02 and the BIST interrupt, metal-only ECO on 1.0 | `v1.1` | 2b0064d (tag on 5e18f4c) | L18 | S6, R2; rebuilt in R4, R4b, R5, R4c | `SIGNOFF PASS muslin_eco: 32 passed` on `signoff/muslin_eco.toml` |
-| 2.0 | Muslin-PRP4: four tones, ten SRAMs, 2,406 um die | `v2.0` | 9217c4a | L23 | S9, R5; rebuilt in R4c | `SIGNOFF PASS muslin4: 31 passed` on `signoff/muslin4.toml` with the release bars (R5) |
+| 1.0 | Muslin-PRP: three tones, eight SRAMs, 2,304 um die | `v1.0` | e593c56 (tag on 74f94e9) | L17 | S5, R1, R3; rebuilt in R4, R4b, R5, R4c, R6 | `SIGNOFF PASS muslin: 31 passed` on `signoff/muslin.toml`, again from 2.1's release commit (R6) |
+| 1.1 | revision 0x02 and the BIST interrupt, metal-only ECO on 1.0 | `v1.1` | 2b0064d (tag on 5e18f4c) | L18 | S6, R2; rebuilt in R4, R4b, R5, R4c, R6 | `SIGNOFF PASS muslin_eco: 32 passed` on `signoff/muslin_eco.toml`, again from 2.1's release commit (R6) |
+| 2.0 | Muslin-PRP4: four tones, ten SRAMs, 2,406 um die | `v2.0` | 9217c4a | L23 | S9, R5; rebuilt in R4c, R6 | `SIGNOFF PASS muslin4: 31 passed` on `signoff/muslin4.toml` with the release bars (R5, and again from 2.1's release commit in R6) |
 | 2.1 | Muslin-PRP4 power revision: register-level clock gates, same pins, pad ring and outline | `v2.1` | d1dc4a3 | L38 | S11, R6 | `SIGNOFF PASS muslin4_lp: 31 passed` on `signoff/muslin4_lp.toml` with the release bars (R6) |
 
 What is closed and open, by release:
@@ -25,15 +25,16 @@ What is closed and open, by release:
 - 1.0: signed off with the release bars (R1), the own checks and the hand-off comparison
   passing. Open: `fill_coupling` in `signoff/pending` (sign-off's extraction reads no database
   fill; the own check stands in). Its make target still rebuilds the same netlists, DEFs and
-  GDS layers (R4, R4b, R5), and it signs off again from the release commit of 2.0
-  (`SIGNOFF PASS muslin: 31 passed`, R5).
+  GDS layers (R4, R4b, R5, R6), and it signs off again from the release commits of 2.0 and 2.1
+  (`SIGNOFF PASS muslin: 31 passed`, R5 and R6).
 - 1.1: signed off with the release bars (R2), release 1.0's files unchanged by its build;
-  rebuilt byte for byte and signed off again from the release commit of 2.0
-  (`SIGNOFF PASS muslin_eco: 32 passed`, R5). Open: `fill_coupling_eco`, as for 1.0. The
+  rebuilt byte for byte and signed off again from the release commits of 2.0 and 2.1
+  (`SIGNOFF PASS muslin_eco: 32 passed`, R5 and R6). Open: `fill_coupling_eco`, as for 1.0. The
   weaknesses of the ECO are listed below.
 - 2.0: signed off with the release bars (R5, a clean checkout of 9217c4a) on the closed layout
   L23, every recorded figure equal to S9's and the netlists, DEFs and GDS layers equal to S9's
-  build, the die goal passing; closed in Muslin-PRP4's
+  build, the die goal passing, and rebuilt and signed off again from the release commit of
+  2.1 with the same figures (R6); closed in Muslin-PRP4's
   closure: the frozen outline and its die goal (RTL freeze 6d56325), the fill's load in the
   flow's estimates (b7beea5), both clock edges inside the insertion target (c8caf54), the
   floorplan check's edge rule for inverter trees (f0facba). Open: `fill_coupling_muslin4` in
