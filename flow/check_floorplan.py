@@ -16,6 +16,7 @@ CHAINS = 8
 GRID = 0.005
 SPARE_REACH = 150.0
 SPARE_SHARE = (0.015, 0.03)
+TRUNK_CLEARANCE = 20.0
 TOP_SIGNAL_LAYER = "Metal5"
 METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
@@ -46,6 +47,8 @@ ORIENT = {
     "FE": lambda x, y, w, h: (h - y, w - x),
 }
 TURNED = {"W", "E", "FW", "FE"}
+# the flow's orientation names as the DEF writes them
+DEF_ORIENT = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MX": "FS", "MYR90": "FW", "MXR90": "FE"}
 
 
 def unescape(name):
@@ -208,6 +211,23 @@ def flow_setting(flow_dir, file_name, variable):
     return match.group(1) if match else None
 
 
+def read_chip_settings(path):
+    # tables in each column and the flat tables' places, which a chip's settings may give
+    settings = {"tables_per_column": None, "flat_tables": []}
+    if path is None:
+        return settings
+    with open(path) as handle:
+        text = handle.read()
+    per_column = re.search(r"^set tables_per_column (\d+)", text, re.M)
+    if per_column:
+        settings["tables_per_column"] = int(per_column.group(1))
+    flat = re.search(r"^set flat_tables \{(.*)\}\s*$", text, re.M)
+    if flat:
+        settings["flat_tables"] = [(float(x), float(y), orient)
+                                   for x, y, orient in re.findall(r"\{([0-9.]+) ([0-9.]+) (\w+)\}", flat.group(1))]
+    return settings
+
+
 def read_outline(path):
     with open(path) as handle:
         text = handle.read()
@@ -315,6 +335,7 @@ def main():
     parser.add_argument("--doc", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "doc",
                                                       "integration.rst"))
     parser.add_argument("--bonding-section", default="Bonding table")
+    parser.add_argument("--settings", help="the chip's flow settings, for tables per column and flat tables")
     args = parser.parse_args()
 
     # the views that the layout is made with
@@ -420,12 +441,17 @@ def main():
                    key=lambda n: [int(t) if t.isdigit() else t for t in re.split(r"(\d+)", n)])
     report.check("SRAM count", len(tables) == 2 * args.tones and len(banks) == 2,
                  f"{len(tables)} range-walk tables, {len(banks)} buffer banks, planned {2 * args.tones} and 2")
-    per_column = len(tables) // 2
+    chip = read_chip_settings(args.settings)
+    per_channel = len(tables) // 2
+    per_column = chip["tables_per_column"] or per_channel
+    high_column = tables[:per_column]
+    low_column = tables[per_channel:per_channel + per_column]
+    flat = tables[per_column:per_channel] + tables[per_channel + per_column:]
     table_length = macros[TABLE]["size"][0]
     column_height = per_column * table_length + (per_column - 1) * 40.0
     column_bottom = column_centre - column_height / 2
-    for column, (names, plan_x, facing) in enumerate(((tables[:per_column], 400.0, "east"),
-                                                      (tables[per_column:], 1000.0, "west"))):
+    for column, (names, plan_x, facing) in enumerate(((high_column, 400.0, "east"),
+                                                      (low_column, 1000.0, "west"))):
         for index, name in enumerate(names):
             component = components[name]
             x1, y1, _, _ = bbox(component, macros)
@@ -451,6 +477,45 @@ def main():
         report.check(f"bank {name}", good,
                      f"{component['orient']} pins {pin_side(component, macros, 'A_ADDR[0]')} on the {edge} edge, "
                      f"core x {x:.1f} to {x + bank_width:.1f}, {right_edge:.1f} um from the east edge")
+
+    # flat tables between the columns, pins facing the engine, clear of the banks' halos, and the
+    # north one east of the clk_core trunk's leg from the pad
+    if flat or chip["flat_tables"]:
+        report.check("flat tables", len(flat) == len(chip["flat_tables"]),
+                     f"{len(flat)} tables outside the columns, {len(chip['flat_tables'])} places in the chip's settings")
+    clock = components.get("u_pad_clk_core")
+    if flat and len(flat) == len(chip["flat_tables"]) and high_column and low_column and clock:
+        high_east = max(bbox(components[n], macros)[2] for n in high_column)
+        low_west = min(bbox(components[n], macros)[0] for n in low_column)
+        trunk_x = pin_centre(clock, macros, "p2c")[0]
+        bank_boxes = sorted((bbox(components[n], macros) for n in banks), key=lambda b: b[1])
+        for name, (plan_x, plan_y, plan_orient) in zip(flat, chip["flat_tables"]):
+            component = components[name]
+            x1, y1, x2, y2 = bbox(component, macros)
+            north = (y1 + y2) / 2 > (core[1] + core[3]) / 2
+            facing = "south" if north else "north"
+            problems = []
+            if component["orient"] != DEF_ORIENT.get(plan_orient, plan_orient) or component["orient"] in TURNED:
+                problems.append(f"{component['orient']}, planned {plan_orient} flat")
+            if pin_side(component, macros, "A_ADDR[0]") != facing:
+                problems.append(f"pins {pin_side(component, macros, 'A_ADDR[0]')}, planned {facing}")
+            if abs(x1 - core[0] - plan_x) > 1.0 or abs(y1 - core[1] - plan_y) > 4.0:
+                problems.append(f"at core ({x1 - core[0]:.1f}, {y1 - core[1]:.1f}), planned ({plan_x:.1f}, {plan_y:.1f})")
+            if x1 < high_east + HALO - 0.01 or x2 > low_west - HALO + 0.01:
+                problems.append(f"x {x1 - core[0]:.1f} to {x2 - core[0]:.1f} within a column's halo "
+                                f"({high_east - core[0]:.1f} to {low_west - core[0]:.1f} between the columns)")
+            if north and bank_boxes and y2 > bank_boxes[-1][1] - HALO + 0.01:
+                problems.append(f"top at core y {y2 - core[1]:.1f}, above the north bank's halo at {bank_boxes[-1][1] - HALO - core[1]:.1f}")
+            if not north and bank_boxes and y1 < bank_boxes[0][3] + HALO - 0.01:
+                problems.append(f"foot at core y {y1 - core[1]:.1f}, below the south bank's halo at {bank_boxes[0][3] + HALO - core[1]:.1f}")
+            if north and x1 < trunk_x + TRUNK_CLEARANCE:
+                problems.append(f"west edge at core x {x1 - core[0]:.1f}, within {TRUNK_CLEARANCE:.0f} um of the clk_core "
+                                f"trunk at {trunk_x - core[0]:.1f}")
+            report.check(f"flat table {name}", not problems,
+                         "; ".join(problems) or
+                         f"{component['orient']} pins {facing} at core ({x1 - core[0]:.1f}, {y1 - core[1]:.1f}) to "
+                         f"({x2 - core[0]:.1f}, {y2 - core[1]:.1f})"
+                         + (f", west edge {x1 - trunk_x:.1f} um east of the clk_core trunk" if north else ""))
 
     # ADC pins on the west edge and the west half of the south edge
     middle = (die[0] + die[2]) / 2
@@ -485,7 +550,7 @@ def main():
         distance = {"west": x1 - die[0], "east": die[2] - x2, "south": y1 - die[1], "north": die[3] - y2}
         edge = min(distance, key=distance.get)
         x, _ = pin_centre(clock, macros, "p2c")
-        column_east = max(bbox(components[n], macros)[2] for n in tables[:per_column])
+        column_east = max(bbox(components[n], macros)[2] for n in high_column)
         north_bank = max(banks, key=lambda n: bbox(components[n], macros)[3])
         bank_west = bbox(components[north_bank], macros)[0]
         report.check("clk_core pad", edge == "north" and column_east < x < bank_west,

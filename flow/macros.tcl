@@ -42,7 +42,12 @@ proc place_at {name x y orient} {
 
 # range-walk tables: high gain west, low gain east, each column turned so that its pins face the engine
 set tables [instances_of RM_IHPSG13_1P_512x16_c2_bm_bist]
-set per_column [expr {[llength $tables] / 2}]
+set per_channel [expr {[llength $tables] / 2}]
+# a chip may stand fewer tables in each column and lay the rest of each channel flat (flat_tables)
+if {![info exists tables_per_column]} {
+  set tables_per_column $per_channel
+}
+set per_column $tables_per_column
 # turned, a table's width runs north-south
 set table_height [expr {[[[$block findInst [lindex $tables 0]] getMaster] getWidth] / double($dbu)}]
 set gap 40.0
@@ -52,13 +57,25 @@ source $::env(FLOW_OUTLINE)
 set column_y [expr {$column_centre_y - $column_height / 2}]
 set columns [list \
   [list [lrange $tables 0 [expr {$per_column - 1}]] [expr {400.0 * $scale_x}] R90] \
-  [list [lrange $tables $per_column end] [expr {1000.0 * $scale_x}] R270]]
+  [list [lrange $tables $per_channel [expr {$per_channel + $per_column - 1}]] [expr {1000.0 * $scale_x}] R270]]
 foreach column $columns {
   lassign $column names x orient
   set y $column_y
   foreach name $names {
     place_at $name $x $y $orient
     set y [expr {$y + $table_height + $gap}]
+  }
+}
+
+# the rest of each channel flat at the places that the chip's settings give, high gain first
+set flat [concat [lrange $tables $per_column [expr {$per_channel - 1}]] [lrange $tables [expr {$per_channel + $per_column}] end]]
+if {[llength $flat] > 0} {
+  if {![info exists flat_tables] || [llength $flat_tables] != [llength $flat]} {
+    error "macros: [llength $flat] tables outside the columns, and no place for each in flat_tables"
+  }
+  foreach name $flat place $flat_tables {
+    lassign $place x y orient
+    place_at $name $x $y $orient
   }
 }
 

@@ -37,6 +37,16 @@ add_pdn_stripe -grid table_grid -layer TopMetal1 -width 4.0 -pitch 30.0 -offset 
 add_pdn_connect -grid table_grid -layers {Metal4 TopMetal1}
 add_pdn_connect -grid table_grid -layers {TopMetal1 TopMetal2}
 
+# flat range-walk tables, where a chip has them: Metal5 straps across their upright Metal4
+# supply pins, as over the banks
+if {[info exists flat_tables]} {
+  define_pdn_grid -name flat_table_grid -macro -cells {RM_IHPSG13_1P_512x16_c2_bm_bist} \
+    -orient {R0 MX} -halo 2.0 -grid_over_pg_pins
+  add_pdn_stripe -grid flat_table_grid -layer Metal5 -width 3.0 -pitch 20.0 -offset 4.0
+  add_pdn_connect -grid flat_table_grid -layers {Metal4 Metal5}
+  add_pdn_connect -grid flat_table_grid -layers {Metal5 TopMetal1}
+}
+
 pdngen
 
 # pdngen joins the ring to the pad buses only at some pads of the west and east edges, so

@@ -8,6 +8,9 @@ set core [$block getCoreArea]
 
 # one group of gates and two scan flops on each point of a grid no coarser than 200 um
 set max_pitch 200.0
+if {[info exists spare_max_pitch]} {
+  set max_pitch $spare_max_pitch
+}
 set columns [expr {int(ceil([$core dx] / $dbu / $max_pitch))}]
 set rows [expr {int(ceil([$core dy] / $dbu / $max_pitch))}]
 set pitch_x [expr {[$core dx] / double($columns)}]
