@@ -627,9 +627,10 @@ uses such an input cuts the buffer's output, not the tie.
 Open items
 ==========
 
-The items below concern an integrator. The README lists every open item and
-known weakness of the project, and ``signoff/pending`` holds each miss that
-sign-off cannot judge, one line a key.
+The items below concern an integrator. The README lists the open items of
+each release, the release notes give every known weakness in full (section
+Known weaknesses), and ``signoff/pending`` holds each miss that sign-off cannot
+judge, one line a key.
 
 - Muslin-PRP4's figures here are those of L23, from its whole sign-off run S9
   and the own checks and hand-off comparison of the same build; the release

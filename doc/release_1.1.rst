@@ -86,6 +86,15 @@ vias and fill of TopMetal1 and TopMetal2), with goals of 0 on
        DEF and netlist equal to S6's byte for byte, and release 1.0's built
        files unchanged by the 1.1 build.
 
+The own checks, the hand-off comparison, the equivalence proofs and the layer
+comparison passed in R2, every recorded figure equals S6's, and release 1.0's
+25 built files hashed the same before and after the 1.1 build
+(``runs/r2_release.rst``). Run R3 then ran release 1.0's ``make signoff`` on
+the same build and gave ``SIGNOFF PASS muslin: 31 passed`` with every recorded
+figure equal to S5's and R1's own-check figures. Release 1.1 was rebuilt byte
+for byte and signed off again from the release commits of 2.0 and 2.1
+(``SIGNOFF PASS muslin_eco: 32 passed``, R5 and R6).
+
 One item stands open in ``signoff/pending`` for each release:
 sign-off's extraction reads no database fill, so its timing of the filled
 layout leaves the fill out. The own check ``fill_coupling`` stands in for it,
@@ -202,3 +211,36 @@ Known limits
   ``files.synth`` and the final netlist each equal to the patched RTL.
 - The spares' reach rose from 134.1 um to 141.9 um for four kinds, and the
   spares left take 1.90% of the cell area against 1.95%.
+
+Known weaknesses
+================
+
+These are release 1.1's own, written down plainly; none is hidden by a waiver.
+Those of release 1.0 hold for release 1.1 as well (release 1.0 notes, Known
+weaknesses).
+
+- Release 1.1's ``files.synth`` is release 1.0's synthesized netlist with the
+  ECO's 18 functions added as new cells (``flow/eco_netlist.py``), not a new
+  synthesis of the patched RTL. A new synthesis (35,046 cells) built the
+  correlator's multipliers otherwise, and sign-off's netlist proof left 151 of
+  their registers undecided. The equivalence checker proves both the patched
+  synthesized netlist and the ECO's final netlist equal to the patched RTL
+  (``make eco-equiv``), and sign-off's ``rtl`` check compares the final
+  netlist with the patched RTL (``runs/l18_eco.rst``).
+- The ECO took 18 spares from five groups. The spares left reach every cell
+  within 141.9 um for NAND2, NOR2, AOI21 and inverters, 137.3 um for MUX2 and
+  134.1 um for flops (134.1 um for all kinds in release 1.0), and take 1.90%
+  of the cell area (1.95%).
+- The three new flops stand outside the scan chains and take functional data
+  during shift, so ``STATUS[4]`` and ``IRQ_ENABLE[4]`` are undefined after
+  test mode until the chip reset; this is reasoned in the test notes and not
+  simulated.
+- The testbench sees ``STATUS[4]`` only through reads and ``irq``: it places a
+  clear in the very cycle of the set and sees the bit stay, but a clear lost
+  on its way to the core in that cycle would pass as well. The set cycle is
+  judged against ``irq``'s rise, not against the bit.
+- The reference model gives revision 0x01 only. Its scenario checks read
+  ``STATUS[3:0]``, and the testbench checks the new bits against the interface
+  specification.
+- Release 1.1's ECO was timed at placement with estimated wires and after
+  routing with extracted wires, without crosstalk, as release 1.0.

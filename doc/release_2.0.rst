@@ -138,6 +138,32 @@ freeze (commit 6d56325) a goal of at most 5,788,836 um2 of die area.
        build with its own target: ``SIGNOFF PASS muslin_eco: 32 passed`` and
        ``SIGNOFF PASS muslin: 31 passed`` (``runs/r5_release.rst``).
 
+L23 is the closed layout: the fill's derived load in the wire estimates of
+placement, clock tree and global-route repair, trees of inverters with each
+register-level clock gate among its registers, and the frozen outline (commit
+c8caf54's flow). The closure's commits are the frozen outline and its die goal
+(RTL freeze 6d56325), the fill's load in the flow's estimates (b7beea5), both
+clock edges inside the insertion target (c8caf54) and the floorplan check's
+edge rule for inverter trees (f0facba). The first whole run of L23, S9a, had
+failed on the fault check, because the floorplan check took every register
+that an inverter clocks for a falling-edge one; f0facba traces each register's
+edge from the clock pads instead. The closure's runs are recorded in
+``runs/fill_load_muslin4.rst`` (L21, L23, the probe L24),
+``runs/clk_edges_muslin4.rst`` (L21 to L23),
+``runs/bank_registers_muslin4.rst`` (P1 to P3) and ``runs/r4b_releases.rst``
+(R4b), the first pass in ``runs/l19_l20_muslin4.rst`` and
+``runs/s8_l20_signoff.rst``. The hand-off package is built by ``make
+muslin4-handoff`` into ``build/muslin4/handoff`` (``runs/r5_release.rst``).
+
+RTL freeze of Muslin-PRP4: commit 6d56325, which copies in the chip's locked
+limits with the die goal of 5,788,836 um2 (the 2,406 um die of
+``flow/outline_muslin4.tcl``). ``muslin4/rtl.patch`` has not changed since; a
+later change needs a reason from a report, a review or a failing test.
+
+Release 2.0 was rebuilt and signed off again from the release commit of 2.1
+with the same figures (``SIGNOFF PASS muslin4: 31 passed`` with the release
+bars, R6, ``runs/r6_release.rst``).
+
 One item stands open in ``signoff/pending`` for the chip:
 
 .. list-table::
@@ -308,8 +334,8 @@ What was not checked
 Known limitations
 =================
 
-The README lists every open item and known weakness. The main ones for a user
-of the chip:
+The main limitations for a user of the chip are below. Every open item and
+known weakness is written out under Known weaknesses.
 
 - The read registers of the buffer banks could not all stand at their pins,
   because the 88 um channels between the low-gain column and the banks leave
@@ -327,3 +353,42 @@ of the chip:
   not a requirement of the chip.
 - Four mutants change nothing at the pins at four tones. The core bench
   checks each inside the core.
+
+Known weaknesses
+================
+
+These are Muslin-PRP4's own, written down plainly; none is hidden by a waiver.
+Those of release 1.0 hold for release 2.0 as well (release 1.0 notes, Known
+weaknesses).
+
+- The banks' read registers could not all stand in front of their pins: the 88
+  um channels between the low-gain column and the banks leave one row between
+  the halos, and the farthest read register is 228.8 um from its bank pin on
+  L23 (182.4 um on L20, 65.8 um on release 1.0). The read paths keep +0.846 ns
+  (banks) and +0.968 ns (tables) at slow in the flow's timing of L23. One
+  floorplan attempt, a 30 um halo at the low-gain column's pinless ends,
+  brought the farthest to 109.9 um at global route but lost 44 to 62 ps of
+  setup and filled the end channels to 100% on Metal3, so it was not kept
+  (``runs/bank_registers_muslin4.rst``). This stays open; what limits it is
+  the channel height that the frozen outline leaves.
+- The fill's load is in the flow's estimates from L20's fill check. On L23 the
+  own check keeps +0.361 ns of setup, and on the probe L24 with the columns
+  where L19 missed by 0.469 ns it keeps +0.429 ns; the L19 endpoint keeps +1.4
+  to +1.5 ns on both, still driven by the same small gates, which repair found
+  inside their slack and slew limits. L24 is a probe, not a signed-off layout:
+  its route stage left router markers beside the high-gain column that the
+  probe's own settings let it go past (``runs/fill_load_muslin4.rst``). Why
+  L19 lost 1.9 ns more on that endpoint was not traced, since L19 was not
+  rebuilt.
+- The falling edge of the ``clk_core`` pad sets the insertion delay: 2.982 ns
+  at slow (3.131 ns in the flow's report with the late derate), 0.52 ns inside
+  the target. About 1 ns of it is the pad's own fall arc, which no tree can
+  shorten. The inverter trees and the moved gates cost the worst ``func``
+  path, the half-cycle port path, about 0.17 ns in the flow's timing against
+  buffer trees on the same placement, and sign-off still keeps +0.427 ns there
+  (``runs/clk_edges_muslin4.rst``).
+- Four mutant survivors change no pin at four tones (release 1.0's three and a
+  dump register of the correlator); the core bench checks each inside the core
+  and each is planted there as a fault (``runs/m4_bench.rst``). Gate-level
+  simulation at four tones is sign-off's own (S9); the core bench runs on RTL
+  only.

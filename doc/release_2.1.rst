@@ -121,6 +121,30 @@ At idle the standard cells take 3.30 mW on either layout by the own check's
 method, so the idle share of the load rises from 9.5% to 12.8% only because
 the load falls (integration notes, Muslin-PRP4 power revision, Power).
 
+Closure
+=======
+
+Sign-off's per-instance power of L23 in the window (B1) put 36.0 of its
+43.55 mW of standard cells in the correlator and the phase engine, most of it
+at the clock pins of load-enable registers. The revision's RTL patch
+(0e6b0ca) gives the 21 largest register groups of the two units
+register-level clock gates from the ungated branch, each enabled by its root
+gate's enable ANDed with the group's load condition in place of the
+registers' load enable, and holds the mixers' operands between samples. The
+registers behind the gates made the ungated branch one gate and its root
+buffer deeper, so the clock tree takes that branch from the trunk ahead of its
+tail buffer and balances the root gates' trees 0.15 ns under it (3baf9f8,
+26ac161). L38 is the closed layout (``runs/l25_l39_muslin4_lp.rst``). Its
+whole sign-off run S11, with ``--record`` at commit 26ac161, ended in
+``SIGNOFF PASS muslin4_lp: 30 passed; not applicable: frozen, rebuilt,
+levels, record``, and the own checks and the hand-off comparison passed on
+the same files (``runs/s11_l38_signoff.rst``).
+
+RTL freeze of the power revision: commit 0e6b0ca, whose
+``muslin4_lp/rtl.patch`` L38 and S11 were built from, at the level's first
+full pass. A later change needs a reason from a report, a review or a failing
+test.
+
 Sign-off
 ========
 
@@ -341,8 +365,8 @@ What was not checked
 Known limitations
 =================
 
-The README lists every open item and known weakness. The main ones for a user
-of the chip:
+The main limitations for a user of the chip are below. Every open item and
+known weakness is written out under Known weaknesses.
 
 - The insertion keeps 0.102 ns to the 3.5 ns limit on the filled extraction
   at slow, against 0.244 ns on L23.
@@ -358,3 +382,33 @@ of the chip:
   19, 101 and 25, and 112 is equivalent by enumeration of its step counter;
   a proof by induction of 112 on the whole module did not finish in 10
   minutes.
+
+Known weaknesses
+================
+
+These are the power revision's own, written down plainly; none is hidden by a
+waiver. Those of release 2.0 (release 2.0 notes, Known weaknesses) and of
+release 1.0 (release 1.0 notes, Known weaknesses) hold for release 2.1 as
+well.
+
+- On release 2.1's L38 the falling-edge ``port_clk`` flop ends scan chain 2,
+  not chain 1 as on L23, and the ``port_clk`` pad's delay is 0.23 ns longer at
+  slow; every pin-timing margin stays positive against the same budgets
+  (integration notes, Muslin-PRP4 power revision pin timing).
+- The power revision's insertion keeps 0.102 ns to the 3.5 ns limit on the
+  filled extraction at slow (L38), against 0.244 ns on L23; every register on
+  the ungated branch lies within 0.15 ns of the latest. Trials that did not
+  gain are in ``runs/l25_l39_muslin4_lp.rst``.
+- The engine's channel chains (normalize, vector, scale and range walk) keep
+  their load enables on the engine's root gate. Gating them took 3.3 mW more
+  off (L29) but put the insertion over the limit with the fill's load.
+- Mutant survivor 112 (the radix-4 multiply's step counter) is equivalent by
+  an enumeration of the control's states; sign-off's prover left it undecided
+  (``runs/m4lp_bench.rst``). A revision gate held open only while its root
+  gate is open, on registers whose input does not move at the extra edges, is
+  seen by no check.
+- ``port_ready``'s hold delay can stand ahead of the half-cycle path's join
+  (W5a to W5i), but L38 does not carry the change, which had no routed and
+  signed-off pass (``runs/w5_port_ready_hold.rst``).
+- The 162 spare flops take every edge of the ungated branch and draw 1.6 mW in
+  the window, about 5% of the revision's standard-cell power.
