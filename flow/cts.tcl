@@ -147,6 +147,107 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $root_gates] root gates and [llength $register_gates] register-level gates"
 
+# A register-level gate of clk_core whose registers spread further than clock_gate_clone_span
+# is cloned, a clone for each square of that side that holds its registers, so that the tree
+# behind each gate stays among its registers. A square of fewer than clock_gate_clone_least
+# registers joins the nearest one that keeps a gate. Each clone takes the gate's enable and test
+# enable nets, so the gated function is unchanged.
+if {[info exists clock_gate_clone_span]} {
+  set clk_core_nets [list $free]
+  foreach gate $root_gates {
+    lappend clk_core_nets [[output_of $gate] getNet]
+  }
+  set span [expr {$clock_gate_clone_span * $dbu}]
+  set clones 0
+  set cloned 0
+  foreach gate $register_gates {
+    if {[[$gate findITerm CLK] getNet] ni $clk_core_nets} {
+      continue
+    }
+    set output [[output_of $gate] getNet]
+    set loads [loads_of $output]
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x_low [tcl::mathfunc::min {*}$xs]
+    set y_low [tcl::mathfunc::min {*}$ys]
+    if {[tcl::mathfunc::max {*}$xs] - $x_low <= $span && [tcl::mathfunc::max {*}$ys] - $y_low <= $span} {
+      continue
+    }
+    array unset square
+    foreach iterm $loads x $xs y $ys {
+      lappend square([expr {int(($x - $x_low) / $span)}],[expr {int(($y - $y_low) / $span)}]) [list $iterm $x $y]
+    }
+    set kept {}
+    set small {}
+    foreach key [array names square] {
+      if {[llength $square($key)] >= $clock_gate_clone_least} {
+        lappend kept $key
+      } else {
+        lappend small $key
+      }
+    }
+    if {[llength $kept] < 2} {
+      continue
+    }
+    set kept [lsort -command {apply {{a b} {expr {[llength $::square($b)] - [llength $::square($a)]}}}} $kept]
+    foreach key $kept {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $square($key) {
+        set sum_x [expr {$sum_x + [lindex $load 1]}]
+        set sum_y [expr {$sum_y + [lindex $load 2]}]
+      }
+      set centre($key) [list [expr {$sum_x / [llength $square($key)]}] [expr {$sum_y / [llength $square($key)]}]]
+    }
+    foreach key $small {
+      foreach load $square($key) {
+        lassign $load iterm x y
+        set nearest ""
+        set best 0
+        foreach other $kept {
+          lassign $centre($other) cx cy
+          set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+          if {$nearest eq "" || $distance < $best} {
+            set nearest $other
+            set best $distance
+          }
+        }
+        lappend square($nearest) $load
+      }
+    }
+    set index 0
+    foreach key [lrange $kept 1 end] {
+      incr index
+      set name "[$gate getName]_clone_$index"
+      set clone [odb::dbInst_create $block [$gate getMaster] $name]
+      foreach pin {CLK GATE SCE} {
+        set net [[$gate findITerm $pin] getNet]
+        if {$net ne "NULL"} {
+          [$clone findITerm $pin] connect $net
+        }
+      }
+      set clone_net [odb::dbNet_create $block ${name}_gclk]
+      $clone_net setSigType CLOCK
+      [$clone findITerm GCLK] connect $clone_net
+      foreach load $square($key) {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $clone_net
+      }
+      place_near $clone [expr {[lindex $centre($key) 0] / double($dbu)}] [expr {[lindex $centre($key) 1] / double($dbu)}]
+      lappend register_gates $clone
+      incr clones
+    }
+    incr cloned
+  }
+  puts "cts: $cloned register-level gates cloned into $clones more, none spread over $clock_gate_clone_span um"
+}
+
 # Register-level gates of clk_core go to the middle of their registers, so that the tree behind
 # each gate starts among its registers and the tree above reaches the gate instead; placement
 # leaves a gate beside its enable logic, up to 500 um from the registers.
@@ -175,6 +276,23 @@ if {[info exists clock_gates_at_registers] && $clock_gates_at_registers} {
   puts "cts: $moved register-level gates of clk_core moved to the middle of their registers"
 }
 
+# The register-level gates on the ungated branch may take a tree of their own from the branch's
+# source, so that a gate's clock does not wait at the leaf level of the ungated tree and the
+# tree behind the gate counts from a higher level.
+set gate_root NULL
+if {[info exists clock_gates_own_tree] && $clock_gates_own_tree} {
+  set gate_loads {}
+  foreach iterm [loads_of $free] {
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+      lappend gate_loads $iterm
+    }
+  }
+  split_net $free_source $gate_loads sg13g2_buf_8 clock_gate_root [expr {$middle_x - 12.0}] [expr {$middle_y + 8.0}]
+  set gate_root [$block findInst clock_gate_root]
+  detailed_placement
+  puts "cts: [llength $gate_loads] register-level gates on a tree of their own"
+}
+
 # upper tree nets on the two top signal layers, so that the trunk runs north-south on Metal4
 set_routing_layers -signal $signal_layers -clock Metal4-Metal5
 
@@ -184,10 +302,17 @@ set tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 if {[info exists clock_tree_cells]} {
   set tree_cells $clock_tree_cells
 }
+set max_skew 0.1
+if {[info exists clock_tree_max_skew]} {
+  set max_skew $clock_tree_max_skew
+}
 set tree_options [list -buf_list $tree_cells -root_buf sg13g2_buf_16 \
-  -sink_clustering_size 8 -distance_between_buffers 900 -max_slew 0.15 -max_skew 0.1 -apply_ndr none]
+  -sink_clustering_size 8 -distance_between_buffers 900 -max_slew 0.15 -max_skew $max_skew -apply_ndr none]
 if {[llength $register_gates] > 0} {
   clock_tree_synthesis -clk_nets [lmap inst $register_gates {[[output_of $inst] getNet] getName}] {*}$tree_options
+}
+if {$gate_root ne "NULL"} {
+  set tree_roots [linsert $tree_roots 1 $gate_root]
 }
 clock_tree_synthesis -clk_nets [lmap inst $tree_roots {[[output_of $inst] getNet] getName}] {*}$tree_options
 
@@ -229,7 +354,7 @@ proc mean_arrival {sinks} {
 
 # balance the clk_core trees on their mean arrival at the slow corner: buffers go in ahead of the
 # gates and of the ungated branch, so that the gates see the same delay as the registers behind them
-set balanced [lrange $tree_roots 0 5]
+set balanced [lrange $tree_roots 0 [expr {$gate_root eq "NULL" ? 5 : 6}]]
 foreach inst $balanced {
   set sinks([$inst getName]) [tree_sinks [[output_of $inst] getNet]]
 }
