@@ -24,16 +24,24 @@ STEPS = {
 INSTRUMENT_OFFSETS = [0.3, 1.1, 2.0, 4.0, 5.2]
 # Tone 0's echo in length_writes, which clamps the amplitude in points of 100 samples and more
 # but not in those of 50. At four tones tone 0 makes a fifth of a turn in 50 samples, which reads
-# up to 1.6 times the echo, so it is lower there.
-CLAMP_ECHO = {3: 1400.0, 4: 1100.0}
+# up to 1.6 times the echo, so it is lower there, and at five tones, where tone 0 keeps that step.
+CLAMP_ECHO = {3: 1400.0, 4: 1100.0, 5: 1100.0}
 UNWRAP_SHIFT_VALUES = {
     3: [0x31, 0xF0, 0x0F, 0x53, 0x00, 0xFF, 0x42],
     4: [0x531, 0xF0F, 0x0F0, 0x253, 0x000, 0xFFF, 0x642],
     5: [0x7531, 0xF0F0, 0x0F0F, 0x1253, 0x0000, 0xFFFF, 0x8642],
 }
+# Points of range_walk. At five tones tone 0 makes a quarter turn in 256 samples, and the product
+# at twice its frequency, which a point of whole half turns cancels, moves its amplitude by more
+# than half from one point to the next, so the points are 512 samples long there.
+RANGE_WALK_SAMPLES = {3: 256, 4: 256, 5: 512}
 # The engine reads table 0 right after tone 0's CORDIC, which comes first at every tone count.
 TABLE_WRITE_DELAY = 25
 UNWRAP_MARGINS = [2000, 6000, 10000, 16000, 24000, 36000, 54000, 80000]
+# unwrap_margin at five tones: the echo of the tones not turned, and the gains of the two lines,
+# the high one raised so that the lower echoes still clip in every point
+UNWRAP_OTHERS = 120.0
+UNWRAP_GAINS = {3: (1.0, 3.0), 4: (1.0, 3.0), 5: (1.0, 10.0)}
 
 
 def overrun_distances(num_tones):
@@ -286,12 +294,13 @@ def range_walk(name, num_tones, temperature, table_writes=()):
     """One line of eight points in the top amplitude intervals. table_writes gives the points whose
     table reads meet a TABLE_DATA write of table 0, with a new value for the entry that the point
     and the ones after it weigh most."""
-    scenario = Scenario(name, num_tones, point_samples=256, line_points=8, temperature=temperature)
+    samples = RANGE_WALK_SAMPLES[num_tones]
+    scenario = Scenario(name, num_tones, point_samples=samples, line_points=8, temperature=temperature)
     levels = [1900.0, 1960.0, 1985.0, 1995.0, 2005.0, 2015.0, 2025.0, 2030.0]
     others = [2.0] * (num_tones - 1)
     scenario.add(LEAD, [0.0] + others, 60.0, noise=1.0)
     for point, level in enumerate(levels):
-        scenario.add(256, [level] + others, 60.0 + 0.3 * point, sync=point == 0, noise=1.0)
+        scenario.add(samples, [level] + others, 60.0 + 0.3 * point, sync=point == 0, noise=1.0)
     scenario.add(TAIL, [0.0] + others, 60.0, noise=1.0)
 
     # With adc_clk locked the data frame's last edge comes at a fixed clk_core phase, and
@@ -303,7 +312,7 @@ def range_walk(name, num_tones, temperature, table_writes=()):
         scenario.reads, dropped = fifo.locked_reads(scenario.fast, scenario.lock, len(scenario.hi))
         assert not dropped
     for index, point in enumerate(table_writes):
-        end = LEAD + 256 * point + 255
+        end = LEAD + samples * point + samples - 1
         entry = 15 * 32 + 31
         value = (table_surface(scenario.num_tones)[0][entry] + 0x4000 * (index + 1)) & 0xFFFF
         scenario.events += [(end + TABLE_WRITE_DELAY - 160, "TABLE_ADDR", entry),
@@ -396,11 +405,17 @@ def unwrap_margin(num_tones, rounds=12):
     """A line with the high gain kept and a line with the low gain kept, whose points lie just
     either side of the wrap of an unwrap step, where a small phase error in a lower tone moves
     the range by a whole interval. Each point turns the echo of one tone (tone 0 for the first
-    step, tone k for step k after it) until the step lands where wanted."""
-    plan = [(hi_gain, step, side * margin) for hi_gain in (1.0, 3.0) for step in range(1, num_tones)
-            for margin in UNWRAP_MARGINS for side in (1, -1)]
+    step at three and four tones, tone k for step k otherwise) until the step lands where wanted."""
+    plan = [(hi_gain, step, side * margin) for hi_gain in UNWRAP_GAINS[num_tones]
+            for step in range(1, num_tones) for margin in UNWRAP_MARGINS for side in (1, -1)]
     turns = [0.0] * len(plan)
-    slopes = [-1024 * 65536.0 if step == 1 else 256 * 65536.0 for _, step, _ in plan]
+    # At five tones tone 0 makes a twentieth of a turn in a point of 50 samples, so its measured
+    # phase keeps nearly one line whatever the echo's phase, and the first step turns tone 1 instead.
+    # The three lower tones then leak into each other's sums by more than a tone's own echo, so the
+    # turned tone's echo is raised above the others' until its measured phase goes round.
+    turned = [step if step > 1 or num_tones >= 5 else 0 for _, step, _ in plan]
+    others = 350.0 if num_tones < 5 else UNWRAP_OTHERS
+    slopes = [-1024 * 65536.0 if tone == 0 else 256 * 65536.0 for tone in turned]
     settled = [False] * len(plan)
     previous = None
     tables = table_surface(num_tones)
@@ -410,8 +425,9 @@ def unwrap_margin(num_tones, rounds=12):
         scenario.add(LEAD, 350.0, 33.0)
         for index, ((hi_gain, step, _), turn) in enumerate(zip(plan, trial)):
             moved = [0.0] * num_tones
-            moved[0 if step == 1 else step] = turn
-            scenario.add(50, 350.0, 33.0, sync=index % (len(plan) // 2) == 0, hi_gain=hi_gain, turns=moved)
+            moved[turned[index]] = turn
+            levels = [350.0 if tone == turned[index] else others for tone in range(num_tones)]
+            scenario.add(50, levels, 33.0, sync=index % (len(plan) // 2) == 0, hi_gain=hi_gain, turns=moved)
         scenario.add(TAIL, 350.0, 33.0)
         words = words_from_pins(scenario.hi, scenario.lo, scenario.sync, scenario.ref)
         points = simulate(words, scenario.config, tables)["points"]
@@ -445,6 +461,10 @@ def unwrap_margin(num_tones, rounds=12):
     # found by a scan over one turn and then by bisection between the two scan turns that
     # enclose the margin.
     unsettled = [index for index in range(len(plan)) if not settled[index]]
+    # a sign change of less than this between two scan turns is a crossing of the margin, and one
+    # of more the wrap of the step; at five tones tone 1 is turned, whose measured phase runs
+    # round a narrow ellipse, so its crossings are steeper
+    crossing = 1 << 23 if num_tones >= 5 else 1 << 22
     scan = [count / 80 - 0.5 for count in range(81)]
     misses = []
     for turn in scan:
@@ -454,7 +474,7 @@ def unwrap_margin(num_tones, rounds=12):
     brackets = {}
     for index in unsettled:
         for low, high, before, after in zip(scan, scan[1:], misses, misses[1:]):
-            if (before[index] < 0) != (after[index] < 0) and abs(after[index] - before[index]) < 1 << 22:
+            if (before[index] < 0) != (after[index] < 0) and abs(after[index] - before[index]) < crossing:
                 brackets[index] = [low, high, before[index]]
                 break
         else:
@@ -478,11 +498,17 @@ def length_writes(num_tones):
     the next point or line, and every write is placed well inside a point, away from the sample
     that takes it. POINT_RECIP stays at its 50-sample value, so the longer points read at least
     twice their amplitude and clamp, and tone 0 steps by an odd multiple of 2^22 (of 2^20 at four
-    tones), so that its points use every entry of the quarter-wave table."""
-    steps = [17 << (2 * k + 28 - 2 * num_tones) for k in range(num_tones)]
+    and five tones), so that its points use every entry of the quarter-wave table."""
+    # At five tones tone 0 keeps its four-tone step, because a slower tone 0 reads from almost
+    # nothing to twice its echo with the phase at the point's start, and no echo would clamp every
+    # longer point and no point of 50. The fifth tone is then twice the fourth, as 17 << 28 does
+    # not fit the register.
+    steps = [17 << min(2 * k + 28 - 2 * min(num_tones, 4), 27) for k in range(num_tones)]
     scenario = Scenario("length_writes", num_tones, point_samples=100, line_points=5, temperature=2300,
                         steps=steps)
     scenario.config["POINT_RECIP"] = registers.point_recip(50)
+    scenario.config["UNWRAP_SHIFT"] = registers.pack_unwrap_shift([(step // steps[0]).bit_length() - 1
+                                                                   for step in steps])
     levels = [CLAMP_ECHO[num_tones]] + [150.0] * (num_tones - 1)
     # point lengths of each line, with (point, sample, register, value) written inside the line,
     # then the idle samples after it, with (sample, register, value) written there

@@ -9,7 +9,7 @@ from .muslin import simulate, words_from_pins
 from .records import PointBuffer, pack, unpack
 
 STEPS = [1 << 24, 1 << 26, 1 << 28, 1 << 30]
-TONE_STEPS = {3: STEPS[1:], 4: STEPS}
+TONE_STEPS = {3: STEPS[1:], 4: STEPS, 5: [1 << 22] + STEPS}
 SHIFTS = registers.pack_unwrap_shift([0, 2, 4, 6])
 FIGURES = {}
 
@@ -186,9 +186,9 @@ class ModelTest(unittest.TestCase):
         self.assertNotEqual(distance, 0)
 
     def test_overrun_window(self):
-        # 7 + 18 x NUM_TONES + 45 cycles: 106 at three tones and 124 at four, 53 and 62 pairs read
-        # every second cycle
-        for num_tones, edge in ((3, 53), (4, 62)):
+        # 7 + 18 x NUM_TONES + 45 cycles: 106 at three tones, 124 at four and 142 at five, 53, 62
+        # and 71 pairs read every second cycle
+        for num_tones, edge in ((3, 53), (4, 62), (5, 71)):
             with self.subTest(num_tones=num_tones):
                 self.assertEqual(muslin.poison_window(num_tones), 2 * edge)
                 for pairs in (1, 3, 4, edge // 2, edge):
@@ -218,21 +218,23 @@ class ModelTest(unittest.TestCase):
 
     def test_overrun_cases(self):
         # the overrun_window case loses one pair on each side of the window's edge at every tone count
-        for num_tones, edge in ((3, 53), (4, 62)):
+        for num_tones, edge in ((3, 53), (4, 62), (5, 71)):
             with self.subTest(num_tones=num_tones):
                 scenario = make_cases.overrun_window(num_tones)
                 probes = [(distance, cycles) for distance, _, cycles in scenario.probes]
                 self.assertEqual(probes[-2:], [(edge, 2 * edge), (edge + 1, 2 * edge + 2)])
                 make_cases.check(scenario, make_cases.run(scenario, make_cases.table_surface(num_tones)))
 
+        # the distances of a lower tone count all fall inside the window
         saved = make_cases.overrun_distances
-        make_cases.overrun_distances = lambda num_tones: (1, 2, 3, 4, 26, 53, 54)
-        try:
-            scenario = make_cases.overrun_window(4)
-            with self.assertRaises(AssertionError):
-                make_cases.check(scenario, make_cases.run(scenario, make_cases.table_surface(4)))
-        finally:
-            make_cases.overrun_distances = saved
+        for num_tones, distances in ((4, (1, 2, 3, 4, 26, 53, 54)), (5, (1, 2, 3, 4, 31, 62, 63))):
+            make_cases.overrun_distances = lambda count, distances=distances: distances
+            try:
+                scenario = make_cases.overrun_window(num_tones)
+                with self.assertRaises(AssertionError):
+                    make_cases.check(scenario, make_cases.run(scenario, make_cases.table_surface(num_tones)))
+            finally:
+                make_cases.overrun_distances = saved
 
     def test_sample_fifo(self):
         # locked at two cycles a pair the FIFO is read every second cycle, and a burst of
