@@ -1055,3 +1055,89 @@ the placed pads and bond pads.
    63, north, ``u_pad_vdd_n``, VDD, ``sg13g2_IOPadVdd``, 871, 2301
    64, north, ``u_pad_scan_en``, ``scan_en``, ``sg13g2_IOPadIn``, 650, 2301
    65, north, ``u_pad_test_mode``, ``test_mode``, ``sg13g2_IOPadIn``, 430, 2301
+
+Muslin-PRP5 bonding table
+=========================
+
+Muslin-PRP5, the five-tone chip, has the same 65 pads as the other chips of
+the family, with the same cells, signals and numbers in the same order on each
+edge, on a die of 2,542 um square, seal ring included. Each bond pad centre is
+scaled from release 1.0's row of 1,664 um between the corner cells to the
+chip's row of 1,902 um, a factor of 1.1430, and stays 105 um from the die's
+edge. The floorplan check holds the ADC pads and the ``clk_core`` pad to the
+same two rules as on Muslin-PRP4.
+
+The rows are written by ``make muslin5-bonding-table`` from the chip's pad ring
+table, ``build/muslin5/pad_ring.csv``, with the origin at the south-west corner
+of the die. ``make muslin5-check-floorplan`` compares every row with the
+placed pads and bond pads.
+
+.. csv-table::
+   :header: Pad, Edge, Instance, Signal, Cell, Bond pad x (um), Bond pad y (um)
+   :widths: 6, 8, 26, 16, 22, 11, 11
+
+   1, west, ``u_pad_adc_hi_11``, ``adc_hi[11]``, ``sg13g2_IOPadIn``, 105, 2174
+   2, west, ``u_pad_adc_hi_10``, ``adc_hi[10]``, ``sg13g2_IOPadIn``, 105, 2079
+   3, west, ``u_pad_adc_hi_9``, ``adc_hi[9]``, ``sg13g2_IOPadIn``, 105, 1984
+   4, west, ``u_pad_adc_hi_8``, ``adc_hi[8]``, ``sg13g2_IOPadIn``, 105, 1889
+   5, west, ``u_pad_adc_hi_7``, ``adc_hi[7]``, ``sg13g2_IOPadIn``, 105, 1795
+   6, west, ``u_pad_adc_hi_6``, ``adc_hi[6]``, ``sg13g2_IOPadIn``, 105, 1698
+   7, west, ``u_pad_adc_hi_5``, ``adc_hi[5]``, ``sg13g2_IOPadIn``, 105, 1604
+   8, west, ``u_pad_adc_hi_4``, ``adc_hi[4]``, ``sg13g2_IOPadIn``, 105, 1509
+   9, west, ``u_pad_adc_hi_3``, ``adc_hi[3]``, ``sg13g2_IOPadIn``, 105, 1414
+   10, west, ``u_pad_adc_hi_2``, ``adc_hi[2]``, ``sg13g2_IOPadIn``, 105, 1319
+   11, west, ``u_pad_adc_hi_1``, ``adc_hi[1]``, ``sg13g2_IOPadIn``, 105, 1223
+   12, west, ``u_pad_adc_hi_0``, ``adc_hi[0]``, ``sg13g2_IOPadIn``, 105, 1128
+   13, west, ``u_pad_vdd_w``, VDD, ``sg13g2_IOPadVdd``, 105, 1033
+   14, west, ``u_pad_vss_w``, VSS, ``sg13g2_IOPadVss``, 105, 938
+   15, west, ``u_pad_adc_clk``, ``adc_clk``, ``sg13g2_IOPadIn``, 105, 844
+   16, west, ``u_pad_iovdd_w``, IOVDD, ``sg13g2_IOPadIOVdd``, 105, 747
+   17, west, ``u_pad_iovss_w``, IOVSS, ``sg13g2_IOPadIOVss``, 105, 653
+   18, west, ``u_pad_adc_lo_0``, ``adc_lo[0]``, ``sg13g2_IOPadIn``, 105, 558
+   19, west, ``u_pad_adc_lo_1``, ``adc_lo[1]``, ``sg13g2_IOPadIn``, 105, 463
+   20, west, ``u_pad_adc_lo_2``, ``adc_lo[2]``, ``sg13g2_IOPadIn``, 105, 368
+   21, south, ``u_pad_adc_lo_3``, ``adc_lo[3]``, ``sg13g2_IOPadIn``, 373, 105
+   22, south, ``u_pad_adc_lo_4``, ``adc_lo[4]``, ``sg13g2_IOPadIn``, 479, 105
+   23, south, ``u_pad_adc_lo_5``, ``adc_lo[5]``, ``sg13g2_IOPadIn``, 584, 105
+   24, south, ``u_pad_adc_lo_6``, ``adc_lo[6]``, ``sg13g2_IOPadIn``, 690, 105
+   25, south, ``u_pad_adc_lo_7``, ``adc_lo[7]``, ``sg13g2_IOPadIn``, 796, 105
+   26, south, ``u_pad_adc_lo_8``, ``adc_lo[8]``, ``sg13g2_IOPadIn``, 901, 105
+   27, south, ``u_pad_adc_lo_9``, ``adc_lo[9]``, ``sg13g2_IOPadIn``, 1007, 105
+   28, south, ``u_pad_adc_lo_10``, ``adc_lo[10]``, ``sg13g2_IOPadIn``, 1112, 105
+   29, south, ``u_pad_adc_lo_11``, ``adc_lo[11]``, ``sg13g2_IOPadIn``, 1218, 105
+   30, south, ``u_pad_iovdd_s``, IOVDD, ``sg13g2_IOPadIOVdd``, 1350, 105
+   31, south, ``u_pad_vdd_s``, VDD, ``sg13g2_IOPadVdd``, 1509, 105
+   32, south, ``u_pad_vss_s``, VSS, ``sg13g2_IOPadVss``, 1668, 105
+   33, south, ``u_pad_iovss_s``, IOVSS, ``sg13g2_IOPadIOVss``, 1825, 105
+   34, south, ``u_pad_vdd_s2``, VDD, ``sg13g2_IOPadVdd``, 1984, 105
+   35, south, ``u_pad_vss_s2``, VSS, ``sg13g2_IOPadVss``, 2143, 105
+   36, east, ``u_pad_vdd_e``, VDD, ``sg13g2_IOPadVdd``, 2437, 368
+   37, east, ``u_pad_vss_e``, VSS, ``sg13g2_IOPadVss``, 2437, 463
+   38, east, ``u_pad_spi_sclk``, ``spi_sclk``, ``sg13g2_IOPadIn``, 2437, 558
+   39, east, ``u_pad_spi_cs_n``, ``spi_cs_n``, ``sg13g2_IOPadIn``, 2437, 653
+   40, east, ``u_pad_spi_mosi``, ``spi_mosi``, ``sg13g2_IOPadIn``, 2437, 747
+   41, east, ``u_pad_port_ready``, ``port_ready``, ``sg13g2_IOPadIn``, 2437, 844
+   42, east, ``u_pad_port_valid``, ``port_valid``, ``sg13g2_IOPadOut30mA``, 2437, 938
+   43, east, ``u_pad_port_data_0``, ``port_data[0]``, ``sg13g2_IOPadOut30mA``, 2437, 1033
+   44, east, ``u_pad_port_data_1``, ``port_data[1]``, ``sg13g2_IOPadOut30mA``, 2437, 1128
+   45, east, ``u_pad_port_data_2``, ``port_data[2]``, ``sg13g2_IOPadOut30mA``, 2437, 1223
+   46, east, ``u_pad_port_data_3``, ``port_data[3]``, ``sg13g2_IOPadOut30mA``, 2437, 1319
+   47, east, ``u_pad_port_clk``, ``port_clk``, ``sg13g2_IOPadOut30mA``, 2437, 1414
+   48, east, ``u_pad_port_data_4``, ``port_data[4]``, ``sg13g2_IOPadOut30mA``, 2437, 1509
+   49, east, ``u_pad_port_data_5``, ``port_data[5]``, ``sg13g2_IOPadOut30mA``, 2437, 1604
+   50, east, ``u_pad_port_data_6``, ``port_data[6]``, ``sg13g2_IOPadOut30mA``, 2437, 1698
+   51, east, ``u_pad_port_data_7``, ``port_data[7]``, ``sg13g2_IOPadOut30mA``, 2437, 1795
+   52, east, ``u_pad_spi_miso``, ``spi_miso``, ``sg13g2_IOPadOut16mA``, 2437, 1889
+   53, east, ``u_pad_irq``, ``irq``, ``sg13g2_IOPadOut4mA``, 2437, 1984
+   54, east, ``u_pad_iovdd_e``, IOVDD, ``sg13g2_IOPadIOVdd``, 2437, 2079
+   55, east, ``u_pad_iovss_e``, IOVSS, ``sg13g2_IOPadIOVss``, 2437, 2174
+   56, north, ``u_pad_iovss_n``, IOVSS, ``sg13g2_IOPadIOVss``, 2139, 2437
+   57, north, ``u_pad_iovdd_n``, IOVDD, ``sg13g2_IOPadIOVdd``, 1971, 2437
+   58, north, ``u_pad_ref_flag``, ``ref_flag``, ``sg13g2_IOPadIn``, 1803, 2437
+   59, north, ``u_pad_point_sync``, ``point_sync``, ``sg13g2_IOPadIn``, 1634, 2437
+   60, north, ``u_pad_rst_n``, ``rst_n``, ``sg13g2_IOPadIn``, 1466, 2437
+   61, north, ``u_pad_vss_n``, VSS, ``sg13g2_IOPadVss``, 1298, 2437
+   62, north, ``u_pad_clk_core``, ``clk_core``, ``sg13g2_IOPadIn``, 1124, 2437
+   63, north, ``u_pad_vdd_n``, VDD, ``sg13g2_IOPadVdd``, 913, 2437
+   64, north, ``u_pad_scan_en``, ``scan_en``, ``sg13g2_IOPadIn``, 675, 2437
+   65, north, ``u_pad_test_mode``, ``test_mode``, ``sg13g2_IOPadIn``, 439, 2437
