@@ -1,7 +1,7 @@
 include = "signoff/muslin5.limits.toml"
 design = "muslin5/design.json"
 
-# the level's build; build/muslin4 reads release 2.0's files, as for the power figure in the window
+# the chip's build
 [vars]
 build = "build/muslin5"
 
@@ -170,7 +170,7 @@ reason = "held by the tester, and at 0 in functional use"
 [power]
 mode = "func"
 
-# each own check, with Muslin-PRP4's expectations, is seen to fail on a damaged copy of the file that it reads
+# each own check, with the chip's expectations, is seen to fail on a damaged copy of the file that it reads
 [[fault]]
 name = "scan_chain_cut"
 build = "python3 tests/faults/scan_chain_cut.py $build/flow/final/muslin_chip.v $build/flow/scan_chains.txt"
@@ -224,7 +224,7 @@ needs = ["$build/flow/final/muslin_chip.def"]
 name = "spare_group_removed"
 build = "python3 tests/faults/spare_group_removed.py $build/flow/final/muslin_chip.def"
 command = "make muslin5-check-spares"
-says = "spares: group 4_4 missing from the 9 x 9 grid"
+says = "spares: group 4_4 missing from the 10 x 10 grid"
 needs = ["$build/flow/final/muslin_chip.def"]
 
 [[fault]]
@@ -294,6 +294,21 @@ says = "FAIL  SRAM read paths"
 needs = ["$build/flow/final/muslin_chip.def"]
 
 # the register's clock edge is traced from the clock pads, since an inverter tree drives every clock pin
+# the north flat table west across the clk_core trunk, or into the north bank's halo
+[[fault]]
+name = "flat_table_across_trunk"
+build = "python3 tests/faults/flat_table_moved.py $build/flow/final/muslin_chip.def -40 0"
+command = "make muslin5-check-floorplan M5_FLOORPLAN_DEF=$build/flow/final/muslin_chip.def"
+says = "within 20 um of the clk_core trunk"
+needs = ["$build/flow/final/muslin_chip.def"]
+
+[[fault]]
+name = "flat_table_under_bank"
+build = "python3 tests/faults/flat_table_moved.py $build/flow/final/muslin_chip.def 0 7.56"
+command = "make muslin5-check-floorplan M5_FLOORPLAN_DEF=$build/flow/final/muslin_chip.def"
+says = "above the north bank's halo"
+needs = ["$build/flow/final/muslin_chip.def"]
+
 [[fault]]
 name = "falling_edge_mid_chain"
 build = "python3 tests/faults/falling_edge_mid_chain.py $build/flow/final/muslin_chip.def"
@@ -355,12 +370,12 @@ build = "patch -p1 -d $build/src < tests/faults/dump_gate_open.patch"
 command = "make muslin5-tones"
 says = "BENCH FAIL a register-level clock gate passed edges while the chip was idle"
 
-# the chains and their lengths stay those of Muslin-PRP4
+# the chains and their lengths are the chip's own
 [[fault]]
 name = "scan_chain_lengths"
 build = "python3 tests/faults/scan_chain_lengths.py $build/flow/scan_chains.txt"
 command = "make muslin5-check-scan"
-says = "scan: chain 1 holds 737 flops, 738 expected"
+says = "scan: chain 1 holds 852 flops, 853 expected"
 needs = ["$build/flow/final/muslin_chip.v", "$build/flow/scan_chains.txt"]
 
 # the SRAM model's rule on the BIST enable, and the stuck cells of the bist run over twelve SRAMs
