@@ -11,13 +11,16 @@ set flat_tables {{758.40 1334.34 R0} {758.40 234.36 MX}}
 # clock tree
 # Almost every register of this core sits behind a register-level gate, and the gates of the
 # correlator and the engine reach registers up to 1,600 um apart, so the slowest tree behind a
-# gate set the insertion. Each such gate is cloned for every 200 um square of its registers, the
+# gate set the insertion. Each such gate is cloned for every 300 um square of its registers, the
 # gates take a tree of their own from the trunk, and the tree builder may leave 0.25 ns of skew
 # rather than pad every branch to the slowest.
-set clock_gate_clone_span 200.0
-set clock_gate_clone_least 16
+set clock_gate_clone_span 300.0
+set clock_gate_clone_least 24
 set clock_gates_own_tree 1
 set clock_tree_max_skew 0.25
+# Pass mark for the tree on the flow's extraction after routing: the 3.5 ns limit less the gap to
+# the filled extraction, 0.411 ns on release 2.1, scaled by the longer trunk and reach
+set clock_insertion_mark 3.05
 
 # spare cells
 # a 10 x 10 grid, so that every cell lies within 150 um of a group on this core
