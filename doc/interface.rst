@@ -11,9 +11,9 @@ in its section Interface timing. Times are at the pins unless stated, and a
 cycle is a ``clk_core`` cycle of 8.333 ns.
 
 The document gives the three-tone chip of releases 1.0 and 1.1. Muslin-PRP4,
-the four-tone chip, has the same pins, timing, frames, record and register
-map, with the register fields that follow the tone count given in section
-Muslin-PRP4.
+the four-tone chip, and Muslin-PRP5, the five-tone chip, have the same pins,
+timing, frames, record and register map, with the register fields that follow
+the tone count given in sections Muslin-PRP4 and Muslin-PRP5.
 
 Pins
 ====
@@ -300,8 +300,8 @@ interrupt at the end of a BIST run. Revision 0x02 adds ``STATUS[4]``
 (``BIST_DONE``) and its enable ``IRQ_ENABLE[4]``. In revision 0x01 both bits
 are unused, so they read 0 and ignore writes. Everything else at the pins and
 registers is the same in both. Software that must run on both reads the
-revision field of ``ID`` first. Muslin-PRP4 carries revision 0x02, and the
-tone field of its ``ID`` reads 4.
+revision field of ``ID`` first. Muslin-PRP4 and Muslin-PRP5 carry revision
+0x02, and the tone field of their ``ID`` reads 4 and 5.
 
 .. list-table:: Revisions
    :header-rows: 1
@@ -323,6 +323,10 @@ tone field of its ``ID`` reads 4.
      - 0x02
      - 0x4D500204
      - ``STATUS[4:0]``
+   * - Muslin-PRP5
+     - 0x02
+     - 0x4D500205
+     - ``STATUS[4:0]``
 
 .. list-table::
    :header-rows: 1
@@ -337,9 +341,9 @@ tone field of its ``ID`` reads 4.
      - ``ID``
      - RO
      - 0x4D500103 (revision 0x01), 0x4D500203 (revision 0x02), 0x4D500204
-       (Muslin-PRP4)
-     - [31:16] 0x4D50, [15:8] revision, [7:0] ``NUM_TONES`` (3, and 4 in
-       Muslin-PRP4)
+       (Muslin-PRP4), 0x4D500205 (Muslin-PRP5)
+     - [31:16] 0x4D50, [15:8] revision, [7:0] ``NUM_TONES`` (3, 4 in
+       Muslin-PRP4 and 5 in Muslin-PRP5)
    * - 0x01
      - ``CONTROL``
      - RW
@@ -372,13 +376,14 @@ tone field of its ``ID`` reads 4.
      - RW
      - 0
      - [3:0] s_1, [7:4] s_2, tone k at 2^s_k times the frequency of tone 0.
-       Muslin-PRP4 adds s_3
+       Muslin-PRP4 adds s_3, and Muslin-PRP5 s_3 and s_4
    * - 0x08 to 0x0A
      - ``TONE_FREQ[k]``
      - RW
      - 0
      - [31:0] phase step of tone k per sample, at address 0x08 + k (0x0B is
-       ``TONE_FREQ[3]`` in Muslin-PRP4)
+       ``TONE_FREQ[3]`` in Muslin-PRP4 and Muslin-PRP5, 0x0C ``TONE_FREQ[4]`` in
+       Muslin-PRP5)
    * - 0x10
      - ``STATUS``
      - W1C, RO
@@ -403,18 +408,20 @@ tone field of its ``ID`` reads 4.
      - RO
      - 0
      - [2:0] ``VALID`` of tones 0 to 2, high gain. [10:8] ``VALID`` of tones 0
-       to 2, low gain (four tones in Muslin-PRP4)
+       to 2, low gain (four tones in Muslin-PRP4, five in Muslin-PRP5)
    * - 0x14
      - ``BIST``
      - W, RO
      - 0
      - write [0] = 1 starts BIST. Read [0] ``BUSY``, [1] ``DONE``, [2]
-       ``PASS``, [23:16] ``FAIL`` of SRAMs 0 to 7 (0 to 9 in Muslin-PRP4)
+       ``PASS``, [23:16] ``FAIL`` of SRAMs 0 to 7 (0 to 9 in Muslin-PRP4, 0 to
+       11 in Muslin-PRP5)
    * - 0x18
      - ``TABLE_ADDR``
      - RW
      - 0
-     - [8:0] entry, [12:9] table 0 to 5 (3 g + k, 0 to 7 in Muslin-PRP4). A
+     - [8:0] entry, [12:9] table 0 to 5 (3 g + k, 0 to 7 in Muslin-PRP4, 0 to
+       9 in Muslin-PRP5). A
        write also starts a read of that entry
    * - 0x19
      - ``TABLE_DATA``
@@ -440,7 +447,8 @@ show the data path and read 0 while it is in reset.
 
 SRAM i in the ``BIST`` register is the range-walk table of gain g and tone k
 for i = 3 g + k (0 to 5), and the buffer banks 0 and 1 for i = 6 and 7
-(Muslin-PRP4 numbers ten SRAMs, section Muslin-PRP4). A
+(Muslin-PRP4 numbers ten SRAMs and Muslin-PRP5 twelve, sections Muslin-PRP4
+and Muslin-PRP5). A
 complete run takes about 5,134 cycles (43 us). A start clears ``DONE``,
 ``PASS`` and every ``FAIL`` bit and sets ``BUSY``. At the end ``BUSY`` falls,
 ``DONE`` rises and ``PASS`` is 1 if no ``FAIL`` bit is set. A start while
@@ -514,7 +522,8 @@ Collisions
    * - ``TABLE_DATA`` read before the table read has completed
      - Returns ``RDATA_VALID`` = 0 and [15:0] = 0. Software reads again
        until ``RDATA_VALID`` is 1.
-   * - Table number 6 or above (8 or above in Muslin-PRP4)
+   * - Table number 6 or above (8 or above in Muslin-PRP4, 10 or above in
+       Muslin-PRP5)
      - The register bank answers without a memory access. A ``TABLE_DATA``
        write is dropped, though the entry still increments. A read completes
        at once with 0 and sets ``RDATA_VALID``.
@@ -706,4 +715,82 @@ tones, because all SRAMs are tested at once.
 The time from a point's dump to its record and the overrun poisoning window
 are longer than at three tones, as the Muslin-PRP specification gives in
 chapter Muslin-PRP4 (Rates at four tones). They change when a record appears
+and which points a FIFO overrun poisons, and not the rules of the port.
+
+Muslin-PRP5
+===========
+
+Muslin-PRP5 is the chip at ``NUM_TONES`` 5 (Muslin-PRP specification,
+chapter Muslin-PRP5), made from the design of release 2.1. It carries
+revision 0x02 of the register bank, and its pins, pad cells, edges and timing,
+its SPI frames, record format, resets and collisions are those given above.
+The fields below follow the tone count. Every one of them is sized by
+``NUM_TONES`` in the RTL and takes the fifth tone and the two further tables
+without a change of address or of any other field. Unused bits read 0 and
+ignore writes, as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 38 38
+
+   * - Addr
+     - Name
+     - Muslin-PRP4, four tones
+     - Muslin-PRP5, five tones
+   * - 0x00
+     - ``ID``
+     - 0x4D500204, [7:0] = 4
+     - 0x4D500205, [7:0] = 5
+   * - 0x06
+     - ``UNWRAP_SHIFT``
+     - [3:0] s_1, [7:4] s_2, [11:8] s_3
+     - [3:0] s_1, [7:4] s_2, [11:8] s_3, [15:12] s_4
+   * - 0x08 to 0x0C
+     - ``TONE_FREQ[k]``
+     - tones 0 to 3 at 0x08 to 0x0B, 0x0C unused
+     - tones 0 to 4 at 0x08 to 0x0C
+   * - 0x13
+     - ``REF_VALID``
+     - [3:0] tones 0 to 3 of the high gain, [11:8] of the low gain
+     - [4:0] tones 0 to 4 of the high gain, [12:8] of the low gain
+   * - 0x14
+     - ``BIST``
+     - [25:16] ``FAIL`` of SRAMs 0 to 9
+     - [27:16] ``FAIL`` of SRAMs 0 to 11
+   * - 0x18
+     - ``TABLE_ADDR``
+     - [12:9] table 0 to 7 (4 g + k)
+     - [12:9] table 0 to 9 (5 g + k)
+
+SRAM i in the ``BIST`` register is the range-walk table of gain g and tone k
+for i = 5 g + k (0 to 9), and the buffer banks 0 and 1 for i = 10 and 11,
+with its ``FAIL`` bit in ``BIST[16 + i]``. A BIST run takes the same 5,134
+cycles as at three and four tones, because all SRAMs are tested at once.
+
+.. list-table:: ``BIST.FAIL`` at five tones
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Bit
+     - SRAM
+     - Holds
+   * - 16 to 20
+     - 0 to 4
+     - range-walk tables of tones 0 to 4, high gain
+   * - 21 to 25
+     - 5 to 9
+     - range-walk tables of tones 0 to 4, low gain
+   * - 26, 27
+     - 10, 11
+     - buffer banks 0 and 1
+
+The table field of ``TABLE_ADDR`` keeps its four bits. A table number of 10
+to 15 has no memory, reads back as written and is answered as the Collisions
+table gives for a table number without a memory, so a ``TABLE_DATA`` write to
+it changes no table. Addresses 0x0D to 0x0F are unused. The unwrap takes s_4
+for tone 4 after tones 1 to 3.
+
+The time from a point's dump to its record and the overrun poisoning window
+are longer than at four tones, as the Muslin-PRP specification gives in
+chapter Muslin-PRP5 (Rates at five tones). They change when a record appears
 and which points a FIFO overrun poisons, and not the rules of the port.

@@ -284,3 +284,33 @@ mode, so every chain keeps its length. On its layout L38 the falling-edge
 shorter than its flop count, and during shift ``port_clk`` shows the same
 bit as ``port_data[2]``. The integration notes list the chains (Muslin-PRP4
 power revision scan chains).
+
+Muslin-PRP5
+===========
+
+Muslin-PRP5 is tested as Muslin-PRP4, with five tones and twelve SRAMs.
+``ID`` reads 0x4D500205. BIST runs March C- on all twelve SRAMs at once, and
+because every SRAM has 512 words a run takes about 5,134 cycles, as at three
+and four tones. SRAM i is the range-walk table of gain g and tone k for
+i = 5 g + k (0 to 9), and the buffer banks 0 and 1 are SRAMs 10 and 11, so
+the ``BIST`` register gives twelve ``FAIL`` bits in [27:16]. After a run,
+passed or failed, ``STATUS`` reads 0x210 until 0x10 is written to it.
+
+The chip's testbench is Muslin-PRP4's with the five-tone cases that the
+reference model writes for it. Its ``bist`` run on the five-tone RTL read
+0x00000006 after a clean run, 0x0A000002 with a stuck bit in word 300 of
+table 9 (low gain, tone 4) and word 77 of buffer bank 1, 0x04100002 with the
+same bits in table 4 (high gain, tone 4) and bank 0, and 0x00000006 again
+after them. ``irq`` rose 5,141 cycles after the start with ``IRQ_ENABLE[4]``
+set. The workload's records left every 120 cycles at 1 Mpt/s, and with the
+ADC overdriven the engine took a point every 100 cycles (2.00 cycles a
+sample). The FIFO overrun was placed 71 and 72 sample pairs after a reference
+point's last sample, on both sides of the edge of the poisoning window
+(142 cycles at five tones), and every record matched the model's (run
+records, Testbench at five tones).
+
+The eight scan chains of layout L42 hold 854 flops in chain 0 and 853 in
+chains 1 to 7, all 6,825 functional flops, and the falling-edge ``port_clk``
+flop ends chain 3. A tester that shifts every chain 854 cycles serves the
+chip. The register-level gates and their clones open through their test
+enable in shift, as on release 2.1.
