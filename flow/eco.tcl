@@ -16,7 +16,34 @@ foreach scene [scenes] {
   }
 }
 
-if {$missed} {
+# Signal nets over the cells' fanout limit, where a chip's settings give one (eco_fanout_limit):
+# the timing repairs of the earlier stages can leave a driver with a few loads too many.
+set crowded {}
+if {[info exists eco_fanout_limit]} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    # tie cells hold the spares' inputs, and the spare check wants them straight on the tie
+    if {$driver ne "NULL" && [llength $loads] > $eco_fanout_limit
+        && [[[$driver getInst] getMaster] getType] ne "BLOCK"
+        && ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      lappend crowded [list $net $loads]
+    }
+  }
+  puts "eco: [llength $crowded] signal nets over the fanout limit of $eco_fanout_limit"
+}
+
+if {$missed || [llength $crowded]} {
   # plain fill makes room; decap stays where it is
   foreach inst [$block getInsts] {
     if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
@@ -36,6 +63,32 @@ if {$missed} {
   }
 
   global_route -start_incremental
+
+  # half the loads of a crowded net move behind a buffer at their middle
+  set split 0
+  foreach item $crowded {
+    lassign $item net loads
+    set moved [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] eco_fanout_$split]
+    set output [odb::dbNet_create $block eco_fanout_${split}_out]
+    set x 0
+    set y 0
+    foreach iterm $moved {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+    $buffer setPlacementStatus PLACED
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr split
+  }
   repair_timing -setup -setup_margin 0.02 -skip_cell_moves
   repair_timing -hold -hold_margin 0.02 -skip_cell_moves
 
