@@ -25,3 +25,7 @@ set clock_insertion_mark 3.05
 # spare cells
 # a 10 x 10 grid, so that every cell lies within 150 um of a group on this core
 set spare_max_pitch 180.0
+
+# ECO
+# the clock-tree stage's setup repair left one inverter with ten loads on L42
+set eco_fanout_limit 8

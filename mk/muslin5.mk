@@ -177,3 +177,71 @@ $(M5_BASE_SRC)/applied: $(M5_STAMPS)/base_src.sum
 muslin5-synth-units: $(M5_SRC)/applied $(M5_BASE_SRC)/applied
 	$(MAKE) --no-print-directory BUILD=$(M5_DIR)/base_2.1 RTL="$(M5_BASE_RTL)" synth-units UNITS_NAME=2.1
 	$(M5_MAKE) synth-units UNITS_NAME=5t UNITS_BASE=$(M5_DIR)/base_2.1/flow/synth_units/units.csv UNITS_BASE_NAME=2.1
+
+# the clock tree's pass mark on the flow's extraction of the routed layout, before fill; the
+# level's insertion check on the filled extraction confirms it
+.PHONY: muslin5-clock-mark muslin5-clock-segments
+muslin5-clock-mark:
+	FLOW_DIR=$(M5_FLOW_DIR) FLOW_CHIP_SETTINGS=$(M5_SETTINGS) FLOW_OUTLINE=$(M5_OUTLINE) \
+	  $(PNR) flow/insertion_mark.tcl > $(M5_FLOW_DIR)/logs/insertion_mark.log 2>&1; \
+	  status=$$?; grep -E "^(mark|Error)" $(M5_FLOW_DIR)/logs/insertion_mark.log; exit $$status
+
+# the latest clk_core pin's path from the pad, stage by stage, on the routed layout
+muslin5-clock-segments:
+	FLOW_DIR=$(M5_FLOW_DIR) FLOW_CHIP_SETTINGS=$(M5_SETTINGS) FLOW_OUTLINE=$(M5_OUTLINE) SEGMENTS_STAGE=12_eco \
+	  SEGMENTS_SPEF=$(M5_FLOW_DIR)/12_eco.spef $(PNR) flow/clock_segments.tcl > $(M5_FLOW_DIR)/logs/clock_segments.log 2>&1; \
+	  status=$$?; grep -E "^(segments|Error)" $(M5_FLOW_DIR)/logs/clock_segments.log; exit $$status
+
+# continuous integration: the patched copy once, then the bench with mutants and coverage on the
+# five-tone RTL, the flow through placement with its checks in every mode, the equivalence of the
+# placed netlist, the early sign-off and the floorplan check, beside the released chips' steps
+M5_CI_STEPS := ci-m5-src ci-m5-bench ci-m5-layout ci-m5-equiv ci-m5-early ci-m5-floorplan
+.PHONY: $(M5_CI_STEPS)
+ci-steps: $(M5_CI_STEPS)
+
+ci-m5-src:
+	$(call ci_step,m5-src,Muslin-PRP5's patched copy)
+
+CI_COMMAND_m5-src = $(MAKE) --no-print-directory muslin5-src $(M5_PAD_RING)
+
+ci-m5-bench: ci-m5-src
+	$(call ci_step,m5-bench,Muslin-PRP5 sign-off checks $(SIGNOFF_CI_CHECKS))
+
+CI_COMMAND_m5-bench = signoff run $(M5_SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out $(CI_DIR)/m5_signoff \
+  | tee $(CI_DIR)/m5_bench.out && $(call signoff_passed,$(CI_DIR)/m5_bench.out)
+
+ci-m5-layout: ci-m5-src
+	$(call ci_step,m5-layout,Muslin-PRP5's flow through placement and its checks in every mode)
+
+CI_COMMAND_m5-layout = $(MAKE) --no-print-directory muslin5-place \
+  && for sdc in $(MODE_SDCS); do \
+       FLOW_DIR=$(M5_FLOW_DIR) FLOW_SDC=$$sdc FLOW_CHIP_SETTINGS=$(M5_SETTINGS) FLOW_OUTLINE=$(M5_OUTLINE) $(PNR) flow/ci_checks.tcl > $(CI_DIR)/m5_layout_$$(basename $$sdc .sdc).log 2>&1; \
+       status=$$?; grep '^check:' $(CI_DIR)/m5_layout_$$(basename $$sdc .sdc).log; \
+       [ $$status -eq 0 ] || exit 1; \
+     done
+
+ci-m5-equiv: ci-m5-layout
+	$(call ci_step,m5-equiv,equivalence of Muslin-PRP5's placed netlist to its RTL)
+
+CI_COMMAND_m5-equiv = $(PYTHON) tools/equiv.py --netlist $(M5_FLOW_DIR)/8_placed.v --out $(CI_DIR)/m5_equiv $(M5_RTL)
+
+ci-m5-early: ci-m5-layout
+	$(call ci_step,m5-early,sign-off constraints and taps on Muslin-PRP5's placed DEF)
+
+CI_COMMAND_m5-early = signoff run $(M5_SIGNOFF_CONFIG) --early $(M5_FLOW_DIR)/8_placed.def --out $(CI_DIR)/m5_early \
+  | tee $(CI_DIR)/m5_early.out && $(call signoff_passed,$(CI_DIR)/m5_early.out)
+
+ci-m5-floorplan: ci-m5-layout
+	$(call ci_step,m5-floorplan,Muslin-PRP5's placed design against its floorplan and scan targets)
+
+CI_COMMAND_m5-floorplan = $(MAKE) --no-print-directory muslin5-check-floorplan
+
+# standard-cell power in the workload's window by unit, from the chip's last sign-off run, against
+# sign-off's power check of release 2.1 run in a checkout of its release commit (M5_POWER_AGAINST)
+.PHONY: muslin5-power-split
+M5_POWER_RUN ?= $(BUILD)/signoff/muslin5
+muslin5-power-split:
+	@test -n "$(M5_POWER_AGAINST)" || { echo "M5_POWER_AGAINST: the output folder of release 2.1's power check"; exit 1; }
+	$(M4LP_POWER_SPLIT) $(M5_POWER_RUN) --name muslin5 --against $(M5_POWER_AGAINST) --against-name L38 \
+	  --tsv $(M5_DIR)/power_split.tsv > $(M5_DIR)/power_split.txt || { rm -f $(M5_DIR)/power_split.txt; exit 1; }
+	cat $(M5_DIR)/power_split.txt
