@@ -688,3 +688,72 @@ of the revision (L38 is the closed layout), W5a to W5i, and S11, the whole sign-
        no new gate passes an edge while the chip is idle.
      - S11's mutant check; ``runs/m4lp_bench.rst``; faults ``tone_table_unreset`` and
        ``dump_gate_open``
+
+Muslin-PRP5
+===========
+
+Muslin-PRP5 is the five-tone chip, built from the design of release 2.1 at
+``NUM_TONES`` 5 with twelve SRAMs and an outline, floorplan and sign-off of its
+own. Its plan was reviewed in the same way, by scaling the family's flow to a
+core of about 1,775 um, and findings F1 to F3 came from that review. Severity
+follows the rules above.
+
+The runs named are L40, the first floorplan with the table columns at the
+core's middle and release 2.1's clock structure, L41 and L42, the same
+floorplan with the columns two rows north and clock candidates B and C, S12,
+the whole sign-off run of L42, and R7 and R8, the rebuilds of releases 1.0 to
+2.1 after the shared scripts' changes (``runs/m5_first_pass.rst``,
+``runs/r7_r8_releases.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Release 2.1 keeps 0.102 ns of the 3.5 ns insertion limit on the filled
+       extraction. Scaled to the larger die, the trunk and the gap between
+       the flow's extraction and the filled one grow, and the family's
+       structure reads about 3.51 ns before the longer reach and a fifth more
+       clock pins are counted. Candidates could not be judged on the filled
+       extraction at the clock-tree stage, where no filled layout exists.
+     - serious
+     - Fixed. The structure is derived anew with a budget by segment
+       (specification, chapter Muslin-PRP5, Clock tree): register-level gates
+       cloned per 300 um square of their registers, a tree of their own from
+       the trunk, and a skew bound of 0.25 ns. ``make muslin5-clock-mark``
+       holds a pass mark of 3.05 ns on the flow's extraction of the routed
+       layout, and the level's insertion check on the filled extraction
+       confirms each candidate.
+     - L40 (3.688 ns at the clock-tree stage), L41 (3.160 ns against the mark,
+       missed, and 3.544 ns filled, failed), L42 (3.050 ns at the mark and
+       3.383 ns filled, passed); own check ``insertion`` in S12
+   * - F2
+     - The macro step stacked tables/2 per column at fixed places, the grid
+       step connected a 512x16 only when turned, and the floorplan check
+       required every table turned. Ten tables would have made columns of
+       five that end 23.5 um from the north bank, and flat tables would have
+       had no supply. These scripts also build releases 1.0 to 2.1.
+     - moderate
+     - Fixed. Tables per column, the flat tables' places with a Metal5 grid
+       like the banks' and the spare pitch are chip settings whose defaults
+       keep today's places; the floorplan check reads them with
+       ``--settings``.
+     - R7 and R8: every netlist and DEF of releases 1.0 to 2.1 equal by hash
+       and no GDS layer changed; CI's supply and floorplan checks on the
+       five-tone placement (216 VDD and 240 VSS vias over each flat table)
+   * - F3
+     - The north flat table must reach under the north bank's span, and a
+       west edge below about 753 um puts it across the ``clk_core`` trunk's
+       leg from the pad, while the floorplan check still passed.
+     - moderate
+     - Fixed. The floorplan check holds the north flat table's west edge at
+       least 20 um east of the ``clk_core`` pad's core pin (752.8 to 829.1
+       um, chosen 758.40), its top below the bank's halo and its halo clear
+       of the columns.
+     - floorplan check on L42, and the faults ``flat_table_across_trunk``
+       and ``flat_table_under_bank``

@@ -2147,3 +2147,488 @@ hand-off comparison on the same files, and from the baseline B1
      - at most 0.012 ns easier than flat timing
      - hand-off comparison
 
+
+Muslin-PRP5
+===========
+
+Muslin-PRP5 is a third chip made from the same design, at ``NUM_TONES`` 5,
+which the Muslin-PRP hand-off sheet accepts (section Function). A fifth tone
+gives long-range scanners a longer unambiguous range at the same fine step.
+The chip is made from the design of release 2.1, so it carries revision 0x02
+of the register bank and the power revision's register-level clock gates, and
+it holds twelve SRAMs (ten range-walk tables and the two buffer banks). It is
+a full-mask chip with its own outline, floorplan, timing closure and
+sign-off, planned as release 3.0.
+
+The pins, pad cells, pad order and edges, the clocks, modes and port budgets
+and the targets of the chapters above all hold for Muslin-PRP5. So do the
+data-path arithmetic, the record, the clock gates, the test structure and the
+register map, apart from the register fields whose width follows the tone
+count (interface specification, Muslin-PRP5). The throughput targets hold at
+five tones as well. Every unit and register field is sized by
+``NUM_TONES``, so no unit needed a change for the fifth tone.
+
+.. list-table:: Muslin-PRP5 against release 2.1
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 2.1
+     - Muslin-PRP5
+   * - ``NUM_TONES``, complex mixers per channel
+     - 4, two (each serves two tones)
+     - 5, three (the third serves one tone)
+   * - SRAMs
+     - eight range-walk tables, two buffer banks
+     - ten range-walk tables, two buffer banks
+   * - ``ID``
+     - 0x4D500204
+     - 0x4D500205
+   * - Dump bus, correlator to engine
+     - 576 bits
+     - 720 bits
+   * - Engine interval
+     - 72 cycles plus loading
+     - 90 cycles plus loading
+   * - Dump to record
+     - 126 cycles
+     - 146 cycles
+   * - Overrun poisoning window
+     - 62 pairs
+     - 71 pairs
+   * - Standard cells at synthesis
+     - 546,340 um2
+     - 647,719 um2
+   * - Die
+     - 2,406 um square
+     - 2,542 um square
+   * - Core
+     - 1,624.32 x 1,625.40 um at (390.72, 389.34)
+     - 1,758.72 x 1,761.48 um at (391.20, 389.34)
+   * - Pad row on each edge
+     - 1,766 um
+     - 1,902 um
+   * - Range-walk columns
+     - four tables each
+     - four tables each, and the fifth pair flat at the engine's north and
+       south ends
+   * - Spare groups
+     - 81 on a 180.5 x 180.6 um grid
+     - 100 on a 175.9 x 176.1 um grid
+
+Build
+-----
+
+The RTL of Muslin-PRP5 is release 2.1's, that is the RTL of release 1.0 with
+the patches of release 1.1, Muslin-PRP4 and the power revision, with one
+further patch that sets ``NUM_TONES`` to 5 at the top. The ``ID`` follows,
+because its low byte is the tone count. Make copies the RTL, the testbench
+and the own checks to ``build/muslin5/src`` and applies there the patches of
+release 1.1, Muslin-PRP4 and the power revision in that order, and then the
+chip's own patches in ``muslin5/``. Every result of the chip's build lies
+under ``build/muslin5``, so building it writes nothing into the folders of
+another release. A timing or function fix that Muslin-PRP5 needs goes into a
+patch in ``muslin5/`` and never into the RTL, the testbench or another
+release's patches, because those build released chips. Releases 1.0 to 2.1
+must therefore rebuild from a checkout that holds Muslin-PRP5's changes as
+their release runs built them, with netlists and DEFs compared by hash and the
+GDS layer by layer against a build of the release commit.
+
+The testbench is Muslin-PRP4's with a patch of its own in ``muslin5/``, which
+reads the five-tone cases that the reference model writes into
+``tests/cases/muslin5``. The floorplan step reads the chip's outline from
+``flow/outline_muslin5.tcl`` and its settings from
+``flow/settings_muslin5.tcl``. The sign-off level is ``muslin5``, with the
+configuration ``signoff/muslin5.toml``, which includes the locked limits
+``signoff/muslin5.limits.toml``.
+
+Rates at five tones
+-------------------
+
+The first two complex mixers of a channel serve two tones each, one in each
+cycle of a sample slot, as at four tones. The third serves tone 4 alone, in
+the first cycle of the slot, and tone 4 steps with the even tones. The read
+side still reads a pair at most every second cycle, so a sample pair still
+takes two cycles. The third mixer shares the clock gates of the other two, so
+it also forms a product in the second cycle, which no accumulator takes, as
+the second mixer did at three tones. The dump registers, the bus from the
+correlator to the engine and the engine's copy of the dump grow with the tone
+count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Quantity
+     - Derivation
+     - Value at five tones
+   * - Dump bus
+     - 2 x ``NUM_TONES`` x 2 x 36 bits
+     - 720 bits
+   * - Engine interval
+     - ``NUM_TONES`` x 18 CORDIC cycles plus loading
+     - 90 cycles plus loading
+   * - Dump to reference cycle
+     - 18 x ``NUM_TONES`` + 45 cycles
+     - 135 cycles
+   * - Dump to record
+     - 18 x ``NUM_TONES`` + 48 + 2 x (``NUM_TONES`` - 1) cycles
+     - 146 cycles
+   * - Last sample read to reference cycle
+     - 18 x ``NUM_TONES`` + 52 cycles
+     - 142 cycles
+   * - Overrun poisoning window, pairs read every second cycle
+     - 9 x ``NUM_TONES`` + 26 pairs
+     - 71 pairs
+
+The first vector enters the CORDIC units 4 cycles after the dump, and the
+last leaves them 95 cycles after it, 5 cycles before the next dump can arrive
+when the FIFO never runs empty. The unwrap takes two cycles for each tone
+after the first. A record therefore leaves 146 cycles after its dump, more
+than one point interval (120 cycles at 1 Mpt/s, 100 when the FIFO never runs
+empty), so two points are in the engine at once, one being vectored and the
+other corrected. The two banks of flags and configuration hold them as at
+three and four tones, because 146 cycles stays below two intervals of 100. A
+gap word read 71 pairs after a point's last sample poisons the point, and one
+read 72 pairs after it does not.
+
+Outline
+-------
+
+The outline was derived from the first synthesis of the five-tone RTL, by
+release 1.0's rule (section Floorplan), with the post-layout factor measured
+on release 2.1. The synthesis gave 39,840 cells, of which 65 are pads and 12
+SRAMs, so 39,763 standard cells with 6,825 registers. Its area is
+2,337,017 um2, of which 936,000 um2 are pads, 753,298 um2 SRAMs and
+647,719 um2 standard cells. The standard-cell area is 18.6% above release
+2.1's 546,340 um2 at four tones (its synthesis gave 32,916 cells and
+2,145,019 um2, of which 662,679 um2 are its ten SRAMs), against 22% in the
+first estimate, and the cell count 21.1% above. ``make muslin5-synth-units``
+counts both by unit: the correlator grew by 39%, the tone generator by 44%
+and the phase engine by 6%.
+
+Release 2.1's layout L38 held 746,734 um2 of standard cells after scan, clock
+tree, repair and spares, 1.3668 times its synthesis, more than the 1.25 that
+Muslin-PRP4's outline assumed. Muslin-PRP5's outline takes the measured
+factor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Standard cells at synthesis
+     - flat synthesis of the five-tone RTL
+     - 647,719 um2
+   * - Post-layout factor
+     - 746,734 / 546,340 um2, release 2.1's layout over its synthesis
+     - 1.3668
+   * - Standard cells after scan, clock tree and repair
+     - 1.3668 x 647,719 um2
+     - 885,299 um2
+   * - SRAM area
+     - 10 x 236.8 x 191.34 + 2 x 784.48 x 191.34 um2
+     - 753,298 um2
+   * - Core area at 53%
+     - (885,299 + 753,298) / 0.53
+     - 3.092 mm2
+   * - Core
+     - square root (1,758.3 um), rounded up to whole sites of 0.48 um
+       (3,664) and rows of 3.78 um (466)
+     - 1,758.72 x 1,761.48 um
+   * - Die
+     - 1,761.48 + 2 x 390 for the core ring, pads, bond pads and seal ring,
+       rounded up
+     - 2,542 um square (6,461,764 um2)
+   * - Core box
+     - centred on the die, rounded down to the site and row grid
+     - (391.20, 389.34) to (2,149.92, 2,150.82) um
+   * - Pad row on each edge
+     - 2,542 - 2 x (70 + 70 + 180) for the seal ring, bond pads and corner
+       cells
+     - 1,902 um
+
+The floorplan step holds this outline whatever netlist it is given, from
+``flow/outline_muslin5.tcl``. The die area joins Muslin-PRP5's locked limits
+as a goal at the chip's RTL freeze, which follows its first full pass.
+
+Pad ring
+--------
+
+Each pad keeps its place along its row, as on Muslin-PRP4. Make writes the
+chip's pad ring table from release 1.0's with ``flow/pad_ring_scale.py``,
+which scales every bond pad's centre along its row from 1,664 um to 1,902 um,
+a factor of 1.1430, and keeps its depth from the die's edge. The floorplan
+check holds the same two rules on the ring, each seen to fail once on a fault
+(``south_row_one_pitch`` and ``north_row_one_pitch``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - Pad
+     - Rule
+     - Muslin-PRP4
+     - Muslin-PRP5
+   * - ``adc_lo[11]``, the last ADC pad of the south edge
+     - west of the die's middle
+     - die x 1,154, middle 1,203
+     - die x 1,218, middle 1,271
+   * - ``clk_core``
+     - between the high-gain column's east edge and the north bank's west
+       end
+     - core x 675, between 599.82 and 759.84
+     - core x 732.8, between 633.90 and 894.24
+
+Floorplan
+---------
+
+Columns of five tables do not fit this core. A column of five is
+5 x 236.8 + 4 x 40 = 1,344 um tall, which leaves 209 um at each end of a
+1,761 um core, less than the 271 um that a bank needs with its two halos, and
+the low-gain column lies within the banks' span. The columns therefore hold
+four tables each, as on Muslin-PRP4, and the fifth pair (tables 4 and 9, tone
+4 of each channel) lies flat between the columns at the engine's north and
+south ends, with its pins facing the engine. The places below are in core
+coordinates in um, with the origin at the south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Block
+     - Place
+   * - Capture registers, FIFO write side
+     - one fence at the south-west corner, 219.2 um square (296 cells)
+   * - Tone generator, correlator
+     - west part (x below 442), high-gain mixers north of the low-gain mixers
+   * - High-gain tables 0 to 3
+     - column of four, turned (R90), x 442.56 to 633.90, y 351.54 to
+       1,419.94, pins facing east
+   * - Low-gain tables 5 to 8
+     - the same rows, turned (R270), x 1,105.92 to 1,297.26, pins facing west
+   * - High-gain table 4
+     - flat (R0) at the engine's north end, x 758.40 to 995.20, y 1,334.34
+       to 1,525.68, pins facing south
+   * - Low-gain table 9
+     - flat, mirrored (MX) at the engine's south end, x 758.40 to 995.20,
+       y 234.36 to 425.70, pins facing north
+   * - Phase engine
+     - between the columns, x 633.90 to 1,105.92, between the flat tables
+   * - Buffer banks
+     - flat, 80 um from the east edge at x 894.24 to 1,678.72, bank 0
+       mirrored (MX) at y 0 to 191.34 and bank 1 (R0) at y 1,568.70 to
+       1,760.04, pins facing inward
+   * - Point buffer, port, SPI, registers
+     - east band, x above 1,297, between the buffer banks
+   * - ``clk_core`` pad and trunk
+     - pad at core x 732.8 on the north edge, trunk from die (1,124.0,
+       2,142.8) to the middle of the core at die (1,270.6, 1,270.1)
+
+The columns stand at x = 400 and 1,000 um of the first plan's 1,590 um core,
+scaled to 1,758.72 um. A column of four is 4 x 236.8 + 3 x 40 = 1,067.2 um
+tall and stands two rows north of the core's middle (``column_centre_y``
+885.14 in ``flow/outline_muslin5.tcl``). At the middle, the router left two
+Metal2 spacing markers between ``A_ADDR[5]`` and ``A_BIST_ADDR[5]`` of two
+high-gain tables after six calls, and the flow stopped. Two rows north and two
+rows south of the middle it ended clean, and the north position is kept.
+
+The north flat table shares the north band with the north bank and the
+``clk_core`` trunk. Between the high-gain column's halo (x 673.90) and the
+north bank's (x 854.24) lie only 180.3 um, less than the table's 236.8 um, so
+the table reaches under the bank's span and its top is held on the bank's
+halo (y 1,528.70). Its west edge must stand east of the trunk's north-south
+leg from the pad at core x 732.8, which the tree stage routes on Metal4 down
+to the core's middle, and its east edge with its halo west of the low-gain
+column (x 1,105.92). That gives the window below for the west edge. The
+table stands near the window's west end, so that the channels on its two
+sides are nearly equal. The south flat table mirrors it over the south bank's
+halo, at the same x.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Bound of the north flat table's west edge
+     - Derivation
+     - Core x (um)
+   * - Lowest
+     - trunk at 732.8, plus 20 um for the trunk's wire and the halo's edge
+     - 752.8
+   * - Highest
+     - 1,105.92 - 40 - 236.8
+     - 829.12
+   * - Chosen
+     - on the site grid near the lowest
+     - 758.40
+
+.. list-table:: Channels of Muslin-PRP5
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Channel
+     - Width
+     - Use
+   * - Gaps inside each column
+     - 39.1, 39.1 and 42.9 um
+     - about 95 Metal3 tracks each, plus Metal5
+   * - High-gain column to the north flat table
+     - 124.5 um, 44.5 um placeable
+     - ``clk_core`` trunk, engine to the north table
+   * - North flat table to the low-gain column
+     - 110.7 um, 30.7 um placeable
+     - engine to the low-gain column
+   * - Flat tables to the banks
+     - 43.0 um north and south, macro to macro
+     - routing only, inside the two halos
+   * - Low-gain column's ends to the banks
+     - 148.8 um (north), 160.2 um (south), macro to macro
+     - engine to buffer and registers, with 69 and 80 um placeable for the
+       banks' read registers
+   * - Inside the east core edge, beside the banks
+     - 80 um
+     - the pads at the east ends
+
+The engine keeps about 466,000 um2 between the columns after the two flat
+tables. The floorplan check holds every place above: the eight turned tables
+in their columns, each flat table's place and orientation, its pins facing the
+engine, its halo clear of the columns and of the banks' halos, and the north
+table's west edge at least 20 um east of the ``clk_core`` pad's core pin. Each
+new rule fails on a fault that moves the north table 40 um west, across the
+trunk, or 7.56 um north, into the bank's halo (``flat_table_across_trunk`` and
+``flat_table_under_bank``).
+
+The macro, grid and floorplan-check scripts are those of the other chips. The
+tables per column, the flat tables' places and the spare grid's pitch are
+settings of ``flow/settings_muslin5.tcl``, whose defaults keep the other
+chips' places, and the grid step lays Metal5 straps at a pitch of 20 um across
+a flat table's upright Metal4 supply pins, as across the banks. The released
+chips rebuilt after these changes with every netlist and DEF equal by hash and
+no GDS layer changed.
+
+The choice was made at placement and global route. Placed timing before the
+clock tree left setup slack at the slow corner of +0.907 ns in ``func`` and
+``bist`` and +0.582 ns in ``shift`` on the first floorplan (L40), and
++0.755 ns and +0.493 ns with the columns two rows north (L41 to L43), with
+scan flops, clock gates, the derates, the uncertainty and the fill's load in
+the wire estimates. Global route of L40 ended without overflow beyond one
+gcell edge over by one track, and that of L43 beyond two edges over by two
+tracks, each with free tracks left. The tightest gcell, 97% full, lies in the east band at die
+(1,397, 1,296), and the congestion map shows Metal2 full along the low-gain
+column's pin edge, as on Muslin-PRP4, and every channel below 100% on the
+other layers. The arrangement therefore stands, and no other was built.
+
+Clock tree
+----------
+
+Almost every register of Muslin-PRP5 sits behind a register-level gate of the
+power revision: 3,986 clock pins hang behind gates of the ungated branch and
+237 on the branch itself. The gates of the correlator and the engine reach
+registers up to 1,600 um apart (the correlator's dump gate, 746 registers over
+1,386 x 1,622 um), so on this core the tree behind one of them set the
+insertion. With release 2.1's structure unchanged (candidate A) the clock-tree
+stage read 3.688 ns for the pad's falling edge at slow, against 3.454 ns on
+release 2.1, and the path to the latest pin ran through the dump gate and five
+levels behind it.
+
+The structure for this core adds three measures, each a setting of
+``flow/settings_muslin5.tcl`` that the other chips leave off:
+
+- A register-level gate whose registers spread over more than 300 um is
+  cloned, one clone for each 300 um square that holds 24 or more of its
+  registers (smaller squares join the nearest). Each clone takes the gate's
+  enable and test enable nets and stands in the middle of its registers.
+  On L42 nine gates became 45, and 70 gates of ``clk_core`` hang from their own tree.
+- The register-level gates take a tree of their own from the trunk, beside the
+  ungated branch, so a gate's clock does not wait at the leaf level of the
+  ungated tree.
+- The tree builder may leave 0.25 ns of skew within a tree (0.1 ns before),
+  which stops it padding every branch to the slowest.
+
+The insertion budget for the pad's falling edge at slow, by segment, with the
+flow's report on the routed layout of L42 (late derate of 1.05 included):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Segment
+     - Budget (ns)
+     - Measured on L42 (ns)
+   * - Pad, pad pin to core pin
+     - 1.46
+     - 1.459
+   * - Head buffer and trunk to the gates' root
+     - 0.26
+     - 0.258
+   * - Root buffer and tree to a gate
+     - 0.86
+     - 0.856
+   * - Register-level gate
+     - 0.21
+     - 0.200
+   * - Tree behind the gate to the register
+     - 0.43
+     - 0.430
+   * - Total, flow's report
+     - 3.20
+     - 3.203
+
+The clock-tree stage's estimates read about 0.27 ns above the routed figure,
+and the routed figure without the derate (the level's insertion check's
+nominal column) 0.15 ns below it. Release 2.1's filled extraction read 0.411
+ns above its flow's extraction (3.398 against 2.987 ns). Scaled by the longer
+trunk and reach of this core, about 0.45 ns, that gives a pass mark of
+3.05 ns on the flow's extraction of the routed layout, which ``make
+muslin5-clock-mark`` (``flow/insertion_mark.tcl``) holds before the fill.
+Each candidate is then confirmed by the level's insertion check on the filled
+extraction at slow, both pad edges at every clock pin.
+
+.. list-table:: Clock candidates on Muslin-PRP5
+   :header-rows: 1
+   :widths: 30 17 17 17 19
+
+   * - Candidate
+     - Clock-tree stage (ns)
+     - Flow's extraction, no derate (ns)
+     - Filled extraction (ns)
+     - Outcome
+   * - A: release 2.1's structure, columns at the core's middle (L40)
+     - 3.688
+     - not reached
+     - not reached
+     - router markers; not kept
+   * - B: gates cloned per 200 um square, own tree, skew 0.25 ns (L41)
+     - 3.629
+     - 3.160 (mark missed)
+     - 3.544
+     - fails the limit by 0.044 ns
+   * - C: gates cloned per 300 um square, own tree, skew 0.25 ns (L42)
+     - 3.472
+     - 3.050 (at the mark)
+     - 3.383
+     - passes with 0.117 ns, chosen
+
+The estimates at the clock-tree stage moved by up to 0.18 ns with the
+placement alone (the same settings read 3.472 to 3.655 ns with the columns one
+row apart), so a candidate is judged on its routed and filled figures and
+never on the stage's estimate.
+
+Power grid and spare cells
+--------------------------
+
+Release 1.0's grid script stretches to the larger core, and the flat tables
+take Metal5 straps as above. TopMetal1 and TopMetal2 stripes cross the core at
+a pitch of 60 um, TopMetal1 stripes at a pitch of 30 um lie over each turned
+table, and Metal5 straps at a pitch of 20 um cross the two flat tables and the
+two banks. The floorplan check counts the supply vias over every SRAM (216
+VDD and 240 VSS vias over each flat table), and CI's unconnected-supply check
+and sign-off's grid and IR checks judge the grid.
+
+The spare grid's pitch is at most 180 um on this core (``spare_max_pitch``),
+which gives 10 x 10 = 100 groups on a 175.9 x 176.1 um grid. Release 2.1's
+9 x 9 grid at 180 um reached its farthest cell at 146.6 um; on Muslin-PRP5 the
+stage moved 42 groups out of the SRAMs and their halos, and the groups take
+20,503 um2, 2.55% of the standard cells at the spare stage.
