@@ -26,6 +26,12 @@ and S11, the whole sign-off runs of L27 and L38, and R4c, the rebuild of
 releases 1.0, 1.1 and 2.0 after its changes. Release 2.1 adds Q1, the own idle
 check on L23 for the integration notes, and R6, the release run of 2.1 with
 the rebuild and sign-off of releases 1.0, 1.1 and 2.0 from its commit.
+Muslin-PRP5, the five-tone chip (level ``muslin5``), adds its first synthesis
+T7, its layouts L40 to L43, the clock-tree trials K17 to K36 and the column
+trials P4 to P6, the whole sign-off runs S12 of L42 and S13 of L43, B2, the
+power split of S12 against release 2.1, and R7 and R8, the rebuilds of
+releases 1.0 to 2.1 after its changes to the shared scripts. Its bench at five
+tones is recorded in ``m5_bench.rst`` without a run number.
 
 Slacks are in ns, the worst over the three modes, setup at the slow corner and
 hold at slow and fast. Where two figures are given, the first is the flow's own
@@ -907,6 +913,116 @@ stage reached does not give or that was not recorded.
      - 746,734
      - 53.4%
      - d1dc4a3
+   * - 74
+     - T7
+     - first synthesis at five tones, 39,840 cells, 647,719 um2 of standard cells
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 647,719
+     - -
+     - 0716c71
+   * - 75
+     - L40
+     - routed, columns at the core's middle, release 2.1's clock structure; two router markers left, stopped
+     - +0.907 (placed)
+     - 0
+     - -
+     - 1 track
+     - 2
+     - -
+     - -
+     - cbbbaae
+   * - 76
+     - K17 to K36
+     - clock-tree stage alone on L40's and P6's placements, 3.404 to 4.108 ns insertion
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 04efeca
+   * - 77
+     - P4 to P6
+     - columns one row north, two south, two north, through detailed routing
+     - -
+     - -
+     - -
+     - 2 tracks
+     - 1, 0, 0
+     - -
+     - -
+     - 04efeca
+   * - 78
+     - L41
+     - final and filled, clock candidate B; insertion 3.160 ns (mark missed), 3.544 ns filled
+     - -
+     - -
+     - -
+     - 2 tracks
+     - 0
+     - -
+     - -
+     - 996f528
+   * - 79
+     - L42, S12
+     - final and filled, candidate C; SIGNOFF FAIL muslin5: 28 passed (electrical, faults, record)
+     - +0.507
+     - 0
+     - +0.091
+     - 2 tracks
+     - 0
+     - 881,553
+     - 52.8%
+     - bb32a42
+   * - 80
+     - R7
+     - releases 1.0 to 2.1 rebuilt after the floorplan scripts' change, 22 files equal, 0 of 57 GDS layers changed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - cbbbaae
+   * - 81
+     - L43, S13
+     - L42 with the ECO stage's fanout repair; whole sign-off with --record, SIGNOFF PASS muslin5: 30 passed
+     - +0.507
+     - 0
+     - +0.091
+     - 2 tracks
+     - 0
+     - 881,568
+     - 52.8%
+     - fc21c78
+   * - 82
+     - R8
+     - releases 1.0 to 2.1 rebuilt after the clock-tree and ECO options, 22 files equal, 0 of 57 GDS layers changed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - fc21c78
+   * - 83
+     - B2
+     - power split of S12 in the workload's window against release 2.1's L38, standard cells 40.05 against 31.71 mW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - fc21c78
 
 The three synthesis trials were one comparison, so they share a place in the
 order, as do the three floorplan trials P1 to P3. The layout scripts were committed only with L12, so no commit is given
@@ -1001,3 +1117,12 @@ Records
   overrun probes on both sides of the window's edge, the resets in mid-traffic,
   coverage, and the mutant survivors with the core bench's checks that answer
   them
+- ``m5_bench.rst``: Muslin-PRP5's testbench and test cases at five tones
+- ``m5_first_pass.rst``: Muslin-PRP5's first synthesis by unit (T7), the
+  floorplan at placement and global route (L40), the column trials P4 to P6,
+  the clock-tree trials K17 to K36 and candidates B and C (L41, L42), the whole
+  sign-off runs S12 and S13 with the failing items by class and cause, the own
+  checks and the power split (B2); pictures ``m5_l43_layout.png``, ``m5_l40_placed.png``,
+  ``m5_l43_placed.png``, ``m5_l40_congestion.png`` and ``m5_l43_congestion.png``
+- ``r7_r8_releases.rst``: releases 1.0 to 2.1 rebuilt after Muslin-PRP5's
+  changes to the shared scripts (R7, R8)

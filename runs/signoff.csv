@@ -60,6 +60,27 @@ muslin4_lp,setup_slack_ns,0.874209
 muslin4_lp,synth_cells,32888
 muslin4_lp,timed_endpoints,54804
 muslin4_lp,wire_length_um,2.27856e+06
+muslin5,bench_idle_from_ns,35881
+muslin5,bench_idle_to_ns,95720
+muslin5,bench_point_cycles,120
+muslin5,bench_sample_cycles,2
+muslin5,bench_workload_from_ns,610690
+muslin5,bench_workload_to_ns,681679
+muslin5,cell_area_um2,881568
+muslin5,core_area_um2,3.09795e+06
+muslin5,core_power_mw,40.0538
+muslin5,die_area_um2,6.46176e+06
+muslin5,excepted_endpoints,14556
+muslin5,exceptions,19
+muslin5,hold_slack_ns,0.090503
+muslin5,max_delays_ns,103.332
+muslin5,multicycles,6
+muslin5,period_ns,8.333
+muslin5,power_mw,51.9459
+muslin5,setup_slack_ns,0.5066
+muslin5,synth_cells,39810
+muslin5,timed_endpoints,63437
+muslin5,wire_length_um,2.5813e+06
 muslin_eco,bench_idle_from_ns,30821
 muslin_eco,bench_idle_to_ns,90660
 muslin_eco,bench_point_cycles,120
