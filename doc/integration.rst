@@ -150,8 +150,8 @@ Programming sequence
    1.0, 0x4D500203 on release 1.1, 0x4D500204 on Muslin-PRP4) and
    ``NUM_TONES`` in bits 7:0.
 2. Run the memory BIST if wanted. Write 1 to ``BIST``, read ``BIST`` until
-   ``DONE`` is set (about 43 us), and check ``PASS`` and the ``FAIL`` bits
-   (see Memory BIST). BIST overwrites every table and the buffer, so it
+   ``DONE`` is set (5,134 cycles, 43 us), and check ``PASS`` and the
+   ``FAIL`` bits (see Memory BIST). BIST overwrites every table and the buffer, so it
    comes before the tables are loaded. On release 1.1 and Muslin-PRP4 the
    controller can write 0x10 to ``IRQ_ENABLE`` before the start and wait for
    ``irq`` instead of reading ``BIST``, then write 0x10 to ``STATUS`` to
@@ -160,8 +160,8 @@ Programming sequence
    for high gain, so t = 0 to 5 on release 1.x and 0 to 7 on Muslin-PRP4.
    Write t x 512 to ``TABLE_ADDR`` and then 512 values to ``TABLE_DATA``,
    entry t_point x 32 + a_point in order, since the entry increments after
-   each write. At 20 MHz six tables take at least 3,072 frames of 2.55 us,
-   about 7.8 ms, and the eight of Muslin-PRP4 4,096 frames, about 10.4 ms.
+   each write. At 20 MHz six tables take at least 3,072 frames of 2.5 us,
+   about 7.7 ms, and the eight of Muslin-PRP4 4,096 frames, about 10.2 ms.
    A table can be read back by writing ``TABLE_ADDR`` and
    reading ``TABLE_DATA`` until ``RDATA_VALID`` is set. Table accesses wait
    while the data path is in reset, so ``CONTROL`` stays 0 during loading.
@@ -531,10 +531,10 @@ Memory BIST
 ===========
 
 Both chips test every SRAM at once with one pass of March C- through the
-SRAMs' BIST ports, at 120 MHz in the ``bist`` mode, in about 5,134 cycles
-(43 us). A run starts with a write of 1 to ``BIST`` (0x14), holds the data
-path in reset and overwrites the tables and the buffer (Programming sequence,
-step 2). The fields of ``BIST`` are given in the interface specification
+SRAMs' BIST ports, at 120 MHz in the ``bist`` mode, in 5,134 cycles (43 us,
+interface specification, Registers). A run starts with a write of 1 to
+``BIST`` (0x14), holds the data path in reset and overwrites the tables and
+the buffer (Programming sequence, step 2). The fields of ``BIST`` are given in the interface specification
 (Registers). A run in which every SRAM passes ends with ``BIST`` reading
 0x00000006 (``DONE`` and ``PASS``). A failing SRAM i sets ``FAIL`` bit 16 + i
 and clears ``PASS``, so that it reads 0x00000002 with that bit set, and the

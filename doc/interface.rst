@@ -116,7 +116,8 @@ Pins
      - IOPadIn
      - north
      - a rising edge starts a line
-     - asynchronous, each level held at least 40 ns
+     - asynchronous, each level held at least two ``adc_clk`` periods
+       (40 ns at 50 MHz)
    * - ``ref_flag``
      - in
      - IOPadIn
@@ -165,10 +166,14 @@ A byte is transferred at a rising edge of ``port_clk`` at the pins where both
   the byte has been taken.
 * ``port_valid`` does not depend on ``port_ready`` at the same edge. The
   receiver may hold ``port_ready`` low for any time and may change it only
-  after ``port_clk`` rising edges.
+  after ``port_clk`` rising edges. In a simulation without pad and clock-tree
+  delays, ``port_ready`` changes after the launch edge that follows a
+  ``port_clk`` rise and before the next rise.
 * Records leave whole and in the order of their points, byte 0 first. With
-  ``port_ready`` high the port carries one byte per ``port_clk`` period, or one
-  record per 16 cycles.
+  ``port_ready`` high the port carries one byte per ``port_clk`` period inside
+  a record. A waiting record follows the last byte of the one before at the
+  next launch edge, or one ``port_clk`` period later where the engine writes a
+  record into the buffer as the waiting record is read (Collisions).
 
 The port has no record marker. The receiver counts bytes from the first byte
 after a reset. After a data-path reset (``CONTROL.DP_RESET`` or BIST) the next
@@ -252,8 +257,9 @@ MSB first.
 ``spi_miso`` is 0 outside read data and between frames. Its pad has no enable,
 so the chip must be the only device on its ``spi_miso`` line. A frame with
 fewer than 48 edges makes no write, and edges after the 48th are ignored. A
-write takes effect before the next frame can reach its 8th edge, except a
-table write, which may wait up to 100 cycles more for the engine. No register
+write takes effect before the next frame can reach its 8th edge. A table
+access waits at most four cycles more for the engine, and one made while the
+data path is in reset waits until it leaves reset (Collisions). No register
 has a read side effect.
 
 .. list-table:: SPI timing
@@ -390,7 +396,8 @@ revision field of ``ID`` first. Muslin-PRP4 and Muslin-PRP5 carry revision
      - 0x200
      - sticky, write 1 to clear: [0] ``FIFO_OVERRUN``, [1]
        ``BUFFER_OVERFLOW``, [2] ``SYNC_IGNORED``, [3] ``LINE_DONE``, and in
-       revision 0x02 [4] ``BIST_DONE``. Read-only: [8] ``LINE_ACTIVE``, [9]
+       revision 0x02 [4] ``BIST_DONE``. Read-only: [8] ``LINE_ACTIVE``, 1
+       from the first sample of a line until its last sample is read, [9]
        ``IDLE``
    * - 0x11
      - ``IRQ_ENABLE``
@@ -448,11 +455,11 @@ show the data path and read 0 while it is in reset.
 SRAM i in the ``BIST`` register is the range-walk table of gain g and tone k
 for i = 3 g + k (0 to 5), and the buffer banks 0 and 1 for i = 6 and 7
 (Muslin-PRP4 numbers ten SRAMs and Muslin-PRP5 twelve, sections Muslin-PRP4
-and Muslin-PRP5). A
-complete run takes about 5,134 cycles (43 us). A start clears ``DONE``,
-``PASS`` and every ``FAIL`` bit and sets ``BUSY``. At the end ``BUSY`` falls,
-``DONE`` rises and ``PASS`` is 1 if no ``FAIL`` bit is set. A start while
-``BUSY`` is 1 is ignored.
+and Muslin-PRP5). A complete run takes 5,134 cycles (43 us), from the cycle in
+which the core takes the start to the first cycle in which ``DONE`` reads 1. A
+start clears ``DONE``, ``PASS`` and every ``FAIL`` bit and sets ``BUSY``. At
+the end ``BUSY`` falls, ``DONE`` rises and ``PASS`` is 1 if no ``FAIL`` bit is
+set. A start while ``BUSY`` is 1 is ignored.
 
 In revision 0x02 every rise of ``BIST.DONE`` sets ``STATUS.BIST_DONE``, so the
 bit is set at the end of every run, passed or failed. The bit is set at the
@@ -535,7 +542,9 @@ Collisions
        ``DP_RESET`` at 0 and after BIST has finished.
    * - Buffer write and read in one cycle
      - The write goes first, and the read follows in the next cycle. Whether
-       the buffer is full is decided before that cycle's read.
+       the buffer is full is decided before that cycle's read. A record
+       waiting for the serializer is read again after the write, so it can
+       leave one ``port_clk`` period later.
    * - Record arrives at a full buffer (1,024 records in the SRAMs, for
        example because ``port_ready`` is low)
      - The serializer holds one more record, so 1,025 records are accepted

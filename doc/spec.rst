@@ -510,6 +510,9 @@ never stored, since its phase mixes two optical paths.
    reference point:    m[k] = c[g_keep][k]
    ref_ok = AND over k of VALID[g_keep][k], after this point's store
 
+``VALID`` is taken at the point's reference cycle, so a poisoned point
+subtracts no reference.
+
 **Overrun.** The ``overrun`` pulse comes in the cycle in which a word with
 ``gap`` = 1 enters the core, and clears every ``VALID`` bit. It also poisons
 every point that has not yet passed its reference cycle, the cycle in which the
@@ -1024,11 +1027,17 @@ holding register and a request toggle flips. The holding register and the
 toggle are reset by ``rst_n`` alone, never by ``spi_cs_n``, and hold their
 value until the core acknowledges. ``spi_cs_n`` may rise 25 ns after the last
 edge, while the core needs up to three cycles to see the request and a table
-write may wait up to 100 cycles for the engine. A frame logic reset that
-reached the holding register would clear the data, and the toggle's return
-would look like a second request. A frame lasts at least 48 x 50 + 25 + 25 +
-100 = 2,550 ns, and a write completes within about 110 cycles (920 ns) of its
-last edge, so the holding register is always free when the next write arrives.
+access waits at most four cycles more for the engine (interface
+specification, SPI and Collisions). A frame logic reset that reached the
+holding register would clear the data, and the toggle's return would look like
+a second request. A frame lasts at least 47 x 50 + 25 + 25 + 100 = 2,500 ns,
+and a write completes within 14 cycles (117 ns) of its last edge: three to see
+the request, three to take it into the register bank and raise the table
+request, at most four of waiting, and four for the table port's access up to
+its acknowledge, the SRAM being written at the second of them. The holding
+register is therefore always free when the next write arrives. A table access
+made while the data path is in reset is held in the register bank, not in the
+holding register, and waits there until the data path leaves reset.
 
 A read request crosses at the 8th edge. The core needs up to three cycles for
 the synchronizer and one for the register read, about 35 ns, and the frame
@@ -1355,9 +1364,10 @@ simulation, in which no control output is unknown after reset, cover the
 structure.
 
 The memory BIST runs one pass of March C- (ten operations on each of 512
-words) at 120 MHz on all SRAMs at once through their BIST ports, in about
-5,134 cycles (43 us). Its two data backgrounds are the all-zero and all-one
-words. It is started and read through the
+words) at 120 MHz on all SRAMs at once through their BIST ports, in 5,134
+cycles (43 us, counted as the interface specification gives under Registers).
+Its two data backgrounds are the all-zero and all-one words. It is started and
+read through the
 ``BIST`` register, which gives a pass or fail flag for each SRAM. The data path
 is held in reset while BIST runs, and the contents of every table and of the
 buffer are lost. The ``bist`` run checks it on RTL, and the BIST simulation is

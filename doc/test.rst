@@ -182,9 +182,9 @@ Memory BIST
 
 BIST runs one pass of March C- on all eight SRAMs at once, through their BIST
 ports, on ``clk_core``. It is timed at 120 MHz (the ``bist`` mode) and takes
-about 5,134 cycles, 43 us. While it runs the data path is held in reset, and
-it overwrites every range-walk table and the point buffer, so the tables are
-loaded after it.
+5,134 cycles, 43 us (interface specification, Registers). While it runs the
+data path is held in reset, and it overwrites every range-walk table and the
+point buffer, so the tables are loaded after it.
 
 The ``BIST`` register is at address 0x14. A read frame sends the command
 0x14 and a write frame 0x94, each with 8 turnaround cycles and 32 data bits,
@@ -265,7 +265,7 @@ chains are those that the stitch step writes for the chip's own layout, and
 the integration notes list them (Muslin-PRP4 scan chains).
 
 ``ID`` reads 0x4D500204. BIST runs March C- on all ten SRAMs at once. Every
-SRAM has 512 words, so a run takes about 5,134 cycles, as at three tones. The
+SRAM has 512 words, so a run takes 5,134 cycles, as at three tones. The
 ``BIST`` register gives ten ``FAIL`` bits, and the integration notes give the
 SRAM of each bit and the word that each SRAM gives alone (Memory BIST).
 
@@ -290,7 +290,7 @@ Muslin-PRP5
 
 Muslin-PRP5 is tested as Muslin-PRP4, with five tones and twelve SRAMs.
 ``ID`` reads 0x4D500205. BIST runs March C- on all twelve SRAMs at once, and
-because every SRAM has 512 words a run takes about 5,134 cycles, as at three
+because every SRAM has 512 words a run takes 5,134 cycles, as at three
 and four tones. SRAM i is the range-walk table of gain g and tone k for
 i = 5 g + k (0 to 9), and the buffer banks 0 and 1 are SRAMs 10 and 11, so
 the ``BIST`` register gives twelve ``FAIL`` bits in [27:16]. After a run,
