@@ -149,7 +149,7 @@ reason = "in test mode the reset synchronizers are bypassed, so scan controls th
 scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_spi_slave.*"]
-reason = "spi_sclk runs only inside frames, so the SPI logic takes rst_n directly and leaves reset while spi_sclk is low"
+reason = "the SPI logic takes rst_n directly, and the core serves frames only once it has seen spi_cs_n high after the reset, so a frame that the reset cuts makes no write and a read returns 0 (Muslin-PRP interface specification, Collisions)"
 
 [[crossing]]
 scheme = "reset"
