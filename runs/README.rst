@@ -30,8 +30,9 @@ Muslin-PRP5, the five-tone chip (level ``muslin5``), adds its first synthesis
 T7, its layouts L40 to L43, the clock-tree trials K17 to K36 and the column
 trials P4 to P6, the whole sign-off runs S12 of L42 and S13 of L43, B2, the
 power split of S12 against release 2.1, and R7 and R8, the rebuilds of
-releases 1.0 to 2.1 after its changes to the shared scripts. Its bench at five
-tones is recorded in ``m5_bench.rst`` without a run number.
+releases 1.0 to 2.1 after its changes to the shared scripts, and E1, a
+rebuild of L43 on which sign-off's extraction and the fill were tried again.
+Its bench at five tones is recorded in ``m5_bench.rst`` without a run number.
 
 Slacks are in ns, the worst over the three modes, setup at the slow corner and
 hold at slow and fast. Where two figures are given, the first is the flow's own
@@ -1023,6 +1024,17 @@ stage reached does not give or that was not recorded.
      - -
      - -
      - fc21c78
+   * - 84
+     - E1
+     - L43 rebuilt; sign-off with --only parasitics,crossings, 2 passed; the unfilled DEF extracts to the filled DEF's parasitics
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0e8477f
 
 The three synthesis trials were one comparison, so they share a place in the
 order, as do the three floorplan trials P1 to P3. The layout scripts were committed only with L12, so no commit is given
@@ -1126,3 +1138,5 @@ Records
   ``m5_l43_placed.png``, ``m5_l40_congestion.png`` and ``m5_l43_congestion.png``
 - ``r7_r8_releases.rst``: releases 1.0 to 2.1 rebuilt after Muslin-PRP5's
   changes to the shared scripts (R7, R8)
+- ``e1_fill_extraction.rst``: sign-off's extraction and the fill, tried again
+  on a rebuild of L43 (E1)
